@@ -85,9 +85,11 @@ two ``clk`` cycles after its release. It is also low in these cases:
 
 * The next beat starts a record and no record set is FREE (section 5.1).
 * The next beat starts a record and a sample of the previous record is
-  still in the front end ahead of the term issuer. This keeps one
-  configuration across a record, since the configuration is sampled when
-  the first beat of a record is accepted.
+  still in the front end ahead of the term register (stream input,
+  CORDIC, term issue or multiplier chain). This keeps one configuration
+  across a record, since the configuration is sampled when the first beat
+  of a record is accepted. The gap between records is therefore about
+  36 + K cycles.
 * The front end is full, because the lanes are slower than the stream.
 
 ``s_axis_tready`` does not depend combinationally on ``s_axis_tvalid``.
@@ -338,16 +340,20 @@ of the window or the binner takes one cycle, at least four cycles after
 any other such cycle. The updates then move to later cycles. No sample
 is lost or repeated, and no sum changes.
 
-A sample takes N(K) cycles of the lanes at three lanes:
+A sample takes N(K) cycles of the lanes, with L = 2 lanes in this
+implementation:
 
 =====================  ==========================================
 Solver                 N(K), cycles per sample
 =====================  ==========================================
-idle                   max(3, ceil(U(K) / 3))
-busy                   ceil(4 ceil(U(K) / 3) / 3), at least 3
+idle                   max(3, ceil(U(K) / L))
+busy                   ceil(4 ceil(U(K) / L) / 3), at least 3
 =====================  ==========================================
 
-At K = 16, U = 152 and N is 51 with the solver idle and 68 while it runs.
+At K = 16, U = 152 and N is 76 with the solver idle and 102 while it
+runs. While the solver is busy, N is the longest that one sample takes.
+The slots fall every fourth cycle regardless of sample boundaries, so the
+average is 4/3 ceil(U(K) / L).
 
 5.5 Binner clear
 ----------------
@@ -380,9 +386,10 @@ FLAGS write of 1 in the cycle a flag sets    the flag stays set
 CTRL.AUTO_SOLVE written while a set is FULL  the new value applies
 ===========================================  ==========================================
 
-For a binner read during accumulation, the word returned is the value
-after the updates of every sample that entered the lanes before the
-read's cycle, so it lies between the totals of two sample boundaries.
+For a binner read during accumulation, the word returned includes the
+update of that word by every sample whose update of it was issued before
+the read's cycle, and none after. The three words of one bin can
+therefore differ by one sample when read in turn.
 
 6. Arithmetic
 =============

@@ -11,7 +11,7 @@ package bmx_pkg;
   localparam int WORD_BITS     = 96;
   localparam int SET_WORDS     = 128;
   localparam int RECORD_MAX    = 32768;
-  localparam int PACKET_BITS   = 70;
+  localparam int PACKET_BITS   = 69;
 
   // Lane packet
   typedef enum logic [1:0] {

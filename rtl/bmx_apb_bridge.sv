@@ -1,0 +1,120 @@
+// ============================================================================
+// bmx_apb_bridge.sv : APB slave and request handshake to the core
+// ============================================================================
+
+module bmx_apb_bridge (
+  input  logic        apb_pclk,
+  input  logic        apb_rst_n,
+  input  logic        core_rst_n,
+  input  logic        test_mode,
+
+  // APB slave
+  input  logic [11:0] apb_paddr,
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+
+  // Handshake with the core domain
+  output logic        req,
+  output logic [9:0]  req_addr,
+  output logic        req_write,
+  output logic [31:0] req_wdata,
+  input  logic        ack,
+  input  logic [31:0] ack_rdata,
+  input  logic        ack_err
+);
+
+  logic core_running;
+  logic ack_sync;
+  logic active;
+  logic start;
+
+  // --------------------------------------------------------------------------
+  // Synchronizers
+  // --------------------------------------------------------------------------
+
+  // The core reset reaches the bridge at once and is released two apb_pclk
+  // edges after the core itself, so a transfer never waits on a core in reset.
+  bmx_reset_sync u_core_reset_sync (
+    .clk       (apb_pclk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_running)
+  );
+
+  // Resets to the busy level, so after an APB reset no request is raised
+  // until the core has lowered the acknowledge of the dropped transfer.
+  bmx_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_ack_sync (
+    .clk   (apb_pclk),
+    .rst_n (apb_rst_n),
+    .d     (ack),
+    .q     (ack_sync)
+  );
+
+  // --------------------------------------------------------------------------
+  // Held access
+  // --------------------------------------------------------------------------
+
+  // The completing cycle is skipped, so the next setup phase starts the next
+  // access and the current one is not taken twice.
+  assign start = apb_psel & ~active & ~apb_pready;
+
+  // No reset, since the core may read these while the APB side is reset
+  always_ff @(posedge apb_pclk) begin
+    if (start) begin
+      req_addr  <= apb_paddr[11:2];
+      req_write <= apb_pwrite;
+      req_wdata <= apb_pwdata;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Transfer control
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge apb_pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      active      <= 1'b0;
+      req         <= 1'b0;
+      apb_pready  <= 1'b0;
+      apb_pslverr <= 1'b0;
+      apb_prdata  <= '0;
+    end else begin
+      apb_pready  <= 1'b0;
+      apb_pslverr <= 1'b0;
+      if (start) begin
+        active <= 1'b1;
+      end
+      if (active) begin
+        if (!core_running) begin
+          active      <= 1'b0;
+          req         <= 1'b0;
+          apb_pready  <= 1'b1;
+          apb_pslverr <= 1'b1;
+          apb_prdata  <= '0;
+        end else if (req && ack_sync) begin
+          active      <= 1'b0;
+          req         <= 1'b0;
+          apb_pready  <= 1'b1;
+          apb_pslverr <= ack_err;
+          apb_prdata  <= ack_err ? 32'd0 : ack_rdata;
+        end else if (!req && !ack_sync) begin
+          req <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Byte lanes and the access phase flag are not needed
+  logic [2:0] unused_inputs;
+
+  assign unused_inputs = {apb_penable, apb_paddr[1:0]};
+
+endmodule
