@@ -112,17 +112,21 @@ record starts with the beat after that one.
 -------------
 
 The port is an APB slave (AMBA APB protocol, version 2.0) with 32-bit data
-and wait states. Every transfer takes at least four ``apb_pclk`` cycles in
-the access phase, because it crosses into the core clock domain and back.
+and wait states. A transfer that reaches the core takes at least four
+``apb_pclk`` cycles in the access phase, because it crosses into the core
+clock domain and back. A transfer refused because the core is in reset
+takes at least two.
 ``apb_pstrb`` and ``apb_pprot`` are not present, and every write is a full
 word. Bits 1:0 of ``apb_paddr`` are ignored.
 
 A transfer completes with ``apb_pslverr`` high, and has no effect, in
 these cases:
 
-* the core reset is asserted, or was asserted at any time since the
-  transfer started (a write can then have been performed before the
-  reset, and the reset clears its effect);
+* the core reset is asserted, or was asserted after the transfer started
+  and before its last ``apb_pclk`` cycle (a write can then have been
+  performed before the reset, and the reset clears its effect). A core
+  reset that asserts in the last cycle of a transfer does not change its
+  response;
 * the address is not in the register map of section 4.3;
 * a write to a read-only register or window;
 * a write of a value outside a field's range, where section 4.3 says so;
@@ -347,13 +351,13 @@ implementation:
 Solver                 N(K), cycles per sample
 =====================  ==========================================
 idle                   max(3, ceil(U(K) / L))
-busy                   ceil(4 ceil(U(K) / L) / 3), at least 3
+busy                   ceil(4 max(3, ceil(U(K) / L)) / 3)
 =====================  ==========================================
 
 At K = 16, U = 152 and N is 76 with the solver idle and 102 while it
 runs. While the solver is busy, N is the longest that one sample takes.
 The slots fall every fourth cycle regardless of sample boundaries, so the
-average is 4/3 ceil(U(K) / L).
+average is 4/3 max(3, ceil(U(K) / L)).
 
 5.5 Binner clear
 ----------------
@@ -517,6 +521,7 @@ act on a request made before the reset.
 ``s_axis_tready`` can rise in the third ``clk`` cycle after ``rst_n``
 rises. An APB transfer whose setup phase is in the first ``apb_pclk``
 cycle after ``apb_presetn`` rises completes normally, with wait states
-until the core can take it. After a core reset, ``apb_pslverr`` is
-returned for transfers started until the core's release has passed the
-APB side's synchronizer.
+until the core can take it. After a core reset, a transfer whose setup
+phase falls in the first two ``apb_pclk`` cycles after ``rst_n`` rises
+completes either with ``apb_pslverr`` and no effect or normally, so the
+order is free there. A transfer that starts later completes normally.

@@ -20,9 +20,10 @@ register file. A binner collects AM/AM and AM/PM statistics over 64
 stimulus-magnitude bins at the same time.
 
 The block is one flat hardened level, ``bmx``, on sky130hd with the
-approved cell list. It contains ten ``sky130_sram_1kbyte_1rw1r_32x256_8``
-macros: three for each of the three lanes and one for the binner. The
-sizing parameter ``LANES`` is 3. Ports, registers and the exact arithmetic
+approved cell list. The sizing parameter ``LANES`` is 2, so the block
+contains seven ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros: three for
+each lane and one for the binner. The choice of two lanes follows from
+the first synthesis (section 11.3). Ports, registers and the exact arithmetic
 of the front end and the sums are given in the interface specification.
 This document gives the structure, the pipeline, the memory maps, the
 solver arithmetic and the physical plan.
@@ -177,20 +178,22 @@ conj(phi_i) and phi_j, or conj(phi_i) and Y for the cross-vector.
 A sample needs ceil(U / LANES) issue cycles, and the binner's three
 read-add-write updates set a floor of three. While the solver is busy
 every fourth cycle is its own, so the issue cycles are spread by 4/3. The
-table below gives N(K) at three lanes, the goal of the specification at
-K = 16.
+table below gives N(K) at two lanes, with the longest sample while the
+solver is busy.
 
 ======  ======  ===================  =====================
 K       U(K)    N, solver idle       N, solver busy
 ======  ======  ===================  =====================
-2       5       3                    3
-4       14      5                    7
-8       44      15                   20
-16      152     51                   68
+2       5       3                    4
+4       14      7                    10
+8       44      22                   30
+16      152     76                   102
 ======  ======  ===================  =====================
 
-At 80 MHz and K = 16 this is 1.57 million samples per second, so a full
-record of 32,768 samples accumulates in 20.9 ms.
+At 80 MHz and K = 16 this is 1.05 million samples per second, so a full
+record of 32,768 samples accumulates in 31.1 ms. The specification's
+goals of 51 and 68 cycles at K = 16 assume three lanes, and are not met
+with two (section 11.3).
 
 5.3 Loop timing
 ---------------
@@ -264,6 +267,167 @@ every outcome the set then returns to FREE, so a singular record never
 blocks the stream.
 
 The exact arithmetic is in section 7.1.
+
+7.1 Solver arithmetic
+---------------------
+
+The solver works on 24-bit two's complement mantissas with exact products
+and one rounding per result. Each term t is scaled by its own power of two
+2^-s_t, chosen from its diagonal sum, and the cross-vector by one further
+power of two 2^-t. The normalized matrix G' is factored in place as
+G' = U^H U, with U^H z = c' and U w' = z solved after it, and the
+coefficients are w_t = w'_t 2^(t - s_t). The reference model of the
+solver gives the same coefficients bit for bit.
+
+7.1.1 Rounding and formats
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every result is formed by one rounding step, rnd(v, n), from an exact
+value v. The value v is divided by 2^n, rounded to the nearest integer
+with ties toward plus infinity, and saturated to the range -2^23 to
+2^23 - 1. The bit length L(v) of the value before saturation counts the
+bits of v without its sign: the length of v for v >= 0, and of -v - 1 for
+v < 0. A value fits 24 bits when L(v) <= 23.
+
+The quantities below are integers. Scale is the weight of one unit, so a
+normalized sum of 2^22 means 1.0.
+
+=================  =======  ===========  ===================================
+Quantity           Width    Scale        Contents
+=================  =======  ===========  ===================================
+G_ij, c_i          40       1            raw sums, real and imaginary
+G'_ij, c'_i        24       2^-22        normalized sums
+U_ij, z_i, w'_i    24       2^-22        factor and solution vectors
+y_i                24       2^-22        mantissa of 1/U_ii, 0.70 to 1.42
+e_i                4        \-           exponent of 1/U_ii, 0 to 15
+accumulator        54       2^-44        exact sum of 24 x 24 products
+s_i                5        \-           exponent of term i, -11 to 8
+t                  8        \-           exponent of the cross-vector
+=================  =======  ===========  ===================================
+
+Real and imaginary parts are formed and rounded separately, in the same
+way. An accumulator starts at a normalized value times 2^22 and adds or
+subtracts 48-bit products without rounding, so the order of the products
+does not change its value.
+
+7.1.2 Normalization
+~~~~~~~~~~~~~~~~~~~
+
+A record with fewer samples than terms (n < K) is singular with
+SINGULAR_TERM 31, and no sum is read. Otherwise the diagonal sums are read
+in term order. If the real part of G_ii is zero or negative, the solve
+stops as singular at term i. The imaginary parts of the diagonal sums are
+not used. The exponent of term i is
+
+    s_i = floor((L(G_ii) - 22) / 2),
+
+which puts the top bit of G_ii 2^(-2 s_i) at bit 21 or 22. The
+cross-vector exponent is
+
+    t = max(M - 21, -13),  M = max over i of (max(L(Re c_i), L(Im c_i)) - s_i),
+
+so the largest part of c' has a bit length of 21 at most. The normalized
+sums are
+
+    G'_ij = rnd(G_ij, s_i + s_j),   c'_i = rnd(c_i, min(s_i + t, 39)),
+
+where a negative n in rnd is an exact left shift.
+
+7.1.3 Factorization
+~~~~~~~~~~~~~~~~~~~
+
+The factor is formed column by column, j = 0 to K - 1, and down each
+column, i = 0 to j. For i < j the dot product is
+
+    acc = G'_ij 2^22 - sum over k < i of conj(U_ki) U_kj,
+
+and the entry is
+
+    a = rnd(acc, 22),   U_ij = rnd(a y_i, 22 - e_i).
+
+For i = j the pivot is d_j = G'_jj 2^22 - sum over k < j of abs(U_kj)^2,
+where G'_jj is formed from the real part of G_jj. The pivot is tested and its reciprocal square
+root is formed as follows.
+
+1. If d_j <= 0 or L(d_j) <= 13, the solve stops as singular at term j.
+   A pivot below 2^13 is below the limit of step 3 for every P from 1 to
+   30.
+2. With q = floor((L(d_j) - 22) / 2), the rounded pivot is
+   x = rnd(d_j, 2q), so 2^21 <= x <= 2^23 - 1.
+3. If x 4^q < G'_jj 2^(22 - P), the solve stops as singular at term j.
+   P is the PIVOT register, and the comparison is exact.
+4. The seed y is taken from the table below by bits 22:19 of x. Then
+   three Newton steps are made, each of p = rnd(x y, 22),
+   g = rnd(3 x 2^44 - p y, 23) and y = rnd(y g, 22).
+5. The reciprocal of U_jj is y_j 2^(e_j - 22), with y_j = y and
+   e_j = 11 - q. The pair is stored in place of the diagonal sum.
+
+The seeds are 1/sqrt of the midpoint of each range of x, at 9 bits. The
+table gives the seed divided by 2^14.
+
+=============  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+x bits 22:19   4     5     6     7     8     9     10    11    12    13    14    15
+=============  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+seed / 2^14    341   309   284   264   248   235   223   214   205   197   190   184
+=============  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+
+7.1.4 Substitutions
+~~~~~~~~~~~~~~~~~~~
+
+The forward substitution is the column step of 7.1.3 on the cross-vector,
+for i = 0 to K - 1:
+
+    acc = c'_i 2^22 - sum over k < i of conj(U_ki) z_k,
+    z_i = rnd(rnd(acc, 22) y_i, 22 - e_i).
+
+The back substitution runs for i = K - 1 down to 0:
+
+    acc = z_i 2^22 - sum over k > i of U_ik w'_k,
+    w'_i = rnd(rnd(acc, 22) y_i, 22 - e_i).
+
+The product U_ik w'_k is not conjugated. For every z_i and w'_i, each of
+its four roundings gives an excess L - 23 over 24 bits. If the largest
+excess of both substitutions is positive, t is increased by it, and both
+substitutions are repeated from the raw sums c_i with the same factor.
+The repetition ends because each pass increases t by at least 1, and c'
+is zero once s_i + t reaches 39 for every i.
+
+7.1.5 Coefficients
+~~~~~~~~~~~~~~~~~~
+
+After the last pass, coefficient t is written to the coefficient file as
+RE = Re w'_t, IM = Im w'_t and EXP = t - s_t - 22, so that
+w_t = (RE + j IM) 2^EXP. EXP lies between -43 and 56. The file is written
+for t = 0 to K - 1 before the solve is reported done, and a singular solve
+writes no coefficient.
+
+7.1.6 Memory use and time
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The solver reaches its set only through slots, one access at a time, and
+writes over the sums as it goes. The words it writes are listed below, with
+u(i, j) the sum numbering of the interface specification.
+
+===========================  ==============================  ===========================
+Word                         After the factorization         After the substitutions
+===========================  ==============================  ===========================
+u(i, j), i < j < K           U_ij                            U_ij
+u(j, j)                      y_j (real), e_j (imaginary)     unchanged
+u(i, K)                      c_i, not written                c_i, not written
+U(K) + i                     not used                        w'_i
+===========================  ==============================  ===========================
+
+The words U(K) to U(K) + K - 1 follow the last sum and hold z, then w'.
+They lie in the set, since U(16) + 16 = 168 words fit in two lanes of 128.
+
+A read may be issued while one other read is in flight, except after the
+second read of a product pair, whose return must arrive first. Each dot
+product term reads two words (one on the diagonal), and each result adds
+a read of the head sum and of its reciprocal and one write. At K = 16,
+with a slot granted in every fourth cycle and no repetition of the
+substitutions, the solve takes 20,947 cycles at three lanes and 20,738 at
+two, measured from the start pulse to done in the unit testbench. APB
+reads that take slots lengthen it.
 
 8. Binner
 =========

@@ -257,11 +257,15 @@ def _self_test():
         worst = max(worst, error)
     print(f"random systems: worst relative error {worst:.3e}")
 
-    # Exact rank 1 from one sample with terms 1000 and 999
+    # Exact rank 1: terms 1000 and 999 in one sample, then in two
     G = [[(10 ** 6, 0), (999000, 0)], [None, (998001, 0)]]
     c = [(10 ** 6, 0), (999000, 0)]
-    print("rank 1, terms (1000, 999):", solve(G, c, 2, 1, 16)[:2])
-    assert solve(G, c, 2, 1, 16)[:2] == ("singular", 1)
+    print("terms (1000, 999), one sample:", solve(G, c, 2, 1, 16)[:2])
+    assert solve(G, c, 2, 1, 16)[:2] == ("singular", SHORT_RECORD)
+    G = [[(2 * 10 ** 6, 0), (2 * 999000, 0)], [None, (2 * 998001, 0)]]
+    c = [(2 * 10 ** 6, 0), (2 * 999000, 0)]
+    print("terms (1000, 999), two samples:", solve(G, c, 2, 2, 16)[:2])
+    assert solve(G, c, 2, 2, 16)[:2] == ("singular", 1)
 
     # Constant half-scale stimulus, orders 1 and 6
     n = 30003
@@ -270,8 +274,6 @@ def _self_test():
     print("terms 1024 and 32:", solve(G, c, 2, n, 16)[:2])
     assert solve(G, c, 2, n, 16)[:2] == ("singular", 1)
 
-    print("short record:", solve(G, c, 2, 1, 16)[:2])
-    assert solve(G, c, 2, 1, 16)[:2] == ("singular", SHORT_RECORD)
 
 
 if __name__ == "__main__":

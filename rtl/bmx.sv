@@ -76,31 +76,36 @@ module bmx
   logic             solver_busy;
   logic             regs_busy;
   logic [LANES-1:0] lane_busy;
+  logic             in_reset;
+
+  // Every unit clock runs while the core is in reset, so that the reset
+  // takes effect on registers whose unit was idle when it asserted.
+  assign in_reset = ~core_rst_n;
 
   bmx_clock_gate u_front_gate (
     .clk       (clk),
-    .enable    (stream_busy | cordic_busy | basis_busy | sched_busy),
+    .enable    (stream_busy | cordic_busy | basis_busy | sched_busy | in_reset),
     .test_mode (test_mode),
     .gclk      (front_clk)
   );
 
   bmx_clock_gate u_binner_gate (
     .clk       (clk),
-    .enable    (binner_busy),
+    .enable    (binner_busy | in_reset),
     .test_mode (test_mode),
     .gclk      (binner_clk)
   );
 
   bmx_clock_gate u_solver_gate (
     .clk       (clk),
-    .enable    (solver_busy),
+    .enable    (solver_busy | in_reset),
     .test_mode (test_mode),
     .gclk      (solver_clk)
   );
 
   bmx_clock_gate u_regs_gate (
     .clk       (clk),
-    .enable    (regs_busy),
+    .enable    (regs_busy | in_reset),
     .test_mode (test_mode),
     .gclk      (regs_clk)
   );
@@ -385,7 +390,7 @@ module bmx
 
     bmx_clock_gate u_lane_gate (
       .clk       (clk),
-      .enable    (lane_busy[i]),
+      .enable    (lane_busy[i] | in_reset),
       .test_mode (test_mode),
       .gclk      (lane_clk[i])
     );

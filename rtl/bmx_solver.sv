@@ -295,7 +295,11 @@ module bmx_solver
   int                 rows_out;
   logic [47:0]        part_sum;
   logic [47:0]        part_carry;
-  logic signed [47:0] product;
+  logic [26:0]        product_low;
+  logic               product_carry;
+  logic [20:0]        sum_high;
+  logic [20:0]        carry_high;
+  logic [27:0]        product_add;
   logic signed [ACC_BITS-1:0] acc_re;
   logic signed [ACC_BITS-1:0] acc_im;
   logic [26:0]        low_base;
@@ -322,7 +326,10 @@ module bmx_solver
   logic              rss_measure0;
   logic              rss_valid0;
   logic [64:0]       rss_shifted;
-  logic [64:0]       rss_shifted_r;
+  logic [16:0]       rss_low;
+  logic [15:0]       rss_low_r;
+  logic              rss_low_carry;
+  logic [47:0]       rss_high_r;
   rss_dest_t         rss_dest_s;
   logic              rss_track_s;
   logic              rss_measure_s;
@@ -862,12 +869,19 @@ module bmx_solver
     end
   end
 
+  // The final add of the two vectors is split at bit 27 like the accumulator,
+  // so its high half is ready one cycle later, when the accumulator needs it.
+  assign product_add = 28'(prefix_add(64'(part_sum[26:0]), 64'(part_carry[26:0]), 1'b0));
+
   always_ff @(posedge clk) begin
     part_sum   <= tree[0];
     part_carry <= tree[1];
     mul_tag1   <= mul_tag0;
-    product    <= prefix_add(64'(part_sum), 64'(part_carry), 1'b0)[47:0];
-    mul_tag2   <= mul_tag1;
+    product_low   <= product_add[26:0];
+    product_carry <= product_add[27];
+    sum_high      <= part_sum[47:27];
+    carry_high    <= part_carry[47:27];
+    mul_tag2      <= mul_tag1;
   end
 
   // Accumulate, or load 0 or 3 * 2^44, with the product added or subtracted.
@@ -880,7 +894,7 @@ module bmx_solver
     end else begin
       low_base = mul_tag2[0] ? acc_im[26:0] : acc_re[26:0];
     end
-    low_addend = product[26:0] ^ {27{mul_tag2[1]}};
+    low_addend = product_low ^ {27{mul_tag2[1]}};
     low_sum    = 28'(prefix_add(64'(low_base), 64'(low_addend), mul_tag2[1]));
     if (mul_tag3[2]) begin
       high_base = mul_tag3[3] ? 27'(3 << 17) : '0;
@@ -893,7 +907,7 @@ module bmx_solver
 
   always_ff @(posedge clk) begin
     low_carry    <= low_sum[27];
-    product_high <= product[47:27];
+    product_high <= 21'(prefix_add(64'(sum_high), 64'(carry_high), product_carry));
     mul_tag3     <= mul_tag2;
   end
 
@@ -1047,18 +1061,22 @@ module bmx_solver
     end
   end
 
-  // Stage 1: arithmetic shift keeping the rounding bit below the result
+  // Stage 1: arithmetic shift keeping the rounding bit below the result, and
+  // the rounding add on the low half
   assign rss_shifted = 65'($signed({rss_in_r, 1'b0}) >>> rss_shift_r);
+  assign rss_low     = 17'(prefix_add(64'(rss_shifted[16:1]), 64'd0, rss_shifted[0]));
 
   always_ff @(posedge clk) begin
-    rss_shifted_r <= rss_shifted;
+    rss_low_r     <= rss_low[15:0];
+    rss_low_carry <= rss_low[16];
+    rss_high_r    <= rss_shifted[64:17];
     rss_dest_s    <= rss_dest0;
     rss_track_s   <= rss_track0;
     rss_measure_s <= rss_measure0;
   end
 
-  // Stage 2: the rounding add
-  assign rss_round = prefix_add(rss_shifted_r[64:1], 64'd0, rss_shifted_r[0]);
+  // Stage 2: the rounding carry into the high half
+  assign rss_round = {48'(prefix_add(64'(rss_high_r), 64'd0, rss_low_carry)), rss_low_r};
 
   always_ff @(posedge clk) begin
     rss_round_r  <= rss_round;
