@@ -34,10 +34,11 @@ module bmx_cordic (
 
   localparam int ITERATIONS = 16;
 
-  // atan(2^-i) with 2^16 per turn
-  localparam logic [15:0] ANGLE [ITERATIONS] = '{
-    16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326, 16'd163, 16'd81,
-    16'd41,   16'd20,   16'd10,   16'd5,    16'd3,   16'd1,   16'd1,   16'd0
+  // atan(2^-i) with 2^16 per turn, from i = 15 down to 0. The table is one
+  // flat vector because Icarus rejects array parameters.
+  localparam logic [16*ITERATIONS-1:0] ANGLE = {
+    16'd0,  16'd1,   16'd1,   16'd3,   16'd5,    16'd10,   16'd20,   16'd41,
+    16'd81, 16'd163, 16'd326, 16'd651, 16'd1297, 16'd2555, 16'd4836, 16'd8192
   };
 
   // 39797 / 2^18 removes the CORDIC gain, split into two 8-bit halves
@@ -141,7 +142,7 @@ module bmx_cordic (
       if (advance) begin
         stage_x[i+1]     <= descend ? stage_x[i] + y_shifted : stage_x[i] - y_shifted;
         stage_y[i+1]     <= descend ? stage_y[i] - x_shifted : stage_y[i] + x_shifted;
-        stage_z[i+1]     <= descend ? stage_z[i] + ANGLE[i] : stage_z[i] - ANGLE[i];
+        stage_z[i+1]     <= descend ? stage_z[i] + ANGLE[16*i +: 16] : stage_z[i] - ANGLE[16*i +: 16];
         stage_r12[i+1]   <= stage_r12[i];
         stage_flags[i+1] <= stage_flags[i];
       end

@@ -76,17 +76,17 @@ module bmx_sched
     return 7'(cycles - 1);
   endfunction
 
-  typedef logic [6:0] last_table_t [32];
-
-  function automatic last_table_t last_table();
-    last_table_t table_out;
+  // The table is one flat vector, entry k at bits 7k+6:7k, because Icarus
+  // rejects array parameters and functions that return arrays.
+  function automatic logic [32*7-1:0] last_table();
+    logic [32*7-1:0] table_out;
     for (int k = 0; k < 32; k++) begin
-      table_out[k] = last_cycle_of((k < 2) ? 2 : ((k > TERMS_MAX) ? TERMS_MAX : k));
+      table_out[7*k +: 7] = last_cycle_of((k < 2) ? 2 : ((k > TERMS_MAX) ? TERMS_MAX : k));
     end
     return table_out;
   endfunction
 
-  localparam last_table_t LAST_CYCLE = last_table();
+  localparam logic [32*7-1:0] LAST_CYCLE = last_table();
 
   // --------------------------------------------------------------------------
   // Slots
@@ -184,7 +184,7 @@ module bmx_sched
       end else begin
         walk_cycle  <= walk_cycle + 7'd1;
         walk_active <= 1'b1;
-        walk_last   <= (walk_cycle + 7'd1 == LAST_CYCLE[cur_k]);
+        walk_last   <= (walk_cycle + 7'd1 == LAST_CYCLE[7*cur_k +: 7]);
       end
     end
   end
@@ -217,36 +217,36 @@ module bmx_sched
   // Operand mux and bundle register
   // --------------------------------------------------------------------------
 
-  lane_packet_t packet_next[LANES];
   lane_op_t     packet_op  [LANES];
   lane_packet_t packet_body[LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic [23:0] operand_a;
-    logic [23:0] operand_b;
+    logic [23:0]  operand_a;
+    logic [23:0]  operand_b;
+    lane_packet_t packet_next;
 
     assign operand_a = cur_terms[24*lane_i[l][3:0] +: 24];
     // Column K stands for the cross-vector, so b is the response there
     assign operand_b = (lane_j[l] == cur_k) ? cur_y : cur_terms[24*lane_j[l][3:0] +: 24];
 
     always_comb begin
-      packet_next[l]       = access;
-      packet_next[l].op    = OP_IDLE;
-      packet_next[l].rd    = 1'b0;
-      packet_next[l].wr    = 1'b0;
+      packet_next       = access;
+      packet_next.op    = OP_IDLE;
+      packet_next.rd    = 1'b0;
+      packet_next.wr    = 1'b0;
       if (slot_cycle) begin
-        packet_next[l].rd = access.rd;
-        packet_next[l].wr = access.wr;
+        packet_next.rd = access.rd;
+        packet_next.wr = access.wr;
         if (access_to_lanes && access_lane == 2'(l)) begin
-          packet_next[l].op = OP_ACCESS;
+          packet_next.op = OP_ACCESS;
         end
       end else begin
-        packet_next[l].set   = cur_set;
-        packet_next[l].addr  = walk_cycle;
-        packet_next[l].first = cur_first;
-        packet_next[l].data  = {operand_b, operand_a};
+        packet_next.set   = cur_set;
+        packet_next.addr  = walk_cycle;
+        packet_next.first = cur_first;
+        packet_next.data  = {operand_b, operand_a};
         if (issue && lane_valid[l]) begin
-          packet_next[l].op = OP_ACC;
+          packet_next.op = OP_ACC;
         end
       end
     end
@@ -256,12 +256,12 @@ module bmx_sched
       if (!rst_n) begin
         packet_op[l] <= OP_IDLE;
       end else begin
-        packet_op[l] <= packet_next[l].op;
+        packet_op[l] <= packet_next.op;
       end
     end
 
     always_ff @(posedge clk) begin
-      packet_body[l] <= packet_next[l];
+      packet_body[l] <= packet_next;
     end
 
     lane_packet_t packet_out;
@@ -271,8 +271,6 @@ module bmx_sched
       packet_out.op = packet_op[l];
     end
 
-    // The packet struct is one bit narrower than its bundle field, so the
-    // top bit of each field is driven 0.
     assign bundle[PACKET_BITS*l +: PACKET_BITS] = PACKET_BITS'(packet_out);
   end
 

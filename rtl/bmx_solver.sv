@@ -198,6 +198,10 @@ module bmx_solver
     return prefix_add(a, ~b, 1'b1);
   endfunction
 
+  function automatic logic prefix_negative(input logic [63:0] a, input logic [63:0] b);
+    return 1'(prefix_sub(a, b) >> 63);
+  endfunction
+
   // --------------------------------------------------------------------------
   // Declarations
   // --------------------------------------------------------------------------
@@ -382,7 +386,7 @@ module bmx_solver
     case (phase)
       PH_PRED: job = J_PRED;
       PH_PREC: job = J_PREC;
-      PH_COL:  job = (row_i == col_j) ? J_DIAG : J_COL;
+      PH_COL:  job = job_t'((row_i == col_j) ? J_DIAG : J_COL);
       PH_FWD:  job = J_FWD;
       PH_BACK: job = J_BACK;
       default: job = J_OUT;
@@ -419,7 +423,7 @@ module bmx_solver
         if (recip) begin
           after.role = RD_R;
         end else if (first != last) begin
-          after.role  = one ? RD_S : RD_A;
+          after.role  = role_t'(one ? RD_S : RD_A);
           after.index = first;
         end else begin
           after.role = RD_END;
@@ -438,7 +442,7 @@ module bmx_solver
       end
       RD_B, RD_S: begin
         if (now.index + 5'd1 != last) begin
-          after.role  = (now.role == RD_B) ? RD_A : RD_S;
+          after.role  = role_t'((now.role == RD_B) ? RD_A : RD_S);
           after.index = now.index + 5'd1;
         end else begin
           after.role = RD_END;
@@ -596,9 +600,9 @@ module bmx_solver
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_step <= '{role: RD_END, index: 5'd0};
+      issue_step <= step_t'({RD_END, 5'd0});
     end else if (state == ST_SETUP) begin
-      issue_step <= '{role: RD_H, index: 5'd0};
+      issue_step <= step_t'({RD_H, 5'd0});
     end else if (issue_state == IS_IDLE && state == ST_READ && issue_step.role != RD_END) begin
       issue_step <= issue_after;
     end
@@ -663,12 +667,12 @@ module bmx_solver
     if (!rst_n) begin
       ret_valid       <= 1'b0;
       head_im_pending <= 1'b0;
-      take_step       <= '{role: RD_END, index: 5'd0};
+      take_step       <= step_t'({RD_END, 5'd0});
     end else begin
       ret_valid       <= returned;
       head_im_pending <= ret_valid & (ret_role == RD_H) & (job != J_PRED) & (job != J_PREC) & (job != J_OUT);
       if (state == ST_SETUP) begin
-        take_step <= '{role: RD_H, index: 5'd0};
+        take_step <= step_t'({RD_H, 5'd0});
       end else if (returned) begin
         take_step <= take_after;
       end
@@ -724,8 +728,8 @@ module bmx_solver
     if ((ret_valid && (ret_role == RD_B || ret_role == RD_S)) || seq_left != 2'd0) begin
       mul_fire = 1'b1;
       if (pick_single) begin
-        mul_a_sel = pick_index[0] ? MA_RET_IM : MA_RET_RE;
-        mul_b_sel = pick_index[0] ? MB_RET_IM : MB_RET_RE;
+        mul_a_sel = mul_a_t'(pick_index[0] ? MA_RET_IM : MA_RET_RE);
+        mul_b_sel = mul_b_t'(pick_index[0] ? MB_RET_IM : MB_RET_RE);
         mul_neg   = 1'b1;
       end else begin
         case (pick_index)
@@ -767,7 +771,7 @@ module bmx_solver
         end
         ST_NEWTON_MUL: begin
           mul_fire  = 1'b1;
-          mul_a_sel = (newton_step == 2'd0) ? MA_HOLD_IM : MA_HOLD_RE;
+          mul_a_sel = mul_a_t'((newton_step == 2'd0) ? MA_HOLD_IM : MA_HOLD_RE);
           mul_load  = 1'b1;
           mul_three = (newton_step == 2'd1);
           mul_neg   = (newton_step == 2'd1);
@@ -846,7 +850,9 @@ module bmx_solver
 
   // Carry-save tree, 13 rows to 2 in five levels
   always_comb begin
-    tree = booth_rows;
+    for (int row = 0; row < 13; row++) begin
+      tree[row] = booth_rows[row];
+    end
     rows_left = 13;
     for (int level = 0; level < 5; level++) begin
       rows_out = 0;
@@ -1030,7 +1036,7 @@ module bmx_solver
         end
         ST_NEWTON_RSS: begin
           rss_fire  = 1'b1;
-          rss_dest  = (newton_step == 2'd2) ? RD_RECIP : RD_HOLD_RE;
+          rss_dest  = rss_dest_t'((newton_step == 2'd2) ? RD_RECIP : RD_HOLD_RE);
           rss_shift = (newton_step == 2'd1) ? SH_HALF : SH_FRACTION;
         end
         default: begin
@@ -1142,9 +1148,9 @@ module bmx_solver
 
   // Largest excess over 24 bits, and the largest c length, of the substitutions
   assign measure    = 8'(prefix_sub(64'(rss_len_r), 64'(shift_i)));
-  assign over_top   = prefix_sub(64'(top), 64'(measure))[63];
+  assign over_top   = prefix_negative(64'(top), 64'(measure));
   assign over_count = 6'(rss_len_r - 7'd23);
-  assign over_more  = (rss_len_r > 7'd23) & prefix_sub(64'(excess), 64'(over_count))[63];
+  assign over_more  = (rss_len_r > 7'd23) & prefix_negative(64'(excess), 64'(over_count));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1176,9 +1182,9 @@ module bmx_solver
   // Rounded pivot x 4^q against G'_jj 2^(22 - P), with x and G'_jj both in [2^21, 2^23)
   assign pivot_limit = 7'(pivot_r) - 7'd22;
   assign pivot_order = 7'(prefix_add(64'($signed({pivot_q, 1'b0})), 64'($signed(pivot_limit)), 1'b0));
-  assign below_twice = prefix_sub(64'(hold_im), 64'({diagonal, 1'b0}))[63];
-  assign below_once  = prefix_sub(64'(hold_im), 64'(diagonal))[63];
-  assign below_half  = prefix_sub(64'({hold_im, 1'b0}), 64'(diagonal))[63];
+  assign below_twice = prefix_negative(64'(hold_im), 64'({diagonal, 1'b0}));
+  assign below_once  = prefix_negative(64'(hold_im), 64'(diagonal));
+  assign below_half  = prefix_negative(64'({hold_im, 1'b0}), 64'(diagonal));
 
   always_comb begin
     if (pivot_order <= -7'sd2) begin
@@ -1216,7 +1222,7 @@ module bmx_solver
   // --------------------------------------------------------------------------
 
   assign last_term    = (row_i == terms - 5'd1);
-  assign record_short = prefix_sub(64'(count), 64'(k))[63];
+  assign record_short = prefix_negative(64'(count), 64'(k));
 
   // R(i) for the next job's row
   assign row_step = 8'(terms) + 8'd1 - 8'(row_i);
@@ -1334,7 +1340,7 @@ module bmx_solver
 
         // Exponents s_i and the length of c
         ST_PRE_RE: begin
-          state <= (job == J_PREC) ? ST_PRE_IM : ST_PRE_WAIT;
+          state <= state_t'((job == J_PREC) ? ST_PRE_IM : ST_PRE_WAIT);
         end
         ST_PRE_IM: begin
           state <= ST_PRE_WAIT;
@@ -1474,11 +1480,11 @@ module bmx_solver
           case (phase)
             PH_PRED: begin
               row_i <= last_term ? 5'd0 : row_i + 5'd1;
-              phase <= last_term ? PH_PREC : PH_PRED;
+              phase <= phase_t'(last_term ? PH_PREC : PH_PRED);
             end
             PH_PREC: begin
               row_i <= last_term ? 5'd0 : row_i + 5'd1;
-              phase <= last_term ? PH_COL : PH_PREC;
+              phase <= phase_t'(last_term ? PH_COL : PH_PREC);
               if (last_term) begin
                 exp_t <= (top < T_MIN + C_LENGTH) ? T_MIN : 8'(prefix_sub(64'(top), 64'(C_LENGTH)));
               end
@@ -1496,7 +1502,7 @@ module bmx_solver
             end
             PH_FWD: begin
               row_i <= last_term ? terms - 5'd1 : row_i + 5'd1;
-              phase <= last_term ? PH_BACK : PH_FWD;
+              phase <= phase_t'(last_term ? PH_BACK : PH_FWD);
             end
             PH_BACK: begin
               if (row_i != 5'd0) begin

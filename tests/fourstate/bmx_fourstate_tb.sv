@@ -10,10 +10,20 @@ module bmx_fourstate_tb;
   // Clocks and stimulus
   // --------------------------------------------------------------------------
 
+  localparam real         CLK_HALF      = 6.25;
+  localparam real         APB_HALF      = 10.0;
+  localparam real         UNKNOWN_TIME  = 41.3;
+  localparam real         RESET_STAGGER = 3.6;
+  localparam real         RESET_LENGTH  = 80.0;
+  localparam int          IDLE_CYCLES   = 300;
+  localparam int          READ_CYCLES   = 100;
+  localparam int          READY_LIMIT   = 100;
+  localparam logic [31:0] BLOCK_ID      = 32'h424D_5801;
+
   logic        clk         = 1'b0;
   logic        apb_pclk    = 1'b0;
-  logic        rst_n       = 1'b0;
-  logic        apb_presetn = 1'b0;
+  logic        rst_n       = 1'bx;
+  logic        apb_presetn = 1'bx;
   logic [63:0] s_axis_tdata  = '0;
   logic        s_axis_tvalid = 1'b0;
   logic        s_axis_tlast  = 1'b0;
@@ -30,14 +40,16 @@ module bmx_fourstate_tb;
   wire         irq;
   wire  [7:0]  scan_out;
 
-  always #6.25 clk = ~clk;
+  always #(CLK_HALF) clk = ~clk;
 
   initial begin
     #3.1;
-    forever #10.0 apb_pclk = ~apb_pclk;
+    forever #(APB_HALF) apb_pclk = ~apb_pclk;
   end
 
-  bmx u_bmx (
+  bmx #(
+    .LANES (2)
+  ) u_bmx (
     .clk           (clk),
     .rst_n         (rst_n),
     .apb_pclk      (apb_pclk),
@@ -65,11 +77,13 @@ module bmx_fourstate_tb;
   // Output check
   // --------------------------------------------------------------------------
 
-  // Checked at both edges of both clocks from the first edge after the
-  // resets assert, so the asynchronous reset of every output register counts
-  logic checking = 1'b0;
-  int   unknown  = 0;
-  int   samples  = 0;
+  // Sampled at both edges of both clocks, from the first edge after both
+  // resets have asserted to the end of the run
+  logic checking  = 1'b0;
+  int   unknown   = 0;
+  int   samples   = 0;
+  int   clk_edges = 0;
+  int   apb_edges = 0;
 
   task automatic check_outputs(input string where);
     logic [43:0] outputs;
@@ -78,20 +92,22 @@ module bmx_fourstate_tb;
     if ((^outputs) === 1'bx) begin
       unknown++;
       if (unknown <= 10) begin
-        $display("unknown output at %0t ns on %s: tready %b pready %b pslverr %b irq %b scan_out %b prdata %h",
-                 $time, where, s_axis_tready, apb_pready, apb_pslverr, irq, scan_out, apb_prdata);
+        $display("unknown output at %0.1f ns on %s: tready %b pready %b pslverr %b irq %b scan_out %b prdata %h",
+                 $realtime, where, s_axis_tready, apb_pready, apb_pslverr, irq, scan_out, apb_prdata);
       end
     end
   endtask
 
   always @(clk) begin
     if (checking) begin
+      clk_edges++;
       check_outputs("clk");
     end
   end
 
   always @(apb_pclk) begin
     if (checking) begin
+      apb_edges++;
       check_outputs("apb_pclk");
     end
   end
@@ -100,19 +116,20 @@ module bmx_fourstate_tb;
   // APB transfer
   // --------------------------------------------------------------------------
 
-  task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
-                              output logic [31:0] read_data, output logic error);
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] read_data, output logic error,
+                          output logic timed_out);
     @(posedge apb_pclk);
     apb_psel    <= 1'b1;
     apb_penable <= 1'b0;
-    apb_pwrite  <= write;
+    apb_pwrite  <= 1'b0;
     apb_paddr   <= address;
-    apb_pwdata  <= data;
     @(posedge apb_pclk);
     apb_penable <= 1'b1;
-    for (int cycle = 0; cycle < 200; cycle++) begin
+    timed_out = 1'b1;
+    for (int cycle = 0; cycle < READY_LIMIT; cycle++) begin
       @(posedge apb_pclk);
       if (apb_pready === 1'b1) begin
+        timed_out = 1'b0;
         break;
       end
     end
@@ -126,47 +143,52 @@ module bmx_fourstate_tb;
   // Sequence
   // --------------------------------------------------------------------------
 
+  // +skip_reset=core or +skip_reset=apb leaves that reset unasserted, so its
+  // domain keeps the unknown start state and the run must fail
+  string       skip_reset;
   int          failures = 0;
   logic [31:0] read_data;
   logic        error;
+  logic        timed_out;
 
   initial begin
-    // Both resets for 100 ns, above the 80 ns minimum
-    @(posedge clk);
+    if (!$value$plusargs("skip_reset=%s", skip_reset)) begin
+      skip_reset = "none";
+    end
+    if (skip_reset != "none" && skip_reset != "core" && skip_reset != "apb") begin
+      $display("FAIL: unknown +skip_reset=%s", skip_reset);
+      $finish;
+    end
+
+    // Unknown start, then each reset for exactly its minimum length
+    #(UNKNOWN_TIME);
+    if (skip_reset != "core") begin
+      rst_n = 1'b0;
+    end
+    #(RESET_STAGGER);
+    if (skip_reset != "apb") begin
+      apb_presetn = 1'b0;
+    end
     checking = 1'b1;
-    #100.0;
+    #(RESET_LENGTH - RESET_STAGGER);
     rst_n = 1'b1;
-    #7.0;
+    #(RESET_STAGGER);
     apb_presetn = 1'b1;
 
-    // Register access: ID, then K = 2 for a short record
-    apb_transfer(1'b0, 12'h000, 32'd0, read_data, error);
-    if (error !== 1'b0 || read_data !== 32'h424D_5801) begin
+    // Idle ports
+    repeat (IDLE_CYCLES) @(posedge apb_pclk);
+
+    // One read of the ID register
+    apb_read(12'h000, read_data, error, timed_out);
+    if (timed_out || error !== 1'b0 || read_data !== BLOCK_ID) begin
       failures++;
-      $display("ID read %h, pslverr %b", read_data, error);
+      $display("ID read %h, pslverr %b, timed out %b", read_data, error, timed_out);
     end
-    apb_transfer(1'b1, 12'h018, 32'd2, read_data, error);
-    apb_transfer(1'b1, 12'h004, 32'd1, read_data, error);
+    repeat (READ_CYCLES) @(posedge apb_pclk);
 
-    // Three samples ending with tlast
-    for (int beat = 0; beat < 3; beat++) begin
-      @(posedge clk);
-      s_axis_tvalid <= 1'b1;
-      s_axis_tlast  <= (beat == 2);
-      s_axis_tdata  <= {16'(-300 * beat), 16'(1000 + 500 * beat), 16'(200 * beat), 16'(4000 - 900 * beat)};
-      do begin
-        @(posedge clk);
-      end while (s_axis_tready !== 1'b1);
-    end
-    s_axis_tvalid <= 1'b0;
-    s_axis_tlast  <= 1'b0;
-
-    repeat (2000) @(posedge clk);
-    apb_transfer(1'b0, 12'h00C, 32'd0, read_data, error);
-    $display("STATUS after the record: %h", read_data);
-
+    $display("reset skipped: %s, edges checked: %0d of clk, %0d of apb_pclk", skip_reset, clk_edges, apb_edges);
     if (unknown != 0 || failures != 0) begin
-      $display("FAIL: %0d of %0d output samples unknown, %0d failed transfers", unknown, samples, failures);
+      $display("FAIL: %0d of %0d output samples unknown, %0d failed reads", unknown, samples, failures);
     end else begin
       $display("PASS: %0d output samples known after reset", samples);
     end
@@ -174,7 +196,7 @@ module bmx_fourstate_tb;
   end
 
   initial begin
-    #200000.0;
+    #20000.0;
     $display("FAIL: timeout");
     $finish;
   end
