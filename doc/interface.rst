@@ -301,8 +301,9 @@ Code   State    Meaning
 A record starts in the FREE set with the lower number, when its first
 beat is accepted. The set becomes FULL once the last sample's updates are
 written. With CTRL.AUTO_SOLVE at 1 a FULL set goes to SOLVE as soon as the
-solver is idle. With AUTO_SOLVE at 0 it goes to HELD. CTRL.AUTO_SOLVE is
-read when the set becomes FULL.
+solver is idle. With AUTO_SOLVE at 0 it goes to HELD. A FULL set that
+waits for the solver follows the current value of CTRL.AUTO_SOLVE, so a
+write of 0 moves it to HELD at once.
 
 A CMD write with SOLVE moves the named set from HELD to SOLVE once the
 solver is idle, and with RELEASE from HELD to FREE. Either command on a set

@@ -123,10 +123,12 @@ module bmx
   logic [31:0] ack_rdata;
   logic        ack_err;
 
+  // The bridge takes the core reset from the pin through its own
+  // synchronizer, so its release does not wait for the core's synchronizer.
   bmx_apb_bridge u_apb_bridge (
     .apb_pclk    (apb_pclk),
     .apb_rst_n   (apb_rst_n),
-    .core_rst_n  (core_rst_n),
+    .core_rst_n  (rst_n),
     .test_mode   (test_mode),
     .apb_paddr   (apb_paddr),
     .apb_psel    (apb_psel),

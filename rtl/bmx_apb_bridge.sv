@@ -28,17 +28,20 @@ module bmx_apb_bridge (
   input  logic        ack_err
 );
 
-  logic core_running;
-  logic ack_sync;
-  logic active;
-  logic start;
+  logic        core_running;
+  logic        ack_sync;
+  logic        active;
+  logic        start;
+  logic        abort;
+  logic        response_ready;
+  logic        response_error;
+  logic [31:0] response_data;
 
   // --------------------------------------------------------------------------
   // Synchronizers
   // --------------------------------------------------------------------------
 
-  // The core reset reaches the bridge at once and is released two apb_pclk
-  // edges after the core itself, so a transfer never waits on a core in reset.
+  // Low at once with the core reset, high two apb_pclk edges after it ends
   bmx_reset_sync u_core_reset_sync (
     .clk       (apb_pclk),
     .rst_in_n  (core_rst_n),
@@ -76,41 +79,60 @@ module bmx_apb_bridge (
   end
 
   // --------------------------------------------------------------------------
+  // Core reset during a transfer
+  // --------------------------------------------------------------------------
+
+  // The core reset asserts at any time, so exactly one flop samples it while
+  // a transfer is open. The response then comes from that flop alone, and a
+  // late assertion gives either a clean error or a clean normal response.
+  always_ff @(posedge apb_pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      abort <= 1'b0;
+    end else begin
+      abort <= active & ~abort & ~core_running;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Transfer control
   // --------------------------------------------------------------------------
 
+  // A request rises only while core_running is high, whose release is
+  // synchronous, so no request of a refused transfer outlives the core reset.
   always_ff @(posedge apb_pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
-      active      <= 1'b0;
-      req         <= 1'b0;
-      apb_pready  <= 1'b0;
-      apb_pslverr <= 1'b0;
-      apb_prdata  <= '0;
+      active         <= 1'b0;
+      req            <= 1'b0;
+      response_ready <= 1'b0;
+      response_error <= 1'b0;
+      response_data  <= '0;
     end else begin
-      apb_pready  <= 1'b0;
-      apb_pslverr <= 1'b0;
+      response_ready <= 1'b0;
+      response_error <= 1'b0;
       if (start) begin
         active <= 1'b1;
       end
-      if (active) begin
-        if (!core_running) begin
-          active      <= 1'b0;
-          req         <= 1'b0;
-          apb_pready  <= 1'b1;
-          apb_pslverr <= 1'b1;
-          apb_prdata  <= '0;
-        end else if (req && ack_sync) begin
-          active      <= 1'b0;
-          req         <= 1'b0;
-          apb_pready  <= 1'b1;
-          apb_pslverr <= ack_err;
-          apb_prdata  <= ack_err ? 32'd0 : ack_rdata;
-        end else if (!req && !ack_sync) begin
+      if (abort) begin
+        active <= 1'b0;
+        req    <= 1'b0;
+      end else if (active) begin
+        if (req && ack_sync) begin
+          active         <= 1'b0;
+          req            <= 1'b0;
+          response_ready <= 1'b1;
+          response_error <= ack_err;
+          response_data  <= ack_err ? 32'd0 : ack_rdata;
+        end else if (!req && !ack_sync && core_running) begin
           req <= 1'b1;
         end
       end
     end
   end
+
+  // Response
+  assign apb_pready  = response_ready | abort;
+  assign apb_pslverr = response_error | abort;
+  assign apb_prdata  = abort ? 32'd0 : response_data;
 
   // Byte lanes and the access phase flag are not needed
   logic [2:0] unused_inputs;

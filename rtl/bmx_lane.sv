@@ -71,15 +71,6 @@ module bmx_lane
     assign bundle_out = '0;
   end
 
-  // A packet fills the low bits of its slot, and the bits above it are not
-  // carried.
-  if (PACKET_BITS > STRUCT_BITS) begin : g_spare
-    logic [PACKETS-1:0][PACKET_BITS-STRUCT_BITS-1:0] spare_unused;
-    for (genvar p = 0; p < PACKETS; p++) begin : g_packet
-      assign spare_unused[p] = bundle_in[p*PACKET_BITS+STRUCT_BITS +: PACKET_BITS-STRUCT_BITS];
-    end
-  end
-
   // --------------------------------------------------------------------------
   // Tile
   // --------------------------------------------------------------------------

@@ -1529,6 +1529,6 @@ module bmx_solver
     end
   end
 
-  assign busy = start | (state != ST_IDLE);
+  assign busy = start | done | (state != ST_IDLE);
 
 endmodule
