@@ -30,8 +30,21 @@
     "files": ["tb/bmx_tb.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=smoke"]
+    "seconds": 25,
+    "plusargs": [
+      "+test=workload",
+      "+test=cases +case=k16_auto,k2_held,k7_custom +seed=11",
+      "+test=cases +case=back_to_back,singular,pa_recover +seed=12",
+      "+test=cases +case=length +seed=13",
+      "+test=cases +case=binner +seed=14 +apb_period_ps=20300",
+      "+test=reset_core +seed=21",
+      "+test=reset_apb +seed=22 +apb_period_ps=20400",
+      "+test=reset_both +seed=23 +apb_period_ps=19700",
+      "+test=pacing_k2 +seed=31",
+      "+test=pacing_k4 +seed=32 +apb_period_ps=20200",
+      "+test=bin_clear +seed=41",
+      "+test=ordering +seed=51"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/bmx_model.py",
