@@ -515,7 +515,10 @@ low-power-flow and probe cells.
 Every flop except the first stages of the reset synchronizers is a scan
 flop. The flops form eight chains whose lengths differ by one at most.
 Every flop is clocked on the rising edge, so a chain needs a lockup latch
-only where it passes from one clock domain to the other.
+only where it passes from one clock domain to the other. A chain that
+mixed edges would shift a falling-edge flop's bit one cycle early and
+lose the bit of the flop ahead of it, so the scan shift simulation checks
+that each chain's delay in cycles equals its number of flops.
 
 11. Sizes and budgets
 =====================
@@ -541,3 +544,36 @@ capture registers. The kit's 100 C characterization of this organization
 gives an access time of 5.9 to 7.8 ns, which is more than the half period
 allows, so a read at that corner would be late. This is an open item,
 whose fix is a shorter high phase of the read clock.
+
+12. Verification plan
+=====================
+
+The reference model (model/) implements the interface specification and
+the solver arithmetic of section 7.1 in Python, and generates the
+testbench's cases. The self-checking testbench is written from the
+specification. Its runs are listed below, each checked exactly against
+the model or against its own implementation of the specification's
+arithmetic.
+
+=====================  =====================================================
+Run                    Content
+=====================  =====================================================
+workload               K = 16 records back to back, throughput with the
+                       solver idle and busy, activity for power
+cases (three runs)     model cases: K = 16, K = 2 held, K = 7 custom terms,
+                       back-to-back records, singular records, PA recovery
+cases, length          records of exactly 32,768 samples and longer
+cases, binner          saturation, reference phase near 180 degrees
+reset_core             core reset swept over the cycles of an APB transfer
+reset_apb              APB reset swept likewise
+reset_both             both resets together from a random state
+pacing_k2, pacing_k4   solver start and APB slots in mid-record
+bin_clear              binner clear in mid-traffic on the busiest bin
+ordering               the ordering cases of the interface, section 5.6
+=====================  =====================================================
+
+Further checks are the four-state reset simulation in Icarus
+(tests/fourstate/), the sign-off command's coverage and mutant checks, and,
+once the chains are stitched, a scan shift simulation of every chain on
+the final netlist.
+

@@ -1,0 +1,17 @@
+# ============================================================================
+# global.tcl : timing-driven global placement
+# ============================================================================
+
+source flow/setup.tcl
+
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# Buffers from timing-driven placement join the supply nets
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+write_db $::env(OUTPUT)

@@ -1,0 +1,25 @@
+# ============================================================================
+# picture.tcl : DEF for the layout picture, without taps
+# ============================================================================
+
+read_db $::env(INPUT)
+
+# klayout draws no outline for a standard cell from the kit's LEF, so each
+# placed cell but the taps is written as a blockage of its size. Taps fill
+# every row evenly and would hide the logic. This session saves no database.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSystemReserved]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced]} continue
+  if {[$master getType] ne "CORE_WELLTAP"} {
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  odb::dbInst_destroy $inst
+}
+write_def $::env(OUTPUT)

@@ -1,0 +1,61 @@
+# ============================================================================
+# setup.tcl : corners, views and settings shared by every stage
+# ============================================================================
+
+set_thread_count $::env(THREADS)
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# The SRAM has a typical view only, so it stands in at both corners and
+# every figure through a macro is an estimate.
+define_corners ss_100C_1v60 ff_n40C_1v95
+read_liberty -corner ss_100C_1v60 $::env(LIB_SLOW)
+read_liberty -corner ff_n40C_1v95 $::env(LIB_FAST)
+read_liberty -corner ss_100C_1v60 $::env(SRAM_LIB)
+read_liberty -corner ff_n40C_1v95 $::env(SRAM_LIB)
+
+# ----------------------------------------------------------------------------
+# Database and constraints
+# ----------------------------------------------------------------------------
+
+read_db $::env(INPUT)
+if {[info exists ::env(SDC)]} {
+  read_sdc $::env(SDC)
+}
+
+# ----------------------------------------------------------------------------
+# Approved cells
+# ----------------------------------------------------------------------------
+
+set dont_use {}
+set list_file [open $::env(DONT_USE_FILE)]
+foreach line [split [read $list_file] "\n"] {
+  if {[string match "#*" $line] || [string trim $line] eq ""} continue
+  lappend dont_use [lindex $line 0]
+}
+close $list_file
+if {[llength $dont_use] < 50} {
+  error "setup: $::env(DONT_USE_FILE) names only [llength $dont_use] cells"
+}
+set_dont_use $dont_use
+
+# ----------------------------------------------------------------------------
+# Parasitics and layers
+# ----------------------------------------------------------------------------
+
+# Per-layer RC for estimates before extraction, pF and kohm per um
+set_layer_rc -layer li1  -capacitance 1.499e-04 -resistance 7.176e-02
+set_layer_rc -layer met1 -capacitance 1.724e-04 -resistance 8.929e-04
+set_layer_rc -layer met2 -capacitance 1.362e-04 -resistance 8.929e-04
+set_layer_rc -layer met3 -capacitance 2.150e-04 -resistance 1.567e-04
+set_layer_rc -layer met4 -capacitance 1.481e-04 -resistance 1.567e-04
+set_layer_rc -layer met5 -capacitance 1.541e-04 -resistance 1.781e-05
+set_wire_rc -signal -layer met2
+set_wire_rc -clock  -layer met3
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# conb_1 beside some cells breaks npc.2 in the kit's rules
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -1,0 +1,11 @@
+strash
+dc2
+&get -n
+&st
+&dch -f
+&nf {D}
+&put
+buffer
+upsize {D}
+dnsize {D}
+stime -p
