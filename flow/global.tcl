@@ -4,7 +4,6 @@
 
 source flow/setup.tcl
 
-
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # Buffers from timing-driven placement join the supply nets

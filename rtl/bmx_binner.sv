@@ -161,16 +161,33 @@ module bmx_binner (
   logic        saturate;
   logic [31:0] result;
 
-  // Youngest matching write wins: sum register, then history 0 to 2.
+  // Forward select, one stage early
+  //
+  // As in the lanes, the writes to compare with are known a cycle ahead, so
+  // the address compares are registered and the add stage keeps a one-hot
+  // mux. Youngest match wins: sum register, then history.
+  logic [3:0] match_next;
+  logic [3:0] select_q;
+
   always_comb begin
-    forward = retime_q;
-    for (int h = 2; h >= 0; h--) begin
-      if (history_valid[h] && history_addr[h] == addr_q[3]) begin
-        forward = history_data[h];
-      end
-    end
-    if (sum_valid && sum_addr == addr_q[3]) begin
-      forward = sum;
+    match_next[0] = upd_q[3] && addr_q[3] == addr_q[2];
+    match_next[1] = sum_valid && sum_addr == addr_q[2];
+    match_next[2] = history_valid[0] && history_addr[0] == addr_q[2];
+    match_next[3] = history_valid[1] && history_addr[1] == addr_q[2];
+  end
+
+  always_ff @(posedge clk) begin
+    select_q[0] <= match_next[0];
+    select_q[1] <= match_next[1] && !match_next[0];
+    select_q[2] <= match_next[2] && !(|match_next[1:0]);
+    select_q[3] <= match_next[3] && !(|match_next[2:0]);
+  end
+
+  always_comb begin
+    forward = retime_q & {32{~|select_q}};
+    forward = forward | (sum & {32{select_q[0]}});
+    for (int h = 0; h < 3; h++) begin
+      forward = forward | (history_data[h] & {32{select_q[h+1]}});
     end
   end
 

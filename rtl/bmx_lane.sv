@@ -250,16 +250,33 @@ module bmx_lane
   logic [SUM_BITS-1:0]   sum_re;
   logic [SUM_BITS-1:0]   sum_im;
 
-  // Youngest matching write wins: sum register, then history 0 to 2.
+  // Forward select, one stage early
+  //
+  // The writes that the read will be compared with are known one cycle
+  // ahead, so the address compares are registered and the add stage keeps
+  // only a one-hot mux. Youngest match wins: sum register, then history.
+  logic [3:0] match_next;
+  logic [3:0] select_q;
+
   always_comb begin
-    forward = retime_q;
-    for (int h = 2; h >= 0; h--) begin
-      if (history_valid[h] && history_addr[h] == raddr_q[3]) begin
-        forward = history_data[h];
-      end
-    end
-    if (sum_valid && sum_addr == raddr_q[3]) begin
-      forward = sum;
+    match_next[0] = (acc_q[3] || write_q[3]) && waddr_q[3] == raddr_q[2];
+    match_next[1] = sum_valid && sum_addr == raddr_q[2];
+    match_next[2] = history_valid[0] && history_addr[0] == raddr_q[2];
+    match_next[3] = history_valid[1] && history_addr[1] == raddr_q[2];
+  end
+
+  always_ff @(posedge clk) begin
+    select_q[0] <= match_next[0];
+    select_q[1] <= match_next[1] && !match_next[0];
+    select_q[2] <= match_next[2] && !(|match_next[1:0]);
+    select_q[3] <= match_next[3] && !(|match_next[2:0]);
+  end
+
+  always_comb begin
+    forward = retime_q & {2*SUM_BITS{~|select_q}};
+    forward = forward | (sum & {2*SUM_BITS{select_q[0]}});
+    for (int h = 0; h < 3; h++) begin
+      forward = forward | (history_data[h] & {2*SUM_BITS{select_q[h+1]}});
     end
   end
 
