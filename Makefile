@@ -105,7 +105,8 @@ export KEEPOUT_SHARE
 # ----------------------------------------------------------------------------
 
 .PHONY: all cells views synth floorplan grid taps scan global repair place picture ci \
-        check_floorplan cells_bad clean_flow FORCE
+        check_floorplan cells_bad clean_flow flow_checks model_test fourstate function early \
+        cell_count FORCE
 FORCE:
 
 all: place
@@ -232,9 +233,40 @@ check_floorplan: $(CHECK_ODB) $(FLOORPLAN_ODB)
 	INPUT=$(CHECK_ODB) $(PYROAD) scripts/check_floorplan.py 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # CI: through global placement, then constraints, macros, supplies and floorplan
-ci: cells_bad $(FLOW)/3_1_global.odb | $(REPORTS)
+flow_checks: cells_bad $(FLOW)/3_1_global.odb | $(REPORTS)
 	INPUT=$(FLOW)/3_1_global.odb $(OPENROAD) flow/ci_checks.tcl 2>&1 | tee $(LOGS)/ci_checks.log
 	$(MAKE) --no-print-directory check_floorplan CHECK_ODB=$(FLOW)/3_1_global.odb KEEPOUT_SHARE=0.5
+
+# ----------------------------------------------------------------------------
+# Function and sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF := signoff run signoff/bmx.toml -j $(THREADS)
+
+model_test:
+	python3 -m pytest model -q -p no:cacheprovider
+
+fourstate:
+	tests/fourstate/run.sh
+
+function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+early: $(FLOW)/3_1_global.odb
+	$(SIGNOFF) --early $(FLOW)/3_1_global.odb --out build/signoff/early
+
+ci: model_test fourstate function flow_checks early
+
+# ----------------------------------------------------------------------------
+# Cell count that sets LANES
+# ----------------------------------------------------------------------------
+
+cell_count: $(FLOW)/rtl.f $(CELLS)/approved.txt | $(LOGS)
+	for lanes in 2 3; do \
+	  LANES=$$lanes CELL_LIB=$(CELLS)/approved_ss_100C_1v60.lib RTL_LIST=$(FLOW)/rtl.f \
+	  OUTPUT=$(FLOW)/cell_count_$$lanes.stat yosys -q -l $(LOGS)/cell_count_$$lanes.log -c flow/count_cells.tcl; \
+	  grep -m1 "cells$$" $(FLOW)/cell_count_$$lanes.stat | sed "s/^/LANES $$lanes: /"; \
+	done
 
 clean_flow:
 	rm -rf $(FLOW)

@@ -38,9 +38,11 @@ rename -wire -suffix _reg t:$_SDFF*_ t:$_DFFE*_
 dfflibmap -liberty build/cells/approved_ss_100C_1v60.lib -dont_use *__edf*
 opt_clean
 
-# Delay-driven mapping at the core period. The stock scripts start with
-# SAT sweeping (&fraig), which does not finish on wide multipliers.
-abc -D 12500 -script flow/synth.abc -constr flow/synth_abc.constr -liberty build/cells/approved_ss_100C_1v60.lib
+# Delay-driven mapping. The target is 9 ns, not the 12.5 ns period, to
+# leave room for wires, derate, setup and clock-to-output that ABC does not
+# see. The stock scripts start with SAT sweeping (&fraig), which does not
+# finish on wide multipliers.
+abc -D 9000 -script flow/synth.abc -constr flow/synth_abc.constr -liberty build/cells/approved_ss_100C_1v60.lib
 opt_clean
 
 hilomap -singleton -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
