@@ -139,14 +139,16 @@ module bmx_regs
   // Access decode
   // --------------------------------------------------------------------------
 
-  typedef enum logic [1:0] {
-    ACCESS_IDLE  = 2'd0,
-    ACCESS_SETUP = 2'd1,
-    ACCESS_GRANT = 2'd2,
-    ACCESS_DATA  = 2'd3
+  typedef enum logic [2:0] {
+    ACCESS_IDLE   = 3'd0,
+    ACCESS_DECODE = 3'd1,
+    ACCESS_SETUP  = 3'd2,
+    ACCESS_GRANT  = 3'd3,
+    ACCESS_DATA   = 3'd4
   } access_state_t;
 
   access_state_t access_state;
+  logic          start;
   logic          accept;
 
   logic          in_control;
@@ -160,22 +162,56 @@ module bmx_regs
   logic [9:0]    window_sums;
   logic          window_held;
 
-  assign accept = req & ~ack & (access_state == ACCESS_IDLE);
+  // The address is decoded in the cycle after the request is seen and the
+  // access is made in the next one. This keeps the bridge's held registers
+  // off the read multiplexer, and their bound of one core period is met.
+  assign start  = req & ~ack & (access_state == ACCESS_IDLE);
+  assign accept = req & (access_state == ACCESS_DECODE);
 
-  assign in_control  = req_addr < WORD_COEF;
-  assign in_coef     = (req_addr >= WORD_COEF) & (req_addr < WORD_BINNER);
-  assign in_binner   = (req_addr >= WORD_BINNER) & (req_addr < WORD_GAP);
-  assign in_window   = (req_addr >= WORD_WINDOW) & (req_addr < WORD_END);
-  assign reg_index   = req_addr[5:0];
-  assign coef_term   = req_addr[5:2];
-  assign binner_word = 8'(req_addr - WORD_BINNER);
-  assign sum_index   = 8'(req_addr[9:2] - WORD_WINDOW[9:2]);
+  // Address decode, registered
+  logic       in_control_r;
+  logic       in_coef_r;
+  logic       in_binner_r;
+  logic       in_window_r;
+  logic       in_sums_r;
+  logic [1:0] word_r;
+  logic       write_r;
+  logic       range_error;
+  logic       range_error_r;
 
-  // U(K) = K(K+3)/2 sums in the set that the window reads
+  always_ff @(posedge clk) begin
+    if (start) begin
+      in_control_r  <= req_addr < WORD_COEF;
+      in_coef_r     <= (req_addr >= WORD_COEF) & (req_addr < WORD_BINNER);
+      in_binner_r   <= (req_addr >= WORD_BINNER) & (req_addr < WORD_GAP);
+      in_window_r   <= (req_addr >= WORD_WINDOW) & (req_addr < WORD_END);
+      in_sums_r     <= {2'b00, 8'(req_addr[9:2] - WORD_WINDOW[9:2])} < window_sums;
+      reg_index     <= req_addr[5:0];
+      binner_word   <= 8'(req_addr - WORD_BINNER);
+      sum_index     <= 8'(req_addr[9:2] - WORD_WINDOW[9:2]);
+      word_r        <= req_addr[1:0];
+      write_r       <= req_write;
+      range_error_r <= range_error;
+    end
+  end
+
+  assign in_control = in_control_r;
+  assign in_coef    = in_coef_r;
+  assign in_binner  = in_binner_r;
+  assign in_window  = in_window_r;
+  assign coef_term  = reg_index[5:2];
+
+  // U(K) = K(K+3)/2 sums in the set that the window reads. It is registered
+  // every cycle, since K and WINDOW_SET cannot change between a request and
+  // its decode.
   logic [9:0] window_k;
 
-  assign window_k    = 10'(set_k[window_set]);
-  assign window_sums = (window_k * (window_k + 10'd3)) >> 1;
+  assign window_k = 10'(set_k[window_set]);
+
+  always_ff @(posedge clk) begin
+    window_sums <= (window_k * (window_k + 10'd3)) >> 1;
+  end
+
   assign window_held = set_state[window_set] == SET_HELD;
 
   // --------------------------------------------------------------------------
@@ -187,7 +223,6 @@ module bmx_regs
   logic        control_writable;
   logic [31:0] coef_value;
   logic [31:0] status_value;
-  logic        range_error;
   logic        slot_read;
   logic [31:0] access_value;
   logic        access_error;
@@ -278,7 +313,7 @@ module bmx_regs
   always_comb begin
     coef_value = '0;
     if ({1'b0, coef_term} < coef_k) begin
-      case (req_addr[1:0])
+      case (word_r)
         2'd0:    coef_value = 32'(signed'(coef_re_file[coef_term]));
         2'd1:    coef_value = 32'(signed'(coef_im_file[coef_term]));
         2'd2:    coef_value = 32'(signed'(coef_exp_file[coef_term]));
@@ -289,7 +324,7 @@ module bmx_regs
 
   always_comb begin
     range_error = 1'b0;
-    case (reg_index)
+    case (req_addr[5:0])
       REG_NTERMS: range_error = (req_wdata[4:0] < 5'd2) | (req_wdata[4:0] > 5'd16);
       REG_PIVOT:  range_error = (req_wdata[4:0] < 5'd1) | (req_wdata[4:0] > 5'd30);
       REG_CMD:    range_error = (req_wdata[0] & req_wdata[1]) | (req_wdata[0] & req_wdata[2])
@@ -300,14 +335,13 @@ module bmx_regs
 
   // Window and binner reads wait for a slot, every other access completes
   // in its accept cycle
-  assign slot_read = ~req_write & ((in_window & window_held & ({2'b00, sum_index} < window_sums))
-                                     | in_binner);
+  assign slot_read = ~write_r & ((in_window & window_held & in_sums_r) | in_binner);
 
   always_comb begin
     access_value = '0;
     access_error = 1'b0;
-    if (req_write) begin
-      access_error = ~in_control | ~control_writable | range_error;
+    if (write_r) begin
+      access_error = ~in_control | ~control_writable | range_error_r;
     end else if (in_control) begin
       access_value = control_value;
       access_error = ~control_mapped;
@@ -330,7 +364,7 @@ module bmx_regs
   logic cmd_clear;
   logic cmd_set;
 
-  assign write_ok    = accept & req_write & ~access_error;
+  assign write_ok    = accept & write_r & ~access_error;
   assign cmd_solve   = write_ok & (reg_index == REG_CMD) & req_wdata[0];
   assign cmd_release = write_ok & (reg_index == REG_CMD) & req_wdata[1];
   assign cmd_clear   = write_ok & (reg_index == REG_CMD) & req_wdata[2];
@@ -417,12 +451,18 @@ module bmx_regs
       case (access_state)
         ACCESS_IDLE: begin
           dropped <= 1'b0;
-          if (accept) begin
-            if (slot_read) begin
-              access_state <= ACCESS_SETUP;
-            end else begin
-              ack <= 1'b1;
-            end
+          if (start) begin
+            access_state <= ACCESS_DECODE;
+          end
+        end
+        ACCESS_DECODE: begin
+          if (!accept) begin
+            access_state <= ACCESS_IDLE;
+          end else if (slot_read) begin
+            access_state <= ACCESS_SETUP;
+          end else begin
+            access_state <= ACCESS_IDLE;
+            ack          <= 1'b1;
           end
         end
         ACCESS_SETUP: begin
@@ -468,7 +508,7 @@ module bmx_regs
       apb_target   <= in_binner;
       apb_set      <= window_set;
       access_index <= in_binner ? binner_word : sum_index;
-      access_word  <= req_addr[1:0];
+      access_word  <= word_r;
     end
     if (access_state == ACCESS_SETUP) begin
       if (apb_target) begin

@@ -301,9 +301,14 @@ module bmx_solver
   logic [47:0]        part_carry;
   logic [26:0]        product_low;
   logic               product_carry;
-  logic [20:0]        sum_high;
-  logic [20:0]        carry_high;
+  logic [20:0]        high_without_carry;
+  logic [20:0]        high_with_carry;
+  logic [14:0]        product_base;
+  logic [13:0]        product_upper0;
+  logic [13:0]        product_upper1;
   logic [27:0]        product_add;
+  logic [20:0]        product_high0;
+  logic [20:0]        product_high1;
   logic signed [ACC_BITS-1:0] acc_re;
   logic signed [ACC_BITS-1:0] acc_im;
   logic [26:0]        low_base;
@@ -330,10 +335,15 @@ module bmx_solver
   logic              rss_measure0;
   logic              rss_valid0;
   logic [64:0]       rss_shifted;
-  logic [16:0]       rss_low;
-  logic [15:0]       rss_low_r;
+  logic [64:0]       rss_shifted_r;
+  rss_dest_t         rss_dest_h;
+  logic              rss_track_h;
+  logic              rss_measure_h;
+  logic              rss_valid_h;
+  logic [32:0]       rss_low;
+  logic [31:0]       rss_low_r;
   logic              rss_low_carry;
-  logic [47:0]       rss_high_r;
+  logic [31:0]       rss_high_r;
   rss_dest_t         rss_dest_s;
   logic              rss_track_s;
   logic              rss_measure_s;
@@ -875,9 +885,18 @@ module bmx_solver
     end
   end
 
-  // The final add of the two vectors is split at bit 27 like the accumulator,
-  // so its high half is ready one cycle later, when the accumulator needs it.
-  assign product_add = 28'(prefix_add(64'(part_sum[26:0]), 64'(part_carry[26:0]), 1'b0));
+  // The final add of the two vectors is split at bit 27 like the accumulator.
+  // Both halves are carry-select adds, because abc maps a plain add of this
+  // width to a ripple chain that misses the period once placed. The high half
+  // is selected by the registered carry in the next cycle, when the
+  // accumulator needs it.
+  assign product_base   = 15'(prefix_add(64'(part_sum[13:0]), 64'(part_carry[13:0]), 1'b0));
+  assign product_upper0 = 14'(prefix_add(64'(part_sum[26:14]), 64'(part_carry[26:14]), 1'b0));
+  assign product_upper1 = 14'(prefix_add(64'(part_sum[26:14]), 64'(part_carry[26:14]), 1'b1));
+  assign product_add    = product_base[14] ? {product_upper1, product_base[13:0]}
+                                           : {product_upper0, product_base[13:0]};
+  assign product_high0  = 21'(prefix_add(64'(part_sum[47:27]), 64'(part_carry[47:27]), 1'b0));
+  assign product_high1  = 21'(prefix_add(64'(part_sum[47:27]), 64'(part_carry[47:27]), 1'b1));
 
   always_ff @(posedge clk) begin
     part_sum   <= tree[0];
@@ -885,8 +904,8 @@ module bmx_solver
     mul_tag1   <= mul_tag0;
     product_low   <= product_add[26:0];
     product_carry <= product_add[27];
-    sum_high      <= part_sum[47:27];
-    carry_high    <= part_carry[47:27];
+    high_without_carry <= product_high0;
+    high_with_carry    <= product_high1;
     mul_tag2      <= mul_tag1;
   end
 
@@ -913,7 +932,7 @@ module bmx_solver
 
   always_ff @(posedge clk) begin
     low_carry    <= low_sum[27];
-    product_high <= 21'(prefix_add(64'(sum_high), 64'(carry_high), product_carry));
+    product_high <= product_carry ? high_with_carry : high_without_carry;
     mul_tag3     <= mul_tag2;
   end
 
@@ -1067,22 +1086,30 @@ module bmx_solver
     end
   end
 
-  // Stage 1: arithmetic shift keeping the rounding bit below the result, and
-  // the rounding add on the low half
+  // Stage 1: arithmetic shift keeping the rounding bit below the result
   assign rss_shifted = 65'($signed({rss_in_r, 1'b0}) >>> rss_shift_r);
-  assign rss_low     = 17'(prefix_add(64'(rss_shifted[16:1]), 64'd0, rss_shifted[0]));
 
   always_ff @(posedge clk) begin
-    rss_low_r     <= rss_low[15:0];
-    rss_low_carry <= rss_low[16];
-    rss_high_r    <= rss_shifted[64:17];
-    rss_dest_s    <= rss_dest0;
-    rss_track_s   <= rss_track0;
-    rss_measure_s <= rss_measure0;
+    rss_shifted_r <= rss_shifted;
+    rss_dest_h    <= rss_dest0;
+    rss_track_h   <= rss_track0;
+    rss_measure_h <= rss_measure0;
   end
 
-  // Stage 2: the rounding carry into the high half
-  assign rss_round = {48'(prefix_add(64'(rss_high_r), 64'd0, rss_low_carry)), rss_low_r};
+  // Stage 2: the rounding add on the low half
+  assign rss_low = 33'(prefix_add(64'(rss_shifted_r[32:1]), 64'd0, rss_shifted_r[0]));
+
+  always_ff @(posedge clk) begin
+    rss_low_r     <= rss_low[31:0];
+    rss_low_carry <= rss_low[32];
+    rss_high_r    <= rss_shifted_r[64:33];
+    rss_dest_s    <= rss_dest_h;
+    rss_track_s   <= rss_track_h;
+    rss_measure_s <= rss_measure_h;
+  end
+
+  // Stage 3: the rounding carry into the high half
+  assign rss_round = {32'(prefix_add(64'(rss_high_r), 64'd0, rss_low_carry)), rss_low_r};
 
   always_ff @(posedge clk) begin
     rss_round_r  <= rss_round;
@@ -1091,7 +1118,7 @@ module bmx_solver
     rss_measure1 <= rss_measure_s;
   end
 
-  // Stage 3: bit length by groups of eight, and saturation
+  // Stage 4: bit length by groups of eight, and saturation
   always_comb begin
     rss_mag = rss_round_r ^ {64{rss_round_r[63]}};
     for (int g = 0; g < 8; g++) begin
@@ -1127,12 +1154,14 @@ module bmx_solver
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rss_valid0  <= 1'b0;
+      rss_valid_h <= 1'b0;
       rss_valid_s <= 1'b0;
       rss_valid1  <= 1'b0;
       rss_valid2 <= 1'b0;
     end else begin
       rss_valid0  <= rss_fire;
-      rss_valid_s <= rss_valid0;
+      rss_valid_h <= rss_valid0;
+      rss_valid_s <= rss_valid_h;
       rss_valid1  <= rss_valid_s;
       rss_valid2 <= rss_valid1;
     end
@@ -1171,7 +1200,7 @@ module bmx_solver
     end
   end
 
-  assign pipes_idle = (mul_valid == 4'b0000) & ~mul_fire & (seq_left == 2'd0) & ~rss_valid0 & ~rss_valid_s & ~rss_valid1 & ~rss_valid2
+  assign pipes_idle = (mul_valid == 4'b0000) & ~mul_fire & (seq_left == 2'd0) & ~rss_valid0 & ~rss_valid_h & ~rss_valid_s & ~rss_valid1 & ~rss_valid2
                     & ~ret_valid & ~head_im_pending;
   assign reads_done = (take_step.role == RD_END) & (outstanding == 2'd0) & pipes_idle;
 
