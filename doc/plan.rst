@@ -462,9 +462,24 @@ to the other.
 ------------
 
 The outline is an L, whose top-right quarter is left to the capture
-memory controller. The bounding box is about 1.4:1 and the starting
-utilization is 46%, counted over the L. The sizes are derived from the
-first synthesis in section 11.
+memory controller. The floorplan script sizes it from the synthesized
+netlist for 46% utilization counted over the L, with a bounding box of
+1.4:1. The derivation for the netlist of run r03 is given below.
+
+==================================  =================
+Quantity                            Value
+==================================  =================
+standard cells after synthesis      557,836 um2
+seven SRAM macros                   1,334,988 um2
+tap cells                           about 47,414 um2
+sum                                 1,940,238 um2
+core area of the L at 46%           4.22 mm2
+die bounding box                    2,841 x 2,029 um
+==================================  =================
+
+OpenROAD accepts the L as the die's own outline, so rows, taps and power
+straps are generated only inside it. Taps, repair and the clock tree add
+further cells after the floorplan, so utilization rises in later stages.
 
 10.2 Macro placement
 --------------------
@@ -472,15 +487,33 @@ first synthesis in section 11.
 The macros are placed by the flow's own script, which finds them by
 instance name. Each tile's read edge faces its lane's logic, where the
 capture registers sit, and each write edge faces a channel of at least
-100 um, either at the die edge or shared with a facing macro. Channels
-between macros carry soft placement blockages.
+100 um, either at the die edge or shared with a facing macro. The side
+gaps are 60 um and the gap between the two left columns 80 um. Channels
+between macros carry soft placement blockages. With two lanes the
+placement below is used, with lower-left corners in um for the die of
+section 10.1.
+
+=======================  ========================  ===========  =======================
+Macro                    Place (x, y)              Orientation  Read edge faces
+=======================  ========================  ===========  =======================
+lane 0 tiles 0 and 1     (60, 1531), (620, 1531)   MX           lane 0 channel below
+lane 0 tile 2            (60, 1020)                R0           lane 0 channel above
+lane 1 tiles 0, 1, 2     (1222, 101), (1761,       R0           lane 1 area above, in
+                         101), (2301, 101)                      the bottom arm
+binner                   (60, 101)                 R0           hub, bottom-left area
+=======================  ========================  ===========  =======================
+
+The three-lane table of the architecture placed lane 2 along the bottom
+arm. With two lanes that row holds lane 1, and the binner moves to the
+bottom-left corner, so the bottom pin window lies between the binner and
+lane 1, from x = 540 to 1,222 um.
 
 10.3 Pins
 ---------
 
 The stream pins sit on the two edges of the notch, next to the inner
-corner, facing the capture memory controller. Every other pin sits in a
-window on the bottom edge between lanes 1 and 2.
+corner, facing the capture memory controller. Every other pin sits in the
+window on the bottom edge between the binner and lane 1.
 
 10.4 Power grid
 ---------------

@@ -73,6 +73,77 @@ module bmx_basis
     return value[24] ? 12'h800 : 12'h7FF;
   endfunction
 
+  // Sum of two 14-bit vectors on a Kogge-Stone carry network
+  function automatic logic [13:0] prefix_add(input logic [13:0] a, input logic [13:0] b, input logic carry_in);
+    logic [13:0] generate_bits;
+    logic [13:0] propagate_bits;
+    logic [13:0] group_generate;
+    logic [13:0] group_propagate;
+    generate_bits     = a & b;
+    propagate_bits    = a ^ b;
+    group_generate    = generate_bits;
+    group_generate[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    group_propagate   = propagate_bits;
+    for (int d = 1; d < 14; d = 2 * d) begin
+      for (int i = 13; i >= d; i--) begin
+        group_generate[i]  = group_generate[i] | (group_propagate[i] & group_generate[i-d]);
+        group_propagate[i] = group_propagate[i] & group_propagate[i-d];
+      end
+    end
+    return propagate_bits ^ {group_generate[12:0], carry_in};
+  endfunction
+
+  // Three rows to a sum row and a carry row
+  function automatic logic [49:0] compress(input logic [24:0] a, input logic [24:0] b, input logic [24:0] c);
+    logic [23:0] carry;
+    carry = (a[23:0] & b[23:0]) | (a[23:0] & c[23:0]) | (b[23:0] & c[23:0]);
+    return {carry, 1'b0, a ^ b ^ c};
+  endfunction
+
+  // Signed 12-bit data times an unsigned 12-bit factor, plus an addend,
+  // left as a sum row and a carry row. The data sign is handled by
+  // inverting each row's top bit and adding the constant 0x1800800.
+  function automatic logic [49:0] product_rows(input logic [11:0] data, input logic [11:0] factor,
+                                               input logic [24:0] addend);
+    logic [24:0] rows [13];
+    logic [24:0] first [9];
+    logic [24:0] second [6];
+    logic [24:0] third [4];
+    logic [24:0] fourth [3];
+    logic [49:0] pair;
+
+    for (int j = 0; j < 12; j++) begin
+      rows[j] = 25'(({~(data[11] & factor[j]), data[10:0] & {11{factor[j]}}}) << j);
+    end
+    rows[12] = 25'h1800800 + addend;
+
+    for (int g = 0; g < 4; g++) begin
+      pair         = compress(rows[3*g], rows[3*g+1], rows[3*g+2]);
+      first[2*g]   = pair[24:0];
+      first[2*g+1] = pair[49:25];
+    end
+    first[8] = rows[12];
+
+    for (int g = 0; g < 3; g++) begin
+      pair          = compress(first[3*g], first[3*g+1], first[3*g+2]);
+      second[2*g]   = pair[24:0];
+      second[2*g+1] = pair[49:25];
+    end
+
+    for (int g = 0; g < 2; g++) begin
+      pair         = compress(second[3*g], second[3*g+1], second[3*g+2]);
+      third[2*g]   = pair[24:0];
+      third[2*g+1] = pair[49:25];
+    end
+
+    pair      = compress(third[0], third[1], third[2]);
+    fourth[0] = pair[24:0];
+    fourth[1] = pair[49:25];
+    fourth[2] = third[3];
+
+    return compress(fourth[0], fourth[1], fourth[2]);
+  endfunction
+
   logic                advance;
   logic                swap;
   logic                write;
@@ -154,24 +225,33 @@ module bmx_basis
   // Multiplier chain
   // ==========================================================================
 
-  // Stage 0 is the issued term. Step s multiplies in two stages (product,
-  // then sum, shift and saturate) when the term's order exceeds s, and
-  // passes the term through with a factor of one otherwise.
+  // Stage 0 is the issued term. Step s multiplies in two stages when the
+  // term's order exceeds s and passes the term through with a factor of
+  // one otherwise. The first stage reduces the partial products and the
+  // rounding constant to two rows and adds their low 11 bits. The second
+  // adds the upper bits, shifts by S_s and saturates. The next step's
+  // factor and shift, or one and zero for a pass, are registered with
+  // each stage to keep the order compare and its fanout off the product
+  // path.
   logic [STEPS:0]     chain_valid_q;
   logic [23:0]        chain_p_q      [STEPS+1];
   logic [11:0]        chain_env_q    [STEPS+1];
   logic [2:0]         chain_order_q  [STEPS+1];
+  logic [11:0]        chain_factor_q [STEPS];
+  logic [3:0]         chain_amount_q [STEPS];
   logic               chain_last_q   [STEPS+1];
 
   logic [STEPS:1]     product_valid_q;
-  logic signed [18:0] product_low_re_q  [1:STEPS];
-  logic signed [18:0] product_low_im_q  [1:STEPS];
-  logic signed [17:0] product_high_re_q [1:STEPS];
-  logic signed [17:0] product_high_im_q [1:STEPS];
-  logic               product_scale_q   [1:STEPS];
-  logic [11:0]        product_env_q     [1:STEPS];
-  logic [2:0]         product_order_q   [1:STEPS];
-  logic               product_last_q    [1:STEPS];
+  logic [11:0]        product_low_re_q   [1:STEPS];
+  logic [11:0]        product_low_im_q   [1:STEPS];
+  logic [13:0]        product_sum_re_q   [1:STEPS];
+  logic [13:0]        product_carry_re_q [1:STEPS];
+  logic [13:0]        product_sum_im_q   [1:STEPS];
+  logic [13:0]        product_carry_im_q [1:STEPS];
+  logic [3:0]         product_amount_q   [1:STEPS];
+  logic [11:0]        product_env_q      [1:STEPS];
+  logic [2:0]         product_order_q    [1:STEPS];
+  logic               product_last_q     [1:STEPS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -188,56 +268,69 @@ module bmx_basis
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      chain_p_q[0]     <= history_x_q[data_tap];
-      chain_env_q[0]   <= history_e_q[env_tap];
-      chain_order_q[0] <= order;
-      chain_last_q[0]  <= last_term;
+      chain_p_q[0]      <= history_x_q[data_tap];
+      chain_env_q[0]    <= history_e_q[env_tap];
+      chain_order_q[0]  <= order;
+      chain_factor_q[0] <= (order != 3'd0) ? history_e_q[env_tap] : 12'd1;
+      chain_amount_q[0] <= (order != 3'd0) ? cfg_shift[3:0] : 4'd0;
+      chain_last_q[0]   <= last_term;
     end
   end
 
   for (genvar s = 1; s <= STEPS; s++) begin : g_step
-    logic               scale;
-    logic [3:0]         shift;
-    logic [11:0]        factor;
-    logic [14:0]        half;
-    logic signed [11:0] data_re;
-    logic signed [11:0] data_im;
+    logic [24:0]        half;
+    logic [49:0]        rows_re;
+    logic [49:0]        rows_im;
+    logic [13:0]        high_re;
+    logic [13:0]        high_im;
     logic signed [24:0] sum_re;
     logic signed [24:0] sum_im;
-    logic [3:0]         amount;
 
     // Product stage
-    assign scale   = chain_order_q[s-1] >= 3'(s);
-    assign shift   = cfg_shift[4*s-4 +: 4];
-    assign factor  = scale ? chain_env_q[s-1] : 12'd1;
-    assign half    = (scale && shift != 4'd0) ? 15'd1 << (shift - 4'd1) : 15'd0;
-    assign data_re = chain_p_q[s-1][11:0];
-    assign data_im = chain_p_q[s-1][23:12];
+    assign half    = (chain_amount_q[s-1] != 4'd0) ? 25'd1 << (chain_amount_q[s-1] - 4'd1) : 25'd0;
+    assign rows_re = product_rows(chain_p_q[s-1][11:0], chain_factor_q[s-1], half);
+    assign rows_im = product_rows(chain_p_q[s-1][23:12], chain_factor_q[s-1], half);
 
     always_ff @(posedge clk) begin
       if (advance) begin
-        product_low_re_q[s]  <= data_re * $signed({1'b0, factor[5:0]}) + $signed({4'd0, half});
-        product_low_im_q[s]  <= data_im * $signed({1'b0, factor[5:0]}) + $signed({4'd0, half});
-        product_high_re_q[s] <= data_re * $signed({1'b0, factor[11:6]});
-        product_high_im_q[s] <= data_im * $signed({1'b0, factor[11:6]});
-        product_scale_q[s]   <= scale;
-        product_env_q[s]     <= chain_env_q[s-1];
-        product_order_q[s]   <= chain_order_q[s-1];
-        product_last_q[s]    <= chain_last_q[s-1];
+        product_low_re_q[s]   <= 12'(prefix_add({3'd0, rows_re[10:0]}, {3'd0, rows_re[35:25]}, 1'b0));
+        product_low_im_q[s]   <= 12'(prefix_add({3'd0, rows_im[10:0]}, {3'd0, rows_im[35:25]}, 1'b0));
+        product_sum_re_q[s]   <= rows_re[24:11];
+        product_carry_re_q[s] <= rows_re[49:36];
+        product_sum_im_q[s]   <= rows_im[24:11];
+        product_carry_im_q[s] <= rows_im[49:36];
+        product_amount_q[s]   <= chain_amount_q[s-1];
+        product_env_q[s]      <= chain_env_q[s-1];
+        product_order_q[s]    <= chain_order_q[s-1];
+        product_last_q[s]     <= chain_last_q[s-1];
       end
     end
 
-    // Rounding stage
-    assign sum_re = (25'(product_high_re_q[s]) <<< 6) + 25'(product_low_re_q[s]);
-    assign sum_im = (25'(product_high_im_q[s]) <<< 6) + 25'(product_low_im_q[s]);
-    assign amount = product_scale_q[s] ? shift : 4'd0;
+    // Sum, shift and saturate
+    assign high_re = prefix_add(product_sum_re_q[s], product_carry_re_q[s], product_low_re_q[s][11]);
+    assign high_im = prefix_add(product_sum_im_q[s], product_carry_im_q[s], product_low_im_q[s][11]);
+    assign sum_re  = {high_re, product_low_re_q[s][10:0]};
+    assign sum_im  = {high_im, product_low_im_q[s][10:0]};
 
     always_ff @(posedge clk) begin
       if (advance) begin
-        chain_p_q[s]     <= {saturate(sum_im >>> amount), saturate(sum_re >>> amount)};
+        chain_p_q[s]     <= {saturate(sum_im >>> product_amount_q[s]), saturate(sum_re >>> product_amount_q[s])};
         chain_env_q[s]   <= product_env_q[s];
         chain_order_q[s] <= product_order_q[s];
         chain_last_q[s]  <= product_last_q[s];
+      end
+    end
+
+    if (s < STEPS) begin : g_next
+      logic scale;
+
+      assign scale = product_order_q[s] > 3'(s);
+
+      always_ff @(posedge clk) begin
+        if (advance) begin
+          chain_factor_q[s] <= scale ? product_env_q[s] : 12'd1;
+          chain_amount_q[s] <= scale ? cfg_shift[4*s +: 4] : 4'd0;
+        end
       end
     end
   end
@@ -304,9 +397,13 @@ module bmx_basis
     end
   end
 
+  // The slot is decoded into one enable per term. Verilator misreads the
+  // masked shift that Yosys writes for a variable part-select write.
   always_ff @(posedge clk) begin
-    if (write) begin
-      next_terms_q[24*slot_q +: 24] <= chain_p_q[STEPS];
+    for (int t = 0; t < TERMS_MAX; t++) begin
+      if (write && slot_q == 4'(t)) begin
+        next_terms_q[24*t +: 24] <= chain_p_q[STEPS];
+      end
     end
     if (queue_pop) begin
       next_sample_q <= queue_q[queue_read_q];
