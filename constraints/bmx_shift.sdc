@@ -39,8 +39,8 @@ set_case_analysis 1 [get_ports scan_en]
 
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 
+# The tester loads every output alike in scan shift
 set_load 0.050 [all_outputs]
-set_load 0.010 [get_ports s_axis_tready]
 
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
