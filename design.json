@@ -33,7 +33,7 @@
     "seconds": 25,
     "plusargs": [
       "+test=workload",
-      "+test=cases +case=k16_auto,k2_held,k7_custom +seed=11",
+      "+test=cases +case=k16_auto,k2_held,k7_custom,chain_stress,solve_wait +seed=11",
       "+test=cases +case=back_to_back,singular,pa_recover +seed=12",
       "+test=cases +case=length +seed=13",
       "+test=cases +case=binner +seed=14 +apb_period_ps=20300",

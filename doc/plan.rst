@@ -469,12 +469,12 @@ netlist for 46% utilization counted over the L, with a bounding box of
 ==================================  =================
 Quantity                            Value
 ==================================  =================
-standard cells after synthesis      557,836 um2
+standard cells after synthesis      548,321 um2
 seven SRAM macros                   1,334,988 um2
-tap cells                           about 47,414 um2
-sum                                 1,940,238 um2
-core area of the L at 46%           4.22 mm2
-die bounding box                    2,841 x 2,029 um
+tap cells                           about 47,044 um2
+sum                                 1,930,353 um2
+core area of the L at 46%           4.20 mm2
+die bounding box                    2,834 x 2,024 um
 ==================================  =================
 
 OpenROAD accepts the L as the die's own outline, so rows, taps and power
@@ -496,17 +496,17 @@ section 10.1.
 =======================  ========================  ===========  =======================
 Macro                    Place (x, y)              Orientation  Read edge faces
 =======================  ========================  ===========  =======================
-lane 0 tiles 0 and 1     (60, 1531), (620, 1531)   MX           lane 0 channel below
-lane 0 tile 2            (60, 1020)                R0           lane 0 channel above
-lane 1 tiles 0, 1, 2     (1222, 101), (1761,       R0           lane 1 area above, in
-                         101), (2301, 101)                      the bottom arm
+lane 0 tiles 0 and 1     (60, 1526), (620, 1526)   MX           lane 0 channel below
+lane 0 tile 2            (60, 1015)                R0           lane 0 channel above
+lane 1 tiles 0, 1, 2     (1214, 101), (1754,       R0           lane 1 area above, in
+                         101), (2294, 101)                      the bottom arm
 binner                   (60, 101)                 R0           hub, bottom-left area
 =======================  ========================  ===========  =======================
 
 The three-lane table of the architecture placed lane 2 along the bottom
 arm. With two lanes that row holds lane 1, and the binner moves to the
 bottom-left corner, so the bottom pin window lies between the binner and
-lane 1, from x = 540 to 1,222 um.
+lane 1, from x = 540 to 1,214 um.
 
 10.3 Pins
 ---------

@@ -142,7 +142,7 @@ class Case:
     def read_window(self):
         entry = self.model.sets[self.model.window_set()]
         assert entry.state == HELD
-        for addr in range(WINDOW_BASE, WINDOW_BASE + 16 * sum_count(entry.K) + 16, 4):
+        for addr in range(WINDOW_BASE, min(WINDOW_BASE + 16 * sum_count(entry.K) + 16, WINDOW_END), 4):
             self.read(addr)
         self.read(WINDOW_END - 4)
 
@@ -182,6 +182,17 @@ def rotated_samples(n, seed, gain, phase_degrees, spread_degrees):
     x = magnitude * np.exp(2j * np.pi * rng.uniform(0, 1, n))
     phase = np.radians(phase_degrees + rng.uniform(-spread_degrees, spread_degrees, n))
     y = gain * x * np.exp(1j * phase)
+    xi, xq = pa.quantize(x)
+    yi, yq = pa.quantize(y)
+    return list(zip(xi.tolist(), xq.tolist(), yi.tolist(), yq.tolist()))
+
+
+def full_scale_samples(n, seed, low_bits, high_bits):
+    """x of log-uniform magnitude from 2^low_bits to 2^high_bits, y uniform over full scale."""
+    rng = np.random.RandomState(seed)
+    magnitude = 2.0 ** rng.uniform(low_bits, high_bits, n)
+    x = magnitude * np.exp(2j * np.pi * rng.uniform(0, 1, n))
+    y = rng.uniform(-32768, 32767, n) + 1j * rng.uniform(-32768, 32767, n)
     xi, xq = pa.quantize(x)
     yi, yq = pa.quantize(y)
     return list(zip(xi.tolist(), xq.tolist(), yi.tolist(), yq.tolist()))
@@ -517,7 +528,61 @@ def pa_recover():
     return case
 
 
-CASE_LIST = [k16_auto, k2_held, k7_custom, back_to_back, singular, length, binner, pa_recover]
+def chain_stress():
+    case = Case("chain_stress")
+    case.write(IRQ_ENABLE, 0x03)
+    rng = np.random.RandomState(81)
+
+    # Orders 2 to 8 on random taps with shifts of 8 to 11, every sum of the held set
+    orders = [2, 3, 4, 5, 6, 7, 8, 2, 3, 4, 5, 6, 7, 8, 2, 1]
+    for t, k in enumerate(orders):
+        case.write(TERM0 + 4 * t, term(int(rng.randint(8)), int(rng.randint(8)), k))
+    case.write(SHIFT, shifts(8, 9, 10, 11, 8, 9, 10))
+    case.send(record(full_scale_samples(300, 82, 6, 15)))
+    case.settle()
+    case.read_window()
+
+    # A first shift of 5 and a smaller stimulus exercise the carries of the low add in step 1
+    orders = [2, 2, 3, 2, 4, 2, 5, 2, 6, 3, 7, 3, 8, 4, 2, 1]
+    for t, k in enumerate(orders):
+        case.write(TERM0 + 4 * t, term(int(rng.randint(8)), int(rng.randint(8)), k))
+    case.write(SHIFT, shifts(5, 11, 10, 9, 8, 11, 10))
+    case.write(CTRL, 0x10)
+    case.send(record(full_scale_samples(300, 83, 4, 12)))
+    case.settle()
+    case.read_window()
+    case.write(CMD, CMD_RELEASE)
+    case.write(CMD, CMD_RELEASE | CMD_SET)
+    case.settle()
+    return case
+
+
+def solve_wait():
+    case = Case("solve_wait")
+    case.write(CTRL, 1)
+    case.write(IRQ_ENABLE, 0x01)
+
+    # The record of set 1 ends while set 0 is solved, so it waits in FULL
+    case.send(record(pa_samples(200, 0.35, 91)))
+    case.send(record(pa_samples(100, 0.35, 92)))
+    expect_solve(case, "ok", 2)
+    case.ops.append((OP_POLL, STATUS, ((0x77 | STATUS_SOLVER_BUSY) << 32) | 0x23 | STATUS_SOLVER_BUSY))
+
+    # No APB or stream traffic when the solver finishes set 0, so set 1 must
+    # leave FULL on its own. The first read after the idle sees both solved.
+    # The model solves at once and puts the second record in set 0, so the
+    # LAST_SET of the block (set 1) is checked on its own.
+    case.idle(24000)
+    case.last_set_known = False
+    case.read_status()
+    case.ops.append((OP_READ_MASK, STATUS, (STATUS_LAST_SET << 32) | STATUS_LAST_SET))
+    case.read(FLAGS)
+    case.read_coefs()
+    return case
+
+
+CASE_LIST = [k16_auto, k2_held, k7_custom, back_to_back, singular, length, binner, pa_recover,
+             chain_stress, solve_wait]
 
 
 def main(directory=CASES):

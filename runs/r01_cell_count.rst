@@ -10,9 +10,9 @@ r01: cell count and the choice of two lanes
 ======
 
 The full RTL was synthesized with area-oriented generic mapping onto the
-approved cells (``flow/count_cells.tcl``, run by ``make cell_count``) at two
-and three lanes. The first count was made on the RTL of commit c355969, and
-the committed script repeats it.
+approved cells at two and three lanes. The first count was made on the RTL
+of commit c355969 with the same commands that ``flow/count_cells.tcl`` now
+holds, and ``make cell_count`` repeats it on later RTL.
 
 2. Result
 =========

@@ -45,7 +45,7 @@ if [ $# -gt 0 ]; then
   exit 0
 fi
 run +test=workload
-run +test=cases +case=k16_auto,k2_held,k7_custom +seed=11
+run +test=cases +case=k16_auto,k2_held,k7_custom,chain_stress,solve_wait +seed=11
 run +test=cases +case=back_to_back,singular,pa_recover +seed=12
 run +test=cases +case=length +seed=13
 run +test=cases +case=binner +seed=14 +apb_period_ps=20300

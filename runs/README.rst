@@ -1,0 +1,24 @@
+========
+bmx runs
+========
+
+.. ---------------------------------------------------------------------------
+.. README.rst : table of implementation runs
+.. ---------------------------------------------------------------------------
+
+Each run that decided something is listed below, with a record of its own.
+Timing figures are placement estimates at ss_100C_1v60 in ``func`` with
+ideal clocks, and rest on the typical-only SRAM model, so they are
+estimates. Overflow and DRC need routing, which no run has reached.
+
+=====  =========================  ===========  ========  =========  ==========  ========  =====  ===================
+Run    Commit and flow            Stage        WNS (ns)  TNS (ns)   Hold (ns)   Overflow  DRC    Area
+=====  =========================  ===========  ========  =========  ==========  ========  =====  ===================
+r01    c355969, cell count        synthesis    \-        \-         \-          \-        \-     50,732 cells (two
+                                                                                                 lanes), 57,032
+                                                                                                 (three)
+r02    c355969 to de87217,        detailed     -5.418    -275.2     -0.444      \-        \-     46.0% over the L
+       stage scripts by hand      placement
+r03    afbff64, ``make place``    detailed     -0.754    -13.9      -0.436      \-        \-     65,152 cells,
+                                  placement                                                      50.1% placed
+=====  =========================  ===========  ========  =========  ==========  ========  =====  ===================
