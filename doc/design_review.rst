@@ -14,18 +14,22 @@ no part in it, working concrete cases by reading and arithmetic. A second
 review of the plan added cases R11 to R15. Each finding that held is
 listed below with its fix and the test or run that covers it. Severity is
 serious where a record's results or the stream would be wrong or stop.
+The bench runs and cases named below pass. The sign-off checks named
+(crossings, electrical, placed timing of the capture) and the scan shift
+simulation have not been run yet, and the global-route overflow of R6
+waits for routing.
 
 =====  ==========================================  ========  ==============================================  ==========================================
 Row    Failing case                                Severity  Fix                                             Covered by
 =====  ==========================================  ========  ==============================================  ==========================================
-R1     With a three-cycle loop, the solver's       serious   Loop fixed at four cycles. The solver writes    bench run ``overlap`` (K = 16, solver on
+R1     With a three-cycle loop, the solver's       serious   Loop fixed at four cycles. The solver writes    bench run ``workload`` (K = 16, solver on
        write at its slot plus three meets an                 at its slot plus four, the write edge that      one set while the other accumulates),
        update's write on port 0 at K = 16.                   no update uses, and joins the forwarding.       exact against the model
-R2     At K = 4 the front end overwrites terms     serious   Valid bit on every front-end stage and a        bench runs ``pace2`` and ``pace4`` (solver
+R2     At K = 4 the front end overwrites terms     serious   Valid bit on every front-end stage and a        bench runs ``pacing_k2`` and ``pacing_k4`` (solver
        when the solver starts and N grows from               stall while the next bank is full.              start and APB reads in mid-record, every
        5 to 7.                                                                                               sum checked)
-R3     At K = 2 with the solver busy, a word       serious   Forwarding over the four writes in flight,      ``pace2``, and the model's return-distance
-       returns two cycles after its last read.               youngest first.                                 check (shortest distance 2)
+R3     At K = 2 with the solver busy, a word       serious   Forwarding over the four writes in flight,      ``pacing_k2``, and the model's return-distance
+       returns two cycles after its last read.               youngest first.                                 check (3 cycles at two lanes, 2 at three)
 R4     The falling-edge capture has no slow-       serious   Data captured on the rising edge one cycle      bench (kit SRAM model drives X 1 ns after
        corner budget for a 7.8 ns access.                    after the read edge (see R11).                  the edge), placed timing of the capture
 R5     No approved cell meets the SRAM pins'       serious   Strong buffer at each address and mask pin,     electrical check of the sign-off run,
@@ -33,24 +37,24 @@ R5     No approved cell meets the SRAM pins'       serious   Strong buffer at ea
                                                              pins listed as macro pins.
 R6     Macro write edges had no routing channel.   serious   Every write edge faces a channel of 100 um or   floorplan check in CI, global-route
                                                              more.                                           overflow of the placed run
-R7     Rounding leaves a small positive pivot in   serious   Pivot limit relative to the normalized          bench run ``singular`` (one sample,
+R7     Rounding leaves a small positive pivot in   serious   Pivot limit relative to the normalized          bench case ``singular`` (one sample,
        an exactly singular matrix.                           diagonal, and records shorter than K flagged.   duplicate terms, record shorter than K)
-R8     A binner clear misses updates in flight.    serious   Clear stops binner issue at a sample boundary   bench run ``binclear``
+R8     A binner clear misses updates in flight.    serious   Clear stops binner issue at a sample boundary   bench run ``bin_clear``
                                                              and drains the loop first.
-R9     Binner sums wrap after three full-scale     serious   Saturating sums and a sticky overflow flag on   bench run ``binner``
+R9     Binner sums wrap after three full-scale     serious   Saturating sums and a sticky overflow flag on   bench case ``binner``
        records.                                              ``irq``.
-R10    A path phase near 180 degrees splits a      serious   Reference phase subtracted before the wrap.     bench run ``binner``, against the model
+R10    A path phase near 180 degrees splits a      serious   Reference phase subtracted before the wrap.     bench case ``binner``, against the model
        bin's phase sum across the wrap.
 R11    Data captured at the falling edge after     serious   Capture moved to the rising edge after the      every bench run (kit SRAM model). The
        the next read edge is already invalid,                read edge. The slow-corner access time above    slow-corner access stays a listed miss.
        since the macro drives X 1 ns after that              about 5.9 ns needs a shorter read-clock high
        edge.                                                 phase, which is open.
-R12    A singular record never frees its set, so   serious   Every end of a solve, singular or skipped,      bench run ``singular`` (three singular
-       the stream stops after two of them.                   returns the set to FREE.                        records in a row, then a good one)
-R13    A reset of one domain changes the held      serious   Address, data, write flag, read data and        bench run ``resets`` (reset swept over each
+R12    A singular record never frees its set, so   serious   Every end of a solve, singular or skipped,      bench case ``singular`` (four singular
+       the stream stops after two of them.                   returns the set to FREE.                        records in a row, then good ones)
+R13    A reset of one domain changes the held      serious   Address, data, write flag, read data and        bench runs ``reset_core`` and ``reset_apb`` (swept over each
        APB address and data while the other                  error flag held in registers without reset,     cycle of a transfer), crossings check of
        domain still reads them.                              loaded only for a new access.                   the sign-off run
-R14    The pivot limit falls below one LSB for     serious   Each term is normalized by its own power of     bench run ``singular`` (K = 2, orders 1
+R14    The pivot limit falls below one LSB for     serious   Each term is normalized by its own power of     bench case ``singular`` (K = 2, orders 1
        high-order terms under one block exponent.            two before the factorization.                   and 6, constant stimulus), model test
 R15    Scan chains that mix clock edges lose       none      Does not arise: after R11 every flop is         scan shift simulation, chain delay equal
        bits.                                                 clocked on the rising edge.                     to flop count

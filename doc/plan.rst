@@ -227,10 +227,11 @@ clears the set.
 A read at R misses the writes sampled at R to R+3. At the add, the sum
 register holds the write of R+3 and a history of three registers holds
 those of R+2, R+1 and R. Each carries its set and word address, and the
-youngest match replaces the macro's data. The shortest distance between two
-reads of one word is two cycles (K = 2 with the solver busy), within the
-four that the forwarding covers. The reference model prints this distance
-for every K at two and three lanes.
+youngest match replaces the macro's data. With two lanes the shortest
+distance between two reads of one word is three cycles (K = 2 and 3), and
+the model's check of the issue order gives two at three lanes, both within
+the four that the forwarding covers. The reference model prints this
+distance for every K at two and three lanes.
 
 5.5 Slots for the solver and APB reads
 --------------------------------------

@@ -40,12 +40,12 @@ they are estimates.
 | Scan | eight chains within one | scan flops in place (10,020), chains not stitched | r03 |
 | Testbench | every run passes | 12 of 12 | `make function` |
 | Coverage | 90% lines and branches | 98.3% lines, 97.5% branches | `make function` |
-| Mutants | 85% and 70% | 90% (27 of 30), 95% (19 of 20) | `make function` |
+| Mutants | 85% and 70% | 93% (28 of 30), 95% (19 of 20) | `make function`, runs/f01 |
 
 Open items stand in signoff/pending. The throughput goals are missed
-because `LANES` is 2, chosen for the cell count (runs/r01). The four
-surviving mutants are listed in the closing notes of the runs and have no
-better test yet.
+because `LANES` is 2, chosen for the cell count (runs/r01). The surviving
+mutants and their reasons are in runs/f01_function.rst. The SRAM read at
+the slow corner and the SRAM pins' slew limit are open design items.
 
 ## Repository
 
