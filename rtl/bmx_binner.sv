@@ -204,8 +204,20 @@ module bmx_binner (
     end
   end
 
+  // Carry-select on the upper half, as in the lanes, to keep the add
+  // behind the forwarding mux short
+  logic [32:0] augend;
+  logic [17:0] total_low;
+  logic [15:0] total_plain;
+  logic [15:0] total_carry;
+
+  assign augend      = {phase && base[31], base};
+  assign total_low   = {1'b0, augend[16:0]} + {1'b0, addend[16:0]};
+  assign total_plain = augend[32:17] + addend[32:17];
+  assign total_carry = augend[32:17] + addend[32:17] + 16'd1;
+  assign total       = {total_low[17] ? total_carry : total_plain, total_low[16:0]};
+
   // Count and magnitude saturate on the carry, the phase on a signed overflow.
-  assign total    = {phase && base[31], base} + addend;
   assign saturate = phase ? total[32] != total[31] : total[32];
 
   always_comb begin

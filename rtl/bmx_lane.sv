@@ -250,6 +250,27 @@ module bmx_lane
   logic [SUM_BITS-1:0]   sum_re;
   logic [SUM_BITS-1:0]   sum_im;
 
+  // Carry-select add of the product
+  //
+  // The upper half is formed for both carries and picked by the lower
+  // half's carry, because ABC otherwise maps the 40-bit add behind the
+  // forwarding mux as one long and-or chain.
+  function automatic logic [SUM_BITS-1:0] add_select(
+    input logic [SUM_BITS-1:0]     sum_in,
+    input logic [PRODUCT_BITS-1:0] product
+  );
+    logic [SUM_BITS-1:0]   extended;
+    logic [SUM_BITS/2:0]   low;
+    logic [SUM_BITS/2-1:0] high_carry;
+    logic [SUM_BITS/2-1:0] high_plain;
+
+    extended   = {{(SUM_BITS-PRODUCT_BITS){product[PRODUCT_BITS-1]}}, product};
+    low        = {1'b0, sum_in[SUM_BITS/2-1:0]} + {1'b0, extended[SUM_BITS/2-1:0]};
+    high_plain = sum_in[SUM_BITS-1:SUM_BITS/2] + extended[SUM_BITS-1:SUM_BITS/2];
+    high_carry = sum_in[SUM_BITS-1:SUM_BITS/2] + extended[SUM_BITS-1:SUM_BITS/2] + 1'b1;
+    return {low[SUM_BITS/2] ? high_carry : high_plain, low[SUM_BITS/2-1:0]};
+  endfunction
+
   // Forward select, one stage early
   //
   // The writes that the read will be compared with are known one cycle
@@ -281,8 +302,8 @@ module bmx_lane
   end
 
   assign base   = (acc_q[3] && !first_q[3]) ? forward : '0;
-  assign sum_re = base[SUM_BITS-1:0] + {{(SUM_BITS-PRODUCT_BITS){product_re_q[3][PRODUCT_BITS-1]}}, product_re_q[3]};
-  assign sum_im = base[2*SUM_BITS-1:SUM_BITS] + {{(SUM_BITS-PRODUCT_BITS){product_im_q[3][PRODUCT_BITS-1]}}, product_im_q[3]};
+  assign sum_re = add_select(base[SUM_BITS-1:0], product_re_q[3]);
+  assign sum_im = add_select(base[2*SUM_BITS-1:SUM_BITS], product_im_q[3]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
