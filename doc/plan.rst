@@ -465,15 +465,15 @@ to the other.
 The outline is an L, whose top-right quarter is left to the capture
 memory controller. The floorplan script sizes it from the synthesized
 netlist for 46% utilization counted over the L, with a bounding box of
-1.4:1. The derivation for the netlist of run r03 is given below.
+1.4:1. The derivation for the netlist of run r04 is given below.
 
 ==================================  =================
 Quantity                            Value
 ==================================  =================
-standard cells after synthesis      548,321 um2
+standard cells after synthesis      549,580 um2
 seven SRAM macros                   1,334,988 um2
 tap cells                           about 47,044 um2
-sum                                 1,930,353 um2
+sum                                 1,931,612 um2
 core area of the L at 46%           4.20 mm2
 die bounding box                    2,834 x 2,024 um
 ==================================  =================

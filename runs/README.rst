@@ -21,4 +21,6 @@ r02    c355969 to de87217,        detailed     -5.418    -275.2     -0.444      
        stage scripts by hand      placement
 r03    afbff64, ``make place``    detailed     -0.754    -13.9      -0.436      \-        \-     65,152 cells,
                                   placement                                                      50.1% placed
+r04    1f377f1, ``make place``    detailed     -0.494    -1.10      -0.413      \-        \-     65,228 cells,
+                                  placement                                                      50.2% placed
 =====  =========================  ===========  ========  =========  ==========  ========  =====  ===================

@@ -61,7 +61,8 @@ one-hot mux and the 40-bit add into the sum register::
 ABC maps the add as a long chain of and-or cells. The next step is a
 carry-select add in the RTL (two 20-bit halves), as the basis and CORDIC
 already have, and likewise for the binner's saturating add. The goal of
--0.6 ns at placement (5% of the period) is not yet met.
+-0.6 ns at placement (5% of the period) was not met here. Run r04 adds
+those adds.
 
 4. Not checked
 ==============

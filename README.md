@@ -10,7 +10,7 @@ statistics in 64 bins. Software reaches it over APB. It is built for
 sky130hd with the fab's approved cell list, at 80 MHz, with two lanes and
 seven `sky130_sram_1kbyte_1rw1r_32x256_8` macros.
 
-![Placed layout, run r03](runs/layout.png)
+![Placed layout, run r04](runs/layout.png)
 
 ## Status
 
@@ -20,24 +20,25 @@ The clock tree, scan stitching, routing, GDS and a whole sign-off run do
 not exist yet. RTL freeze has not been declared.
 
 The table gives each target against its latest figure. The bench and
-mutant figures come from `make function` on commit 52d30a6, and the layout
-figures from run r03 (`make place` on commit afbff64). Timing figures are
+coverage figures come from `make function` on commit 52d30a6, the mutant
+figures from the mutants check on commit 1f377f1, and the layout
+figures from run r04 (`make place` on commit 1f377f1). Timing figures are
 placement estimates with ideal clocks on the typical-only SRAM model, so
 they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, ss 100 C with OCV, `func` | 12.5 ns, slack >= 0 | WNS -0.754 ns, TNS -13.9 ns at placement | r03 |
+| Core clock, ss 100 C with OCV, `func` | 12.5 ns, slack >= 0 | WNS -0.494 ns, TNS -1.10 ns at placement | r04 |
 | Hold at ff | slack >= 0 | not run (no clock tree) | |
 | Throughput at K = 16, solver idle | 51 cycles | 76 (two lanes; the goal assumes three) | bench `test=workload` |
 | Throughput at K = 16, solver busy | 68 cycles | 101.33 mean, 102 longest | bench `test=workload` |
-| Cell count | about 35,000 | 49,664 RTL count, 65,152 after synthesis | r01, r03 |
-| Utilization over the L | 46% at the floorplan | 45.98% (50.12% placed) | r03 |
-| Outline | L, box about 1.4:1 | 2,834 x 2,024 um, 4.20 mm2 of core | r03 |
+| Cell count | about 35,000 | 50,732 RTL count, 65,228 after synthesis | r01, r04 |
+| Utilization over the L | 46% at the floorplan | 46.01% (50.22% placed) | r04 |
+| Outline | L, box about 1.4:1 | 2,834 x 2,024 um, 4.20 mm2 of core | r04 |
 | Static IR drop | 3% per rail | not run | |
 | Hold buffers | under 8% of cell area | not run | |
 | Approved cells only | every routed instance | not run (list binds synthesis and placement) | |
-| Scan | eight chains within one | scan flops in place (10,020), chains not stitched | r03 |
+| Scan | eight chains within one | scan flops in place, chains not stitched | r04 |
 | Testbench | every run passes | 12 of 12 | `make function` |
 | Coverage | 90% lines and branches | 98.3% lines, 97.5% branches | `make function` |
 | Mutants | 85% and 70% | 93% (28 of 30), 95% (19 of 20) | `make function`, runs/f01 |
