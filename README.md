@@ -90,4 +90,4 @@ make ci
 It runs the model's self-tests, the four-state check, `make function`,
 the flow through global placement with its constraint, macro, supply and
 floorplan checks, and `signoff run --early` on the placed database. It
-takes about an hour on this machine.
+took 40 minutes in a clean clone on this machine.
