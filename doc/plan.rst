@@ -169,7 +169,7 @@ overwritten when the lanes slow down.
 For each sample the scheduler issues U(K) = K(K+3)/2 updates,
 numbered as in the interface specification, section 6.4. Update u goes to
 lane u mod LANES at word u div LANES of the sample's set, so lane l takes
-update cLANES + l in issue cycle c of the sample. The operands are
+update c x LANES + l in issue cycle c of the sample. The operands are
 conj(phi_i) and phi_j, or conj(phi_i) and Y for the cross-vector.
 
 5.2 Throughput
