@@ -60,7 +60,8 @@ COMMON_SETTINGS := SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) L
 # Settings by stage
 # ----------------------------------------------------------------------------
 
-# Synthesis
+# Synthesis: ABC's delay target in ps
+ABC_DELAY := 9000
 RTL_FILES := rtl/bmx_pkg.sv $(filter-out rtl/bmx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # Floorplan
@@ -85,6 +86,11 @@ export SCAN_EXCLUDE        := *reset_sync.stage1_reg
 export SCAN_ENABLE_BUFFER  := sky130_fd_sc_hd__buf_8
 export SCAN_ENABLE_FANOUT  := 200
 
+# Scan stitching
+export SCAN_CHAINS      := 8
+export SCAN_BAND_HEIGHT := 40
+export SCAN_LOCKUP_CELL := sky130_fd_sc_hd__dlxtn_1
+
 # Placement and repair
 export PLACE_DENSITY := 0.60
 export SLEW_MARGIN   := 10
@@ -92,6 +98,32 @@ export CAP_MARGIN    := 10
 export SETUP_MARGIN  := 0.0
 export REPAIR_TNS    := 10
 export REPAIR_PASSES := 10
+export SRAM_PIN_BUFFER := sky130_fd_sc_hd__buf_8
+
+# Clock tree
+export CTS_ROOT_BUFFER      := sky130_fd_sc_hd__clkbuf_16
+export CTS_BUFFERS          := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_CLUSTER_SIZE     := 30
+export CTS_CLUSTER_DIAMETER := 100
+
+# Hold repair
+export HOLD_MARGIN         := 0.05
+export HOLD_BUFFER_PERCENT := 20
+
+# Routing
+export GRT_ADJUST_MET1 := 0.50
+export GRT_ADJUST_MET2 := 0.40
+export GRT_ADJUST_MET3 := 0.20
+export GRT_ADJUST_MET4 := 0.15
+ROUTE_THREADS          := 12
+
+# Fill
+export FILL_CELLS := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+
+# Stream
+CELL_GDS  := $(KIT)/gds/sky130_fd_sc_hd.gds
+SRAM_GDS  := $(SRAM_KIT)/gds/$(SRAM).gds
+LAYOUT_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 
 # Floorplan check: utilization tolerance in points, and the share of cells
 # in percent that an unlegalized placement may leave in a keep-out
@@ -104,12 +136,14 @@ export KEEPOUT_SHARE
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: all cells views synth floorplan grid taps scan global repair place picture ci \
+.PHONY: all cells views synth floorplan grid taps scan global stitch repair place cts cts_repair \
+        route_global route_detail final gds picture ci \
         check_floorplan cells_bad clean_flow flow_checks model_test fourstate function early \
+        audit audit_bad scan_shift scan_shift_bad signoff \
         cell_count FORCE
 FORCE:
 
-all: place
+all: gds
 
 cells: $(CELLS)/approved.txt
 views: $(SRAM_LEF)
@@ -119,8 +153,15 @@ grid: $(FLOW)/2_2_grid.odb
 taps: $(FLOW)/2_3_taps.odb
 scan: $(FLOW)/2_4_scan.odb
 global: $(FLOW)/3_1_global.odb
-repair: $(FLOW)/3_2_repair.odb
-place: $(FLOW)/3_3_detail.odb
+stitch: $(FLOW)/3_2_stitch.odb
+repair: $(FLOW)/3_3_repair.odb
+place: $(FLOW)/3_4_detail.odb
+cts: $(FLOW)/4_1_cts.odb
+cts_repair: $(FLOW)/4_2_cts_repair.odb
+route_global: $(FLOW)/5_1_route_global.odb
+route_detail: $(FLOW)/5_2_route_detail.odb
+final: $(FLOW)/6_final.odb
+gds: $(FLOW)/6_final.gds
 
 $(FLOW) $(REPORTS) $(LOGS):
 	mkdir -p $@
@@ -168,11 +209,12 @@ $(FLOW)/rtl.f: FORCE | $(FLOW)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW)/1_synth.hash: FORCE $(FLOW)/rtl.f $(CELLS)/approved.txt $(SRAM_LIB) | $(FLOW)
-	@$(STAMP) $@ $(FLOW)/rtl.f $(RTL_FILES) flow/synth.ys flow/synth.abc flow/synth_abc.constr \
-	  $(CELLS)/approved_ss_100C_1v60.lib $(SRAM_LIB)
+	@$(STAMP) $@ $(FLOW)/rtl.f $(RTL_FILES) flow/synth.tcl flow/synth.abc flow/synth_abc.constr \
+	  $(CELLS)/approved_ss_100C_1v60.lib $(SRAM_LIB) -- ABC_DELAY=$(ABC_DELAY)
 
 $(FLOW)/1_synth.v: $(FLOW)/1_synth.hash | $(LOGS)
-	yosys -q -l $(LOGS)/1_synth.log flow/synth.ys
+	CELL_LIB=$(CELLS)/approved_ss_100C_1v60.lib RTL_LIST=$(FLOW)/rtl.f ABC_DELAY=$(ABC_DELAY) OUTPUT=$@ \
+	  yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
 	@grep -i "chip area\|cells$$" $(FLOW)/1_synth.stat
 
 # ----------------------------------------------------------------------------
@@ -208,18 +250,53 @@ $(eval $(call stage,2_2_grid,2_1_floorplan,flow/grid.tcl,PDN_MET4_PITCH=$(PDN_ME
 $(eval $(call stage,2_3_taps,2_2_grid,flow/taps.tcl,TAP_CELL=$(TAP_CELL) TAP_DISTANCE=$(TAP_DISTANCE) MACRO_HALO=$(MACRO_HALO)))
 $(eval $(call stage,2_4_scan,2_3_taps,flow/scan.tcl,SCAN_EXCLUDE=$(SCAN_EXCLUDE) SCAN_ENABLE_BUFFER=$(SCAN_ENABLE_BUFFER) SCAN_ENABLE_FANOUT=$(SCAN_ENABLE_FANOUT)))
 $(eval $(call stage,3_1_global,2_4_scan,flow/global.tcl,PLACE_DENSITY=$(PLACE_DENSITY)))
-$(eval $(call stage,3_2_repair,3_1_global,flow/repair.tcl,SLEW_MARGIN=$(SLEW_MARGIN) CAP_MARGIN=$(CAP_MARGIN) SETUP_MARGIN=$(SETUP_MARGIN) REPAIR_TNS=$(REPAIR_TNS) REPAIR_PASSES=$(REPAIR_PASSES)))
-$(eval $(call stage,3_3_detail,3_2_repair,flow/detail.tcl,))
+
+# From scan stitching on, the flow SDC leaves the mode pins free. After the
+# tree, clocks are propagated.
+FLOW_SDC    := constraints/bmx_flow.sdc
+LATE_INPUTS := flow/setup.tcl $(DONT_USE_FILE) $(SRAM_LIB) $(FLOW_SDC) $(SDC)
+REPAIR_SETTINGS := SLEW_MARGIN=$(SLEW_MARGIN) CAP_MARGIN=$(CAP_MARGIN) SETUP_MARGIN=$(SETUP_MARGIN) REPAIR_PASSES=$(REPAIR_PASSES)
+HOLD_SETTINGS   := HOLD_MARGIN=$(HOLD_MARGIN) HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT)
+
+# $(call late_stage,NUMBER_NAME,PREVIOUS,SCRIPT,SETTINGS,CLOCK_TREE_BUILT,THREADS)
+define late_stage
+$(FLOW)/$(1).hash: FORCE $(FLOW)/$(2).odb $(LATE_INPUTS) | $(FLOW)
+	@$(STAMP) $$@ $(3) $(FLOW)/$(2).odb $(LATE_INPUTS) -- $(4) CLOCK_TREE_BUILT=$(5) $(COMMON_SETTINGS)
+
+$(FLOW)/$(1).odb: $(FLOW)/$(1).hash | $(LOGS) $(REPORTS)
+	INPUT=$(FLOW)/$(2).odb OUTPUT=$$@ SDC=$(FLOW_SDC) CLOCK_TREE_BUILT=$(5) THREADS=$(6) \
+	  openroad -exit -no_splash -threads $(6) $(3) 2>&1 | tee $(LOGS)/$(1).log
+	@test -f $$@
+endef
+
+$(eval $(call late_stage,3_2_stitch,3_1_global,flow/stitch.tcl,SCAN_CHAINS=$(SCAN_CHAINS) SCAN_BAND_HEIGHT=$(SCAN_BAND_HEIGHT) SCAN_LOCKUP_CELL=$(SCAN_LOCKUP_CELL),0,$(THREADS)))
+$(eval $(call late_stage,3_3_repair,3_2_stitch,flow/repair.tcl,$(REPAIR_SETTINGS) REPAIR_TNS=$(REPAIR_TNS) SRAM_PIN_BUFFER=$(SRAM_PIN_BUFFER),0,$(THREADS)))
+$(eval $(call late_stage,3_4_detail,3_3_repair,flow/detail.tcl,,0,$(THREADS)))
+$(eval $(call late_stage,4_1_cts,3_4_detail,flow/cts.tcl,CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER),0,$(THREADS)))
+$(eval $(call late_stage,4_2_cts_repair,4_1_cts,flow/cts_repair.tcl,$(REPAIR_SETTINGS) $(HOLD_SETTINGS),1,$(THREADS)))
+$(eval $(call late_stage,5_1_route_global,4_2_cts_repair,flow/route_global.tcl,$(REPAIR_SETTINGS) $(HOLD_SETTINGS) GRT_ADJUST_MET1=$(GRT_ADJUST_MET1) GRT_ADJUST_MET2=$(GRT_ADJUST_MET2) GRT_ADJUST_MET3=$(GRT_ADJUST_MET3) GRT_ADJUST_MET4=$(GRT_ADJUST_MET4),1,$(THREADS)))
+$(eval $(call late_stage,5_2_route_detail,5_1_route_global,flow/route_detail.tcl,,1,$(ROUTE_THREADS)))
+$(eval $(call late_stage,6_final,5_2_route_detail,flow/final.tcl,FILL_CELLS="$(FILL_CELLS)",1,$(THREADS)))
+
+# ----------------------------------------------------------------------------
+# GDS: the routed DEF with the kit's cell and macro layouts
+# ----------------------------------------------------------------------------
+
+$(FLOW)/6_final.gds: $(FLOW)/6_final.odb flow/stream.py
+	klayout -zz -r flow/stream.py -rd tech=$(LAYOUT_TECH) -rd lefs="$(abspath $(LEF_FILES))" \
+	  -rd def=$(abspath $(FLOW)/6_final.def) -rd gds="$(CELL_GDS) $(SRAM_GDS)" -rd top=bmx \
+	  -rd out=$(abspath $@) 2>&1 | tee $(LOGS)/6_final_gds.log
+	@test -f $@
 
 # ----------------------------------------------------------------------------
 # Layout picture of the placed design
 # ----------------------------------------------------------------------------
 
-picture: $(FLOW)/3_3_detail.png
+picture: $(FLOW)/3_4_detail.png
 
-$(FLOW)/3_3_detail.png: $(FLOW)/3_3_detail.odb flow/picture.tcl flow/layout_image.py
-	INPUT=$< OUTPUT=$(FLOW)/3_3_detail_picture.def $(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1
-	klayout -zz -r flow/layout_image.py -rd def=$(abspath $(FLOW)/3_3_detail_picture.def) \
+$(FLOW)/3_4_detail.png: $(FLOW)/3_4_detail.odb flow/picture.tcl flow/layout_image.py
+	INPUT=$< OUTPUT=$(FLOW)/3_4_detail_picture.def $(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	klayout -zz -r flow/layout_image.py -rd def=$(abspath $(FLOW)/3_4_detail_picture.def) \
 	  -rd lefs="$(abspath $(LEF_FILES))" -rd out=$(abspath $@)
 
 # ----------------------------------------------------------------------------
@@ -227,15 +304,68 @@ $(FLOW)/3_3_detail.png: $(FLOW)/3_3_detail.odb flow/picture.tcl flow/layout_imag
 # ----------------------------------------------------------------------------
 
 # Floorplan and scan targets on the placed database
-CHECK_ODB ?= $(FLOW)/3_3_detail.odb
+CHECK_ODB ?= $(FLOW)/3_4_detail.odb
 
 check_floorplan: $(CHECK_ODB) $(FLOORPLAN_ODB)
 	INPUT=$(CHECK_ODB) $(PYROAD) scripts/check_floorplan.py 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # CI: through global placement, then constraints, macros, supplies and floorplan
-flow_checks: cells_bad $(FLOW)/3_1_global.odb | $(REPORTS)
-	INPUT=$(FLOW)/3_1_global.odb $(OPENROAD) flow/ci_checks.tcl 2>&1 | tee $(LOGS)/ci_checks.log
-	$(MAKE) --no-print-directory check_floorplan CHECK_ODB=$(FLOW)/3_1_global.odb KEEPOUT_SHARE=0.5
+flow_checks: cells_bad $(FLOW)/3_2_stitch.odb | $(REPORTS)
+	INPUT=$(FLOW)/3_2_stitch.odb $(OPENROAD) flow/ci_checks.tcl 2>&1 | tee $(LOGS)/ci_checks.log
+	$(MAKE) --no-print-directory check_floorplan CHECK_ODB=$(FLOW)/3_2_stitch.odb KEEPOUT_SHARE=0.5
+
+# Routed database: approved cells, hold buffer area in percent of the
+# standard-cell area, and utilization over the L in percent with the taps in
+export HOLD_AREA_LIMIT   := 8
+export UTILIZATION_LIMIT := 70
+AUDIT_ODB ?= $(FLOW)/6_final.odb
+AUDIT_BAD := build/audit_bad
+
+audit: $(AUDIT_ODB) $(CELLS)/approved.txt | $(LOGS)
+	INPUT=$(AUDIT_ODB) APPROVED_LIST=$(CELLS)/approved.txt $(PYROAD) scripts/audit_layout.py 2>&1 | tee $(LOGS)/audit.log
+
+# Each run in tests/cases/audit_bad/runs.txt changes one setting of the
+# audit and must fail the check that it names
+audit_bad: $(AUDIT_ODB) $(CELLS)/approved.txt
+	mkdir -p $(AUDIT_BAD)
+	grep -v '^#' tests/cases/audit_bad/removed_cells.txt | grep -vxF -f - $(CELLS)/approved.txt > $(AUDIT_BAD)/approved.txt
+	@grep -v '^#' tests/cases/audit_bad/runs.txt | { status=0; run=0; while read -r check change; do \
+	  [[ -n $$check ]] || continue; \
+	  run=$$((run + 1)); \
+	  log=$(AUDIT_BAD)/run_$$run.log; \
+	  if [[ $$check == ERROR ]]; then expected="^audit_layout: ERROR"; else expected="^audit_layout: FAIL $$check "; fi; \
+	  if env INPUT=$(AUDIT_ODB) APPROVED_LIST=$(CELLS)/approved.txt $$change $(PYROAD) scripts/audit_layout.py > $$log 2>&1; then \
+	    echo "audit_bad: FAIL, $$change passed"; status=1; \
+	  elif grep -q "$$expected" $$log; then \
+	    echo "audit_bad: PASS, $$change fails $$check"; grep -m1 "$$expected" $$log; \
+	  else \
+	    echo "audit_bad: FAIL, $$change did not fail $$check (see $$log)"; status=1; \
+	  fi; \
+	done; exit $$status; }
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+# Every chain of the final netlist, flushed in shift mode
+scan_shift: $(FLOW)/6_final.odb | $(LOGS)
+	python3 scripts/scan_shift.py $(FLOW)/6_final.v $(REPORTS)/scan_chains.txt build/scan_shift 2>&1 \
+	  | tee $(LOGS)/scan_shift.log
+
+# The script must find the missing link of the second chain and pass the first
+scan_shift_bad:
+	@mkdir -p build/scan_shift_bad
+	@if python3 scripts/scan_shift.py tests/cases/scan_bad/netlist.v tests/cases/scan_bad/chains.txt \
+	    build/scan_shift_bad > build/scan_shift_bad/result.log 2>&1; then \
+	  cat build/scan_shift_bad/result.log; \
+	  echo "scan_shift_bad: FAIL, the script passed a chain with a missing link"; exit 1; \
+	elif grep -q "^chain 0: .*PASS" build/scan_shift_bad/result.log \
+	    && grep -q "^chain 1: .*delay *2, FAIL" build/scan_shift_bad/result.log; then \
+	  echo "scan_shift_bad: PASS, the script found the missing link of chain 1"; \
+	else \
+	  cat build/scan_shift_bad/result.log; \
+	  echo "scan_shift_bad: FAIL, the script failed for another reason"; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Function and sign-off
@@ -252,10 +382,21 @@ fourstate:
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-early: $(FLOW)/3_1_global.odb
-	$(SIGNOFF) --early $(FLOW)/3_1_global.odb --out build/signoff/early
+early: $(FLOW)/3_2_stitch.odb
+	$(SIGNOFF) --early $(FLOW)/3_2_stitch.odb --out build/signoff/early
 
-ci: model_test fourstate function flow_checks early
+ci: model_test fourstate scan_shift_bad function flow_checks early
+
+# The whole sign-off on the routed design, then the project's own checks.
+# Every part runs, and the target fails if any of them fails.
+signoff: $(FLOW)/6_final.gds $(CELLS)/approved.txt
+	@status=0; \
+	$(SIGNOFF) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory audit || status=1; \
+	$(MAKE) --no-print-directory scan_shift || status=1; \
+	$(MAKE) --no-print-directory fourstate || status=1; \
+	echo "signoff: own checks and sign-off run, status $$status"; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Cell count that sets LANES

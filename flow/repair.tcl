@@ -20,6 +20,38 @@ repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/HI
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # ----------------------------------------------------------------------------
+# Strong buffers at the SRAM address pins
+# ----------------------------------------------------------------------------
+
+# The macro limits the slew on its address pins to 40 ps, so each one gets
+# its own strong buffer placed against the pin. Repair leaves them as built.
+set block  [ord::get_db_block]
+set master [[ord::get_db] findMaster $::env(SRAM_PIN_BUFFER)]
+set count  0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [$inst getITerms] {
+    if {![string match "addr*" [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+    set buffer [odb::dbInst_create $block $master "sram_pin_buffer_$count"]
+    set net    [odb::dbNet_create $block "sram_pin_buffer_${count}_x"]
+    [$buffer findITerm A] connect [$pin getNet]
+    $pin disconnect
+    $pin connect $net
+    [$buffer findITerm X] connect $net
+    set box [$pin getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+}
+
+# Supplies first, since global_connect skips cells marked dont_touch
+global_connect
+set_dont_touch [get_cells sram_pin_buffer_*]
+puts "repair: $count SRAM address pin buffers"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Setup at the slow corner
 # ----------------------------------------------------------------------------
 

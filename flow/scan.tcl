@@ -43,9 +43,8 @@ set buffer_master [[ord::get_db] findMaster $::env(SCAN_ENABLE_BUFFER)]
 set branch_count 0
 dict for {unit pins} $branches {
   for {set first 0} {$first < [llength $pins]} {incr first $::env(SCAN_ENABLE_FANOUT)} {
-    set name scan_en_branch_$branch_count
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block $buffer_master scan_en_buffer_$branch_count]
+    set net [odb::dbNet_create $block scan_en_branch_$branch_count]
     [$buffer findITerm A] connect $scan_enable
     [$buffer findITerm X] connect $net
     foreach pin [lrange $pins $first [expr {$first + $::env(SCAN_ENABLE_FANOUT) - 1}]] {

@@ -37,7 +37,21 @@ decoded into one enable per term.
 ============
 
 The mutants that still survive are listed below with the reason found by
-reading the generated logic. None has a test yet.
+reading the generated logic.
+
+Two steps were later added to the ordering run for the two clock-enable
+mutants. In ``quiet_hold`` a record streams into set 1 with no register
+access from its first beat until 1,000 cycles after its last, while
+automatic solving is off, and the first access is a window read. In
+``quiet_solve`` the first access after such a record is a solve command on
+set 1. Both steps pass and reach the state that each mutant changes, as a
+scratch probe of the mutated netlist showed (1,875 cycles with set 1 FULL
+and the register clock stopped for ``set_moving``; 107,079 lane clock edges
+against 32,828 for the stuck test enable). The port traces stayed
+identical in both cases, so both mutants still survive
+(``signoff run --only bench,mutants``: 28 of 30 and 19 of 20 caught, the
+same three survivors). The bench may not observe the gated clocks inside
+the design, and the sign-off proof stopped undecided on both.
 
 ====================================  ==========================================
 Mutant                                Reason

@@ -273,6 +273,108 @@ verdict("scan", scan and not unexpected and not open_enable,
         + (f"; plain {unexpected[0]}" if unexpected else "") + (f"; SCE open on {open_enable[0]}" if open_enable else ""))
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Each chain is walked from its scan_in port through the scan data pins and
+# lockup latches to the buffer of its scan_out port
+
+
+def clock_source(net):
+    while not list(net.getBTerms()):
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        gate = drivers[0].getInst()
+        clock = gate.findITerm("CLK") or gate.findITerm("A")
+        if clock is None or clock.getNet() is None:
+            return None
+        net = clock.getNet()
+    return list(net.getBTerms())[0].getName()
+
+
+def is_buffer(inst):
+    return re.match(r"sky130_fd_sc_hd__(clk)?buf_\d+$", inst.getMaster().getName()) is not None
+
+
+def next_links(net, end_net):
+    """Scan data pins and the chain's end reached from a net through buffers."""
+    pins, reached_end, pending, seen = [], False, [net], set()
+    while pending:
+        current = pending.pop()
+        if current.getName() in seen:
+            continue
+        seen.add(current.getName())
+        if current == end_net:
+            reached_end = True
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst, pin = iterm.getInst(), iterm.getMTerm().getName()
+            latch = "dlxtn" in inst.getMaster().getName()
+            if (pin == "SCD" and not latch) or (pin == "D" and latch):
+                pins.append(inst)
+            elif is_buffer(inst) and inst.findITerm("X").getNet() is not None:
+                pending.append(inst.findITerm("X").getNet())
+    return pins, reached_end
+
+
+def walk_chain(index):
+    port = block.findBTerm(f"scan_in[{index}]")
+    end = block.findBTerm(f"scan_out[{index}]")
+    if port is None or end is None or port.getNet() is None or end.getNet() is None:
+        return None, f"scan_in[{index}] or scan_out[{index}] is missing or open"
+    net = port.getNet()
+    flops, domains, lockups, last = 0, [], 0, None
+    while True:
+        loads, reached_end = next_links(net, end.getNet())
+        if len(loads) + reached_end > 1:
+            return None, f"chain {index} forks at {net.getName()}"
+        if reached_end:
+            break
+        if not loads:
+            return None, f"chain {index} stops at {net.getName()}"
+        inst = loads[0]
+        if "dlxtn" in inst.getMaster().getName():
+            lockups += 1
+        else:
+            flops += 1
+            domains.append(clock_source(inst.findITerm("CLK").getNet()))
+            last = inst.getName()
+        net = inst.findITerm("Q").getNet()
+        if net is None or flops > len(scan):
+            return None, f"chain {index} has an open output at {inst.getName()}"
+    changes = sum(1 for first, second in zip(domains, domains[1:]) if first != second)
+    return (flops, changes, lockups, last), ""
+
+
+chain_count = int(setting("SCAN_CHAINS"))
+stitched = any(inst.findITerm("SCD").getNet() is not None
+               and inst.findITerm("SCD").getNet() != inst.findITerm("Q").getNet()
+               for inst in scan[:1])
+if stitched:
+    chains, problems = [], []
+    for index in range(chain_count):
+        result, problem = walk_chain(index)
+        if result is None:
+            problems.append(problem)
+            continue
+        flops, changes, lockups, last = result
+        chains.append(flops)
+        if changes != lockups:
+            problems.append(f"chain {index} changes clock {changes} times with {lockups} lockup latches")
+        if re.search(r"_sync\.stage1_reg$", last or ""):
+            problems.append(f"chain {index} ends on {last}")
+    if chains and sum(chains) != len(scan):
+        problems.append(f"{sum(chains)} flops in chains of {len(scan)} scan flops")
+    balanced = bool(chains) and max(chains) - min(chains) <= 1
+    verdict("chains", not problems and balanced and len(chains) == chain_count,
+            f"{len(chains)} chains of {min(chains, default=0)} to {max(chains, default=0)} flops"
+            + (f"; {problems[0]}" if problems else ""))
+else:
+    verdict("chains", False, "the scan data pins are not stitched in this database")
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 

@@ -6,10 +6,16 @@ include = "signoff/bmx.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The routed database by default; another build folder or an earlier
+# stage for trial runs
+[vars]
+flow  = "build/flow"
+stage = "6_final"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb   = "$flow/$stage.odb"
+gds   = "$flow/6_final.gds"
 
 # ---------------------------------------------------------------- macros
 
@@ -33,3 +39,22 @@ sdc  = ["constraints/bmx_shift.sdc"]
 [power]
 mode     = "func"
 workload = "test=workload"
+
+# ---------------------------------------------------------------- scan
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after global placement; scan_in and scan_out are declared in the RTL, with scan_out tied low there"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "a lockup latch where a scan chain passes from the APB clock to the core clock"
+
+# ---------------------------------------------------------------- macro pins
+
+[[timing.macro_pin]]
+name   = ["*u_macro/addr0*", "*u_macro/addr1*"]
+reason = "the SRAM's own 40 ps slew limit on its address pins is met by no approved cell at ss; each pin has its own buf_8 and is held to the SDC's limit"

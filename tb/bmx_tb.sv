@@ -1499,6 +1499,9 @@ module bmx_tb;
     int          b;
     int          c;
     int          d;
+    int          g;
+    int          h;
+    int          j;
     int          start;
     int          record;
     logic [31:0] status;
@@ -1706,6 +1709,41 @@ module bmx_tb;
     check_irq("after SINGULAR");
     reg_write(FLAGS, 32'h02);
     check_irq("after SINGULAR cleared");
+
+    // FULL to HELD with no access in between
+    // The APB stays quiet from the record's first beat until long after its
+    // end, so the registers and lanes are idle, with their clocks stopped,
+    // when the first access arrives. Set 1 is used, with set 0 HELD.
+    step_name = "quiet_hold";
+    reg_write(CTRL, 32'h10);
+    reg_write(NTERMS, 2);
+    reg_write(FLAGS, 32'h1FF);
+    g = queue_record(30, 15000);
+    wait_stream(300.0, "record G");
+    wait_status(32'h77, {25'h0, 3'(FREE), 1'b0, 3'(HELD)}, 200.0, "G HELD in set 0");
+    h = queue_record(40, 15000);
+    wait_stream(300.0, "record H");
+    clk_cycles(1000);
+    model_sums(h);
+    check_window_sum(1, h, 0, "first access after H, a window read");
+    reg_expect(STATUS, {25'h0, 3'(HELD), 1'b0, 3'(HELD)}, 32'h177, "H HELD in set 1 after a quiet wait");
+    reg_expect(SET_COUNT1, 40, 32'hFFFF_FFFF, "SET_COUNT1 of H");
+    check_window(1, h, "record H after a quiet wait");
+    reg_write(CMD, 32'h12);
+
+    // a SOLVE command as the first access
+    step_name = "quiet_solve";
+    j = queue_record(40, 15000);
+    wait_stream(300.0, "record J");
+    clk_cycles(1000);
+    reg_write(CMD, 32'h11);
+    wait_status(32'h177, {25'h0, 3'(FREE), 1'b0, 3'(HELD)}, 2000.0, "J solved, so the SOLVE found it HELD");
+    reg_expect(FLAGS, 32'h01, 32'h1F, "J solved");
+    reg_expect(STATUS, 32'h0000_1200, 32'h0000_1300, "COEF_VALID and LAST_SET 1 after J");
+    check(int'(record_config[j].k) == 2, "record J takes NTERMS 2");
+    reg_write(CMD, 32'h02);
+    wait_status(32'h177, 32'h0, 50.0, "G released");
+    check_irq("after the quiet steps");
   endtask
 
   // ---------------------------------------------------------------- core reset

@@ -1,18 +1,24 @@
 # ============================================================================
-# synth.ys : synthesis of bmx onto the approved cells
+# synth.tcl : synthesis of bmx onto the approved cells
 # ============================================================================
+
+yosys -import
+
+set cells  $::env(CELL_LIB)
+set sram   $::env(SRAM_LIB)
+set output $::env(OUTPUT)
 
 # ----------------------------------------------------------------------------
 # Read
 # ----------------------------------------------------------------------------
 
 # Kit cells and the SRAM are blackboxes with their Liberty pins
-read_liberty -lib build/cells/approved_ss_100C_1v60.lib
-read_liberty -lib build/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+read_liberty -lib $cells
+read_liberty -lib $sram
 
-read_slang -f build/flow/rtl.f --top bmx
+read_slang -f $::env(RTL_LIST) --top bmx
 hierarchy -check -top bmx
-setattr -set keep 1 t:sky130_sram_1kbyte_1rw1r_32x256_8
+setattr -set keep 1 t:$::env(SRAM)
 
 # ----------------------------------------------------------------------------
 # Generic synthesis
@@ -27,22 +33,22 @@ techmap -map +/techmap.v -map +/choices/kogge-stone.v
 opt -fast
 
 # Registers are named after the signal they hold
-rename -wire -suffix _reg t:$_*DFF*_ t:$_DLATCH*_
-rename -wire -suffix _reg t:$_SDFF*_ t:$_DFFE*_
+yosys rename -wire -suffix _reg t:\$_*DFF*_ t:\$_DLATCH*_
+yosys rename -wire -suffix _reg t:\$_SDFF*_ t:\$_DFFE*_
 
 # ----------------------------------------------------------------------------
 # Mapping
 # ----------------------------------------------------------------------------
 
 # Enable flops would become the slower sedfxtp at scan replacement
-dfflibmap -liberty build/cells/approved_ss_100C_1v60.lib -dont_use *__edf*
+dfflibmap -liberty $cells -dont_use *__edf*
 opt_clean
 
-# Delay-driven mapping. The target is 9 ns, not the 12.5 ns period, to
-# leave room for wires, derate, setup and clock-to-output that ABC does not
-# see. The stock scripts start with SAT sweeping (&fraig), which does not
-# finish on wide multipliers.
-abc -D 9000 -script flow/synth.abc -constr flow/synth_abc.constr -liberty build/cells/approved_ss_100C_1v60.lib
+# Delay-driven mapping. The target is below the 12.5 ns period to leave
+# room for wires, derate, setup, clock-to-output and clock tree skew that
+# ABC does not see. The stock scripts start with SAT sweeping (&fraig),
+# which does not finish on wide multipliers.
+abc -D $::env(ABC_DELAY) -script flow/synth.abc -constr flow/synth_abc.constr -liberty $cells
 opt_clean
 
 hilomap -singleton -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
@@ -55,5 +61,5 @@ opt_clean -purge
 # ----------------------------------------------------------------------------
 
 check -assert -mapped -allow-tbuf
-tee -o build/flow/1_synth.stat stat -liberty build/cells/approved_ss_100C_1v60.lib -liberty build/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
-write_verilog -noattr -noexpr -nohex -nodec build/flow/1_synth.v
+tee -o [file rootname $output].stat stat -liberty $cells -liberty $sram
+write_verilog -noattr -noexpr -nohex -nodec $output

@@ -1,0 +1,48 @@
+# ============================================================================
+# route_global.tcl : global routing, repair and antennas
+# ============================================================================
+
+source flow/setup.tcl
+
+# Lower layers are kept partly free for pin access
+set_global_routing_layer_adjustment met1 $::env(GRT_ADJUST_MET1)
+set_global_routing_layer_adjustment met2 $::env(GRT_ADJUST_MET2)
+set_global_routing_layer_adjustment met3 $::env(GRT_ADJUST_MET3)
+set_global_routing_layer_adjustment met4 $::env(GRT_ADJUST_MET4)
+
+global_route -congestion_iterations 50 \
+  -congestion_report_file $::env(REPORTS)/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# ----------------------------------------------------------------------------
+# Repair with routed parasitics
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
+  -max_passes $::env(REPAIR_PASSES)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -allow_setup_violations
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_1_congestion_repair.rpt
+global_connect
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+global_connect
+check_placement
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+check_antennas
+
+write_db $::env(OUTPUT)
