@@ -528,10 +528,25 @@ per rail at 8 mW per macro, which is an estimate.
 10.5 Clock
 ----------
 
-The clock enters at the bottom pin window. The unit clock gates sit at
-the roots of their subtrees, and each macro's clock pins are balanced
-with the registers that capture its read data, since the capture has only
-the macro's 1 ns output hold as its hold margin.
+The clock enters at the bottom pin window. Each unit clock gate is placed
+at the centre of the registers it drives and roots their subtree, so the
+trunk from the pin runs to the six gates and the few registers on the
+ungated clock, and the tree builder completes the leaves with clusters of
+up to 30 registers within 100 um. The root buffer is ``clkbuf_16``, and
+the tree uses ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``.
+
+The macros' clock pins are taken off the net before the tree is built and
+joined afterwards to the leaf net that clocks most of the registers that
+capture their read data. The capture then has the macro's 1 ns output
+hold as its margin, less only the skew within one leaf. A tree of its own
+for the macros would clock them earlier than their capture registers.
+
+The SDC is read again once the tree is built, so that clocks are
+propagated and the port budgets count from the mean arrival at the
+registers. The flow's SDC leaves ``scan_en`` and ``test_mode`` free, so
+that hold repair covers the scan paths and the open clock gates of scan
+shift together with the functional paths. Hold repair uses the approved
+buffers, since the delay cells are not approved.
 
 10.6 Approved cells
 -------------------
@@ -547,12 +562,21 @@ low-power-flow and probe cells.
 ---------
 
 Every flop except the first stages of the reset synchronizers is a scan
-flop. The flops form eight chains whose lengths differ by one at most.
-Every flop is clocked on the rising edge, so a chain needs a lockup latch
-only where it passes from one clock domain to the other. A chain that
-mixed edges would shift a falling-edge flop's bit one cycle early and
-lose the bit of the flop ahead of it, so the scan shift simulation checks
-that each chain's delay in cycles equals its number of flops.
+flop. The flops form eight chains whose lengths differ by one at most,
+stitched after global placement. The APB domain's flops lead the first
+chain, so one lockup latch (``dlxtn``, open while the APB clock is low)
+joins it to the core domain. Within a domain, each clock gate's registers
+are walked together in horizontal bands of 40 um, in alternate
+directions, so that shift paths stay inside one subtree and need little
+hold repair. A synchronizer's first stage is followed by its own second
+stage, so it feeds nothing else and no chain ends on it.
+
+Every flop is clocked on the rising edge. A chain that mixed edges would
+shift a falling-edge flop's bit one cycle early and lose the bit of the
+flop ahead of it, so the scan shift simulation checks that each chain's
+delay in cycles equals its number of flops. The floorplan check in CI
+walks each chain through the database and checks its length, its lockup
+latches and its last flop.
 
 11. Sizes and budgets
 =====================
@@ -606,8 +630,29 @@ bin_clear              binner clear in mid-traffic on the busiest bin
 ordering               the ordering cases of the interface, section 5.6
 =====================  =====================================================
 
-Further checks are the four-state reset simulation in Icarus
-(tests/fourstate/), the sign-off command's coverage and mutant checks, and,
-once the chains are stitched, a scan shift simulation of every chain on
-the final netlist.
+The sign-off command runs the testbench on the RTL and the final netlist
+and judges coverage, mutants, equivalence, crossings, timing, layout and
+the decks. The project's own checks cover what it does not measure, and
+each of them is seen to fail on a bad input in tests/cases.
+
+======================  ====================================================
+Check                   Content
+======================  ====================================================
+four-state reset        no control output is unknown after reset, in
+                        Icarus (tests/fourstate/)
+scan shift              every chain of the final netlist is flushed in
+                        shift mode, and its delay equals its flop count
+                        (scripts/scan_shift.py)
+layout audit            every instance of the routed database is on the
+                        approved list, hold buffers take under 8% of the
+                        standard-cell area, and utilization over the L
+                        is below 70% (scripts/audit_layout.py)
+floorplan and scan      outline, utilization, halos, notch, channels,
+                        pins, macros, layers, scan flops and chains on the
+                        placed database (scripts/check_floorplan.py)
+======================  ====================================================
+
+The SDC sets no slew limit on clock paths, so the project needs no
+clock-pin slew check of its own. The sign-off command's limit of 150 ps at
+the typical corner applies.
 

@@ -4,10 +4,8 @@
 
 source flow/setup.tcl
 
-set layers [split $::env(SIGNAL_LAYERS) -]
+# Layers come from set_routing_layers in the setup
 detailed_route \
-  -bottom_routing_layer [lindex $layers 0] \
-  -top_routing_layer [lindex $layers 1] \
   -output_drc $::env(REPORTS)/5_2_route_drc.rpt \
   -verbose 1
 

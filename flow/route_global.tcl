@@ -20,6 +20,9 @@ report_worst_slack -min -digits 3
 # Repair with routed parasitics
 # ----------------------------------------------------------------------------
 
+# The SRAM pin buffers stay, but repair may now buffer the nets ahead of them
+unset_dont_touch [get_cells sram_pin_buffer_*]
+
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \

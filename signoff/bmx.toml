@@ -58,3 +58,32 @@ reason = "a lockup latch where a scan chain passes from the APB clock to the cor
 [[timing.macro_pin]]
 name   = ["*u_macro/addr0*", "*u_macro/addr1*"]
 reason = "the SRAM's own 40 ps slew limit on its address pins is met by no approved cell at ss; each pin has its own buf_8 and is held to the SDC's limit"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word aligned, the bridge starts a transfer in its setup phase, and no register holds write data bits 31:28"
+
+# ---------------------------------------------------------------- crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.req_reg", "u_regs.ack_reg"]
+reason = "request and acknowledge levels of the APB bridge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_apb_bridge.u_core_reset_sync.stage1_reg", "u_apb_bridge.u_core_reset_sync.stage2_reg"]
+modes  = ["func"]
+reason = "the bridge takes the core reset from the pin through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.req_addr*", "u_apb_bridge.req_wdata*", "u_apb_bridge.req_write_reg"]
+reason = "address, data and write flag are held from the request until the acknowledge, and the core loads them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.ack_rdata*", "u_regs.ack_err_reg"]
+reason = "read data and error are held from the acknowledge until the next request, and the bridge loads them only after the synchronized acknowledge"
