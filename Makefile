@@ -61,7 +61,7 @@ COMMON_SETTINGS := SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) L
 # ----------------------------------------------------------------------------
 
 # Synthesis: ABC's delay target in ps
-ABC_DELAY := 9000
+ABC_DELAY := 8000
 RTL_FILES := rtl/bmx_pkg.sv $(filter-out rtl/bmx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # Floorplan

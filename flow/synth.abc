@@ -1,5 +1,5 @@
 strash
-dc2
+dc2 -l
 &get -n
 &st
 &dch -f

@@ -47,7 +47,9 @@ opt_clean
 # Delay-driven mapping. The target is below the 12.5 ns period to leave
 # room for wires, derate, setup, clock-to-output and clock tree skew that
 # ABC does not see. The stock scripts start with SAT sweeping (&fraig),
-# which does not finish on wide multipliers.
+# which does not finish on wide multipliers. The script's dc2 keeps logic
+# levels (-l), since without it the prefix adders of the RTL come out as
+# carry chains (8.61 ns against 8.08 ns on the same RTL and target).
 abc -D $::env(ABC_DELAY) -script flow/synth.abc -constr flow/synth_abc.constr -liberty $cells
 opt_clean
 

@@ -61,14 +61,23 @@ module bmx_basis
     logic        set;
   } sample_t;
 
-  // Keeps a 12-bit component, limited to -2048 to 2047
-  function automatic logic [11:0] saturate(input logic signed [24:0] value);
-    logic high_ones;
-    logic high_zeros;
-    high_ones  = &value[24:11];
-    high_zeros = ~|value[24:11];
-    if (high_ones | high_zeros) begin
-      return value[11:0];
+  // Shifts right and keeps a 12-bit component, limited to -2048 to 2047.
+  // The range check reads the unshifted value with a mask made from the
+  // amount, so it runs beside the shifter rather than behind it.
+  function automatic logic [11:0] shift_saturate(input logic signed [24:0] value, input logic [3:0] amount);
+    logic [11:0]  shifted;
+    logic [23:11] ignored;
+    logic [23:11] same;
+    logic         in_range;
+    shifted  = 12'(value >>> amount);
+    in_range = 1'b1;
+    for (int i = 11; i < 24; i++) begin
+      ignored[i] = 5'(amount) > 5'(i - 11);
+      same[i]    = value[i] == value[24];
+      in_range   = in_range & (same[i] | ignored[i]);
+    end
+    if (in_range) begin
+      return shifted;
     end
     return value[24] ? 12'h800 : 12'h7FF;
   endfunction
@@ -314,7 +323,7 @@ module bmx_basis
 
     always_ff @(posedge clk) begin
       if (advance) begin
-        chain_p_q[s]     <= {saturate(sum_im >>> product_amount_q[s]), saturate(sum_re >>> product_amount_q[s])};
+        chain_p_q[s]     <= {shift_saturate(sum_im, product_amount_q[s]), shift_saturate(sum_re, product_amount_q[s])};
         chain_env_q[s]   <= product_env_q[s];
         chain_order_q[s] <= product_order_q[s];
         chain_last_q[s]  <= product_last_q[s];
@@ -430,6 +439,6 @@ module bmx_basis
   // ==========================================================================
 
   assign fe_idle = cordic_idle & ~issuing_q & ~|chain_valid_q & ~|product_valid_q;
-  assign busy    = in_valid | issuing_q | |chain_valid_q | |product_valid_q | next_full_q | cur_release;
+  assign busy    = in_valid | issuing_q | |chain_valid_q | |product_valid_q | next_full_q | cur_valid_q;
 
 endmodule

@@ -109,7 +109,7 @@ module bmx_binner (
 
   logic [3:1]  upd_q;
   logic [3:1]  acc_q;
-  logic [3:1]  first_q;
+  logic [2:1]  first_q;
   logic [3:1]  visible_q;
   logic [1:0]  kind_q  [1:3];
   logic [7:0]  addr_q  [1:3];
@@ -130,7 +130,7 @@ module bmx_binner (
   // An access sees the valid bits as they stand when it enters, the point at
   // which it is ordered against the updates.
   always_ff @(posedge clk) begin
-    first_q    <= {first_q[2:1], in_first};
+    first_q    <= {first_q[1], in_first};
     visible_q  <= {visible_q[2:1], in_addr < 8'd192 && bin_valid[in_addr[5:0]]};
     kind_q[1]  <= in_kind;
     addr_q[1]  <= read_addr;
@@ -161,13 +161,34 @@ module bmx_binner (
   logic        saturate;
   logic [31:0] result;
 
+  // Prefix add, written out as a Kogge-Stone network for the same reason
+  // as in the lanes
+  function automatic logic [32:0] prefix_add(input logic [32:0] augend_in, input logic [32:0] addend_in);
+    logic [32:0] half_sum;
+    logic [32:0] group_g;
+    logic [32:0] group_p;
+
+    half_sum = augend_in ^ addend_in;
+    group_g  = augend_in & addend_in;
+    group_p  = half_sum;
+    for (int span = 1; span < 33; span = span * 2) begin
+      for (int i = 32; i >= span; i--) begin
+        group_g[i] = group_g[i] | (group_p[i] & group_g[i-span]);
+        group_p[i] = group_p[i] & group_p[i-span];
+      end
+    end
+    return half_sum ^ {group_g[31:0], 1'b0};
+  endfunction
+
   // Forward select, one stage early
   //
   // As in the lanes, the writes to compare with are known a cycle ahead, so
   // the address compares are registered and the add stage keeps a one-hot
   // mux. Youngest match wins: sum register, then history.
   logic [3:0] match_next;
+  logic [3:0] select_next;
   logic [3:0] select_q;
+  logic [4:0] base_select_q;
 
   always_comb begin
     match_next[0] = upd_q[3] && addr_q[3] == addr_q[2];
@@ -176,11 +197,15 @@ module bmx_binner (
     match_next[3] = history_valid[1] && history_addr[1] == addr_q[2];
   end
 
+  assign select_next[0] = match_next[0];
+  assign select_next[1] = match_next[1] && !match_next[0];
+  assign select_next[2] = match_next[2] && !(|match_next[1:0]);
+  assign select_next[3] = match_next[3] && !(|match_next[2:0]);
+
+  // The base selects already hold the first-sample gate
   always_ff @(posedge clk) begin
-    select_q[0] <= match_next[0];
-    select_q[1] <= match_next[1] && !match_next[0];
-    select_q[2] <= match_next[2] && !(|match_next[1:0]);
-    select_q[3] <= match_next[3] && !(|match_next[2:0]);
+    select_q      <= select_next;
+    base_select_q <= {5{!first_q[2]}} & {~|match_next, select_next};
   end
 
   always_comb begin
@@ -191,8 +216,15 @@ module bmx_binner (
     end
   end
 
+  always_comb begin
+    base = retime_q & {32{base_select_q[4]}};
+    base = base | (sum & {32{base_select_q[0]}});
+    for (int h = 0; h < 3; h++) begin
+      base = base | (history_data[h] & {32{base_select_q[h+1]}});
+    end
+  end
+
   assign phase = kind_q[3] == KIND_PHASE;
-  assign base  = first_q[3] ? '0 : forward;
 
   always_comb begin
     if (kind_q[3] == KIND_COUNT) begin
@@ -204,18 +236,7 @@ module bmx_binner (
     end
   end
 
-  // Carry-select on the upper half, as in the lanes, to keep the add
-  // behind the forwarding mux short
-  logic [32:0] augend;
-  logic [17:0] total_low;
-  logic [15:0] total_plain;
-  logic [15:0] total_carry;
-
-  assign augend      = {phase && base[31], base};
-  assign total_low   = {1'b0, augend[16:0]} + {1'b0, addend[16:0]};
-  assign total_plain = augend[32:17] + addend[32:17];
-  assign total_carry = augend[32:17] + addend[32:17] + 16'd1;
-  assign total       = {total_low[17] ? total_carry : total_plain, total_low[16:0]};
+  assign total = prefix_add({phase && base[31], base}, addend);
 
   // Count and magnitude saturate on the carry, the phase on a signed overflow.
   assign saturate = phase ? total[32] != total[31] : total[32];

@@ -107,7 +107,7 @@ module bmx_lane
   logic [3:1] acc_q;
   logic [3:1] read_q;
   logic [3:1] write_q;
-  logic [3:1] first_q;
+  logic [2:1] first_q;
   logic [3:1] owner_q;
   logic [7:0] raddr_q [1:3];
   logic [7:0] waddr_q [1:3];
@@ -125,7 +125,7 @@ module bmx_lane
   end
 
   always_ff @(posedge clk) begin
-    first_q    <= {first_q[2:1], own.first};
+    first_q    <= {first_q[1], own.first};
     owner_q    <= {owner_q[2:1], own.owner};
     raddr_q[1] <= {own.set, own.addr};
     waddr_q[1] <= {own.set, own.op == OP_ACC ? own.addr : own.waddr};
@@ -143,10 +143,6 @@ module bmx_lane
   logic signed [11:0]             a_im;
   logic signed [11:0]             b_re;
   logic signed [11:0]             b_im;
-  logic signed [6:0]              a_re_low;
-  logic signed [6:0]              a_im_low;
-  logic signed [5:0]              a_re_high;
-  logic signed [5:0]              a_im_high;
   logic signed [PARTIAL_BITS-1:0] re_re_low;
   logic signed [PARTIAL_BITS-1:0] im_im_low;
   logic signed [PARTIAL_BITS-1:0] re_im_low;
@@ -163,23 +159,80 @@ module bmx_lane
   logic signed [PARTIAL_BITS-1:0] im_im_high_q;
   logic signed [PARTIAL_BITS-1:0] re_im_high_q;
   logic signed [PARTIAL_BITS-1:0] im_re_high_q;
-  logic signed [PRODUCT_BITS-1:0] product_re;
-  logic signed [PRODUCT_BITS-1:0] product_im;
-  logic        [PRODUCT_BITS-1:0] product_re_q [2:3];
-  logic        [PRODUCT_BITS-1:0] product_im_q [2:3];
+  logic        [PARTIAL_BITS:0]   pair_re_high;
+  logic        [PARTIAL_BITS:0]   pair_re_low;
+  logic        [PARTIAL_BITS:0]   pair_im_high;
+  logic        [PARTIAL_BITS:0]   pair_im_low;
+  logic        [PARTIAL_BITS:0]   pair_re_high_q;
+  logic        [PARTIAL_BITS:0]   pair_re_low_q;
+  logic        [PARTIAL_BITS:0]   pair_im_high_q;
+  logic        [PARTIAL_BITS:0]   pair_im_low_q;
+  logic        [PRODUCT_BITS-1:0] product_re_q;
+  logic        [PRODUCT_BITS-1:0] product_im_q;
 
-  assign a_re      = own.data[11:0];
-  assign a_im      = own.data[23:12];
-  assign b_re      = own.data[35:24];
-  assign b_im      = own.data[47:36];
-  assign a_re_low  = {1'b0, a_re[5:0]};
-  assign a_im_low  = {1'b0, a_im[5:0]};
-  assign a_re_high = a_re[11:6];
-  assign a_im_high = a_im[11:6];
+  assign a_re = own.data[11:0];
+  assign a_im = own.data[23:12];
+  assign b_re = own.data[35:24];
+  assign b_im = own.data[47:36];
 
-  // Eight 6x12 partial products, summed in the next stage. An access write
-  // has no product, so its two 24-bit halves are split into the partial
-  // registers and come out of that sum unchanged.
+  // Three rows to a sum row and a carry row
+  function automatic logic [2*PARTIAL_BITS-1:0] compress(
+    input logic [PARTIAL_BITS-1:0] a,
+    input logic [PARTIAL_BITS-1:0] b,
+    input logic [PARTIAL_BITS-1:0] c
+  );
+    logic [PARTIAL_BITS-1:0] carry;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, a ^ b ^ c};
+  endfunction
+
+  // Six-bit multiplier times the signed 12-bit factor, as six rows reduced
+  // by carry-save adders and a Kogge-Stone add. The top row of a signed
+  // multiplier is subtracted, with its +1 in the free bit 0 of row 1. The
+  // rows are written out because ABC turns the final add of a plain
+  // multiply into a carry chain.
+  function automatic logic [PARTIAL_BITS-1:0] partial_product(
+    input logic [5:0]  multiplier,
+    input logic        signed_top,
+    input logic [11:0] factor
+  );
+    logic [PARTIAL_BITS-1:0]   extended;
+    logic [PARTIAL_BITS-1:0]   rows [6];
+    logic [2*PARTIAL_BITS-1:0] first_low;
+    logic [2*PARTIAL_BITS-1:0] first_high;
+    logic [2*PARTIAL_BITS-1:0] second;
+    logic [2*PARTIAL_BITS-1:0] third;
+    logic [PARTIAL_BITS-1:0]   half_sum;
+    logic [PARTIAL_BITS-1:0]   group_g;
+    logic [PARTIAL_BITS-1:0]   group_p;
+
+    extended = {{(PARTIAL_BITS-12){factor[11]}}, factor};
+    for (int j = 0; j < 5; j++) begin
+      rows[j] = multiplier[j] ? (extended << j) : '0;
+    end
+    rows[5]    = multiplier[5] ? ((extended << 5) ^ {PARTIAL_BITS{signed_top}}) : '0;
+    rows[1][0] = multiplier[5] & signed_top;
+
+    first_low  = compress(rows[0], rows[1], rows[2]);
+    first_high = compress(rows[3], rows[4], rows[5]);
+    second     = compress(first_low[PARTIAL_BITS-1:0], first_low[2*PARTIAL_BITS-1:PARTIAL_BITS], first_high[PARTIAL_BITS-1:0]);
+    third      = compress(second[PARTIAL_BITS-1:0], second[2*PARTIAL_BITS-1:PARTIAL_BITS], first_high[2*PARTIAL_BITS-1:PARTIAL_BITS]);
+
+    half_sum = third[PARTIAL_BITS-1:0] ^ third[2*PARTIAL_BITS-1:PARTIAL_BITS];
+    group_g  = third[PARTIAL_BITS-1:0] & third[2*PARTIAL_BITS-1:PARTIAL_BITS];
+    group_p  = half_sum;
+    for (int span = 1; span < PARTIAL_BITS; span = span * 2) begin
+      for (int i = PARTIAL_BITS - 1; i >= span; i--) begin
+        group_g[i] = group_g[i] | (group_p[i] & group_g[i-span]);
+        group_p[i] = group_p[i] & group_p[i-span];
+      end
+    end
+    return half_sum ^ {group_g[PARTIAL_BITS-2:0], 1'b0};
+  endfunction
+
+  // Eight 6x12 partial products, summed in the next two stages. An access
+  // write has no product, so its two 24-bit halves are split into the
+  // partial registers and come out of that sum unchanged.
   always_comb begin
     if (own.op == OP_ACCESS) begin
       re_re_low  = {12'b0, own.data[5:0]};
@@ -191,37 +244,43 @@ module bmx_lane
       im_re_low  = '0;
       im_re_high = '0;
     end else begin
-      re_re_low  = a_re_low * b_re;
-      re_re_high = a_re_high * b_re;
-      re_im_low  = a_re_low * b_im;
-      re_im_high = a_re_high * b_im;
-      im_im_low  = a_im_low * b_im;
-      im_im_high = a_im_high * b_im;
-      im_re_low  = a_im_low * b_re;
-      im_re_high = a_im_high * b_re;
+      re_re_low  = partial_product(a_re[5:0], 1'b0, b_re);
+      re_re_high = partial_product(a_re[11:6], 1'b1, b_re);
+      re_im_low  = partial_product(a_re[5:0], 1'b0, b_im);
+      re_im_high = partial_product(a_re[11:6], 1'b1, b_im);
+      im_im_low  = partial_product(a_im[5:0], 1'b0, b_im);
+      im_im_high = partial_product(a_im[11:6], 1'b1, b_im);
+      im_re_low  = partial_product(a_im[5:0], 1'b0, b_re);
+      im_re_high = partial_product(a_im[11:6], 1'b1, b_re);
     end
   end
 
-  function automatic logic signed [PRODUCT_BITS-1:0] widen(input logic signed [PARTIAL_BITS-1:0] value);
-    return {{(PRODUCT_BITS-PARTIAL_BITS){value[PARTIAL_BITS-1]}}, value};
+  function automatic logic [PARTIAL_BITS:0] widen(input logic [PARTIAL_BITS-1:0] value);
+    return {value[PARTIAL_BITS-1], value};
   endfunction
 
-  assign product_re = ((widen(re_re_high_q) + widen(im_im_high_q)) <<< 6) + widen(re_re_low_q) + widen(im_im_low_q);
-  assign product_im = ((widen(re_im_high_q) - widen(im_re_high_q)) <<< 6) + widen(re_im_low_q) - widen(im_re_low_q);
+  // The partials are summed in pairs at E+2 and the pairs at E+3, so that
+  // neither stage holds more than one carry-propagate add.
+  assign pair_re_high = widen(re_re_high_q) + widen(im_im_high_q);
+  assign pair_re_low  = widen(re_re_low_q) + widen(im_im_low_q);
+  assign pair_im_high = widen(re_im_high_q) - widen(im_re_high_q);
+  assign pair_im_low  = widen(re_im_low_q) - widen(im_re_low_q);
 
   always_ff @(posedge clk) begin
-    re_re_low_q     <= re_re_low;
-    re_re_high_q    <= re_re_high;
-    re_im_low_q     <= re_im_low;
-    re_im_high_q    <= re_im_high;
-    im_im_low_q     <= im_im_low;
-    im_im_high_q    <= im_im_high;
-    im_re_low_q     <= im_re_low;
-    im_re_high_q    <= im_re_high;
-    product_re_q[2] <= product_re;
-    product_im_q[2] <= product_im;
-    product_re_q[3] <= product_re_q[2];
-    product_im_q[3] <= product_im_q[2];
+    re_re_low_q    <= re_re_low;
+    re_re_high_q   <= re_re_high;
+    re_im_low_q    <= re_im_low;
+    re_im_high_q   <= re_im_high;
+    im_im_low_q    <= im_im_low;
+    im_im_high_q   <= im_im_high;
+    im_re_low_q    <= im_re_low;
+    im_re_high_q   <= im_re_high;
+    pair_re_high_q <= pair_re_high;
+    pair_re_low_q  <= pair_re_low;
+    pair_im_high_q <= pair_im_high;
+    pair_im_low_q  <= pair_im_low;
+    product_re_q   <= {pair_re_high_q, 6'b0} + {{(PRODUCT_BITS-PARTIAL_BITS-1){pair_re_low_q[PARTIAL_BITS]}}, pair_re_low_q};
+    product_im_q   <= {pair_im_high_q, 6'b0} + {{(PRODUCT_BITS-PARTIAL_BITS-1){pair_im_low_q[PARTIAL_BITS]}}, pair_im_low_q};
   end
 
   // --------------------------------------------------------------------------
@@ -250,25 +309,31 @@ module bmx_lane
   logic [SUM_BITS-1:0]   sum_re;
   logic [SUM_BITS-1:0]   sum_im;
 
-  // Carry-select add of the product
+  // Prefix add of the product
   //
-  // The upper half is formed for both carries and picked by the lower
-  // half's carry, because ABC otherwise maps the 40-bit add behind the
-  // forwarding mux as one long and-or chain.
-  function automatic logic [SUM_BITS-1:0] add_select(
+  // The carries are written out as a Kogge-Stone network, because ABC
+  // otherwise maps the 40-bit add behind the forwarding mux as one long
+  // carry chain.
+  function automatic logic [SUM_BITS-1:0] prefix_add(
     input logic [SUM_BITS-1:0]     sum_in,
     input logic [PRODUCT_BITS-1:0] product
   );
-    logic [SUM_BITS-1:0]   extended;
-    logic [SUM_BITS/2:0]   low;
-    logic [SUM_BITS/2-1:0] high_carry;
-    logic [SUM_BITS/2-1:0] high_plain;
+    logic [SUM_BITS-1:0] extended;
+    logic [SUM_BITS-1:0] half_sum;
+    logic [SUM_BITS-1:0] group_g;
+    logic [SUM_BITS-1:0] group_p;
 
-    extended   = {{(SUM_BITS-PRODUCT_BITS){product[PRODUCT_BITS-1]}}, product};
-    low        = {1'b0, sum_in[SUM_BITS/2-1:0]} + {1'b0, extended[SUM_BITS/2-1:0]};
-    high_plain = sum_in[SUM_BITS-1:SUM_BITS/2] + extended[SUM_BITS-1:SUM_BITS/2];
-    high_carry = sum_in[SUM_BITS-1:SUM_BITS/2] + extended[SUM_BITS-1:SUM_BITS/2] + 1'b1;
-    return {low[SUM_BITS/2] ? high_carry : high_plain, low[SUM_BITS/2-1:0]};
+    extended = {{(SUM_BITS-PRODUCT_BITS){product[PRODUCT_BITS-1]}}, product};
+    half_sum = sum_in ^ extended;
+    group_g  = sum_in & extended;
+    group_p  = half_sum;
+    for (int span = 1; span < SUM_BITS; span = span * 2) begin
+      for (int i = SUM_BITS - 1; i >= span; i--) begin
+        group_g[i] = group_g[i] | (group_p[i] & group_g[i-span]);
+        group_p[i] = group_p[i] & group_p[i-span];
+      end
+    end
+    return half_sum ^ {group_g[SUM_BITS-2:0], 1'b0};
   endfunction
 
   // Forward select, one stage early
@@ -276,8 +341,11 @@ module bmx_lane
   // The writes that the read will be compared with are known one cycle
   // ahead, so the address compares are registered and the add stage keeps
   // only a one-hot mux. Youngest match wins: sum register, then history.
+  logic       accumulate_next;
   logic [3:0] match_next;
+  logic [3:0] select_next;
   logic [3:0] select_q;
+  logic [4:0] base_select_q;
 
   always_comb begin
     match_next[0] = (acc_q[3] || write_q[3]) && waddr_q[3] == raddr_q[2];
@@ -286,11 +354,23 @@ module bmx_lane
     match_next[3] = history_valid[1] && history_addr[1] == raddr_q[2];
   end
 
+  assign select_next[0]  = match_next[0];
+  assign select_next[1]  = match_next[1] && !match_next[0];
+  assign select_next[2]  = match_next[2] && !(|match_next[1:0]);
+  assign select_next[3]  = match_next[3] && !(|match_next[2:0]);
+  assign accumulate_next = acc_q[2] && !first_q[2];
+
   always_ff @(posedge clk) begin
-    select_q[0] <= match_next[0];
-    select_q[1] <= match_next[1] && !match_next[0];
-    select_q[2] <= match_next[2] && !(|match_next[1:0]);
-    select_q[3] <= match_next[3] && !(|match_next[2:0]);
+    select_q <= select_next;
+  end
+
+  // The base selects already hold the accumulate gate
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_select_q <= '0;
+    end else begin
+      base_select_q <= {5{accumulate_next}} & {~|match_next, select_next};
+    end
   end
 
   always_comb begin
@@ -301,9 +381,16 @@ module bmx_lane
     end
   end
 
-  assign base   = (acc_q[3] && !first_q[3]) ? forward : '0;
-  assign sum_re = add_select(base[SUM_BITS-1:0], product_re_q[3]);
-  assign sum_im = add_select(base[2*SUM_BITS-1:SUM_BITS], product_im_q[3]);
+  always_comb begin
+    base = retime_q & {2*SUM_BITS{base_select_q[4]}};
+    base = base | (sum & {2*SUM_BITS{base_select_q[0]}});
+    for (int h = 0; h < 3; h++) begin
+      base = base | (history_data[h] & {2*SUM_BITS{base_select_q[h+1]}});
+    end
+  end
+
+  assign sum_re = prefix_add(base[SUM_BITS-1:0], product_re_q);
+  assign sum_im = prefix_add(base[2*SUM_BITS-1:SUM_BITS], product_im_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -168,26 +168,24 @@ module bmx_solver
   // Prefix adder
   // --------------------------------------------------------------------------
 
-  // Sklansky carry tree. Every add or compare wider than a few bits uses it,
-  // since a ripple carry of 20 bits alone fills a cycle at the slow corner.
+  // Kogge-Stone carry tree. Every add or compare wider than a few bits uses
+  // it, since a ripple carry of 20 bits alone fills a cycle at the slow
+  // corner. ABC's area rewriting turns a Sklansky tree back into long carry
+  // chains, while this form keeps its depth.
   function automatic logic [63:0] prefix_add(input logic [63:0] a, input logic [63:0] b,
                                              input logic carry_in);
     logic [63:0] half_sum;
     logic [63:0] group_g;
     logic [63:0] group_p;
     logic [63:0] carry;
-    logic [5:0]  low;
     half_sum   = a ^ b;
     group_g    = a & b;
     group_p    = half_sum;
     group_g[0] = group_g[0] | (group_p[0] & carry_in);
-    for (int level = 0; level < 6; level++) begin
-      for (int i = 0; i < 64; i++) begin
-        if (((i >> level) & 1) == 1) begin
-          low        = 6'(((i >> level) << level) - 1);
-          group_g[i] = group_g[i] | (group_p[i] & group_g[low]);
-          group_p[i] = group_p[i] & group_p[low];
-        end
+    for (int span = 1; span < 64; span = span * 2) begin
+      for (int i = 63; i >= span; i--) begin
+        group_g[i] = group_g[i] | (group_p[i] & group_g[i-span]);
+        group_p[i] = group_p[i] & group_p[i-span];
       end
     end
     carry = {group_g[62:0], carry_in};

@@ -192,6 +192,12 @@ module bmx_stream_in
 
   assign s_axis_tready = ready_q;
 
-  assign busy = s_axis_tvalid | main_valid_q | skid_valid_q | start_pulse_q | error_pulse_q | (ready_d ^ ready_q);
+  // With the other busy terms low, no beat is offered or held, so ready_d
+  // reduces to ready_idle. Comparing with it keeps the stall chain of the
+  // front end out of the clock gate enable.
+  logic ready_idle;
+
+  assign ready_idle = in_record_q | dropping_q | (free_valid & fe_idle);
+  assign busy       = s_axis_tvalid | main_valid_q | skid_valid_q | start_pulse_q | error_pulse_q | (ready_idle ^ ready_q);
 
 endmodule
