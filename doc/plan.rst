@@ -211,15 +211,20 @@ lane.
 Edge      Action
 ========  ==============================================================
 E         the packet enters the lane's input register
-E+1 (R)   macro port 1 samples the read address, first multiply stage
-E+2       capture register takes the read data, product complete
-E+3       retime register, product aligned
+E+1 (R)   macro port 1 samples the read address, eight 6 x 12 partial
+          products
+E+2       capture register takes the read data, partial products summed
+          in pairs
+E+3       retime register, pairs summed into the product
 E+4       forwarding mux and 40-bit add into the sum register
 E+5       macro port 0 samples the write
 ========  ==============================================================
 
 The first sample of a record writes its products without reading, which
-clears the set.
+clears the set. The forwarding selects and the gate that replaces the base
+with zero for a first sample are decoded one cycle early and registered,
+so the add stage holds only an and-or of registered selects ahead of a
+Kogge-Stone adder. Each stage holds at most one carry-propagate add.
 
 5.4 Forwarding
 --------------
@@ -656,3 +661,13 @@ The SDC sets no slew limit on clock paths, so the project needs no
 clock-pin slew check of its own. The sign-off command's limit of 150 ps at
 the typical corner applies.
 
+
+13. RTL freeze
+==============
+
+The RTL is frozen at commit 784e27f, after the timing changes that the
+first clock tree run called for. On that commit the testbench passes all
+12 runs, coverage is 98.3% of lines and 97.5% of branches, and the
+mutants check catches 29 of 30 mutants and 19 of 20 control mutants
+(``make function``). A later change to rtl/ needs a reason from a report,
+a review finding or a failing test, and is listed here with it.

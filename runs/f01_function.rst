@@ -53,6 +53,10 @@ identical in both cases, so both mutants still survive
 same three survivors). The bench may not observe the gated clocks inside
 the design, and the sign-off proof stopped undecided on both.
 
+On the frozen RTL (commit 784e27f, ``make function``) the basis no longer
+has the carry-save row of the first survivor, and 29 of 30 mutants and 19
+of 20 control mutants are caught. The two clock-enable mutants survive.
+
 ====================================  ==========================================
 Mutant                                Reason
 ====================================  ==========================================
