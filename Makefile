@@ -289,14 +289,14 @@ $(FLOW)/6_final.gds: $(FLOW)/6_final.odb flow/stream.py
 	@test -f $@
 
 # ----------------------------------------------------------------------------
-# Layout picture of the placed design
+# Layout picture of the routed design
 # ----------------------------------------------------------------------------
 
-picture: $(FLOW)/3_4_detail.png
+picture: $(FLOW)/6_final.png
 
-$(FLOW)/3_4_detail.png: $(FLOW)/3_4_detail.odb flow/picture.tcl flow/layout_image.py
-	INPUT=$< OUTPUT=$(FLOW)/3_4_detail_picture.def $(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1
-	klayout -zz -r flow/layout_image.py -rd def=$(abspath $(FLOW)/3_4_detail_picture.def) \
+$(FLOW)/%.png: $(FLOW)/%.odb flow/picture.tcl flow/layout_image.py
+	INPUT=$< OUTPUT=$(FLOW)/$*_picture.def $(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	klayout -zz -r flow/layout_image.py -rd def=$(abspath $(FLOW)/$*_picture.def) \
 	  -rd lefs="$(abspath $(LEF_FILES))" -rd out=$(abspath $@)
 
 # ----------------------------------------------------------------------------

@@ -5,8 +5,9 @@
 read_db $::env(INPUT)
 
 # klayout draws no outline for a standard cell from the kit's LEF, so each
-# placed cell but the taps is written as a blockage of its size. Taps fill
-# every row evenly and would hide the logic. This session saves no database.
+# placed cell but the taps and fill is written as a blockage of its size.
+# Taps and fill cover every row evenly and would hide the logic. This
+# session saves no database.
 set block [ord::get_db_block]
 foreach blockage [$block getBlockages] {
   if {![$blockage isSystemReserved]} {
@@ -16,7 +17,7 @@ foreach blockage [$block getBlockages] {
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$inst isPlaced]} continue
-  if {[$master getType] ne "CORE_WELLTAP"} {
+  if {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
     set box [$inst getBBox]
     odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }
