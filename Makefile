@@ -116,6 +116,7 @@ export GRT_ADJUST_MET2 := 0.40
 export GRT_ADJUST_MET3 := 0.20
 export GRT_ADJUST_MET4 := 0.15
 ROUTE_THREADS          := 12
+export ANTENNA_ROUNDS  := 3
 
 # Fill
 export FILL_CELLS := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
@@ -275,7 +276,7 @@ $(eval $(call late_stage,3_4_detail,3_3_repair,flow/detail.tcl,,0,$(THREADS)))
 $(eval $(call late_stage,4_1_cts,3_4_detail,flow/cts.tcl,CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER),0,$(THREADS)))
 $(eval $(call late_stage,4_2_cts_repair,4_1_cts,flow/cts_repair.tcl,$(REPAIR_SETTINGS) $(HOLD_SETTINGS),1,$(THREADS)))
 $(eval $(call late_stage,5_1_route_global,4_2_cts_repair,flow/route_global.tcl,$(REPAIR_SETTINGS) $(HOLD_SETTINGS) GRT_ADJUST_MET1=$(GRT_ADJUST_MET1) GRT_ADJUST_MET2=$(GRT_ADJUST_MET2) GRT_ADJUST_MET3=$(GRT_ADJUST_MET3) GRT_ADJUST_MET4=$(GRT_ADJUST_MET4),1,$(THREADS)))
-$(eval $(call late_stage,5_2_route_detail,5_1_route_global,flow/route_detail.tcl,,1,$(ROUTE_THREADS)))
+$(eval $(call late_stage,5_2_route_detail,5_1_route_global,flow/route_detail.tcl,ANTENNA_ROUNDS=$(ANTENNA_ROUNDS),1,$(ROUTE_THREADS)))
 $(eval $(call late_stage,6_final,5_2_route_detail,flow/final.tcl,FILL_CELLS="$(FILL_CELLS)",1,$(THREADS)))
 
 # ----------------------------------------------------------------------------
