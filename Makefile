@@ -105,6 +105,14 @@ export CTS_ROOT_BUFFER      := sky130_fd_sc_hd__clkbuf_16
 export CTS_BUFFERS          := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_CLUSTER_SIZE     := 30
 export CTS_CLUSTER_DIAMETER := 100
+export SRAM_CLOCK_BUFFER     := sky130_fd_sc_hd__clkbuf_8
+export CLOCK_DELAY_BUFFER    := sky130_fd_sc_hd__clkbuf_2
+export CLOCK_MATCH_TOLERANCE := 0.1
+
+# Repair after the tree, with a wider slew and capacitance margin, since
+# extracted wires came out slower than the estimates of global routing
+export ROUTE_SLEW_MARGIN := 20
+export ROUTE_CAP_MARGIN  := 20
 
 # Hold repair
 export HOLD_MARGIN         := 0.05
@@ -247,7 +255,7 @@ $(FLOW)/$(1).odb: $(FLOW)/$(1).hash | $(LOGS) $(REPORTS)
 	@test -f $$@
 endef
 
-$(eval $(call stage,2_2_grid,2_1_floorplan,flow/grid.tcl,PDN_MET4_PITCH=$(PDN_MET4_PITCH) PDN_MET5_PITCH=$(PDN_MET5_PITCH)))
+$(eval $(call stage,2_2_grid,2_1_floorplan,flow/grid.tcl,PDN_MET4_PITCH=$(PDN_MET4_PITCH) PDN_MET5_PITCH=$(PDN_MET5_PITCH) MACRO_HALO=$(MACRO_HALO)))
 $(eval $(call stage,2_3_taps,2_2_grid,flow/taps.tcl,TAP_CELL=$(TAP_CELL) TAP_DISTANCE=$(TAP_DISTANCE) MACRO_HALO=$(MACRO_HALO)))
 $(eval $(call stage,2_4_scan,2_3_taps,flow/scan.tcl,SCAN_EXCLUDE=$(SCAN_EXCLUDE) SCAN_ENABLE_BUFFER=$(SCAN_ENABLE_BUFFER) SCAN_ENABLE_FANOUT=$(SCAN_ENABLE_FANOUT)))
 $(eval $(call stage,3_1_global,2_4_scan,flow/global.tcl,PLACE_DENSITY=$(PLACE_DENSITY)))
@@ -258,6 +266,7 @@ FLOW_SDC    := constraints/bmx_flow.sdc
 LATE_INPUTS := flow/setup.tcl $(DONT_USE_FILE) $(SRAM_LIB) $(FLOW_SDC) $(SDC)
 REPAIR_SETTINGS := SLEW_MARGIN=$(SLEW_MARGIN) CAP_MARGIN=$(CAP_MARGIN) SETUP_MARGIN=$(SETUP_MARGIN) REPAIR_PASSES=$(REPAIR_PASSES)
 HOLD_SETTINGS   := HOLD_MARGIN=$(HOLD_MARGIN) HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT)
+ROUTE_REPAIR_SETTINGS := ROUTE_SLEW_MARGIN=$(ROUTE_SLEW_MARGIN) ROUTE_CAP_MARGIN=$(ROUTE_CAP_MARGIN) SETUP_MARGIN=$(SETUP_MARGIN) REPAIR_PASSES=$(REPAIR_PASSES)
 
 # $(call late_stage,NUMBER_NAME,PREVIOUS,SCRIPT,SETTINGS,CLOCK_TREE_BUILT,THREADS)
 define late_stage
@@ -273,9 +282,9 @@ endef
 $(eval $(call late_stage,3_2_stitch,3_1_global,flow/stitch.tcl,SCAN_CHAINS=$(SCAN_CHAINS) SCAN_BAND_HEIGHT=$(SCAN_BAND_HEIGHT) SCAN_LOCKUP_CELL=$(SCAN_LOCKUP_CELL),0,$(THREADS)))
 $(eval $(call late_stage,3_3_repair,3_2_stitch,flow/repair.tcl,$(REPAIR_SETTINGS) REPAIR_TNS=$(REPAIR_TNS) SRAM_PIN_BUFFER=$(SRAM_PIN_BUFFER),0,$(THREADS)))
 $(eval $(call late_stage,3_4_detail,3_3_repair,flow/detail.tcl,,0,$(THREADS)))
-$(eval $(call late_stage,4_1_cts,3_4_detail,flow/cts.tcl,CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER),0,$(THREADS)))
-$(eval $(call late_stage,4_2_cts_repair,4_1_cts,flow/cts_repair.tcl,$(REPAIR_SETTINGS) $(HOLD_SETTINGS),1,$(THREADS)))
-$(eval $(call late_stage,5_1_route_global,4_2_cts_repair,flow/route_global.tcl,$(REPAIR_SETTINGS) $(HOLD_SETTINGS) GRT_ADJUST_MET1=$(GRT_ADJUST_MET1) GRT_ADJUST_MET2=$(GRT_ADJUST_MET2) GRT_ADJUST_MET3=$(GRT_ADJUST_MET3) GRT_ADJUST_MET4=$(GRT_ADJUST_MET4),1,$(THREADS)))
+$(eval $(call late_stage,4_1_cts,3_4_detail,flow/cts.tcl,CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) SRAM_CLOCK_BUFFER=$(SRAM_CLOCK_BUFFER) CLOCK_DELAY_BUFFER=$(CLOCK_DELAY_BUFFER) CLOCK_MATCH_TOLERANCE=$(CLOCK_MATCH_TOLERANCE),0,$(THREADS)))
+$(eval $(call late_stage,4_2_cts_repair,4_1_cts,flow/cts_repair.tcl,$(ROUTE_REPAIR_SETTINGS) $(HOLD_SETTINGS),1,$(THREADS)))
+$(eval $(call late_stage,5_1_route_global,4_2_cts_repair,flow/route_global.tcl,$(ROUTE_REPAIR_SETTINGS) $(HOLD_SETTINGS) GRT_ADJUST_MET1=$(GRT_ADJUST_MET1) GRT_ADJUST_MET2=$(GRT_ADJUST_MET2) GRT_ADJUST_MET3=$(GRT_ADJUST_MET3) GRT_ADJUST_MET4=$(GRT_ADJUST_MET4),1,$(THREADS)))
 $(eval $(call late_stage,5_2_route_detail,5_1_route_global,flow/route_detail.tcl,ANTENNA_ROUNDS=$(ANTENNA_ROUNDS),1,$(ROUTE_THREADS)))
 $(eval $(call late_stage,6_final,5_2_route_detail,flow/final.tcl,FILL_CELLS="$(FILL_CELLS)",1,$(THREADS)))
 

@@ -88,19 +88,43 @@ clock_tree_synthesis \
   -apply_ndr none
 
 # ----------------------------------------------------------------------------
-# Macro clock pins on the capture registers' leaf
+# Macro clock pins beside the capture registers' leaf
 # ----------------------------------------------------------------------------
 
+# Each clock pin gets its own buffer at the pin, fed from the net that feeds
+# the leaf buffer of most capture registers. The macro then sees the same
+# number of stages as those registers, and the long wire to the pin stays
+# off the registers' own leaf, whose slew it would spoil.
+set clock_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set count 0
 foreach entry $macro_clocks {
   lassign $entry pin capture
   set leaves [dict create]
   foreach flop $capture {
     dict incr leaves [[[$flop findITerm CLK] getNet] getName]
   }
-  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
-  $pin connect [$block findNet $leaf]
-  puts "cts: [[$pin getInst] getName]/[[$pin getMTerm] getName] on $leaf"
+  set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
+  set leaf_buffer NULL
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  set parent [[$leaf_buffer findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block $clock_master sram_clock_buffer_$count]
+  set net    [odb::dbNet_create $block sram_clock_buffer_${count}_x]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $net
+  $pin connect $net
+  set box [$pin getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts "cts: [[$pin getInst] getName]/[[$pin getMTerm] getName] beside [$leaf getName], from [$parent getName]"
+  incr count
 }
+global_connect
 
 # ----------------------------------------------------------------------------
 # Propagated clocks and legal placement
@@ -109,6 +133,72 @@ foreach entry $macro_clocks {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Clock port buffers
+# ----------------------------------------------------------------------------
+
+# The tree's root buffer stands at the centre of its loads, far from the
+# pin, so a strong buffer at each clock pin drives the wire to it
+set port_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+foreach clock_port {clk apb_pclk} {
+  set port_net [$block findNet $clock_port]
+  set buffer [odb::dbInst_create $block $port_master ${clock_port}_port_buffer]
+  set net    [odb::dbNet_create $block ${clock_port}_port_buffer_x]
+  $net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $net
+  set box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMax]
+  $buffer setPlacementStatus PLACED
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# APB clock latency matched to the core clock
+# ----------------------------------------------------------------------------
+
+# In scan shift the tester drives both clocks in phase, and the functional
+# paths between the domains are timed for hold. The APB tree is short, so
+# a chain of buffers at its root brings its mean arrival up to the core
+# clock's, within one buffer.
+set corner ss_100C_1v60
+set core_arrival [mean_clock_arrival clk $corner]
+set root_net [$block findNet apb_pclk_port_buffer_x]
+set chain_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set root_location [[$iterm getInst] getLocation]
+  }
+}
+set stage 0
+while {[mean_clock_arrival apb_pclk $corner] < $core_arrival - $::env(CLOCK_MATCH_TOLERANCE)} {
+  if {$stage >= 40} {
+    error "cts: the APB clock is still early after $stage delay buffers"
+  }
+  set buffer [odb::dbInst_create $block $chain_master apb_clock_delay_$stage]
+  set net    [odb::dbNet_create $block apb_clock_delay_${stage}_x]
+  $net setSigType CLOCK
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm X] connect $net
+  $buffer setLocation {*}$root_location
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  incr stage
+}
+puts [format "cts: %d delay buffers on the APB clock, mean arrival %.3f ns against %.3f ns" \
+  $stage [mean_clock_arrival apb_pclk $corner] $core_arrival]
+global_connect
+
 repair_clock_nets
 detailed_placement
 global_connect

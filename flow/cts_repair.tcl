@@ -9,7 +9,7 @@ estimate_parasitics -placement
 # Slew, capacitance and setup
 # ----------------------------------------------------------------------------
 
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
   -max_passes $::env(REPAIR_PASSES)
 

@@ -16,6 +16,15 @@ global_connect
 set_voltage_domain -name CORE -power VPWR -ground VGND
 
 # ----------------------------------------------------------------------------
+# Rows
+# ----------------------------------------------------------------------------
+
+# The floorplan's rows cross the macros. They are cut at each macro's halo,
+# so that the met1 rails, which follow the rows, stay off the macros' own
+# met1.
+cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+
+# ----------------------------------------------------------------------------
 # Standard cell grid
 # ----------------------------------------------------------------------------
 

@@ -24,7 +24,7 @@ report_worst_slack -min -digits 3
 unset_dont_touch [get_cells sram_pin_buffer_*]
 
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
   -max_passes $::env(REPAIR_PASSES)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) \
