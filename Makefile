@@ -148,7 +148,7 @@ export KEEPOUT_SHARE
 .PHONY: all cells views synth floorplan grid taps scan global stitch repair place cts cts_repair \
         route_global route_detail final gds picture ci \
         check_floorplan cells_bad clean_flow flow_checks model_test fourstate function early \
-        audit audit_bad scan_shift scan_shift_bad signoff \
+        audit audit_bad scan_shift scan_shift_bad signoff review_figures \
         cell_count FORCE
 FORCE:
 
@@ -352,6 +352,14 @@ audit_bad: $(AUDIT_ODB) $(CELLS)/approved.txt
 	    echo "audit_bad: FAIL, $$change did not fail $$check (see $$log)"; status=1; \
 	  fi; \
 	done; exit $$status; }
+
+# Design review figures on the routed database, with the parasitics that
+# the whole sign-off run extracted, one corner per session
+review_figures: $(FLOW)/6_final.odb | $(LOGS)
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  CORNER=$$corner LIB_TYPICAL=$(KIT_TYPICAL) INPUT=$(FLOW)/6_final.odb SPEF_DIR=build/signoff/full/parasitics \
+	    $(OPENROAD) scripts/review_figures.tcl 2>&1 | grep "^review:\|rror"; \
+	done | tee $(LOGS)/review_figures.log
 
 # ----------------------------------------------------------------------------
 # Scan shift

@@ -133,6 +133,7 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
+repair_clock_nets
 
 # ----------------------------------------------------------------------------
 # Clock port buffers
@@ -198,8 +199,6 @@ while {[mean_clock_arrival apb_pclk $corner] < $core_arrival - $::env(CLOCK_MATC
 puts [format "cts: %d delay buffers on the APB clock, mean arrival %.3f ns against %.3f ns" \
   $stage [mean_clock_arrival apb_pclk $corner] $core_arrival]
 global_connect
-
-repair_clock_nets
 detailed_placement
 global_connect
 check_placement

@@ -7,20 +7,25 @@ bmx runs
 .. ---------------------------------------------------------------------------
 
 Each run that decided something is listed below, with a record of its own.
-Timing figures are placement estimates at ss_100C_1v60 in ``func`` with
-ideal clocks, and rest on the typical-only SRAM model, so they are
-estimates. Overflow and DRC need routing, which no run has reached.
+Timing figures rest on the typical-only SRAM model, so they are estimates.
+Up to r04 they are placement estimates at ss_100C_1v60 in ``func`` with
+ideal clocks. From r05 on they are the sign-off command's figures on the
+extracted layout, worst over both modes and every corner, and the DRC
+column counts the kit deck's markers.
 
-=====  =========================  ===========  ========  =========  ==========  ========  =====  ===================
-Run    Commit and flow            Stage        WNS (ns)  TNS (ns)   Hold (ns)   Overflow  DRC    Area
-=====  =========================  ===========  ========  =========  ==========  ========  =====  ===================
-r01    c355969, cell count        synthesis    \-        \-         \-          \-        \-     50,732 cells (two
-                                                                                                 lanes), 57,032
-                                                                                                 (three)
-r02    c355969 to de87217,        detailed     -5.418    -275.2     -0.444      \-        \-     46.0% over the L
+=====  =========================  ===========  ========  =========  ==========  ========  =======  ===================
+Run    Commit and flow            Stage        WNS (ns)  TNS (ns)   Hold (ns)   Overflow  DRC      Area
+=====  =========================  ===========  ========  =========  ==========  ========  =======  ===================
+r01    c355969, cell count        synthesis    \-        \-         \-          \-        \-       50,732 cells (two
+                                                                                                   lanes), 57,032
+                                                                                                   (three)
+r02    c355969 to de87217,        detailed     -5.418    -275.2     -0.444      \-        \-       46.0% over the L
        stage scripts by hand      placement
-r03    afbff64, ``make place``    detailed     -0.754    -13.9      -0.436      \-        \-     65,152 cells,
-                                  placement                                                      50.1% placed
-r04    1f377f1, ``make place``    detailed     -0.494    -1.10      -0.413      \-        \-     65,228 cells,
-                                  placement                                                      50.2% placed
-=====  =========================  ===========  ========  =========  ==========  ========  =====  ===================
+r03    afbff64, ``make place``    detailed     -0.754    -13.9      -0.436      \-        \-       65,152 cells,
+                                  placement                                                        50.1% placed
+r04    1f377f1, ``make place``    detailed     -0.494    -1.10      -0.413      \-        \-       65,228 cells,
+                                  placement                                                        50.2% placed
+r05    a993fd3 netlist, flow      GDS and      -1.173    -8.86      -2.584      0         45,854   65,221 synthesized
+       of 40ea222                 sign-off                                                         cells, 785,840 um2
+                                                                                                   of cells
+=====  =========================  ===========  ========  =========  ==========  ========  =======  ===================
