@@ -14,10 +14,8 @@ no part in it, working concrete cases by reading and arithmetic. A second
 review of the plan added cases R11 to R15. Each finding that held is
 listed below with its fix and the test or run that covers it. Severity is
 serious where a record's results or the stream would be wrong or stop.
-The bench runs and cases named below pass. The sign-off checks named
-(crossings, electrical, placed timing of the capture) and the scan shift
-simulation have not been run yet, and the global-route overflow of R6
-waits for routing.
+The bench runs and cases named below pass. The layout rows (R4 to R6,
+R13 and R15) were read from run r06, as section 2 gives.
 
 =====  ==========================================  ========  ==============================================  ==========================================
 Row    Failing case                                Severity  Fix                                             Covered by
@@ -59,3 +57,37 @@ R14    The pivot limit falls below one LSB for     serious   Each term is normal
 R15    Scan chains that mix clock edges lose       none      Does not arise: after R11 every flop is         scan shift simulation, chain delay equal
        bits.                                                 clocked on the rising edge.                     to flop count
 =====  ==========================================  ========  ==============================================  ==========================================
+
+2. Layout results
+=================
+
+The findings that only the layout can settle were read from run r06 (the
+frozen RTL, routed, with the sign-off command's extracted parasitics and
+``make review_figures``). Figures through a macro rest on its typical-only
+model and are estimates.
+
+The read data capture (R4, R11) has the macro's own output hold as its
+margin. The kit's Verilog model holds the data for 1 ns after the macro's
+clock edge, which its Liberty does not state, so STA's hold check at the
+305 capture pins (6.16 ns of slack at ss) says nothing about it. Each
+macro clock pin is driven by its own ``clkbuf_8`` from the net above its
+capture registers' leaf buffer. The capture registers' latest clock
+arrives 0.52 to 0.77 ns after the macro's at ss, which leaves 0.23 to
+0.48 ns of the 1 ns. Hold passed in both modes at every corner in the
+sign-off run, and hold repair inserted 87 buffers in the whole design
+(0.054% of the standard-cell area).
+
+The SRAM address pins (R5) each have a ``buf_8`` against the pin. Their
+worst slew is 73 ps at ss and 34 ps at ff, against the macro's own 40 ps,
+so the kit's limit is met at ff and missed at ss. The 112 pins are listed
+as macro pins and pass the SDC's 0.5 ns limit.
+
+The write channels (R6) routed without overflow. Global routing used
+24.6% of the met1 to met4 resources with no overflow on any layer, and
+detailed routing ended with no violation.
+
+The crossings (R13) passed with the request and acknowledge synchronizers,
+the bridge's core reset and the held request and response words listed.
+The scan chains (R15) shift their flop count in cycles in the scan shift
+simulation of the final netlist.
+
