@@ -84,3 +84,12 @@ set_input_delay  {*}$apb_clock -max 10.0 $apb_inputs
 set_input_delay  {*}$apb_clock -min 0.0  $apb_inputs
 set_output_delay {*}$apb_clock -max 10.0 $apb_outputs
 set_output_delay {*}$apb_clock -min 0.0  $apb_outputs
+
+# ----------------------------------------------------------------------------
+# Core reset into the bridge
+# ----------------------------------------------------------------------------
+
+# The tester holds rst_n released through scan shift. The bridge's own core
+# reset synchronizer takes rst_n straight to its reset pins under the APB
+# clock, so its release has no hold bound here, as in the functional mode.
+set_false_path -hold -from [get_ports rst_n] -to [get_cells u_apb_bridge.u_core_reset_sync.stage*_reg]

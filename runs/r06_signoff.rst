@@ -71,9 +71,11 @@ clocks         ``port_skew/func/ss_100C_1v60/clk: 0.56839 ns (at most 0.5),
 rtl            ``registers: 1008 of 9523 registers' next states differ from
                the RTL: u_basis.chain_env_q[2][0] ...`` and ``macros: 21 of
                399 macro inputs differ``, with 732 RTL registers and 682
-               netlist registers without a partner. The cause is not
-               diagnosed. Equivalence with the synthesized netlist and the
-               bench on the final netlist pass in the same run.
+               netlist registers without a partner. The 682 carry no
+               register name from synthesis (``_111885_``, for example),
+               which is the likely cause, not yet confirmed. Equivalence
+               with the synthesized netlist and the bench on the final
+               netlist pass in the same run.
 =============  ==============================================================
 
 The checks that passed include bench (12 runs), gate simulation,
@@ -122,8 +124,12 @@ The port skew miss is a scan chain's last flop, whose output reaches
 ``scan_out`` in ``func`` too. Gating ``scan_out`` with ``scan_en`` at
 stitching would take those registers off the port paths in ``func``.
 
-The removal miss in ``shift`` is ``rst_n`` into the first stage of the
-bridge's core reset synchronizer, which is clocked by the APB clock. In
-``func`` that path is a listed reset crossing without a hold bound. In
-``shift`` the two clocks are timed together, and that stage is not a scan
-flop.
+The removal miss in ``shift`` is ``rst_n`` into the bridge's core reset
+synchronizer, which is clocked by the APB clock. In ``func`` that path is a
+listed reset crossing without a hold bound. In ``shift`` the two clocks are
+timed together, while the tester holds ``rst_n`` released. The shift SDC
+now drops the hold bound on those two registers with that reason, and a
+timing-only run on the same layout (``signoff run --only timing --out
+build/signoff/timing_r06b``) found no removal miss (hold slack +0.009 ns
+over both modes and every corner). Its other timing results equal those
+above.

@@ -29,7 +29,7 @@ typical-only SRAM model, so those figures are estimates.
 |---|---|---|---|
 | Core clock, ss 100 C with OCV, `func` | 12.5 ns, setup slack >= 0 | -0.436 ns on 6 endpoints (lane add), TNS -0.97 ns | r06 sign-off |
 | Hold, both modes, every corner | slack >= 0 | met | r06 sign-off |
-| Recovery and removal | slack >= 0 | removal -0.300 ns in `shift` at ss on `rst_n` into the bridge's reset synchronizer | r06 sign-off |
+| Recovery and removal | slack >= 0 | met after the shift SDC dropped the hold bound on `rst_n` into the bridge's reset synchronizer (-0.300 ns before) | r06, r06b timing |
 | Slew, capacitance, fanout | Liberty and SDC (0.5 ns) | 407 pins over 0.5 ns at ss (worst 1.063 ns); capacitance and fanout met | r06 sign-off |
 | Clock-pin slew at typical | 150 ps | 357 ps on 112 of 10,088 register clock pins | r06 sign-off |
 | Port register skew | 300 ps or 2% of the mean | 0.568 ns on 2 of 173 port registers (scan chain ends) | r06 sign-off |
