@@ -540,11 +540,20 @@ ungated clock, and the tree builder completes the leaves with clusters of
 up to 30 registers within 100 um. The root buffer is ``clkbuf_16``, and
 the tree uses ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``.
 
-The macros' clock pins are taken off the net before the tree is built and
-joined afterwards to the leaf net that clocks most of the registers that
-capture their read data. The capture then has the macro's 1 ns output
-hold as its margin, less only the skew within one leaf. A tree of its own
-for the macros would clock them earlier than their capture registers.
+The macros' clock pins are taken off the net before the tree is built.
+Afterwards each pin gets its own ``clkbuf_8`` at the pin, fed from the net
+above the leaf buffer that clocks most of the registers capturing its read
+data, so the macro and those registers see the same number of stages. The
+capture then has the macro's 1 ns output hold as its margin, less the skew
+between the two. A tree of its own for the macros would clock them earlier
+than their capture registers, and hanging the pins on the registers' own
+leaf would slow that leaf's slew.
+
+Each clock pin drives a ``clkbuf_16`` placed at the pin, since the tree's
+root buffer stands at the centre of its loads. In scan shift both clocks
+come from the tester in phase, so the short APB tree gets a chain of
+``clkbuf_2`` at its root until its mean arrival is within 0.1 ns of the
+core clock's.
 
 The SDC is read again once the tree is built, so that clocks are
 propagated and the port budgets count from the mean arrival at the
