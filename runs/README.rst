@@ -28,7 +28,7 @@ r04    1f377f1, ``make place``    detailed     -0.494    -1.10      -0.413      
 r05    a993fd3 netlist, flow      GDS and      -1.173    -8.86      -2.584      0         45,854   65,221 synthesized
        of 40ea222                 sign-off                                                         cells, 785,840 um2
                                                                                                    of cells
-r06    784e27f netlist, flow      GDS and      -0.436    -0.97      met         0         running  66,501 synthesized
+r06    784e27f netlist, flow      GDS and      -0.436    -0.97      met         0         0        66,501 synthesized
        of dc060d1                 sign-off                                                         cells, 51.95% of
                                                                                                    the L with taps
 =====  =========================  ===========  ========  =========  ==========  ========  =======  ===================

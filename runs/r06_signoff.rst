@@ -46,8 +46,11 @@ against the core clock's 3.455 ns.
 3. Sign-off
 ===========
 
-The decks (DRC and LVS) had not finished when this record was written,
-and their result is added below once known.
+The run ended in SIGNOFF FAIL after 52 minutes, with 24 checks passed,
+rtl, slack, clocks, electrical and record failed, and the two throughput
+goals open. DRC passed in 48 minutes (density was not checked, and the
+kit's macros are black boxes), and LVS passed. The record check failed
+because runs/signoff.csv had no row yet, and a recording run followed.
 
 The checks that failed are listed below with the tool's lines.
 
@@ -80,8 +83,8 @@ rtl            ``registers: 1008 of 9523 registers' next states differ from
 
 The checks that passed include bench (12 runs), gate simulation,
 coverage, mutants, equivalence, structure, crossings, placement, macros,
-grid, antenna, routing, power, IR drop, corners, constraints, exceptions
-and SDC. Hold passed in both modes at every corner, so the APB tree
+grid, antenna, routing, power (122 mW, an estimate), IR drop, corners,
+constraints, exceptions, SDC, DRC and LVS. Hold passed in both modes at every corner, so the APB tree
 matched to the core clock closed the shift-mode misses of r05.
 
 4. Own checks

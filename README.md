@@ -16,9 +16,12 @@ seven `sky130_sram_1kbyte_1rw1r_32x256_8` macros.
 
 The design is **not signed off**. The flow runs from the RTL to a routed,
 filled GDS, and the whole sign-off command has run on it in both modes
-(run r06). The RTL is frozen at commit 784e27f (the plan, section 13).
-Every miss of that run is listed in signoff/pending with its figure and
-cause, and runs/r06_signoff.rst gives the tool's lines.
+and at every corner (run r06, SIGNOFF FAIL with 24 checks passed). DRC,
+LVS, antenna, hold, crossings, equivalence and gate simulation pass.
+Setup misses by 0.436 ns on six endpoints, and slew, clock-pin slew,
+port skew and the rtl check fail. The RTL is frozen at commit 784e27f
+(the plan, section 13). Every miss is listed in signoff/pending with its
+figure and cause, and runs/r06_signoff.rst gives the tool's lines.
 
 The table gives each target against its latest figure. The layout and
 timing figures come from run r06: `make gds` on commit dc060d1 and the
@@ -43,7 +46,7 @@ typical-only SRAM model, so those figures are estimates.
 | Approved cells only | every routed instance | 404,035 instances on the list (7 macros exempt) | r06, `make audit` |
 | Scan | eight chains within one | 8 chains of 1,260 and 1,261 flops, delay equal to flop count | r06, `make scan_shift` |
 | Antenna, routing | clean | clean (two rounds of diodes after routing) | r06 sign-off |
-| DRC, LVS | clean | running at this commit | r06 sign-off |
+| DRC, LVS | clean | DRC clean (density not checked, the macros are black boxes), LVS clean | r06 sign-off |
 | RTL against the layout | equivalent | equiv and gate simulation pass; the rtl check fails (1,008 register next states, unmatched registers) | r06 sign-off |
 | Testbench | every run passes | 12 of 12, and all on the final netlist | r06 sign-off |
 | Coverage | 90% lines and branches | 98.3% lines, 97.5% branches | r06 sign-off |
