@@ -32,3 +32,8 @@ r06    784e27f netlist, flow      GDS and      -0.436    -0.97      met         
        of dc060d1                 sign-off                                                         cells, 51.95% of
                                                                                                    the L with taps
 =====  =========================  ===========  ========  =========  ==========  ========  =======  ===================
+
+The file signoff.csv is written by ``signoff run signoff/bmx.toml --record
+--only timing,layout`` and holds the main figures that the sign-off
+command's record check compares later runs with. It was recorded on the
+layout of run r06 with the shift SDC of commit dac99d8.
