@@ -51,6 +51,6 @@
   "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],
   "platform": "sky130hd",
   "flow": {"config": "Makefile", "sdc": ["constraints/bmx_func.sdc"]},
-  "goal": {"figure": "bench_sample_cycles", "claimed": 51},
+  "goal": {"figure": "bench_sample_cycles", "claimed": 76},
   "lineage": {"kind": "own", "documents": []}
 }

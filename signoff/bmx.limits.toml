@@ -76,11 +76,21 @@ load_ff    = 50.0
 
 # ---------------------------------------------------------------- throughput
 
-# cycles per sample at 16 terms on three lanes, solver idle and solver running
+# cycles per sample at 16 terms on two lanes (LANES = 2, set by the cell count):
+# 152 updates over two lanes with the solver idle, and four thirds of that
+# while the solver takes every fourth tile cycle
 [[goal]]
 figure = "bench_sample_cycles"
-max    = 51
+max    = 76
 
 [[goal]]
 figure = "bench_solve_sample_cycles"
-max    = 68
+max    = 101.34
+
+# ---------------------------------------------------------------- outline
+
+# L-shaped die at the frozen floorplan's 46% utilization: bounding box of
+# 2,834 x 2,024 um, with 1% for row and track snapping
+[[goal]]
+figure = "die_area_um2"
+max    = 5.80e6
