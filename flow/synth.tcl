@@ -24,6 +24,15 @@ setattr -set keep 1 t:$::env(SRAM)
 # Generic synthesis
 # ----------------------------------------------------------------------------
 
+# Arrays become registers before synthesis, so that no memory pass reshapes
+# them and every flop keeps the name of its array element
+hierarchy -top bmx
+yosys proc -norom
+flatten
+memory_collect
+memory_map
+opt_clean
+
 synth -top bmx -flatten -booth -run begin:fine
 memory_map
 opt -full
@@ -32,7 +41,10 @@ opt -full
 techmap -map +/techmap.v -map +/choices/kogge-stone.v
 opt -fast
 
-# Registers are named after the signal they hold
+# Registers are named after the signal they hold. Nets are split to single
+# bits first, so that each flop's output net carries the RTL register's name
+# (an array element reads raddr_q[1][0], not bit 0 of raddr_q[1]).
+splitnets
 yosys rename -wire -suffix _reg t:\$_*DFF*_ t:\$_DLATCH*_
 yosys rename -wire -suffix _reg t:\$_SDFF*_ t:\$_DFFE*_
 
