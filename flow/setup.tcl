@@ -41,16 +41,25 @@ if {[llength $dont_use] < 50} {
 }
 set_dont_use $dont_use
 
+# Clock-class cells are kept for the tree, which frees them again. Repair
+# otherwise took clkbuf_1 as the smallest repeater and strung long chains of
+# weak stages on data wires.
+set clock_cells {*/sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkinv*}
+set_dont_use [get_lib_cells $clock_cells]
+
 # ----------------------------------------------------------------------------
 # Parasitics and layers
 # ----------------------------------------------------------------------------
 
-# Per-layer RC for estimates before extraction, pF and kohm per um
+# Per-layer RC for estimates before extraction, pF and kohm per um. The
+# capacitance of met1 to met4 is fitted to the slow-corner extraction of a
+# routed run by scripts/fit_layer_rc.py, since the platform's figures read
+# up to 32% low (met4) and left slew misses for the routed design.
 set_layer_rc -layer li1  -capacitance 1.499e-04 -resistance 7.176e-02
-set_layer_rc -layer met1 -capacitance 1.724e-04 -resistance 8.929e-04
-set_layer_rc -layer met2 -capacitance 1.362e-04 -resistance 8.929e-04
-set_layer_rc -layer met3 -capacitance 2.150e-04 -resistance 1.567e-04
-set_layer_rc -layer met4 -capacitance 1.481e-04 -resistance 1.567e-04
+set_layer_rc -layer met1 -capacitance 1.788e-04 -resistance 8.929e-04
+set_layer_rc -layer met2 -capacitance 1.673e-04 -resistance 8.929e-04
+set_layer_rc -layer met3 -capacitance 2.213e-04 -resistance 1.567e-04
+set_layer_rc -layer met4 -capacitance 1.949e-04 -resistance 1.567e-04
 set_layer_rc -layer met5 -capacitance 1.541e-04 -resistance 1.781e-05
 set_wire_rc -signal -layer met2
 set_wire_rc -clock  -layer met3
