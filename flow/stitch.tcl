@@ -147,6 +147,12 @@ proc flop_domain {inst} {
 }
 
 set latch_master [[ord::get_db] findMaster $lockup_cell]
+set gate_master [[ord::get_db] findMaster $::env(SCAN_OUT_GATE_CELL)]
+set scan_enable [$block findNet scan_en]
+if {$gate_master eq "NULL" || $scan_enable eq "NULL"} {
+  error "stitch: no $::env(SCAN_OUT_GATE_CELL) in the library or no scan_en net"
+}
+
 set report [open $::env(REPORTS)/scan_chains.txt w]
 puts $report "# chain position instance domain"
 set lockups 0
@@ -198,10 +204,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$port_buffer eq "NULL"} {
     error "stitch: scan_out\[$chain\] has no driver"
   }
+  # Outside scan shift the port is held low, as in the RTL, so the chain's
+  # last register is no port register in functional mode
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  set gate_net [odb::dbNet_create $block "scan_out_gate_${chain}_x"]
+  [$gate findITerm A] connect $previous_net
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm X] connect $gate_net
+  $gate setLocation {*}[$port_buffer getLocation]
+  $gate setPlacementStatus PLACED
+
   set buffer_input [$port_buffer findITerm A]
   set tie_net [$buffer_input getNet]
   $buffer_input disconnect
-  $buffer_input connect $previous_net
+  $buffer_input connect $gate_net
   if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
     set tie [[lindex [$tie_net getITerms] 0] getInst]
     odb::dbInst_destroy $tie

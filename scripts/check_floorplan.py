@@ -277,7 +277,7 @@ verdict("scan", scan and not unexpected and not open_enable,
 # ----------------------------------------------------------------------------
 
 # Each chain is walked from its scan_in port through the scan data pins and
-# lockup latches to the buffer of its scan_out port
+# lockup latches to the gate and buffer of its scan_out port
 
 
 def clock_source(net):
@@ -297,6 +297,11 @@ def is_buffer(inst):
     return re.match(r"sky130_fd_sc_hd__(clk)?buf_\d+$", inst.getMaster().getName()) is not None
 
 
+def is_port_gate(inst, pin):
+    """The gate that holds scan_out low outside shift, passed on its data pin."""
+    return inst.getName().startswith("scan_out_gate_") and pin == "A"
+
+
 def next_links(net, end_net):
     """Scan data pins and the chain's end reached from a net through buffers."""
     pins, reached_end, pending, seen = [], False, [net], set()
@@ -314,7 +319,7 @@ def next_links(net, end_net):
             latch = "dlxtn" in inst.getMaster().getName()
             if (pin == "SCD" and not latch) or (pin == "D" and latch):
                 pins.append(inst)
-            elif is_buffer(inst) and inst.findITerm("X").getNet() is not None:
+            elif (is_buffer(inst) or is_port_gate(inst, pin)) and inst.findITerm("X").getNet() is not None:
                 pending.append(inst.findITerm("X").getNet())
     return pins, reached_end
 
