@@ -1,0 +1,402 @@
+===========================================
+bmx: integration datasheet
+===========================================
+
+.. ---------------------------------------------------------------------------
+.. integration.rst : outline, pins, power and timing for the top
+.. ---------------------------------------------------------------------------
+
+1. The block
+============
+
+The bmx block is delivered as one flat hardened block on sky130hd with
+seven ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros inside. Its outline is
+an L whose notch holds the capture memory controller, which drives the
+sample stream. The block has two clocks, two resets, one supply pair
+(VPWR and VGND at 1.8 V) and 171 signal pins. Signals are routed on met1
+to met4, and met5 carries only the block's power straps.
+
+Every figure below comes from run r06, that is from its routed database
+and its whole sign-off run, and will be refreshed from the release run.
+Run r06 is not signed off (section 12). Figures through an SRAM macro
+rest on the macro's typical-only Liberty view and are estimates.
+
+2. Views
+========
+
+``make views`` builds the views from the routed database into
+``build/views/`` and reads them back against the database, and
+``make views_timing`` then compares the timing models with the layout and
+the sign-off run (section 10). The files are listed below.
+
+===========================  ==============================================
+File                         Content
+===========================  ==============================================
+``bmx.gds``                  layout, the flow's own stream of the routed
+                             database
+``bmx.lef``                  abstract: bounding box, pins on their layers,
+                             obstructions over the L on every layer
+``bmx.v``                    netlist without supply pins
+``bmx.pg.v``                 netlist with VPWR and VGND on every cell
+``bmx_ss_100C_1v60.spef``    parasitics with the maximum extraction rules
+``bmx_tt_025C_1v80.spef``    parasitics with the nominal rules
+``bmx_ff_n40C_1v95.spef``    parasitics with the minimum rules
+``bmx_func.sdc``             functional mode constraints as timed on the
+                             layout
+``bmx_shift.sdc``            scan shift constraints as timed on the layout
+``bmx_ss_100C_1v60.lib``     timing model at the slow corner
+``bmx_tt_025C_1v80.lib``     timing model at the typical corner
+``bmx_ff_n40C_1v95.lib``     timing model at the fast corner
+``bmx.pins``                 pin order, one line for each signal pin
+===========================  ==============================================
+
+Fill and tap cells have no signal pin and are left out of both netlists.
+The parasitics are extracted by OpenRCX with the cut resistances that the
+sign-off extraction sets. For run r06 all three files equal the sign-off
+run's own, apart from the date in the header.
+
+The committed constraints count each port budget from the mean clock
+arrival at the block's registers, which a helper of the sign-off command
+measures on the layout. The SDC views are therefore written by
+``write_sdc`` after the committed files have been read on the routed
+database with all three corners and their parasitics loaded. Each budget
+then names one register clock pin (``-reference_pin``) that lies near the
+mean at every corner, and the files stand alone. The sign-off command
+picks its register at each corner on its own. For run r06 the register
+of the view arrives within 3 ps of the sign-off command's at every
+corner, for both clocks.
+
+Each timing model is written in an OpenROAD session of its own with one
+corner and that corner's parasitics loaded, since with several corners
+loaded the fast model takes the slow corner's clock-to-output delays. The
+session reads a copy of the functional SDC without
+``set_driving_cell``, because the driver of the clock port would
+otherwise be counted into every arc. Section 10 compares the models with
+the layout.
+
+3. Outline
+==========
+
+The die is an L in a bounding box of 2833.6 x 2023.68 um, with its origin
+at the lower-left corner. The top-right quarter, 1416.8 x 1011.84 um, is
+the notch for the capture memory controller. The corners of the outline
+are listed below, anticlockwise from the origin.
+
+=======  ==========  ==========
+Corner   x (um)      y (um)
+=======  ==========  ==========
+1        0.00        0.00
+2        2833.60     0.00
+3        2833.60     1011.84
+4        1416.80     1011.84
+5        1416.80     2023.68
+6        0.00        2023.68
+=======  ==========  ==========
+
+Corner 4 is the inner corner of the notch. The L covers 4.30 mm2 of the
+5.73 mm2 bounding box. The core lies 10.12 um inside the left and right
+edges and 10.88 um inside the top and bottom edges.
+
+The abstract gives the bounding box as its size and the L by its
+obstructions, which cover the L on every layer and leave the notch free.
+A placer that reads only the size must be told to keep the notch open.
+
+4. Pins
+=======
+
+The stream pins lie on the two edges of the notch, next to its inner
+corner, and every other signal pin lies in a window on the bottom edge.
+Pins are 1.5 um deep from the outline, 0.14 um wide on met2 and 0.30 um
+wide on met3. They are summarized by interface below. The order counts
+from 1 along each edge, in x on the horizontal edges and in y on the
+vertical edge, and ``bmx.pins`` gives each pin's order, layer and centre.
+
+==============  ==================  =====  =======  ====================  ================================
+Interface       Edge                Layer  Order    Centres (um)          Ports
+==============  ==================  =====  =======  ====================  ================================
+stream          notch, x = 1416.8   met3   1-34     y 1031.90 to 1099.22  ``s_axis_tdata[33:0]``
+stream          notch, y = 1011.84  met2   1-33     x 1436.81 to 1495.69  ``s_axis_tdata[63:34]``,
+                                                                          ``s_axis_tvalid``,
+                                                                          ``s_axis_tlast``,
+                                                                          ``s_axis_tready``
+scan            bottom              met2   1-18     x 758.31 to 797.87    ``scan_in[7:0]``,
+                                                                          ``scan_out[7:0]``,
+                                                                          ``test_mode``, ``scan_en``
+interrupt       bottom              met2   19       x 799.71              ``irq``
+clock, reset    bottom              met2   20-23    x 802.47 to 808.91    ``rst_n``, ``clk``,
+                                                                          ``apb_pclk``, ``apb_presetn``
+APB control     bottom              met2   24-28    x 811.67 to 820.87    ``apb_psel``, ``apb_penable``,
+                                                                          ``apb_pwrite``, ``apb_pready``,
+                                                                          ``apb_pslverr``
+APB address     bottom              met2   29-40    x 822.71 to 848.47    ``apb_paddr[11:0]``
+APB write data  bottom              met2   41-72    x 850.31 to 922.07    ``apb_pwdata[31:0]``
+APB read data   bottom              met2   73-104   x 923.91 to 995.67    ``apb_prdata[31:0]``
+==============  ==================  =====  =======  ====================  ================================
+
+Within each bus the bits rise with the order. The pins on the vertical
+notch edge are 2.04 um apart and those on the horizontal notch edge
+1.84 um. On the bottom edge the pins stand five met2 tracks apart,
+snapped to the track grid, so neighbours are 1.84 or 2.76 um apart. The
+window lies between the binner macro and lane 1, which is where the
+block's clock tree starts.
+
+Every input that the block reads enters through a buffer next to its pin,
+and every output is driven by one. Seven inputs are not read
+(``apb_paddr[1:0]``, ``apb_penable`` and ``apb_pwdata[31:28]``). The
+abstract carries no antenna values, so the top's antenna check does not
+see the gates behind the input pins.
+
+5. Supplies and power grid
+==========================
+
+The supply pins VPWR and VGND are the horizontal met5 straps of the
+block's grid, 1.6 um wide. Each net has a strap every 27.2 um, and the two
+nets alternate 13.6 um apart. The straps are listed below, with the lower
+edge of the lowest and the highest strap of each group.
+
+=====  ===========  ======  ====================  ===================
+Net    Arm          Straps  Lower edges (um)      Extent in x (um)
+=====  ===========  ======  ====================  ===================
+VGND   lower arm    37      y 23.68 to 1002.88    10.12 to 2823.48
+VPWR   lower arm    36      y 37.28 to 989.28     10.12 to 2823.48
+VPWR   left arm     37      y 1016.48 to 1995.68  10.12 to 1415.20
+VGND   left arm     37      y 1030.08 to 2009.28  10.12 to 1415.20
+=====  ===========  ======  ====================  ===================
+
+Below the straps, met4 straps at a 27.14 um pitch run upright over the
+standard cells, the met1 rails follow the rows, and the met5 straps join
+the macros' met4 ``vccd1`` and ``vssd1`` rings directly.
+
+Met5 is the top metal of the kit and the block obstructs it over the
+whole L, so the top's grid joins the straps at their ends, on met5. The
+ends lie on the left edge at x = 10.12 um for every strap, on the right
+edge at x = 2823.48 um for the lower arm, and on the notch edge at
+x = 1415.20 um for the left arm. The top must either run its own met5
+straps at the same y coordinates up to these ends, or reach each end with
+a met5 stub from its ring.
+
+The static IR drop limit is 3% of 1.8 V per rail, shared between the
+block and the top, since their drops add. Run r06's sign-off gave the
+figures below for the block alone, with the workload's power of 122 mW
+(68 mW of it in the macros, an estimate).
+
+=====  ==================  ==========  =====================
+Net    Worst drop (mV)     Share       Left to the top
+=====  ==================  ==========  =====================
+VPWR   0.883               0.05%       2.95%
+VGND   0.904               0.05%       2.95%
+=====  ==================  ==========  =====================
+
+Note that the sign-off analysis fed every strap along its whole length,
+as if the top's grid met each strap everywhere. Fed only at the strap
+ends, as described above, the block's drop is larger. That case has not
+been analysed yet (section 12).
+
+6. Layers over the block
+========================
+
+The use of each routing layer inside the block is listed below. The
+abstract obstructs every layer over the L, so no layer is left to the top
+there, and the top routes around the block or through the notch.
+
+=====  =====================================================
+Layer  Use inside the block
+=====  =====================================================
+li1    cell wiring
+met1   cell rails, signals
+met2   signals, pins on the horizontal edges
+met3   signals, clock tree, pins on the vertical notch edge
+met4   signals, clock tree, upright power straps, macro rings
+met5   power straps only, no signal wire
+=====  =====================================================
+
+7. Clocks
+=========
+
+The block has two asynchronous clocks, ``clk`` at 80 MHz and
+``apb_pclk`` at 50 MHz. Each clock pin drives a ``clkbuf_16`` at the pin,
+and the core tree runs from the bottom pin window to one clock gate for
+each unit. The insertion delays of run r06 are listed below, from the
+clock pin to the clock pins of the 10,005 ``clk`` registers and the 83
+``apb_pclk`` registers, on the rising edge. They are the sign-off run's
+latencies, midway between early and late, with the ``buf_4`` driver of
+section 9 on the clock pin. The skew is the latest arrival less the
+earliest.
+
+==========  ============  ==============  ===========  =============  ===========
+Clock       Corner        Earliest (ns)   Mean (ns)    Latest (ns)    Skew (ns)
+==========  ============  ==============  ===========  =============  ===========
+clk         ss_100C_1v60  3.237           3.942        4.540          1.302
+clk         tt_025C_1v80  1.812           2.198        2.530          0.719
+clk         ff_n40C_1v95  1.206           1.453        1.661          0.455
+apb_pclk    ss_100C_1v60  3.866           3.879        3.887          0.021
+apb_pclk    tt_025C_1v80  2.104           2.113        2.117          0.013
+apb_pclk    ff_n40C_1v95  1.398           1.404        1.414          0.016
+==========  ============  ==============  ===========  =============  ===========
+
+The macros' clock pins are not counted above. In scan shift both clocks
+come from the tester in phase, and the APB tree is lengthened at its root
+so that its mean arrival lies within 0.1 ns of the core clock's.
+
+8. Resets
+=========
+
+Each reset is active low, asserted asynchronously and released through a
+two-stage synchronizer on its own clock. The core reset also reaches the
+APB bridge through a third synchronizer on ``apb_pclk``. In test mode the
+synchronizers are bypassed and the reset pins drive the registers
+directly. The resets are listed below.
+
+===============  =============  ================  ====================
+Reset            Domain         Input budget      Minimum low time
+===============  =============  ================  ====================
+``rst_n``        ``clk``        2.5 ns            80 ns (func),
+                                                  200 ns (shift)
+``apb_presetn``  ``apb_pclk``   4.0 ns            80 ns (func),
+                                                  200 ns (shift)
+===============  =============  ================  ====================
+
+The minimum is 4 cycles of the slower of the two clocks. It covers the two
+synchronizer stages of the released domain and the two stages of the
+handshake synchronizer in the other domain. Either reset can be asserted
+alone. What each does at the ports is given in the interface
+specification, section 7.
+
+9. Port budgets
+===============
+
+The functional mode budgets are listed below. Each is the external
+path's share of the cycle, counted from the mean clock arrival at the
+block's registers (section 7). Every minimum delay is 0 ns.
+
+================  ============  =========  ==========  ==========================================
+Group             Clock         Input max  Output max  Ports
+================  ============  =========  ==========  ==========================================
+stream in         ``clk``       4.5 ns                 ``s_axis_tdata``, ``s_axis_tvalid``,
+                                                       ``s_axis_tlast``
+stream ready      ``clk``                  5.0 ns      ``s_axis_tready``
+APB in            ``apb_pclk``  9.0 ns                 ``apb_paddr``, ``apb_psel``,
+                                                       ``apb_penable``, ``apb_pwrite``,
+                                                       ``apb_pwdata``
+APB out           ``apb_pclk``             10.0 ns     ``apb_prdata``, ``apb_pready``,
+                                                       ``apb_pslverr``
+interrupt         ``clk``                  6.0 ns      ``irq``
+core reset, scan  ``clk``       2.5 ns                 ``rst_n``, ``scan_in``
+APB reset         ``apb_pclk``  4.0 ns                 ``apb_presetn``
+scan out          ``clk``                  2.5 ns      ``scan_out``
+================  ============  =========  ==========  ==========================================
+
+Every input is driven by a ``buf_4``, every output is loaded with
+0.050 pF, and ``s_axis_tready`` with 0.010 pF because the controller
+abuts the notch. Paths between the two clocks inside the block are held
+to one period of the capturing clock (12.5 ns into ``clk``, 20 ns into
+``apb_pclk``). In scan shift every port has 10 ns in and out of a 50 ns
+period.
+
+10. Timing models
+=================
+
+The models were read back against the layout at each corner. The layout
+was timed as the sign-off command times it, with the functional SDC, the
+corner's parasitics and one corner loaded, and its 88 output setup and
+hold slacks equal the sign-off run's to 0.1 ps. Each port's slack was then
+computed again from the model's arc, with the same arrival, required time
+and load at the port. The ranges of the differences over 115 inputs and
+44 outputs, model less layout in ns, are listed below.
+
+============  =============  =============  =============  =============
+Corner        Input setup    Input hold     Output setup   Output hold
+============  =============  =============  =============  =============
+ss_100C_1v60  0.19 to 0.29   0.22 to 0.31   0.17 to 0.27   0.30 to 1.27
+tt_025C_1v80  0.10 to 0.17   0.12 to 0.17   0.08 to 0.14   0.16 to 0.69
+ff_n40C_1v95  0.07 to 0.11   0.08 to 0.12   0.05 to 0.08   0.11 to 0.45
+============  =============  =============  =============  =============
+
+Every difference is positive, so the models are optimistic, for two
+reasons. ``write_timing_model`` leaves out the SDC's derates (a model
+written without them is identical), and the block is signed off with 5%
+on cells and nets and 10% on the macros. Each clock-to-output arc also
+holds one table, taken from the longest path, so a model gives output
+hold as if the shortest path were as slow as the longest. A top that
+times the block by its models must therefore derate their arcs as the
+block's sign-off does, and must check output hold with margins of at
+least those above or by flat timing with the netlist and parasitics. Note
+that at ff_n40C_1v95 the tightest input hold slack on the layout is
+0.009 ns (``scan_in[6]``), where the model gives 0.105 ns.
+
+The models also hold setup and hold arcs from ``rst_n`` and
+``scan_in[0]`` to ``apb_pclk``. These paths cross into the APB domain
+inside the block (the bridge's core reset synchronizer and the first flop
+of chain 0), where the block's SDC bounds them by ``set_max_delay`` and
+has no hold check, so the top must give them the same exceptions. The
+models' insertion delays leave out the clock driver, and at ss_100C_1v60
+give 3.167 to 4.469 ns for ``clk`` against 3.237 to 4.540 ns in section 7.
+The supply pins VPWR and VGND appear in the models as input pins without
+arcs.
+
+11. Scan
+========
+
+Every flop of the block except the first stages of the reset
+synchronizers is a scan flop, clocked on the rising edge. The eight
+chains of run r06 are listed below, each from ``scan_in[i]`` to
+``scan_out[i]``.
+
+=======  =========  =====================================================
+Chain    Flops      Content
+=======  =========  =====================================================
+0        1,261      80 ``apb_pclk`` flops, the lockup latch
+                    ``scan_lockup_0`` (``dlxtn``, open while ``apb_pclk``
+                    is low), then 1,181 ``clk`` flops
+1 to 3   1,261      ``clk`` flops
+4 to 7   1,260      ``clk`` flops
+=======  =========  =====================================================
+
+The modes are set by two pins, listed below.
+
+=========  ===============  ==============  ===============================
+Mode       ``test_mode``    ``scan_en``     Clocks
+=========  ===============  ==============  ===============================
+func       0                0               ``clk`` 12.5 ns,
+                                            ``apb_pclk`` 20 ns
+shift      1                1               both 50 ns, in phase
+=========  ===============  ==============  ===============================
+
+``test_mode`` opens every clock gate and bypasses the reset
+synchronizers. A chain shifts one bit on each rising clock edge, so its
+delay in cycles equals its number of flops.
+
+12. Open items
+==============
+
+Run r06 missed the items below. They are listed with their figures in
+the sign-off configuration's pending list, and each is expected to change
+in the release run.
+
+=====================================  ======================================
+Item                                   Figure in run r06
+=====================================  ======================================
+setup in func at ss_100C_1v60          -0.436 ns on 6 endpoints of the lane
+                                       add, TNS -0.97 ns
+slew at ss_100C_1v60                   407 pins over 0.5 ns, worst 1.063 ns
+clock pin slew at tt_025C_1v80         357 ps against 150 ps on 112 of
+                                       10,088 register clock pins
+port register skew in func at ss       0.568 ns against 0.5 ns on the last
+                                       flops of 2 scan chains
+SRAM read access at 100 C              up to about 1.5 ns late against the
+                                       kit's slow characterization
+                                       (estimate)
+=====================================  ======================================
+
+The views add three items of their own, listed below.
+
+=================  =====================================================
+Item               State in run r06
+=================  =====================================================
+IR drop, end feed  not analysed with the straps fed only at their ends
+                   (section 5)
+timing models      optimistic by up to 0.31 ns on inputs and 1.27 ns on
+                   output hold at ss_100C_1v60, since they hold no
+                   derate and one clock-to-output table (section 10)
+antenna values     none in the abstract (section 4)
+=================  =====================================================
