@@ -89,7 +89,8 @@ export SCAN_ENABLE_FANOUT  := 200
 # Scan stitching
 export SCAN_CHAINS      := 8
 export SCAN_BAND_HEIGHT := 40
-export SCAN_LOCKUP_CELL := sky130_fd_sc_hd__dlxtn_1
+export SCAN_LOCKUP_CELL   := sky130_fd_sc_hd__dlxtn_1
+export SCAN_OUT_GATE_CELL := sky130_fd_sc_hd__and2_2
 
 # Placement and repair
 export PLACE_DENSITY := 0.60
@@ -126,6 +127,14 @@ export GRT_ADJUST_MET4 := 0.15
 ROUTE_THREADS          := 12
 export ANTENNA_ROUNDS  := 3
 
+# ECO on the routed database: extracted parasitics, slew and setup at ss,
+# hold at ff, rounds of repair and incremental routing
+export RCX_RULES        := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+export ECO_ROUNDS       := 2
+export ECO_SLEW_MARGIN  := 10
+export ECO_CAP_MARGIN   := 10
+export ECO_SETUP_MARGIN := 0.05
+
 # Fill
 export FILL_CELLS := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 
@@ -145,17 +154,17 @@ export KEEPOUT_SHARE
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: all cells views synth floorplan grid taps scan global stitch repair place cts cts_repair \
-        route_global route_detail final gds picture ci \
+.PHONY: all cells macro_views views views_timing synth floorplan grid taps scan global stitch repair place cts cts_repair \
+        route_global route_detail eco final gds picture ci \
         check_floorplan cells_bad clean_flow flow_checks model_test fourstate function early \
-        audit audit_bad scan_shift scan_shift_bad signoff review_figures \
+        audit audit_bad scan_shift scan_shift_bad signoff own_checks review_figures ci_parts sram_capture_hold clock_report \
         cell_count FORCE
 FORCE:
 
 all: gds
 
 cells: $(CELLS)/approved.txt
-views: $(SRAM_LEF)
+macro_views: $(SRAM_LEF)
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_1_floorplan.odb
 grid: $(FLOW)/2_2_grid.odb
@@ -169,6 +178,7 @@ cts: $(FLOW)/4_1_cts.odb
 cts_repair: $(FLOW)/4_2_cts_repair.odb
 route_global: $(FLOW)/5_1_route_global.odb
 route_detail: $(FLOW)/5_2_route_detail.odb
+eco: $(FLOW)/5_3_eco.odb
 final: $(FLOW)/6_final.odb
 gds: $(FLOW)/6_final.gds
 
@@ -279,14 +289,15 @@ $(FLOW)/$(1).odb: $(FLOW)/$(1).hash | $(LOGS) $(REPORTS)
 	@test -f $$@
 endef
 
-$(eval $(call late_stage,3_2_stitch,3_1_global,flow/stitch.tcl,SCAN_CHAINS=$(SCAN_CHAINS) SCAN_BAND_HEIGHT=$(SCAN_BAND_HEIGHT) SCAN_LOCKUP_CELL=$(SCAN_LOCKUP_CELL),0,$(THREADS)))
+$(eval $(call late_stage,3_2_stitch,3_1_global,flow/stitch.tcl,SCAN_CHAINS=$(SCAN_CHAINS) SCAN_BAND_HEIGHT=$(SCAN_BAND_HEIGHT) SCAN_LOCKUP_CELL=$(SCAN_LOCKUP_CELL) SCAN_OUT_GATE_CELL=$(SCAN_OUT_GATE_CELL),0,$(THREADS)))
 $(eval $(call late_stage,3_3_repair,3_2_stitch,flow/repair.tcl,$(REPAIR_SETTINGS) REPAIR_TNS=$(REPAIR_TNS) SRAM_PIN_BUFFER=$(SRAM_PIN_BUFFER),0,$(THREADS)))
 $(eval $(call late_stage,3_4_detail,3_3_repair,flow/detail.tcl,,0,$(THREADS)))
 $(eval $(call late_stage,4_1_cts,3_4_detail,flow/cts.tcl,CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) SRAM_CLOCK_BUFFER=$(SRAM_CLOCK_BUFFER) CLOCK_DELAY_BUFFER=$(CLOCK_DELAY_BUFFER) CLOCK_MATCH_TOLERANCE=$(CLOCK_MATCH_TOLERANCE),0,$(THREADS)))
 $(eval $(call late_stage,4_2_cts_repair,4_1_cts,flow/cts_repair.tcl,$(ROUTE_REPAIR_SETTINGS) $(HOLD_SETTINGS),1,$(THREADS)))
 $(eval $(call late_stage,5_1_route_global,4_2_cts_repair,flow/route_global.tcl,$(ROUTE_REPAIR_SETTINGS) $(HOLD_SETTINGS) GRT_ADJUST_MET1=$(GRT_ADJUST_MET1) GRT_ADJUST_MET2=$(GRT_ADJUST_MET2) GRT_ADJUST_MET3=$(GRT_ADJUST_MET3) GRT_ADJUST_MET4=$(GRT_ADJUST_MET4),1,$(THREADS)))
 $(eval $(call late_stage,5_2_route_detail,5_1_route_global,flow/route_detail.tcl,ANTENNA_ROUNDS=$(ANTENNA_ROUNDS),1,$(ROUTE_THREADS)))
-$(eval $(call late_stage,6_final,5_2_route_detail,flow/final.tcl,FILL_CELLS="$(FILL_CELLS)",1,$(THREADS)))
+$(eval $(call late_stage,5_3_eco,5_2_route_detail,flow/eco.tcl,ECO_ROUNDS=$(ECO_ROUNDS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) RCX_RULES=$(RCX_RULES) REPAIR_PASSES=$(REPAIR_PASSES) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) $(HOLD_SETTINGS),1,$(ROUTE_THREADS)))
+$(eval $(call late_stage,6_final,5_3_eco,flow/final.tcl,FILL_CELLS="$(FILL_CELLS)",1,$(THREADS)))
 
 # ----------------------------------------------------------------------------
 # GDS: the routed DEF with the kit's cell and macro layouts
@@ -308,6 +319,50 @@ $(FLOW)/%.png: $(FLOW)/%.odb flow/picture.tcl flow/layout_image.py
 	INPUT=$< OUTPUT=$(FLOW)/$*_picture.def $(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	klayout -zz -r flow/layout_image.py -rd def=$(abspath $(FLOW)/$*_picture.def) \
 	  -rd lefs="$(abspath $(LEF_FILES))" -rd out=$(abspath $@)
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the routed block
+# ----------------------------------------------------------------------------
+
+HANDOFF      := build/views
+VIEW_CORNERS := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
+VIEW_SCRIPTS := scripts/views_layout.tcl scripts/pin_order.py scripts/views_spef.tcl scripts/views_sdc.tcl \
+                scripts/views_liberty.tcl scripts/read_views.tcl
+
+# Every view from the routed database, then the read-back of the layout
+# views, which fails on a missing view or pin
+views: $(FLOW)/6_final.odb $(FLOW)/6_final.gds $(SRAM_LIB) $(VIEW_SCRIPTS)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/logs
+	cp $(FLOW)/6_final.gds $(HANDOFF)/bmx.gds
+	INPUT=$(FLOW)/6_final.odb VIEWS_DIR=$(HANDOFF) \
+	  $(OPENROAD) scripts/views_layout.tcl 2>&1 | tee $(HANDOFF)/logs/layout.log
+	INPUT=$(FLOW)/6_final.odb OUTPUT=$(HANDOFF)/bmx.pins \
+	  $(PYROAD) scripts/pin_order.py 2>&1 | tee $(HANDOFF)/logs/pin_order.log
+	for pair in $(VIEW_CORNERS); do corner=$${pair%:*}; \
+	  INPUT=$(FLOW)/6_final.odb VIEWS_DIR=$(HANDOFF) CORNER=$$corner EXTRACTION_RULES=$(RCX_RULES).$${pair#*:}.calibre \
+	    $(OPENROAD) scripts/views_spef.tcl 2>&1 | tee $(HANDOFF)/logs/spef_$$corner.log; \
+	done
+	for mode in func shift; do \
+	  INPUT=$(FLOW)/6_final.odb VIEWS_DIR=$(HANDOFF) MODE=$$mode LIB_DIR=$(KIT)/lib \
+	    $(OPENROAD) scripts/views_sdc.tcl 2>&1 | tee $(HANDOFF)/logs/sdc_$$mode.log; \
+	done
+	for pair in $(VIEW_CORNERS); do corner=$${pair%:*}; \
+	  INPUT=$(FLOW)/6_final.odb VIEWS_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF)/work CORNER=$$corner \
+	    LIBERTY=$(KIT)/lib/sky130_fd_sc_hd__$$corner.lib SDC=$(SDC) \
+	    $(OPENROAD) scripts/views_liberty.tcl 2>&1 | tee $(HANDOFF)/logs/liberty_$$corner.log; \
+	done
+	INPUT=$(FLOW)/6_final.odb VIEWS_DIR=$(HANDOFF) CHECK=layout \
+	  $(OPENROAD) scripts/read_views.tcl 2>&1 | tee $(HANDOFF)/logs/read_layout.log
+
+# The timing models against the layout and the whole sign-off run's own
+# port slacks, one corner per session
+views_timing: views
+	for pair in $(VIEW_CORNERS); do corner=$${pair%:*}; \
+	  INPUT=$(FLOW)/6_final.odb VIEWS_DIR=$(HANDOFF) CHECK=$$corner \
+	    LIBERTY=$(KIT)/lib/sky130_fd_sc_hd__$$corner.lib SDC=$(SDC) SIGNOFF_TIMING=build/signoff/full/timing/func \
+	    $(OPENROAD) scripts/read_views.tcl 2>&1 | tee $(HANDOFF)/logs/read_$$corner.log; \
+	done
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -403,17 +458,29 @@ function:
 early: $(FLOW)/3_2_stitch.odb
 	$(SIGNOFF) --early $(FLOW)/3_2_stitch.odb --out build/signoff/early
 
-ci: model_test fourstate scan_shift_bad function flow_checks early
+# The function checks and the flow to global placement run side by side
+ci:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci_parts
+
+ci_parts: model_test fourstate scan_shift_bad function flow_checks early
 
 # The whole sign-off on the routed design, then the project's own checks.
 # Every part runs, and the target fails if any of them fails.
+SIGNOFF_JOBS := 12
+OWN_CHECKS   := audit scan_shift fourstate views_timing sram_capture_hold clock_report
+
 signoff: $(FLOW)/6_final.gds $(CELLS)/approved.txt
 	@status=0; \
-	$(SIGNOFF) --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory audit || status=1; \
-	$(MAKE) --no-print-directory scan_shift || status=1; \
-	$(MAKE) --no-print-directory fourstate || status=1; \
+	signoff run signoff/bmx.toml -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory own_checks || status=1; \
 	echo "signoff: own checks and sign-off run, status $$status"; \
+	exit $$status
+
+own_checks:
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own_checks: $$check failed"; status=1; }; \
+	done; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

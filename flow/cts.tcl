@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/setup.tcl
+unset_dont_use [get_lib_cells $clock_cells]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -86,6 +87,179 @@ clock_tree_synthesis \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -apply_ndr none
+
+# ----------------------------------------------------------------------------
+# Sinks off the branch nets
+# ----------------------------------------------------------------------------
+
+# A register left over when the clusters near it are full forms a cluster
+# of one, which the tree builder joins to the branch net without a leaf
+# buffer. The latency balancing leaves a clock gate on a net that also feeds
+# another gate's delay chain. Such a pin takes the slow slew of a net that
+# spans many buffers, so it gets a leaf buffer of its own at the pin.
+set leaf_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
+set nets [list [$block findNet clk] [$block findNet apb_pclk]]
+set count 0
+while {$nets ne {}} {
+  set net  [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set sinks {}
+  set branch 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__(clk)?(buf|inv)_} $master]} {
+      set output [$inst findITerm X]
+      if {$output eq "NULL"} {
+        set output [$inst findITerm Y]
+      }
+      # Dummy loads of the tree builder drive nothing
+      if {[$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+        set branch 1
+      }
+      continue
+    }
+    if {[string match "*sdlclkp*" $master]} {
+      lappend nets [[$inst findITerm GCLK] getNet]
+    }
+    lappend sinks $iterm
+  }
+  if {!$branch} continue
+
+  foreach sink $sinks {
+    set buffer [odb::dbInst_create $block $leaf_master clock_leaf_buffer_$count]
+    set leaf   [odb::dbNet_create $block clock_leaf_buffer_${count}_x]
+    $leaf setSigType CLOCK
+    $sink disconnect
+    $sink connect $leaf
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    $buffer setLocation {*}[[$sink getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "cts: [[$sink getInst] getName]/[[$sink getMTerm] getName] off [$net getName] onto its own leaf buffer"
+    incr count
+  }
+}
+puts "cts: $count sinks moved off branch nets"
+
+# ----------------------------------------------------------------------------
+# Leaf buffers fed in small groups
+# ----------------------------------------------------------------------------
+
+# The tree builder ends each branch on a net that feeds up to 15 leaf
+# buffers across some 200 um, where the slew at the slow corner is near
+# 1 ns. Each such net feeds its leaf buffers through one buffer per group of
+# nearby leaves instead, so every leaf keeps the same number of stages.
+proc nearby_groups {buffers size} {
+  if {[llength $buffers] <= $size} {
+    return [list $buffers]
+  }
+  set xs {}
+  set ys {}
+  foreach buffer $buffers {
+    lassign [$buffer getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap buffer $buffers {list $buffer [lindex [$buffer getLocation] $axis]}]]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat \
+    [nearby_groups [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}] $size] \
+    [nearby_groups [lmap entry [lrange $sorted $half end] {lindex $entry 0}] $size]]
+}
+
+# A leaf buffer drives registers, and no further buffer or gate
+proc leaf_buffer {inst} {
+  if {![regexp {__clkbuf_} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[string match "*sdlclkp*" [[$load getMaster] getName]]} {
+      return 0
+    }
+    if {[regexp {__(clk)?(buf|inv)_} [[$load getMaster] getName]]} {
+      # Dummy loads drive nothing
+      set output [$load findITerm X]
+      if {$output eq "NULL"} {
+        set output [$load findITerm Y]
+      }
+      if {[$output getNet] ne "NULL"} {
+        return 0
+      }
+      continue
+    }
+    incr sinks
+  }
+  return [expr {$sinks > 0}]
+}
+
+set group_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+set nets [list [$block findNet clk] [$block findNet apb_pclk]]
+set bottom {}
+while {$nets ne {}} {
+  set net  [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set leaves {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match "*sdlclkp*" $master]} {
+      lappend nets [[$inst findITerm GCLK] getNet]
+    } elseif {[regexp {__(clk)?(buf|inv)_} $master]} {
+      set output [$inst findITerm X]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      if {[leaf_buffer $inst]} {
+        lappend leaves $inst
+      } else {
+        lappend nets [$output getNet]
+        incr others
+      }
+    }
+  }
+  if {[llength $leaves] > 1 && !$others} {
+    lappend bottom [list $net $leaves]
+  }
+}
+
+set count 0
+foreach entry $bottom {
+  lassign $entry net leaves
+  foreach group [nearby_groups $leaves $::env(CTS_LEAF_GROUP)] {
+    set sum_x 0
+    set sum_y 0
+    foreach leaf $group {
+      lassign [$leaf getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set buffer [odb::dbInst_create $block $group_master clock_group_buffer_$count]
+    set output [odb::dbNet_create $block clock_group_buffer_${count}_x]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach leaf $group {
+      [$leaf findITerm A] disconnect
+      [$leaf findITerm A] connect $output
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+}
+puts "cts: [llength $bottom] branch ends feed their leaf buffers through $count group buffers"
 
 # ----------------------------------------------------------------------------
 # Macro clock pins beside the capture registers' leaf
@@ -196,11 +370,29 @@ while {[mean_clock_arrival apb_pclk $corner] < $core_arrival - $::env(CLOCK_MATC
   estimate_parasitics -placement
   incr stage
 }
-puts [format "cts: %d delay buffers on the APB clock, mean arrival %.3f ns against %.3f ns" \
-  $stage [mean_clock_arrival apb_pclk $corner] $core_arrival]
 global_connect
 detailed_placement
 global_connect
+
+# Legalizing spreads the stacked chain and adds wire between its stages, so
+# the match is taken again on the legal placement, and stages come off the
+# chain while the APB clock is late
+estimate_parasitics -placement
+set core_arrival [mean_clock_arrival clk $corner]
+while {$stage > 0 && [mean_clock_arrival apb_pclk $corner] > $core_arrival + $::env(CLOCK_MATCH_TOLERANCE)} {
+  incr stage -1
+  set net [$block findNet apb_clock_delay_${stage}_x]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  odb::dbInst_destroy [$block findInst apb_clock_delay_$stage]
+  odb::dbNet_destroy $net
+  estimate_parasitics -placement
+}
+puts [format "cts: %d delay buffers on the APB clock, mean arrival %.3f ns against %.3f ns" \
+  $stage [mean_clock_arrival apb_pclk $corner] $core_arrival]
 check_placement
 
 estimate_parasitics -placement

@@ -1,0 +1,362 @@
+# ============================================================================
+# eco.tcl : slew, setup and hold repair on the routed database
+# ============================================================================
+
+source flow/setup.tcl
+
+set reports $::env(REPORTS)
+set block   [ord::get_db_block]
+set started [clock seconds]
+
+# ----------------------------------------------------------------------------
+# Procedures
+# ----------------------------------------------------------------------------
+
+proc mark {step} {
+  puts "eco: $step at [expr {[clock seconds] - $::started}] s"
+}
+
+# Parasitics as sign-off extracts them, with the kit's max rules at ss and
+# its min rules at ff. Extraction rewrites the wires that it reads (the
+# router then stops on DRT-1010), so it runs on the written database in
+# sessions of its own, one for each corner.
+proc extract_corners {database} {
+  set folder [file rootname $::env(OUTPUT)]_parasitics
+  file mkdir $folder
+  set jobs {}
+  foreach {corner rules} {ss_100C_1v60 max ff_n40C_1v95 min} {
+    lappend jobs [open |[list env INPUT=$database CORNER=$corner VIEWS_DIR=$folder \
+      EXTRACTION_RULES=$::env(RCX_RULES).$rules.calibre \
+      openroad -exit -no_splash -threads 1 scripts/views_spef.tcl 2>@1] r]
+  }
+  foreach job $jobs {
+    puts -nonewline [read $job]
+    close $job
+  }
+  set top [[ord::get_db_block] getName]
+  foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+    read_spef -corner $corner $folder/${top}_$corner.spef
+  }
+}
+
+# Pins over the SDC's max transition at one corner, as data and clock counts
+proc slew_violations {scene file} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes $scene -max_count 1000000 -no_line_splits
+  set text [sta::redirect_string_end]
+  set channel [open $file w]
+  puts -nonewline $channel $text
+  close $channel
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      dict set pins $name 1
+    }
+  }
+  set data  0
+  set clock 0
+  foreach name [dict keys $pins] {
+    set pin [sta::find_pin $name]
+    if {$pin ne "NULL" && [sta::is_clock $pin]} { incr clock } else { incr data }
+  }
+  return [list $data $clock]
+}
+
+proc report_figures {label} {
+  set slews [slew_violations ss_100C_1v60 $::env(REPORTS)/5_3_eco_${label}_slew.rpt]
+  sta::redirect_string_begin
+  report_worst_slack -max -digits 3
+  report_tns -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -min -digits 3
+  set text [sta::redirect_string_end]
+  append text "slew violations at ss_100C_1v60: [lindex $slews 0] data pins, [lindex $slews 1] clock pins\n"
+  set channel [open $::env(REPORTS)/5_3_eco_$label.rpt w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "eco: $label"
+  puts -nonewline $text
+  return [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] [lindex $slews 0]]
+}
+
+proc cell_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins [$net getName] [lsort [lmap pin [$net getITerms] {
+      list [[$pin getInst] getName] [[$pin getMTerm] getName]
+    }]]
+  }
+  return $pins
+}
+
+# ----------------------------------------------------------------------------
+# Timing as routed
+# ----------------------------------------------------------------------------
+
+# Nets that repair changes fall back to placement estimates, while every
+# other net keeps its extracted parasitics
+estimate_parasitics -placement
+extract_corners $::env(INPUT)
+mark extraction
+set figures [report_figures before]
+
+# ----------------------------------------------------------------------------
+# Global routing settings
+# ----------------------------------------------------------------------------
+
+remove_fillers
+set_global_routing_layer_adjustment met1 $::env(GRT_ADJUST_MET1)
+set_global_routing_layer_adjustment met2 $::env(GRT_ADJUST_MET2)
+set_global_routing_layer_adjustment met3 $::env(GRT_ADJUST_MET3)
+set_global_routing_layer_adjustment met4 $::env(GRT_ADJUST_MET4)
+
+# ----------------------------------------------------------------------------
+# Repair cells
+# ----------------------------------------------------------------------------
+
+# Data repair takes plain buffers only. Repair keeps a wire repeater's
+# master free to change among the cells of its function, so the repeaters
+# of the earlier stages were sized to clkbuf_1 despite the buffer list.
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkdlybuf*
+  */sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__dlymetal*}]
+
+# ----------------------------------------------------------------------------
+# Repair rounds
+# ----------------------------------------------------------------------------
+
+# Another round runs only where routing left misses that repair can reach
+# (setup, hold, or more slew misses than repair itself left), and only while
+# each round reduces them
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  set kept_cells [llength [get_cells {sram_pin_buffer_* sram_clock_buffer_*}]]
+  set clock_nets {}
+  foreach net [sta::find_all_clk_nets] {
+    dict set clock_nets [$net getName] 1
+  }
+  set cells_before [cell_state]
+  set pins_before  [net_pins]
+
+  # Clock buffers that earlier repair left as repeaters on failing data
+  # paths are removed, so that repair_design buffers those wires afresh.
+  # The list must not be empty, since remove_buffers without an argument
+  # removes every buffer.
+  set repeaters {}
+  foreach end [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) \
+      -group_path_count 10000 -endpoint_path_count 1] {
+    foreach pin [[$end path] pins] {
+      set cell [[$pin instance] liberty_cell]
+      if {$cell eq "NULL" || [sta::is_clock $pin]} continue
+      if {[string match sky130_fd_sc_hd__clkbuf_* [get_name $cell]]} {
+        dict set repeaters [get_full_name [$pin instance]] 1
+      }
+    }
+  }
+  puts "eco: round $round, [dict size $repeaters] clock buffers on failing data paths"
+  set merged {}
+  foreach name [dict keys $repeaters] {
+    foreach pin [[$block findInst $name] getITerms] {
+      if {[$pin getSigType] ni {POWER GROUND} && [$pin getNet] ne "NULL"} { lappend merged [[$pin getNet] getName] }
+    }
+  }
+  if {[dict size $repeaters]} {
+    remove_buffers {*}[dict keys $repeaters]
+  }
+
+  # The global router cannot merge nets on the routes that it reads back
+  # from the database (GRT-0703), so the buffers above go before it watches
+  # the edits, and each merged net is reconnected to mark it for routing.
+  # For the same reason repair_timing removes no buffer.
+  global_route -start_incremental
+  foreach name [lsort -unique $merged] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set pin [lindex [$net getITerms] 0]
+    $pin disconnect
+    $pin connect $net
+  }
+
+  # Electrical, setup at ss, hold at ff
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  mark "round $round repair_design"
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+    -max_passes $::env(REPAIR_PASSES) -skip_buffer_removal
+  mark "round $round repair_timing -setup"
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) \
+    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -allow_setup_violations
+  mark "round $round repair_timing -hold"
+  set repair_left [lindex [slew_violations ss_100C_1v60 $reports/5_3_eco_round_${round}_repair_slew.rpt] 0]
+  puts "eco: round $round, $repair_left data pins over the slew limit after repair"
+
+  if {[llength [get_cells {sram_pin_buffer_* sram_clock_buffer_*}]] != $kept_cells} {
+    error "eco: repair removed an SRAM pin or clock buffer"
+  }
+
+  # Legalize with only new and resized cells free to move
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  check_placement
+  mark "round $round legalization"
+
+  # Nets whose pins changed or moved
+  set cells_after [cell_state]
+  set changed {}
+  array set edits {added 0 resized 0 moved 0 removed 0}
+  dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name]} {
+      incr edits(added)
+    } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $state 0]} {
+      incr edits(resized)
+    } elseif {[dict get $cells_before $name] ne $state} {
+      incr edits(moved)
+    } else {
+      continue
+    }
+    dict set changed $name 1
+  }
+  dict for {name state} $cells_before {
+    if {![dict exists $cells_after $name]} { incr edits(removed) }
+  }
+  set pins_after [net_pins]
+  set dirty {}
+  dict for {name pins} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      lappend dirty $name
+      continue
+    }
+    foreach pin $pins {
+      if {[dict exists $changed [lindex $pin 0]]} {
+        lappend dirty $name
+        break
+      }
+    }
+  }
+
+  # The tree must come through repair as built. A clock net is rerouted
+  # only where repair resized one of its registers.
+  set touched {}
+  set resized_sinks 0
+  foreach name $dirty {
+    set net [$block findNet $name]
+    set clocked [dict exists $clock_nets $name]
+    foreach pin [$net getITerms] {
+      set timed [sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+      if {$timed ne "NULL" && [sta::is_clock $timed]} { set clocked 1 }
+    }
+    if {!$clocked} continue
+    set driver [$net getFirstOutput]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]
+        || ($driver ne "NULL" && [dict exists $changed [[$driver getInst] getName]])} {
+      lappend touched $name
+    } else {
+      incr resized_sinks
+    }
+  }
+  if {[llength $touched]} {
+    error "eco: repair changed [llength $touched] clock nets: [lrange $touched 0 9]"
+  }
+  puts "eco: round $round, $resized_sinks clock nets rerouted for resized registers"
+
+  set destroyed 0
+  foreach name $dirty {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: round $round, $edits(added) cells added, $edits(resized) resized, $edits(moved) moved,\
+    $edits(removed) removed, [llength $dirty] nets to route, $destroyed wires removed"
+
+  global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+  mark "round $round global_route"
+
+  # ----------------------------------------------------------------------------
+  # Detailed routing
+  # ----------------------------------------------------------------------------
+
+  # The router can stop on a pin without access point (DRT-1231) on a net
+  # that repair never touched. Its wires are removed and the route run again.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    if {$message ne "DRT-1231" || $attempt > 2} {
+      error $message
+    }
+    foreach line [split $log "\n"] {
+      if {![string match *DRT-1231* $line]} continue
+      foreach word [split [string map {( " " ) " " , " " ' " " \" " "} $line]] {
+        set net [$block findNet $word]
+        if {$net eq "NULL" && [set pin [$block findITerm $word]] ne "NULL"} {
+          set net [$pin getNet]
+        }
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          puts "eco: removing the wires of [$net getName] after DRT-1231"
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  mark "round $round detailed_route"
+
+  # Antennas on the new wires, as in the detailed routing stage
+  for {set pass 1} {$pass <= $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr pass} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    global_connect
+    detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+    mark "round $round antenna pass $pass"
+  }
+  global_connect
+
+  # ----------------------------------------------------------------------------
+  # Timing as rerouted
+  # ----------------------------------------------------------------------------
+
+  write_db $::env(OUTPUT)
+  extract_corners $::env(OUTPUT)
+  mark "round $round extraction"
+  set previous $figures
+  set figures [report_figures round_$round]
+  lassign $figures setup hold slews
+  if {$setup >= 0 && $hold >= 0 && $slews <= $repair_left} break
+  if {$slews >= [lindex $previous 2] && $setup <= [lindex $previous 0]} {
+    puts "eco: round $round reduced no miss, so no further round runs"
+    break
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+set channel [open $reports/5_3_eco_drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+set antennas [check_antennas -report_file $reports/5_3_eco_antenna.rpt]
+puts "eco: $markers routing violations, $antennas antenna violations"
+
+report_design_area
+mark done
+
+write_db $::env(OUTPUT)
