@@ -99,13 +99,16 @@ export CAP_MARGIN    := 10
 export SETUP_MARGIN  := 0.0
 export REPAIR_TNS    := 10
 export REPAIR_PASSES := 10
-export SRAM_PIN_BUFFER := sky130_fd_sc_hd__buf_8
+export SRAM_PIN_BUFFER   := sky130_fd_sc_hd__buf_8
+export SRAM_PIN_INVERTER := sky130_fd_sc_hd__clkinv_8
+export SRAM_PIN_SETBACK  := 10
 
 # Clock tree
 export CTS_ROOT_BUFFER      := sky130_fd_sc_hd__clkbuf_16
 export CTS_BUFFERS          := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-export CTS_CLUSTER_SIZE     := 30
-export CTS_CLUSTER_DIAMETER := 100
+export CTS_CLUSTER_SIZE     := 20
+export CTS_CLUSTER_DIAMETER := 70
+export CTS_LEAF_GROUP       := 4
 export SRAM_CLOCK_BUFFER     := sky130_fd_sc_hd__clkbuf_8
 export CLOCK_DELAY_BUFFER    := sky130_fd_sc_hd__clkbuf_2
 export CLOCK_MATCH_TOLERANCE := 0.1
@@ -157,7 +160,7 @@ export KEEPOUT_SHARE
 .PHONY: all cells macro_views views views_timing synth floorplan grid taps scan global stitch repair place cts cts_repair \
         route_global route_detail eco final gds picture ci \
         check_floorplan cells_bad clean_flow flow_checks model_test fourstate function early \
-        audit audit_bad scan_shift scan_shift_bad signoff own_checks review_figures ci_parts sram_capture_hold clock_report \
+        audit audit_bad scan_shift scan_shift_bad signoff own_checks review_figures ci_parts sram_capture_hold sram_capture_hold_bad clock_report \
         cell_count FORCE
 FORCE:
 
@@ -290,9 +293,9 @@ $(FLOW)/$(1).odb: $(FLOW)/$(1).hash | $(LOGS) $(REPORTS)
 endef
 
 $(eval $(call late_stage,3_2_stitch,3_1_global,flow/stitch.tcl,SCAN_CHAINS=$(SCAN_CHAINS) SCAN_BAND_HEIGHT=$(SCAN_BAND_HEIGHT) SCAN_LOCKUP_CELL=$(SCAN_LOCKUP_CELL) SCAN_OUT_GATE_CELL=$(SCAN_OUT_GATE_CELL),0,$(THREADS)))
-$(eval $(call late_stage,3_3_repair,3_2_stitch,flow/repair.tcl,$(REPAIR_SETTINGS) REPAIR_TNS=$(REPAIR_TNS) SRAM_PIN_BUFFER=$(SRAM_PIN_BUFFER),0,$(THREADS)))
+$(eval $(call late_stage,3_3_repair,3_2_stitch,flow/repair.tcl,$(REPAIR_SETTINGS) REPAIR_TNS=$(REPAIR_TNS) SRAM_PIN_BUFFER=$(SRAM_PIN_BUFFER) SRAM_PIN_INVERTER=$(SRAM_PIN_INVERTER) SRAM_PIN_SETBACK=$(SRAM_PIN_SETBACK),0,$(THREADS)))
 $(eval $(call late_stage,3_4_detail,3_3_repair,flow/detail.tcl,,0,$(THREADS)))
-$(eval $(call late_stage,4_1_cts,3_4_detail,flow/cts.tcl,CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) SRAM_CLOCK_BUFFER=$(SRAM_CLOCK_BUFFER) CLOCK_DELAY_BUFFER=$(CLOCK_DELAY_BUFFER) CLOCK_MATCH_TOLERANCE=$(CLOCK_MATCH_TOLERANCE),0,$(THREADS)))
+$(eval $(call late_stage,4_1_cts,3_4_detail,flow/cts.tcl,CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_LEAF_GROUP=$(CTS_LEAF_GROUP) SRAM_CLOCK_BUFFER=$(SRAM_CLOCK_BUFFER) CLOCK_DELAY_BUFFER=$(CLOCK_DELAY_BUFFER) CLOCK_MATCH_TOLERANCE=$(CLOCK_MATCH_TOLERANCE),0,$(THREADS)))
 $(eval $(call late_stage,4_2_cts_repair,4_1_cts,flow/cts_repair.tcl,$(ROUTE_REPAIR_SETTINGS) $(HOLD_SETTINGS),1,$(THREADS)))
 $(eval $(call late_stage,5_1_route_global,4_2_cts_repair,flow/route_global.tcl,$(ROUTE_REPAIR_SETTINGS) $(HOLD_SETTINGS) GRT_ADJUST_MET1=$(GRT_ADJUST_MET1) GRT_ADJUST_MET2=$(GRT_ADJUST_MET2) GRT_ADJUST_MET3=$(GRT_ADJUST_MET3) GRT_ADJUST_MET4=$(GRT_ADJUST_MET4),1,$(THREADS)))
 $(eval $(call late_stage,5_2_route_detail,5_1_route_global,flow/route_detail.tcl,ANTENNA_ROUNDS=$(ANTENNA_ROUNDS),1,$(ROUTE_THREADS)))
@@ -415,6 +418,52 @@ review_figures: $(FLOW)/6_final.odb | $(LOGS)
 	  CORNER=$$corner LIB_TYPICAL=$(KIT_TYPICAL) INPUT=$(FLOW)/6_final.odb SPEF_DIR=build/signoff/full/parasitics \
 	    $(OPENROAD) scripts/review_figures.tcl 2>&1 | grep "^review:\|rror"; \
 	done | tee $(LOGS)/review_figures.log
+
+# SRAM read data hold at the capture registers against the macro model's
+# output hold, one corner per session, with the parasitics that the whole
+# sign-off run extracted
+export SRAM_OUTPUT_HOLD := 1.0
+export SRAM_HOLD_MARGIN := 0.15
+export SRAM_COUNT       := 7
+export SRAM_READ_PINS   := dout1*
+SIGNOFF_SPEF ?= build/signoff/full/parasitics
+HOLD_ODB     ?= $(FLOW)/6_final.odb
+
+sram_capture_hold: $(HOLD_ODB) | $(LOGS)
+	@status=0; \
+	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	  CORNER=$$corner LIB_TYPICAL=$(KIT_TYPICAL) INPUT=$(HOLD_ODB) SPEF_DIR=$(SIGNOFF_SPEF) \
+	    $(OPENROAD) scripts/sram_capture_hold.tcl > $(LOGS)/sram_capture_hold_$$corner.log 2>&1 || status=1; \
+	  grep "^sram_capture_hold:" $(LOGS)/sram_capture_hold_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# Each run in tests/cases/sram_hold_bad/runs.txt changes one setting at the
+# slow corner and must end in the verdict that it names
+sram_capture_hold_bad: $(HOLD_ODB) | $(LOGS)
+	@grep -v '^#' tests/cases/sram_hold_bad/runs.txt | { status=0; while read -r verdict change; do \
+	  [[ -n $$verdict ]] || continue; \
+	  if env CORNER=ss_100C_1v60 LIB_TYPICAL=$(KIT_TYPICAL) INPUT=$(HOLD_ODB) SPEF_DIR=$(SIGNOFF_SPEF) $$change \
+	      $(OPENROAD) scripts/sram_capture_hold.tcl > $(LOGS)/sram_hold_bad.log 2>&1; then \
+	    echo "sram_capture_hold_bad: FAIL, $$change passed"; status=1; \
+	  elif grep -q "^sram_capture_hold: $$verdict" $(LOGS)/sram_hold_bad.log; then \
+	    echo "sram_capture_hold_bad: PASS, $$change gives $$verdict"; \
+	  else \
+	    echo "sram_capture_hold_bad: FAIL, $$change did not give $$verdict"; status=1; \
+	  fi; \
+	done; exit $$status; }
+
+# Insertion delay and skew per clock, mode and corner on the routed
+# database, one corner per session, with the sign-off run's parasitics
+clock_report: $(HOLD_ODB) | $(LOGS) $(REPORTS)
+	rm -f $(REPORTS)/clock_report*.txt
+	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	  for mode in func shift; do \
+	    CORNER=$$corner MODE=$$mode LIB_TYPICAL=$(KIT_TYPICAL) INPUT=$(HOLD_ODB) SPEF_DIR=$(SIGNOFF_SPEF) \
+	      $(OPENROAD) scripts/clock_report.tcl 2>&1 | grep "^clock_report:"; \
+	  done; \
+	done | tee $(LOGS)/clock_report.log
+	awk 'NR == 1 || FNR > 1' $(REPORTS)/clock_report_*.txt > $(REPORTS)/clock_report.txt
 
 # ----------------------------------------------------------------------------
 # Scan shift
