@@ -110,8 +110,8 @@ double-buffered term register. The scheduler reads the current bank and
 sends one update per lane per cycle down the systolic row of lanes, and
 three binner updates per sample to the binner. The solver and the register
 block reach the lanes' memories in cycles that the scheduler sets aside.
-Every unit is one module in its own file, listed below with its cell count
-from the first synthesis (section 11).
+Every unit is one module in its own file, listed below. Section 11.3 gives
+the cell count of each.
 
 ==================  ===================================================
 Module              Function
@@ -509,6 +509,14 @@ lane 1 tiles 0, 1, 2     (1214, 101), (1754,       R0           lane 1 area abov
 binner                   (60, 101)                 R0           hub, bottom-left area
 =======================  ========================  ===========  =======================
 
+The macro limits the slew at its address pins to 40 ps (10% to 90%),
+which is 30 ps in the cells' own 20% to 80% tables. At the pin's 6.89 fF no
+buffer meets it, since a two-stage cell's small first stage sets its edge,
+while ``clkinv_8`` gives 37.9 ps at ss with no wire. Each address pin is
+therefore driven by a pair of ``clkinv_8`` in front of it, behind a
+``buf_8`` placed 10 um back that keeps the address net's slow edge off the
+pair. The write mask pins are tied high.
+
 The three-lane table of the architecture placed lane 2 along the bottom
 arm. With two lanes that row holds lane 1, and the binner moves to the
 bottom-left corner, so the bottom pin window lies between the binner and
@@ -537,15 +545,25 @@ The clock enters at the bottom pin window. Each unit clock gate is placed
 at the centre of the registers it drives and roots their subtree, so the
 trunk from the pin runs to the six gates and the few registers on the
 ungated clock, and the tree builder completes the leaves with clusters of
-up to 30 registers within 100 um. The root buffer is ``clkbuf_16``, and
+up to 20 registers within 70 um. The root buffer is ``clkbuf_16``, and
 the tree uses ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``.
+
+Two passes follow the tree builder. A register or gate that the builder
+left on a net that also drives buffers (a cluster of one, or a gate beside
+a balancing chain) gets a ``clkbuf_4`` of its own at its pin, so every
+sink hangs on a leaf buffer. Each net at the end of a branch then feeds
+its leaf buffers through one ``clkbuf_16`` for each group of up to four
+nearby leaves, which gives every leaf the same extra stage and keeps the
+leaves' input slew low enough for 150 ps at the register pins at the
+typical corner.
 
 The macros' clock pins are taken off the net before the tree is built.
 Afterwards each pin gets its own ``clkbuf_8`` at the pin, fed from the net
 above the leaf buffer that clocks most of the registers capturing its read
 data, so the macro and those registers see the same number of stages. The
 capture then has the macro's 1 ns output hold as its margin, less the skew
-between the two. A tree of its own for the macros would clock them earlier
+between the two, which the project's own check measures at every corner
+(section 12). A tree of its own for the macros would clock them earlier
 than their capture registers, and hanging the pins on the registers' own
 leaf would slow that leaf's slew.
 
@@ -553,7 +571,19 @@ Each clock pin drives a ``clkbuf_16`` placed at the pin, since the tree's
 root buffer stands at the centre of its loads. In scan shift both clocks
 come from the tester in phase, so the short APB tree gets a chain of
 ``clkbuf_2`` at its root until its mean arrival is within 0.1 ns of the
-core clock's.
+core clock's. Legalization spreads the chain, so the match is taken
+again on the legal placement and stages come off while the APB clock is
+late.
+
+The insertion delay at ss is about 4 ns. It is set by the size of the
+largest gated domain (the basis generator's 4,847 registers over about
+1.8 x 0.9 mm, five levels below its gate), by the balancing buffers that
+bring the smaller domains to the same depth, and by the 1.1 mm wire from
+the pin window to the root. Regional gates for the basis generator, a
+branch of its own for each gate and moving the macro clock buffers off
+the capture leaf's parent would each shorten it. Port budgets count from
+the mean arrival, so the insertion costs only the derate on the part of
+the tree that launch and capture do not share.
 
 The SDC is read again once the tree is built, so that clocks are
 propagated and the port budgets count from the mean arrival at the
@@ -584,6 +614,15 @@ are walked together in horizontal bands of 40 um, in alternate
 directions, so that shift paths stay inside one subtree and need little
 hold repair. A synchronizer's first stage is followed by its own second
 stage, so it feeds nothing else and no chain ends on it.
+
+Each ``scan_out`` port is driven through an ``and2`` with ``scan_en``,
+placed at the port. Outside scan shift the port is held low, as the RTL
+ties it, so the last register of a chain is no port register in the
+functional mode and its clock arrival does not count in the port skew of
+that mode. The rtl and equivalence checks compare the block with
+``scan_en`` at 0 and leave ``scan_out`` out, the crossings are unchanged
+since the gate's inputs are a register and a static pin, and the scan
+shift simulation holds ``scan_en`` at 1.
 
 Every flop is clocked on the rising edge. A chain that mixed edges would
 shift a falling-edge flop's bit one cycle early and lose the bit of the
@@ -616,6 +655,98 @@ capture registers. The kit's 100 C characterization of this organization
 gives an access time of 5.9 to 7.8 ns, which is more than the half period
 allows, so a read at that corner would be late. This is an open item,
 whose fix is a shorter high phase of the read clock.
+
+11.3 Cell count
+---------------
+
+The specification estimates the block at about 35,000 standard cells with
+three lanes and ten macros. The block has two lanes and seven macros, and
+its planned size is about 67,000 cells after synthesis. Every count in
+this section is the cell count of the synthesis statistics, which includes
+the macro instances.
+
+The counts at the first synthesis and at the RTL freeze are listed below.
+The area mapping is that of ``make cell_count``. The delay mapping is the
+flow's synthesis (``make synth``), with a target of 8.0 ns.
+
+================================  =====  =======  ======
+RTL                               LANES  Mapping  Cells
+================================  =====  =======  ======
+specification's estimate          3      \-       35,000
+commit c355969, first synthesis   3      area     57,032
+commit c355969, first synthesis   2      area     50,732
+commit 784e27f, RTL freeze        2      area     51,528
+commit 784e27f, RTL freeze        2      delay    67,138
+planned size                      2      delay    67,000
+================================  =====  =======  ======
+
+The first synthesis set ``LANES`` to 2, the count nearer to the estimate,
+at the cost in throughput given in section 5.2. Up to the freeze the RTL
+grew by 796 cells in the area mapping. The larger step is the flow's
+mapping. It maps for the delay target, with Kogge-Stone adders and 4,324
+buffers (``buf`` and ``clkbuf`` cells), where the area mapping has 3. It
+also maps every enable flop as a plain flop with its enable in logic,
+because an enable flop would become the slower ``sedfxtp`` at scan
+replacement, and the area mapping has 6,222 enable flops. Of the 67,138
+cells, 7 are macros, 10,074 are flops and 2 are tie cells. Without the
+1,268 ``buf`` and the tie cells the count is 65,868, and without the
+3,056 ``clkbuf`` cells as well it is 62,812. Runs r06 and r07 counted
+66,501 and 66,533 on the same RTL, before the synthesis script mapped
+arrays to registers ahead of generic synthesis.
+
+A synthesis with the flow's script that keeps each unit as a module gives
+the counts below. Its total is 1,008 cells above the flat netlist, because
+flat synthesis optimizes across unit boundaries. It merges registers that
+hold equal values, removes registers whose outputs the next unit does not
+use, shares tie cells and buffers the netlist as a whole, and keeps 16
+flops fewer.
+
+=========================  ======  ======  ==========================================
+Unit                       Cells   Flops   Main contents
+=========================  ======  ======  ==========================================
+``bmx_basis``              23,858  2,900   seven multiply steps of two 12 x 12
+                                           products each, two term banks of
+                                           16 x 24 bits, history of eight samples
+``bmx_cordic``             11,036  1,571   16 stages of x, y and angle adders with
+                                           the sample's I/Q carried along, gain
+                                           multiply
+``bmx_solver``             9,685   1,174   24 x 24 Booth multiplier, two 54-bit
+                                           accumulators, normalization shifter,
+                                           sequencing
+``bmx_lane``, lane 0       6,554   1,058   as lane 1, and lane 1's packet
+``bmx_lane``, lane 1       6,341   989     four 12 x 12 products, 80-bit capture
+                                           and retime registers, forwarding, two
+                                           40-bit adds
+``bmx_regs``               5,561   1,489   coefficient file of 16 x 56 bits,
+                                           configuration, read multiplexer
+``bmx_sched``              2,574   212     two 24-bit operand multiplexers over
+                                           the 16 terms per lane, update walk
+``bmx_binner``             1,499   450     32-bit read-add-write loop, bin
+                                           selection
+``bmx_stream_in``          614     157     skid buffer, framing, sample count
+``bmx_apb_bridge``         256     84      APB slave with its synchronizers
+other                      168     6       SRAM wrappers with the 7 macros,
+                                           clock gates, synchronizers, top level
+hierarchical total         68,146  10,090
+flat netlist of the flow   67,138  10,074
+=========================  ======  ======  ==========================================
+
+Most of the difference from the estimate lies outside the lanes. The
+basis generator, the CORDIC and the solver alone take 44,579 cells, more
+than the whole estimate. Every multiplier is pipelined over at least two
+stages, with its partial sums registered between them. The basis chain
+has 14 such multipliers, and each lane has the four products of a
+conjugate multiply. The CORDIC has one registered stage per iteration,
+and the solver has 24-bit operands and 54-bit sums. The 10,074 flops make
+up 15% of the count.
+
+Scan replacement later in the flow adds only its scan-enable buffers to
+the count. In the scan stage, 10,071 flops become scan flops one for one,
+the first stages of the three reset synchronizers stay plain, and 65
+buffers drive the scan enable. The cell area grows from 551,963 to
+619,854 um2 (12.3%), taps not counted. Taps, repair buffers, the clock
+tree and fill are added in the later stages and are not part of the
+planned size.
 
 12. Verification plan
 =====================
@@ -664,11 +795,24 @@ layout audit            every instance of the routed database is on the
 floorplan and scan      outline, utilization, halos, notch, channels,
                         pins, macros, layers, scan flops and chains on the
                         placed database (scripts/check_floorplan.py)
+SRAM capture hold       at every corner, the macro's early clock arrival
+                        plus the model's 1 ns output hold, less the
+                        capture register's late arrival and its own
+                        hold, is at least 0.15 ns
+                        (scripts/sram_capture_hold.tcl)
+hand-off views          the abstract's size, pins and layers and the
+                        pin-order file against the database, and the
+                        timing models' port arcs against the sign-off
+                        run's port timing (scripts/read_views.tcl)
 ======================  ====================================================
 
-The SDC sets no slew limit on clock paths, so the project needs no
-clock-pin slew check of its own. The sign-off command's limit of 150 ps at
-the typical corner applies.
+The 0.15 ns floor of the capture hold covers a 10% derate of the
+typical-only model on its 1 ns hold and the core clock's 50 ps hold
+uncertainty. A clock report (scripts/clock_report.tcl) gives the insertion
+delay and skew of each clock in each mode at every corner from the same
+parasitics, for the top's balancing. The SDC sets no slew limit on clock
+paths, so the project needs no clock-pin slew check of its own. The
+sign-off command's limit of 150 ps at the typical corner applies.
 
 
 13. RTL freeze
