@@ -73,6 +73,17 @@ print(f"audit_layout: {setting('INPUT')}: {len(insts)} instances, " +
 # Standard-cell area counts every standard cell except taps, fill and decap
 # (LEF classes CORE WELLTAP and CORE SPACER). Hold and clock buffers, lockup
 # latches, ties and diodes are in it, and macros are not.
+# Counts by cell family, the master name without library and drive
+families = collections.Counter()
+family_area = collections.Counter()
+for inst in insts:
+    master = inst.getMaster().getName()
+    family = master if inst.getMaster().isBlock() else re.sub(r"_\d+$", "", master.split("__")[-1])
+    families[family] += 1
+    family_area[family] += area(inst)
+for family, count in sorted(families.items(), key=lambda item: (-item[1], item[0])):
+    print(f"audit_layout:      family {family:36s} {count:7d} {family_area[family]:12.1f} um2")
+
 standard = groups["cells"] + groups["diodes"]
 standard_area = sum(area(inst) for inst in standard)
 macro_area = sum(area(inst) for inst in groups["macros"])
