@@ -290,11 +290,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
   mark "round $round global_route"
 
-  # ----------------------------------------------------------------------------
-  # Detailed routing
-  # ----------------------------------------------------------------------------
-
-  # The router can stop on a pin without access point (DRT-1231) on a net
+  # Detailed routing. The router can stop on a pin without access point (DRT-1231) on a net
   # that repair never touched. Its wires are removed and the route run again.
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
@@ -329,10 +325,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   global_connect
 
-  # ----------------------------------------------------------------------------
   # Timing as rerouted
-  # ----------------------------------------------------------------------------
-
   write_db $::env(OUTPUT)
   extract_corners $::env(OUTPUT)
   mark "round $round extraction"
