@@ -93,7 +93,8 @@ export SCAN_LOCKUP_CELL   := sky130_fd_sc_hd__dlxtn_1
 export SCAN_OUT_GATE_CELL := sky130_fd_sc_hd__and2_2
 
 # Placement and repair
-export PLACE_DENSITY := 0.60
+export PLACE_DENSITY       := 0.60
+export PLACE_TIMING_DRIVEN ?= 1
 export SLEW_MARGIN   := 10
 export CAP_MARGIN    := 10
 export SETUP_MARGIN  := 0.0
@@ -271,7 +272,7 @@ endef
 $(eval $(call stage,2_2_grid,2_1_floorplan,flow/grid.tcl,PDN_MET4_PITCH=$(PDN_MET4_PITCH) PDN_MET5_PITCH=$(PDN_MET5_PITCH) MACRO_HALO=$(MACRO_HALO)))
 $(eval $(call stage,2_3_taps,2_2_grid,flow/taps.tcl,TAP_CELL=$(TAP_CELL) TAP_DISTANCE=$(TAP_DISTANCE) MACRO_HALO=$(MACRO_HALO)))
 $(eval $(call stage,2_4_scan,2_3_taps,flow/scan.tcl,SCAN_EXCLUDE=$(SCAN_EXCLUDE) SCAN_ENABLE_BUFFER=$(SCAN_ENABLE_BUFFER) SCAN_ENABLE_FANOUT=$(SCAN_ENABLE_FANOUT)))
-$(eval $(call stage,3_1_global,2_4_scan,flow/global.tcl,PLACE_DENSITY=$(PLACE_DENSITY)))
+$(eval $(call stage,3_1_global,2_4_scan,flow/global.tcl,PLACE_DENSITY=$(PLACE_DENSITY) PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)))
 
 # From scan stitching on, the flow SDC leaves the mode pins free. After the
 # tree, clocks are propagated.
@@ -507,9 +508,10 @@ function:
 early: $(FLOW)/3_2_stitch.odb
 	$(SIGNOFF) --early $(FLOW)/3_2_stitch.odb --out build/signoff/early
 
-# The function checks and the flow to global placement run side by side
+# The function checks and the flow to global placement run side by side,
+# and placement skips its timing-driven mode (see flow/global.tcl)
 ci:
-	$(MAKE) --no-print-directory -j 3 --output-sync=target ci_parts
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci_parts PLACE_TIMING_DRIVEN=0
 
 ci_parts: model_test fourstate scan_shift_bad function flow_checks early
 

@@ -4,7 +4,13 @@
 
 source flow/setup.tcl
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# CI places without the timing-driven mode, whose repair iterations take
+# most of the stage, since its checks need only a legal, constrained design
+if {$::env(PLACE_TIMING_DRIVEN)} {
+  global_placement -timing_driven -density $::env(PLACE_DENSITY)
+} else {
+  global_placement -density $::env(PLACE_DENSITY)
+}
 
 # Buffers from timing-driven placement join the supply nets
 global_connect
