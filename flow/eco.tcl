@@ -126,8 +126,10 @@ set_global_routing_layer_adjustment met4 $::env(GRT_ADJUST_MET4)
 # Data repair takes plain buffers only. Repair keeps a wire repeater's
 # master free to change among the cells of its function, so the repeaters
 # of the earlier stages were sized to clkbuf_1 despite the buffer list.
+# It also strings the weakest buffer along long wires, fifteen buf_1 of
+# 0.17 ns each on one path, so buf_1 is left out here as well.
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkdlybuf*
-  */sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__dlymetal*}]
+  */sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__dlymetal* */sky130_fd_sc_hd__buf_1}]
 
 # ----------------------------------------------------------------------------
 # Repair rounds
@@ -145,22 +147,24 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set cells_before [cell_state]
   set pins_before  [net_pins]
 
-  # Clock buffers that earlier repair left as repeaters on failing data
-  # paths are removed, so that repair_design buffers those wires afresh.
-  # The list must not be empty, since remove_buffers without an argument
-  # removes every buffer.
+  # Clock buffers and buf_1 wire repeaters that earlier repair left on
+  # failing data paths are removed, so that repair_design buffers those
+  # wires afresh. The list must not be empty, since remove_buffers without
+  # an argument removes every buffer.
   set repeaters {}
   foreach end [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) \
       -group_path_count 10000 -endpoint_path_count 1] {
     foreach pin [[$end path] pins] {
       set cell [[$pin instance] liberty_cell]
       if {$cell eq "NULL" || [sta::is_clock $pin]} continue
-      if {[string match sky130_fd_sc_hd__clkbuf_* [get_name $cell]]} {
-        dict set repeaters [get_full_name [$pin instance]] 1
+      set name [get_full_name [$pin instance]]
+      if {[string match sky130_fd_sc_hd__clkbuf_* [get_name $cell]]
+          || ([get_name $cell] eq "sky130_fd_sc_hd__buf_1" && [string match wire* $name])} {
+        dict set repeaters $name 1
       }
     }
   }
-  puts "eco: round $round, [dict size $repeaters] clock buffers on failing data paths"
+  puts "eco: round $round, [dict size $repeaters] clock buffers and buf_1 repeaters on failing data paths"
   set merged {}
   foreach name [dict keys $repeaters] {
     foreach pin [[$block findInst $name] getITerms] {
