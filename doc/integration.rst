@@ -56,7 +56,7 @@ sign-off extraction sets. For run r06 all three files equal the sign-off
 run's own, apart from the date in the header.
 
 The committed constraints count each port budget from the mean clock
-arrival at the block's registers, which a helper of the sign-off command
+arrival at the block's registers, which a procedure of the sign-off command
 measures on the layout. The SDC views are therefore written by
 ``write_sdc`` after the committed files have been read on the routed
 database with all three corners and their parasitics loaded. Each budget

@@ -31,7 +31,17 @@ r05    a993fd3 netlist, flow      GDS and      -1.173    -8.86      -2.584      
 r06    784e27f netlist, flow      GDS and      -0.436    -0.97      met         0         0        66,501 synthesized
        of dc060d1                 sign-off                                                         cells, 51.95% of
                                                                                                    the L with taps
+r07    784e27f netlist with       clock tree   -0.068    -0.56      +0.047      \-        \-       66,533 synthesized
+       split nets, scripts of     repair                                                           cells
+       a8d2269 by hand
 =====  =========================  ===========  ========  =========  ==========  ========  =======  ===================
+
+Run r07 tried the fixes of each failing sign-off class on the r06 databases and on a
+netlist of its own, and was stopped after the clock tree repair to leave
+the machine to run r08. Its figures are the flow's placement estimates.
+Its records are r07_rtl_names.rst, r07_lane_placement.rst,
+r07_clock_tree.rst and r07_sram_pins.rst, and s01_sram_read_access.rst
+holds the SRAM read access simulation.
 
 The file signoff.csv is written by ``signoff run signoff/bmx.toml --record
 --only timing,layout`` and holds the main figures that the sign-off
