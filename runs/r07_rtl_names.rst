@@ -59,16 +59,35 @@ RTL registers without a partner            732         732         7
 netlist registers without a partner        682         682         7
 =========================================  ==========  ==========  ==========
 
-4. Open
-=======
+4. The last register
+====================
 
-One register still differs, ``u_sched.walk_last``, and every difference
-comes through seven netlist flops without a name. They are loaded from
+One register still differed, ``u_sched.walk_last``, and every difference
+came through seven netlist flops without a name. They are loaded from
 ``u_basis.cur_k``, ``next_k_q`` and the scheduler's state, and feed only
 ``walk_last``'s compare of ``walk_cycle + 1`` with the table
-``LAST_CYCLE[7*cur_k +: 7]``, so synthesis appears to have moved the
-register of ``cur_k`` across the table lookup. The check pairs them with
-the seven low bits of ``u_cordic.gain_sum_q``, which have no flop in the
-netlist. Turning off state machine extraction (``synth -nofsm``) left the
-seven flops as they were. The cause was not settled, and the row stays
-in the pending list with these figures.
+``LAST_CYCLE[7*cur_k +: 7]``. Synthesis turns the table into a memory and
+merges the register of ``cur_k`` into its read port, so the seven flops
+hold the looked-up word: a register moved across logic. The check paired
+them with the seven low bits of ``u_cordic.gain_sum_q``, which synthesis
+removes. Turning off state machine extraction (``synth -nofsm``) left the
+seven flops as they were, and ``synth -nordff``, which keeps registers out
+of memory read ports, removed them. Two runs of the rtl check on
+floorplan databases settled it:
+
+==================================  ============================================
+Netlist                             rtl check
+==================================  ============================================
+flow's script, ``[[retimed]]``      PASS, 7 of 7 items; 4,617 of 30,940 compare
+entry for ``u_sched.walk_last``     points rest on 20,000 random cycles, and 47
+                                    registers behind the entry never changed in
+                                    them (875 s)
+flow's script with ``-nordff``      PASS apart from the pending row, which then
+                                    matched nothing; 3 of 31,004 compare points
+                                    rest on the random cycles (570 s)
+==================================  ============================================
+
+The release run r08 was already placed with the flow's script, so its
+sign-off configuration lists ``u_sched.walk_last`` under ``[[retimed]]``
+with this reason. The ``-nordff`` netlist gives the stronger proof and is
+the change for the next build.

@@ -64,6 +64,12 @@ what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "registers are word aligned, the bridge starts a transfer in its setup phase, and no register holds write data bits 31:28"
 
+# ---------------------------------------------------------------- synthesis
+
+[[retimed]]
+registers = ["u_sched.walk_last"]
+reason    = "synthesis makes a table of LAST_CYCLE and merges the u_basis.cur_k register into its read port, so seven new flops hold the looked-up word that walk_last compares; synth -nordff keeps the register in place (runs/r07_rtl_names.rst)"
+
 # ---------------------------------------------------------------- crossings
 
 [[crossing]]
