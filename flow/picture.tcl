@@ -21,6 +21,7 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }
+  $inst setDoNotTouch false
   odb::dbInst_destroy $inst
 }
 write_def $::env(OUTPUT)
