@@ -30,9 +30,10 @@ R3     At K = 2 with the solver busy, a word       serious   Forwarding over the
        returns two cycles after its last read.               youngest first.                                 check (3 cycles at two lanes, 2 at three)
 R4     The falling-edge capture has no slow-       serious   Data captured on the rising edge one cycle      bench (kit SRAM model drives X 1 ns after
        corner budget for a 7.8 ns access.                    after the read edge (see R11).                  the edge), placed timing of the capture
-R5     No approved cell meets the SRAM pins'       serious   Strong buffer at each address and mask pin,     electrical check of the sign-off run,
-       40 ps slew limit at ss.                               run-time Liberty without the limit, SDC bound,  listed macro pins, listed miss
-                                                             pins listed as macro pins.
+R5     No approved cell meets the SRAM pins'       serious   Inverter pair behind a buffer at each address   electrical check of the sign-off run,
+       40 ps slew limit at ss.                               pin (mask pins tied high), run-time Liberty     listed macro pins, scripts/sram_pin_slew.tcl,
+                                                             without the limit, SDC bound, pins listed as    listed miss
+                                                             macro pins.
 R6     Macro write edges had no routing channel.   serious   Every write edge faces a channel of 100 um or   floorplan check in CI, global-route
                                                              more.                                           overflow of the placed run
 R7     Rounding leaves a small positive pivot in   serious   Pivot limit relative to the normalized          bench case ``singular`` (one sample,

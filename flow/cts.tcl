@@ -3,7 +3,11 @@
 # ============================================================================
 
 source flow/setup.tcl
+
+# The tree frees the clock-class cells, and the approved list is applied
+# again after, since freeing them also freed clkinv_16, which is not on it
 unset_dont_use [get_lib_cells $clock_cells]
+set_dont_use $dont_use
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
