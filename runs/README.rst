@@ -34,16 +34,21 @@ r06    784e27f netlist, flow      GDS and      -0.436    -0.97      met         
 r07    784e27f netlist with       clock tree   -0.068    -0.56      +0.047      \-        \-       66,533 synthesized
        split nets, scripts of     repair                                                           cells
        a8d2269 by hand
+r08    clean clone of 49a0bb9     GDS and      +0.040    0          -0.080      0         0        67,131 synthesized
+       (ECO script of c01dcbc),   sign-off                           (shift)                       cells, 53.08% of
+       ``make signoff``                                                                            the L with taps
 =====  =========================  ===========  ========  =========  ==========  ========  =======  ===================
 
 Run r07 tried the fixes of each failing sign-off class on the r06 databases and on a
 netlist of its own, and was stopped after the clock tree repair to leave
 the machine to run r08. Its figures are the flow's placement estimates.
 Its records are r07_rtl_names.rst, r07_lane_placement.rst,
-r07_clock_tree.rst and r07_sram_pins.rst, and s01_sram_read_access.rst
-holds the SRAM read access simulation.
+r07_slew_estimates.rst, r07_clock_tree.rst and r07_sram_pins.rst, and
+s01_sram_read_access.rst holds the SRAM read access simulation. Run r08 is
+the release run (r08_signoff.rst), and r08_audit.rst holds its layout
+audit.
 
 The file signoff.csv is written by ``signoff run signoff/bmx.toml --record
 --only timing,layout`` and holds the main figures that the sign-off
-command's record check compares later runs with. It was recorded on the
-layout of run r06 with the shift SDC of commit dac99d8.
+command's record check compares later runs with. It was recorded again on
+the layout of run r08.
