@@ -362,6 +362,7 @@ foreach {line side amount clock} [regexp -all -inline {set_clock_uncertainty\s+-
 # them by set_max_delay, so they are counted and left out
 set rows {}
 set crossing {}
+set constant {}
 foreach term $signal_terms {
   set name [$term getName]
   set port [sta::get_port_pin_error pin [get_ports $name]]
@@ -391,6 +392,12 @@ foreach term $signal_terms {
       }
     }
   } else {
+    # An output that case analysis holds constant in this mode (scan_out
+    # outside shift) has no arrival and is left out
+    if {[value $port arrival_max_rise] eq "" || [value $port arrival_max_fall] eq ""} {
+      lappend constant $name
+      continue
+    }
     set load [expr {[sta::port_ext_pin_cap [get_ports $name] max] * 1e12}]
     set required_late [expr {min([value $port arrival_max_rise] + [value $port slack_max_rise], \
       [value $port arrival_max_fall] + [value $port slack_max_fall])}]
@@ -510,6 +517,9 @@ foreach row $rows {
       dict set worst $key [list $number $name]
     }
   }
+}
+if {$constant ne {}} {
+  puts "read_views: $corner outputs held constant in this mode, left out: [join $constant {, }]"
 }
 dict for {name list} $crossing {
   puts "read_views: $corner $name launched by [dict get $port_clock $name], arcs to another clock left out: [join $list {, }]"
