@@ -15,7 +15,7 @@ review of the plan added cases R11 to R15. Each finding that held is
 listed below with its fix and the test or run that covers it. Severity is
 serious where a record's results or the stream would be wrong or stop.
 The bench runs and cases named below pass. The layout rows (R4 to R6,
-R13 and R15) were read from run r06, as section 2 gives.
+R13 and R15) were read from run r08, as section 2 gives.
 
 =====  ==========================================  ========  ==============================================  ==========================================
 Row    Failing case                                Severity  Fix                                             Covered by
@@ -62,33 +62,35 @@ R15    Scan chains that mix clock edges lose       none      Does not arise: aft
 2. Layout results
 =================
 
-The findings that only the layout can settle were read from run r06 (the
-frozen RTL, routed, with the sign-off command's extracted parasitics and
-``make review_figures``). Figures through a macro rest on its typical-only
-model and are estimates.
+The findings that only the layout can settle were read from the release
+run r08 (the frozen RTL, routed, with the sign-off command's extracted
+parasitics and the project's own checks). Figures through a macro rest on
+its typical-only model and are estimates.
 
 The read data capture (R4, R11) has the macro's own output hold as its
 margin. The kit's Verilog model holds the data for 1 ns after the macro's
 clock edge, which its Liberty does not state, so STA's hold check at the
-305 capture pins (6.16 ns of slack at ss) says nothing about it. Each
-macro clock pin is driven by its own ``clkbuf_8`` from the net above its
-capture registers' leaf buffer. The capture registers' latest clock
-arrives 0.52 to 0.77 ns after the macro's at ss, which leaves 0.23 to
-0.48 ns of the 1 ns. Hold passed in both modes at every corner in the
-sign-off run, and hold repair inserted 87 buffers in the whole design
-(0.054% of the standard-cell area).
+capture pins says nothing about it. Each macro clock pin is driven by its
+own ``clkbuf_8`` from the net above its capture registers' leaf buffer.
+The project's capture hold check (scripts/sram_capture_hold.tcl) takes the
+macro's early clock arrival plus the 1 ns, less the capture register's
+late arrival and its own hold, and passed at every corner with a worst
+margin of 0.566 ns at ss, 0.734 ns at tt and 0.810 ns at ff, against a
+floor of 0.15 ns. The read access at ss, the other side of R4 and R11, is
+0.5 to 0.6 ns too slow for the half period in a SPICE estimate (plan,
+section 11.2) and stays open.
 
-The SRAM address pins (R5) each have a ``buf_8`` against the pin. Their
-worst slew is 73 ps at ss and 34 ps at ff, against the macro's own 40 ps,
-so the kit's limit is met at ff and missed at ss. The 112 pins are listed
-as macro pins and pass the SDC's 0.5 ns limit.
+The SRAM address pins (R5) each have a pair of ``clkinv_8`` in front of
+them, behind a ``buf_8``. Their worst slew is 44.7 ps at ss (46 of 112
+pins over), 27.8 ps at tt and 20.5 ps at ff, against the macro's own
+40 ps, so the kit's limit is met at tt and ff and missed at ss. The pins
+are listed as macro pins and pass the SDC's 0.5 ns limit.
 
 The write channels (R6) routed without overflow. Global routing used
-24.6% of the met1 to met4 resources with no overflow on any layer, and
+25.34% of the met1 to met4 resources with no overflow on any layer, and
 detailed routing ended with no violation.
 
 The crossings (R13) passed with the request and acknowledge synchronizers,
 the bridge's core reset and the held request and response words listed.
 The scan chains (R15) shift their flop count in cycles in the scan shift
 simulation of the final netlist.
-
