@@ -16,10 +16,10 @@ sample stream. The block has two clocks, two resets, one supply pair
 (VPWR and VGND at 1.8 V) and 171 signal pins. Signals are routed on met1
 to met4, and met5 carries only the block's power straps.
 
-Every figure below comes from run r06, that is from its routed database
-and its whole sign-off run, and will be refreshed from the release run.
-Run r06 is not signed off (section 12). Figures through an SRAM macro
-rest on the macro's typical-only Liberty view and are estimates.
+Every figure below comes from the release run r08, that is from its
+routed database, its whole sign-off run and the checks run on that
+database. Run r08 is not signed off (section 12). Figures through an SRAM
+macro rest on the macro's typical-only Liberty view and are estimates.
 
 2. Views
 ========
@@ -52,7 +52,7 @@ File                         Content
 
 Fill and tap cells have no signal pin and are left out of both netlists.
 The parasitics are extracted by OpenRCX with the cut resistances that the
-sign-off extraction sets. For run r06 all three files equal the sign-off
+sign-off extraction sets. For run r08 all three files equal the sign-off
 run's own, apart from the date in the header.
 
 The committed constraints count each port budget from the mean clock
@@ -62,8 +62,8 @@ measures on the layout. The SDC views are therefore written by
 database with all three corners and their parasitics loaded. Each budget
 then names one register clock pin (``-reference_pin``) that lies near the
 mean at every corner, and the files stand alone. The sign-off command
-picks its register at each corner on its own. For run r06 the register
-of the view arrives within 3 ps of the sign-off command's at every
+picks its register at each corner on its own. For run r08 the register
+of the view arrives within 0.3 ps of the sign-off command's at every
 corner, for both clocks.
 
 Each timing model is written in an OpenROAD session of its own with one
@@ -79,8 +79,11 @@ the layout.
 
 The die is an L in a bounding box of 2833.6 x 2023.68 um, with its origin
 at the lower-left corner. The top-right quarter, 1416.8 x 1011.84 um, is
-the notch for the capture memory controller. The corners of the outline
-are listed below, anticlockwise from the origin.
+the notch for the capture memory controller. The outline, the pins and
+the supply straps in this section and the next two were read from the
+abstract and the pin list of run r08, which are written from its routed
+database. The corners of the outline are listed below, anticlockwise from
+the origin.
 
 =======  ==========  ==========
 Corner   x (um)      y (um)
@@ -176,8 +179,8 @@ straps at the same y coordinates up to these ends, or reach each end with
 a met5 stub from its ring.
 
 The static IR drop limit is 3% of 1.8 V per rail, shared between the
-block and the top, since their drops add. Run r06's sign-off gave the
-figures below for the block alone, with the workload's power of 122 mW
+block and the top, since their drops add. Run r08's sign-off gave the
+figures below for the block alone, with the workload's power of 131 mW
 (68 mW of it in the macros, an estimate).
 
 =====  ==================  ==========  =====================
@@ -216,27 +219,30 @@ met5   power straps only, no signal wire
 The block has two asynchronous clocks, ``clk`` at 80 MHz and
 ``apb_pclk`` at 50 MHz. Each clock pin drives a ``clkbuf_16`` at the pin,
 and the core tree runs from the bottom pin window to one clock gate for
-each unit. The insertion delays of run r06 are listed below, from the
-clock pin to the clock pins of the 10,005 ``clk`` registers and the 83
-``apb_pclk`` registers, on the rising edge. They are the sign-off run's
-latencies, midway between early and late, with the ``buf_4`` driver of
-section 9 on the clock pin. The skew is the latest arrival less the
-earliest.
+each unit. The insertion delays are listed below, from the clock pin to
+the clock pins of the 9,992 ``clk`` registers and the 83 ``apb_pclk``
+registers, on the rising edge. They are taken on the sign-off run's
+parasitics, midway between early and late, with the ``buf_4`` driver of
+section 9 on the clock pin, and are the same in both modes. The skew is
+the latest arrival less the earliest.
 
 ==========  ============  ==============  ===========  =============  ===========
 Clock       Corner        Earliest (ns)   Mean (ns)    Latest (ns)    Skew (ns)
 ==========  ============  ==============  ===========  =============  ===========
-clk         ss_100C_1v60  3.237           3.942        4.540          1.302
-clk         tt_025C_1v80  1.812           2.198        2.530          0.719
-clk         ff_n40C_1v95  1.206           1.453        1.661          0.455
-apb_pclk    ss_100C_1v60  3.866           3.879        3.887          0.021
-apb_pclk    tt_025C_1v80  2.104           2.113        2.117          0.013
-apb_pclk    ff_n40C_1v95  1.398           1.404        1.414          0.016
+clk         ss_100C_1v60  3.941           4.316        4.872          0.931
+clk         tt_025C_1v80  2.192           2.400        2.706          0.514
+clk         ff_n40C_1v95  1.457           1.593        1.797          0.340
+apb_pclk    ss_100C_1v60  4.200           4.218        4.235          0.035
+apb_pclk    tt_025C_1v80  2.281           2.292        2.302          0.021
+apb_pclk    ff_n40C_1v95  1.509           1.517        1.523          0.013
 ==========  ============  ==============  ===========  =============  ===========
 
-The macros' clock pins are not counted above. In scan shift both clocks
-come from the tester in phase, and the APB tree is lengthened at its root
-so that its mean arrival lies within 0.1 ns of the core clock's.
+The 14 clock pins of the macros are not counted above, and at
+ss_100C_1v60 they see 4.441 to 4.850 ns. In scan shift both clocks come
+from the tester in phase, and the APB tree is lengthened at its root so
+that its mean arrival matches the core clock's at ss_100C_1v60, where it
+lies 0.098 ns earlier (0.108 ns at tt_025C_1v80 and 0.076 ns at
+ff_n40C_1v95).
 
 8. Resets
 =========
@@ -293,24 +299,30 @@ to one period of the capturing clock (12.5 ns into ``clk``, 20 ns into
 ``apb_pclk``). In scan shift every port has 10 ns in and out of a 50 ns
 period.
 
+The worst setup path of the block in func at ss_100C_1v60 starts at the
+``s_axis_tvalid`` input and ends at the front clock gate, with 0.040 ns
+of slack, so the stream input budget of 4.5 ns leaves no margin.
+
 10. Timing models
 =================
 
 The models were read back against the layout at each corner. The layout
 was timed as the sign-off command times it, with the functional SDC, the
-corner's parasitics and one corner loaded, and its 88 output setup and
+corner's parasitics and one corner loaded, and its 72 output setup and
 hold slacks equal the sign-off run's to 0.1 ps. Each port's slack was then
 computed again from the model's arc, with the same arrival, required time
 and load at the port. The ranges of the differences over 115 inputs and
-44 outputs, model less layout in ns, are listed below.
+36 outputs, model less layout in ns, are listed below. The eight
+``scan_out`` outputs are held constant in the functional mode and are
+left out.
 
-============  =============  =============  =============  =============
-Corner        Input setup    Input hold     Output setup   Output hold
-============  =============  =============  =============  =============
-ss_100C_1v60  0.19 to 0.29   0.22 to 0.31   0.17 to 0.27   0.30 to 1.27
-tt_025C_1v80  0.10 to 0.17   0.12 to 0.17   0.08 to 0.14   0.16 to 0.69
-ff_n40C_1v95  0.07 to 0.11   0.08 to 0.12   0.05 to 0.08   0.11 to 0.45
-============  =============  =============  =============  =============
+============  ==============  ==============  ==============  ==============
+Corner        Input setup     Input hold      Output setup    Output hold
+============  ==============  ==============  ==============  ==============
+ss_100C_1v60  0.214 to 0.312  0.248 to 0.328  0.221 to 0.302  0.294 to 1.224
+tt_025C_1v80  0.117 to 0.171  0.138 to 0.181  0.105 to 0.155  0.150 to 0.666
+ff_n40C_1v95  0.077 to 0.109  0.093 to 0.122  0.062 to 0.090  0.101 to 0.442
+============  ==============  ==============  ==============  ==============
 
 Every difference is positive, so the models are optimistic, for two
 reasons. ``write_timing_model`` leaves out the SDC's derates (a model
@@ -322,7 +334,7 @@ times the block by its models must therefore derate their arcs as the
 block's sign-off does, and must check output hold with margins of at
 least those above or by flat timing with the netlist and parasitics. Note
 that at ff_n40C_1v95 the tightest input hold slack on the layout is
-0.009 ns (``scan_in[6]``), where the model gives 0.105 ns.
+0.054 ns (``apb_pwdata[27]``), where the model gives 0.155 ns.
 
 The models also hold setup and hold arcs from ``rst_n`` and
 ``scan_in[0]`` to ``apb_pclk``. These paths cross into the APB domain
@@ -330,7 +342,7 @@ inside the block (the bridge's core reset synchronizer and the first flop
 of chain 0), where the block's SDC bounds them by ``set_max_delay`` and
 has no hold check, so the top must give them the same exceptions. The
 models' insertion delays leave out the clock driver, and at ss_100C_1v60
-give 3.167 to 4.469 ns for ``clk`` against 3.237 to 4.540 ns in section 7.
+give 3.869 to 4.800 ns for ``clk`` against 3.941 to 4.872 ns in section 7.
 The supply pins VPWR and VGND appear in the models as input pins without
 arcs.
 
@@ -339,17 +351,17 @@ arcs.
 
 Every flop of the block except the first stages of the reset
 synchronizers is a scan flop, clocked on the rising edge. The eight
-chains of run r06 are listed below, each from ``scan_in[i]`` to
+chains of run r08 are listed below, each from ``scan_in[i]`` to
 ``scan_out[i]``.
 
 =======  =========  =====================================================
 Chain    Flops      Content
 =======  =========  =====================================================
-0        1,261      80 ``apb_pclk`` flops, the lockup latch
+0        1,259      80 ``apb_pclk`` flops, the lockup latch
                     ``scan_lockup_0`` (``dlxtn``, open while ``apb_pclk``
-                    is low), then 1,181 ``clk`` flops
-1 to 3   1,261      ``clk`` flops
-4 to 7   1,260      ``clk`` flops
+                    is low), then 1,179 ``clk`` flops
+1 to 6   1,259      ``clk`` flops
+7        1,258      ``clk`` flops
 =======  =========  =====================================================
 
 The modes are set by two pins, listed below.
@@ -364,38 +376,60 @@ shift      1                1               both 50 ns, in phase
 
 ``test_mode`` opens every clock gate and bypasses the reset
 synchronizers. A chain shifts one bit on each rising clock edge, so its
-delay in cycles equals its number of flops.
+delay in cycles equals its number of flops. A shift simulation of the
+run r08 netlist confirms this for all eight chains.
 
 12. Open items
 ==============
 
-Run r06 missed the items below. They are listed with their figures in
-the sign-off configuration's pending list, and each is expected to change
-in the release run.
+Run r08 missed the items below. They are listed with their figures in
+the sign-off configuration's pending list.
 
 =====================================  ======================================
-Item                                   Figure in run r06
+Item                                   Figure in run r08
 =====================================  ======================================
-setup in func at ss_100C_1v60          -0.436 ns on 6 endpoints of the lane
-                                       add, TNS -0.97 ns
-slew at ss_100C_1v60                   407 pins over 0.5 ns, worst 1.063 ns
-clock pin slew at tt_025C_1v80         357 ps against 150 ps on 112 of
-                                       10,088 register clock pins
-port register skew in func at ss       0.568 ns against 0.5 ns on the last
-                                       flops of 2 scan chains
-SRAM read access at 100 C              up to about 1.5 ns late against the
-                                       kit's slow characterization
-                                       (estimate)
+hold in shift at ff_n40C_1v95          -0.080 ns on 13 of 20,467 endpoints
+                                       of APB to core paths, TNS -0.605 ns
+hold in shift at tt_025C_1v80          -0.047 ns on 7 endpoints of the same
+                                       paths
+slew at ss_100C_1v60                   100 pins over 0.5 ns in func (worst
+                                       0.693 ns) and 102 in shift, whose
+                                       worst is the ``s_axis_tready``
+                                       output at 0.967 ns
+SRAM read data load at ss_100C_1v60    2 ``dout1`` pins of lane 1 at 44.26
+                                       and 39.56 fF against 27.56 fF
+SRAM address pin slew at ss_100C_1v60  44.7 ps against the kit's 40 ps on
+                                       46 of 112 pins
+SRAM read access at ss_100C_1v60       0.5 to 0.6 ns late against the
+                                       6.25 ns half period (estimate from a
+                                       circuit simulation of the macro)
+approved cells                         49 clock tree dummy loads are
+                                       ``clkinv_16``, which the approved
+                                       list excludes
 =====================================  ======================================
+
+The hold misses are internal to scan shift, because the flow's hold
+repair reads the functional constraints, where these paths are
+asynchronous. They are to be fixed by hold repair with the shift
+constraints. Hold in func passes, with +0.050 ns at ff_n40C_1v95. The
+``s_axis_tready`` output is also over the slew limit in shift at
+tt_025C_1v80 (0.606 ns). The flow now applies the approved list again
+after the clock tree stage has freed the clock cells, which takes effect
+at the next build.
+
+The setup, clock pin slew and port register skew misses of run r06 pass
+in run r08, with +0.040 ns of setup in func at ss_100C_1v60, 115.8 ps
+against 150 ps at tt_025C_1v80, and 0.415 ns against 0.5 ns in func at
+ss_100C_1v60 (0.480 ns against 1.5 ns in shift).
 
 The views add three items of their own, listed below.
 
 =================  =====================================================
-Item               State in run r06
+Item               State in run r08
 =================  =====================================================
 IR drop, end feed  not analysed with the straps fed only at their ends
                    (section 5)
-timing models      optimistic by up to 0.31 ns on inputs and 1.27 ns on
+timing models      optimistic by up to 0.33 ns on inputs and 1.22 ns on
                    output hold at ss_100C_1v60, since they hold no
                    derate and one clock-to-output table (section 10)
 antenna values     none in the abstract (section 4)
