@@ -19,7 +19,7 @@ flow ran, since neither is an input of a stage.
 
 The ECO stage ended its first round after 46 minutes and began a second.
 That round would have ended after the time left for the sign-off run, so
-the run was stopped during the round's global routing. The stage had
+the run was stopped during the round's routing. The stage had
 written the first round's database as its output, before the second
 round started, and that file was put back as the stage's output. ``make
 signoff`` was then started again in the same clone. Every stage up to the
