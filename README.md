@@ -140,4 +140,4 @@ script on its bad input, `make function` (bench, coverage and mutants)
 beside the flow through global placement and scan stitching with its
 constraint, macro, supply, floorplan and chain checks, and
 `signoff run --early` on the stitched database. CI places without the
-timing-driven mode, which its checks do not need. It took 11 minutes (663 s) in a clean clone with an empty HOME on this machine at commit 9c9a9eb, with other runs loading the machine.
+timing-driven mode, which its checks do not need. It took under 10 minutes (573 s) in a clean clone with an empty HOME on this machine at commit a9ab308, and 663 s at commit 9c9a9eb with other runs loading the machine.
