@@ -62,6 +62,8 @@ COMMON_SETTINGS := SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) L
 
 # Synthesis: ABC's delay target in ps
 ABC_DELAY := 8000
+# Cells that mapping leaves out (flow/synth.tcl gives the reason)
+SYNTH_DONT_USE := sky130_fd_sc_hd__a222oi_1
 RTL_FILES := rtl/bmx_pkg.sv $(filter-out rtl/bmx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # Floorplan
@@ -111,6 +113,7 @@ export CTS_CLUSTER_SIZE     := 20
 export CTS_CLUSTER_DIAMETER := 70
 export CTS_LEAF_GROUP       := 4
 export SRAM_CLOCK_BUFFER     := sky130_fd_sc_hd__clkbuf_8
+export SRAM_CLOCK_REACH      := 300
 export CLOCK_DELAY_BUFFER    := sky130_fd_sc_hd__clkbuf_2
 export CLOCK_MATCH_TOLERANCE := 0.1
 
@@ -135,9 +138,11 @@ export ANTENNA_ROUNDS  := 3
 # hold at ff, rounds of repair and incremental routing
 export RCX_RULES        := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 export ECO_ROUNDS       := 2
-export ECO_SLEW_MARGIN  := 10
-export ECO_CAP_MARGIN   := 10
+export ECO_SLEW_MARGIN  := 25
+export ECO_CAP_MARGIN   := 20
 export ECO_SETUP_MARGIN := 0.05
+export ECO_PIN_BUFFER     := sky130_fd_sc_hd__buf_4
+export ECO_PIN_BUFFER_GAP := 3
 
 # Fill
 export FILL_CELLS := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
@@ -233,10 +238,10 @@ $(FLOW)/rtl.f: FORCE | $(FLOW)
 
 $(FLOW)/1_synth.hash: FORCE $(FLOW)/rtl.f $(CELLS)/approved.txt $(SRAM_LIB) | $(FLOW)
 	@$(STAMP) $@ $(FLOW)/rtl.f $(RTL_FILES) flow/synth.tcl flow/synth.abc flow/synth_abc.constr \
-	  $(CELLS)/approved_ss_100C_1v60.lib $(SRAM_LIB) -- ABC_DELAY=$(ABC_DELAY)
+	  $(CELLS)/approved_ss_100C_1v60.lib $(SRAM_LIB) -- ABC_DELAY=$(ABC_DELAY) SYNTH_DONT_USE="$(SYNTH_DONT_USE)"
 
 $(FLOW)/1_synth.v: $(FLOW)/1_synth.hash | $(LOGS)
-	CELL_LIB=$(CELLS)/approved_ss_100C_1v60.lib RTL_LIST=$(FLOW)/rtl.f ABC_DELAY=$(ABC_DELAY) OUTPUT=$@ \
+	CELL_LIB=$(CELLS)/approved_ss_100C_1v60.lib RTL_LIST=$(FLOW)/rtl.f ABC_DELAY=$(ABC_DELAY) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" OUTPUT=$@ \
 	  yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
 	@grep -i "chip area\|cells$$" $(FLOW)/1_synth.stat
 
@@ -296,11 +301,11 @@ endef
 $(eval $(call late_stage,3_2_stitch,3_1_global,flow/stitch.tcl,SCAN_CHAINS=$(SCAN_CHAINS) SCAN_BAND_HEIGHT=$(SCAN_BAND_HEIGHT) SCAN_LOCKUP_CELL=$(SCAN_LOCKUP_CELL) SCAN_OUT_GATE_CELL=$(SCAN_OUT_GATE_CELL),0,$(THREADS)))
 $(eval $(call late_stage,3_3_repair,3_2_stitch,flow/repair.tcl,$(REPAIR_SETTINGS) REPAIR_TNS=$(REPAIR_TNS) SRAM_PIN_BUFFER=$(SRAM_PIN_BUFFER) SRAM_PIN_INVERTER=$(SRAM_PIN_INVERTER) SRAM_PIN_SETBACK=$(SRAM_PIN_SETBACK),0,$(THREADS)))
 $(eval $(call late_stage,3_4_detail,3_3_repair,flow/detail.tcl,,0,$(THREADS)))
-$(eval $(call late_stage,4_1_cts,3_4_detail,flow/cts.tcl,CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_LEAF_GROUP=$(CTS_LEAF_GROUP) SRAM_CLOCK_BUFFER=$(SRAM_CLOCK_BUFFER) CLOCK_DELAY_BUFFER=$(CLOCK_DELAY_BUFFER) CLOCK_MATCH_TOLERANCE=$(CLOCK_MATCH_TOLERANCE),0,$(THREADS)))
+$(eval $(call late_stage,4_1_cts,3_4_detail,flow/cts.tcl,CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_LEAF_GROUP=$(CTS_LEAF_GROUP) SRAM_CLOCK_BUFFER=$(SRAM_CLOCK_BUFFER) SRAM_CLOCK_REACH=$(SRAM_CLOCK_REACH) CLOCK_DELAY_BUFFER=$(CLOCK_DELAY_BUFFER) CLOCK_MATCH_TOLERANCE=$(CLOCK_MATCH_TOLERANCE),0,$(THREADS)))
 $(eval $(call late_stage,4_2_cts_repair,4_1_cts,flow/cts_repair.tcl,$(ROUTE_REPAIR_SETTINGS) $(HOLD_SETTINGS),1,$(THREADS)))
 $(eval $(call late_stage,5_1_route_global,4_2_cts_repair,flow/route_global.tcl,$(ROUTE_REPAIR_SETTINGS) $(HOLD_SETTINGS) GRT_ADJUST_MET1=$(GRT_ADJUST_MET1) GRT_ADJUST_MET2=$(GRT_ADJUST_MET2) GRT_ADJUST_MET3=$(GRT_ADJUST_MET3) GRT_ADJUST_MET4=$(GRT_ADJUST_MET4),1,$(THREADS)))
 $(eval $(call late_stage,5_2_route_detail,5_1_route_global,flow/route_detail.tcl,ANTENNA_ROUNDS=$(ANTENNA_ROUNDS),1,$(ROUTE_THREADS)))
-$(eval $(call late_stage,5_3_eco,5_2_route_detail,flow/eco.tcl,ECO_ROUNDS=$(ECO_ROUNDS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) RCX_RULES=$(RCX_RULES) REPAIR_PASSES=$(REPAIR_PASSES) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) $(HOLD_SETTINGS),1,$(ROUTE_THREADS)))
+$(eval $(call late_stage,5_3_eco,5_2_route_detail,flow/eco.tcl,ECO_ROUNDS=$(ECO_ROUNDS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_PIN_BUFFER=$(ECO_PIN_BUFFER) ECO_PIN_BUFFER_GAP=$(ECO_PIN_BUFFER_GAP) RCX_RULES=$(RCX_RULES) REPAIR_PASSES=$(REPAIR_PASSES) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) $(HOLD_SETTINGS),1,$(ROUTE_THREADS)))
 $(eval $(call late_stage,6_final,5_3_eco,flow/final.tcl,FILL_CELLS="$(FILL_CELLS)",1,$(THREADS)))
 
 # ----------------------------------------------------------------------------

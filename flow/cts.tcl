@@ -275,6 +275,7 @@ puts "cts: [llength $bottom] branch ends feed their leaf buffers through $count 
 # off the registers' own leaf, whose slew it would spoil.
 set clock_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 set count 0
+set drivers 0
 foreach entry $macro_clocks {
   lassign $entry pin capture
   set leaves [dict create]
@@ -289,19 +290,42 @@ foreach entry $macro_clocks {
     }
   }
   set parent [[$leaf_buffer findITerm A] getNet]
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  # A pin far from the feed (a clock pin on the macro's far side, or a tile
+  # away from its capture registers) gets a driver of its own beside the
+  # feed's buffer. In r08 one group buffer drove two such wires of about
+  # 1 mm with four leaf buffers, and its output reached 0.58 ns at ss,
+  # over the 0.5 ns limit, at every pin on that net.
+  set source $parent
+  lassign [[[$parent getFirstOutput] getInst] getLocation] feed_x feed_y
+  set reach [expr {abs($pin_x - $feed_x) + abs($pin_y - $feed_y)}]
+  if {$reach > $::env(SRAM_CLOCK_REACH) * [$block getDbUnitsPerMicron]} {
+    set driver [odb::dbInst_create $block $group_master sram_clock_driver_$count]
+    set source [odb::dbNet_create $block sram_clock_driver_${count}_x]
+    $source setSigType CLOCK
+    [$driver findITerm A] connect $parent
+    [$driver findITerm X] connect $source
+    $driver setLocation $feed_x $feed_y
+    $driver setPlacementStatus PLACED
+    incr drivers
+  }
 
   set buffer [odb::dbInst_create $block $clock_master sram_clock_buffer_$count]
   set net    [odb::dbNet_create $block sram_clock_buffer_${count}_x]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
+  [$buffer findITerm A] connect $source
   [$buffer findITerm X] connect $net
   $pin connect $net
-  set box [$pin getBBox]
-  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  puts "cts: [[$pin getInst] getName]/[[$pin getMTerm] getName] beside [$leaf getName], from [$parent getName]"
+  puts "cts: [[$pin getInst] getName]/[[$pin getMTerm] getName] beside [$leaf getName], from [$source getName],\
+    [format %.0f [expr {$reach / double([$block getDbUnitsPerMicron])}]] um from the feed"
   incr count
 }
+puts "cts: $drivers of $count macro clock pins driven from their own buffer at the feed"
 global_connect
 
 # ----------------------------------------------------------------------------

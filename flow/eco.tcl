@@ -79,6 +79,49 @@ proc report_figures {label} {
   return [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] [lindex $slews 0]]
 }
 
+# Macro outputs over their capacitance limit at ss on the extracted
+# parasitics get a buffer outside the macro's edge beside the pin, which
+# leaves the pin only a short stub. repair_design reports such misses but
+# buffers on its own estimate of the wire, which shows none: the two read
+# data pins over the limit in r08 were 10 to 20 um from their register and
+# carried up to 11 fF of coupling from a parallel run.
+proc buffer_macro_outputs {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators -scenes ss_100C_1v60 -max_count 1000000 -no_line_splits
+  set text [sta::redirect_string_end]
+  set block [ord::get_db_block]
+  set unit  [$block getDbUnitsPerMicron]
+  set count 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || ![$pin is_driver]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst  [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} continue
+    set box  [$iterm getBBox]
+    set x    [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y    [expr {([$box yMin] + [$box yMax]) / 2}]
+    set edge [$inst getBBox]
+    set gap  [expr {$::env(ECO_PIN_BUFFER_GAP) * $unit}]
+    # Out through the nearest edge of the macro
+    set sides [list \
+      [list [expr {$y - [$edge yMin]}] $x [expr {[$edge yMin] - $gap}]] \
+      [list [expr {[$edge yMax] - $y}] $x [expr {[$edge yMax] + $gap}]] \
+      [list [expr {$x - [$edge xMin]}] [expr {[$edge xMin] - $gap}] $y] \
+      [list [expr {[$edge xMax] - $x}] [expr {[$edge xMax] + $gap}] $y]]
+    lassign [lindex [lsort -integer -index 0 $sides] 0] -> bx by
+    set net [get_name [$pin net]]
+    insert_buffer -buffer_cell $::env(ECO_PIN_BUFFER) -net [get_nets $net] \
+      -location [list [expr {double($bx) / $unit}] [expr {double($by) / $unit}]] \
+      -buffer_name eco_pin_buffer_$count
+    puts "eco: $name drives $net over its capacitance limit, buffered at\
+      ([format %.1f [expr {double($bx) / $unit}]], [format %.1f [expr {double($by) / $unit}]])"
+    incr count
+  }
+  return $count
+}
+
 proc cell_state {} {
   set state {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -139,7 +182,7 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkd
 # (setup, hold, or more slew misses than repair itself left), and only while
 # each round reduces them
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
-  set kept_cells [llength [get_cells {sram_pin_buffer_* sram_clock_buffer_*}]]
+  set kept_cells [llength [get_cells {sram_pin_buffer_* sram_clock_buffer_* sram_clock_driver_*}]]
   set clock_nets {}
   foreach net [sta::find_all_clk_nets] {
     dict set clock_nets [$net getName] 1
@@ -189,6 +232,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
 
   # Electrical, setup at ss, hold at ff
+  buffer_macro_outputs
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   mark "round $round repair_design"
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
@@ -200,7 +244,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set repair_left [lindex [slew_violations ss_100C_1v60 $reports/5_3_eco_round_${round}_repair_slew.rpt] 0]
   puts "eco: round $round, $repair_left data pins over the slew limit after repair"
 
-  if {[llength [get_cells {sram_pin_buffer_* sram_clock_buffer_*}]] != $kept_cells} {
+  if {[llength [get_cells {sram_pin_buffer_* sram_clock_buffer_* sram_clock_driver_*}]] != $kept_cells} {
     error "eco: repair removed an SRAM pin or clock buffer"
   }
 

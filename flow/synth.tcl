@@ -62,7 +62,15 @@ opt_clean
 # which does not finish on wide multipliers. The script's dc2 keeps logic
 # levels (-l), since without it the prefix adders of the RTL come out as
 # carry chains (8.61 ns against 8.08 ns on the same RTL and target).
-abc -D $::env(ABC_DELAY) -script flow/synth.abc -constr flow/synth_abc.constr -liberty $cells
+# Cells listed in SYNTH_DONT_USE stay out of the mapping: a222oi_1 rises in
+# 0.5 ns at ss into about 5 fF and has no stronger size, so with a routed
+# load it broke the 0.5 ns limit at 31 outputs in r08 despite a repeater
+# beside each (runs/r09_slew.rst)
+set weak {}
+foreach cell $::env(SYNTH_DONT_USE) {
+  lappend weak -dont_use $cell
+}
+abc -D $::env(ABC_DELAY) -script flow/synth.abc -constr flow/synth_abc.constr -liberty $cells {*}$weak
 opt_clean
 
 hilomap -singleton -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
