@@ -138,8 +138,8 @@ export ANTENNA_ROUNDS  := 3
 # hold at ff, rounds of repair and incremental routing
 export RCX_RULES        := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 export ECO_ROUNDS       := 2
-export ECO_SLEW_MARGIN  := 25
-export ECO_CAP_MARGIN   := 20
+export ECO_SLEW_MARGIN  := 10
+export ECO_CAP_MARGIN   := 10
 export ECO_SETUP_MARGIN := 0.05
 export ECO_PIN_BUFFER     := sky130_fd_sc_hd__buf_4
 export ECO_PIN_BUFFER_GAP := 3
