@@ -682,552 +682,6 @@ only when the next precharge starts, 4.3 to 4.7 ns after the next rising
 edge at ss and 2.2 to 2.9 ns at tt. The fast corner could not be
 simulated.
 
-11.3 gives
-the cell count of each.
-
-==================  ===================================================
-Module              Function
-==================  ===================================================
-``bmx_stream_in``   skid buffer, record framing, sample count
-``bmx_cordic``      vectoring CORDIC, 16 iterations, shared by x and y
-``bmx_basis``       history, term issue, multiplier chain, term banks
-``bmx_sched``       update walk, lane packets, binner updates, slots
-``bmx_lane``        conjugate multiply, read-add-write loop, forwarding
-``bmx_tile``        three SRAM macros forming one 96-bit word
-``bmx_binner``      count, magnitude and phase sums of 64 bins
-``bmx_solver``      normalization, Cholesky, substitutions
-``bmx_regs``        register map, set states, coefficient file, irq
-``bmx_apb_bridge``  APB slave and the handshake into the core domain
-``bmx_sram``        wrapper of the SRAM macro
-``bmx_clock_gate``  wrapper of the clock gate cell
-``bmx_sync``        two-stage synchronizer
-``bmx_reset_sync``  reset synchronizer with test bypass
-==================  ===================================================
-
-4. Front end
-============
-
-4.1 Stream input
-----------------
-
-The stream input is a two-entry skid buffer, so ``s_axis_tready`` comes
-from a register. It counts the samples of a record and closes a record of
-32,768 samples that has no ``tlast``. A first beat is accepted only when
-a set is FREE and the front end holds no sample of the previous record, so
-the configuration sampled at that moment applies to the whole record.
-
-4.2 CORDIC and basis
---------------------
-
-One CORDIC pipeline with one iteration per stage serves x and y in
-alternate cycles. Its steps are given exactly in the interface
-specification, section 6.1. The basis generator keeps the last eight
-samples of X and of the envelope E, and issues the K terms of a sample one
-per cycle into a chain of seven multiply stages. A term of order k is
-multiplied in the first k - 1 stages and passes through the others, so
-every term has the same latency. Each multiply is pipelined over two
-stages and is followed by a rounding shift and a saturation to 12 bits.
-
-Every front-end stage has a valid bit, and the pipeline stalls as a whole
-while the next bank of the term register is full, so a sample is never
-overwritten when the lanes slow down.
-
-5. Lanes and the read-add-write loop
-====================================
-
-5.1 Update order
-----------------
-
-For each sample the scheduler issues U(K) = K(K+3)/2 updates,
-numbered as in the interface specification, section 6.4. Update u goes to
-lane u mod LANES at word u div LANES of the sample's set, so lane l takes
-update c x LANES + l in issue cycle c of the sample. The operands are
-conj(phi_i) and phi_j, or conj(phi_i) and Y for the cross-vector.
-
-5.2 Throughput
---------------
-
-A sample needs ceil(U / LANES) issue cycles, and the binner's three
-read-add-write updates set a floor of three. While the solver is busy
-every fourth cycle is its own, so the issue cycles are spread by 4/3. The
-table below gives N(K) at two lanes, with the longest sample while the
-solver is busy.
-
-======  ======  ===================  =====================
-K       U(K)    N, solver idle       N, solver busy
-======  ======  ===================  =====================
-2       5       3                    4
-4       14      7                    10
-8       44      22                   30
-16      152     76                   102
-======  ======  ===================  =====================
-
-At 80 MHz and K = 16 this is 1.05 million samples per second, so a full
-record of 32,768 samples accumulates in 31.1 ms. The specification's
-goals of 51 and 68 cycles at K = 16 assume three lanes, and are not met
-with two (section 11.3).
-
-5.3 Loop timing
----------------
-
-Each lane word is 96 bits across three macros. The real part is in bits
-39:0, the imaginary part in bits 79:40, and bits 95:80 are zero. Reads use
-macro port 1 and writes port 0. The macro samples its read address on a
-rising edge R, drives the data after the following falling edge, and keeps
-it until 1 ns after the next rising edge. The data is therefore captured
-on that next rising edge. The loop from read to write is four cycles, as
-the table below shows, with E the edge that loads the packet into the
-lane.
-
-========  ==============================================================
-Edge      Action
-========  ==============================================================
-E         the packet enters the lane's input register
-E+1 (R)   macro port 1 samples the read address, eight 6 x 12 partial
-          products
-E+2       capture register takes the read data, partial products summed
-          in pairs
-E+3       retime register, pairs summed into the product
-E+4       forwarding mux and 40-bit add into the sum register
-E+5       macro port 0 samples the write
-========  ==============================================================
-
-The first sample of a record writes its products without reading, which
-clears the set. The forwarding selects and the gate that replaces the base
-with zero for a first sample are decoded one cycle early and registered,
-so the add stage holds only an and-or of registered selects ahead of a
-Kogge-Stone adder. Each stage holds at most one carry-propagate add.
-
-5.4 Forwarding
---------------
-
-A read at R misses the writes sampled at R to R+3. At the add, the sum
-register holds the write of R+3 and a history of three registers holds
-those of R+2, R+1 and R. Each carries its set and word address, and the
-youngest match replaces the macro's data. With two lanes the shortest
-distance between two reads of one word is three cycles (K = 2 and 3), and
-the model's check of the issue order gives two at three lanes, both within
-the four that the forwarding covers. The reference model prints this
-distance for every K at two and three lanes.
-
-5.5 Slots for the solver and APB reads
---------------------------------------
-
-A slot is a cycle of the lanes with no updates. While the solver is busy,
-every fourth cycle is a slot. An APB read of the set window or of the
-binner takes a slot as well, and has priority over the solver in it. Slots
-are at least four cycles apart. A slot carries one access packet to one
-lane: a read of one word at the slot's read edge S, a write at S + 4, or
-both. S + 4 is free because no update read happened at S. Access writes
-join the forwarding compare and access reads are forwarded like updates,
-so the solver always reads its own latest writes.
-
-6. Memory maps and record sets
-==============================
-
-Set s of a lane occupies words 128s to 128s + 127 of its tile. The binner
-macro holds the count of bin b at word b, the magnitude sum at 64 + b and
-the phase sum at 128 + b. A set moves through the states FREE, ACCUM,
-FULL, SOLVE and HELD, as the interface specification gives in section 5.1.
-The term count K and the term definitions are sampled when the first beat
-of a record is accepted and travel with the set.
-
-7. Solver
-=========
-
-The solver owns its set while the set is in SOLVE, and reaches it only
-through slots. It normalizes each term by its own power of two, factors
-the normalized matrix as U^H U, solves U^H z = c and U w = z in place,
-and writes the coefficients and their exponents into the coefficient file.
-A record with fewer samples than terms, a zero diagonal sum, or a pivot
-below 2^-P of its normalized diagonal entry ends the solve as singular. In
-every outcome the set then returns to FREE, so a singular record never
-blocks the stream.
-
-The exact arithmetic is in section 7.1.
-
-7.1 Solver arithmetic
----------------------
-
-The solver works on 24-bit two's complement mantissas with exact products
-and one rounding per result. Each term t is scaled by its own power of two
-2^-s_t, chosen from its diagonal sum, and the cross-vector by one further
-power of two 2^-t. The normalized matrix G' is factored in place as
-G' = U^H U, with U^H z = c' and U w' = z solved after it, and the
-coefficients are w_t = w'_t 2^(t - s_t). The reference model of the
-solver gives the same coefficients bit for bit.
-
-7.1.1 Rounding and formats
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Every result is formed by one rounding step, rnd(v, n), from an exact
-value v. The value v is divided by 2^n, rounded to the nearest integer
-with ties toward plus infinity, and saturated to the range -2^23 to
-2^23 - 1. The bit length L(v) of the value before saturation counts the
-bits of v without its sign: the length of v for v >= 0, and of -v - 1 for
-v < 0. A value fits 24 bits when L(v) <= 23.
-
-The quantities below are integers. Scale is the weight of one unit, so a
-normalized sum of 2^22 means 1.0.
-
-=================  =======  ===========  ===================================
-Quantity           Width    Scale        Contents
-=================  =======  ===========  ===================================
-G_ij, c_i          40       1            raw sums, real and imaginary
-G'_ij, c'_i        24       2^-22        normalized sums
-U_ij, z_i, w'_i    24       2^-22        factor and solution vectors
-y_i                24       2^-22        mantissa of 1/U_ii, 0.70 to 1.42
-e_i                4        \-           exponent of 1/U_ii, 0 to 15
-accumulator        54       2^-44        exact sum of 24 x 24 products
-s_i                5        \-           exponent of term i, -11 to 8
-t                  8        \-           exponent of the cross-vector
-=================  =======  ===========  ===================================
-
-Real and imaginary parts are formed and rounded separately, in the same
-way. An accumulator starts at a normalized value times 2^22 and adds or
-subtracts 48-bit products without rounding, so the order of the products
-does not change its value.
-
-7.1.2 Normalization
-~~~~~~~~~~~~~~~~~~~
-
-A record with fewer samples than terms (n < K) is singular with
-SINGULAR_TERM 31, and no sum is read. Otherwise the diagonal sums are read
-in term order. If the real part of G_ii is zero or negative, the solve
-stops as singular at term i. The imaginary parts of the diagonal sums are
-not used. The exponent of term i is
-
-    s_i = floor((L(G_ii) - 22) / 2),
-
-which puts the top bit of G_ii 2^(-2 s_i) at bit 21 or 22. The
-cross-vector exponent is
-
-    t = max(M - 21, -13),  M = max over i of (max(L(Re c_i), L(Im c_i)) - s_i),
-
-so the largest part of c' has a bit length of 21 at most. The normalized
-sums are
-
-    G'_ij = rnd(G_ij, s_i + s_j),   c'_i = rnd(c_i, min(s_i + t, 39)),
-
-where a negative n in rnd is an exact left shift.
-
-7.1.3 Factorization
-~~~~~~~~~~~~~~~~~~~
-
-The factor is formed column by column, j = 0 to K - 1, and down each
-column, i = 0 to j. For i < j the dot product is
-
-    acc = G'_ij 2^22 - sum over k < i of conj(U_ki) U_kj,
-
-and the entry is
-
-    a = rnd(acc, 22),   U_ij = rnd(a y_i, 22 - e_i).
-
-For i = j the pivot is d_j = G'_jj 2^22 - sum over k < j of abs(U_kj)^2,
-where G'_jj is formed from the real part of G_jj. The pivot is tested and its reciprocal square
-root is formed as follows.
-
-1. If d_j <= 0 or L(d_j) <= 13, the solve stops as singular at term j.
-   A pivot below 2^13 is below the limit of step 3 for every P from 1 to
-   30.
-2. With q = floor((L(d_j) - 22) / 2), the rounded pivot is
-   x = rnd(d_j, 2q), so 2^21 <= x <= 2^23 - 1.
-3. If x 4^q < G'_jj 2^(22 - P), the solve stops as singular at term j.
-   P is the PIVOT register, and the comparison is exact.
-4. The seed y is taken from the table below by bits 22:19 of x. Then
-   three Newton steps are made, each of p = rnd(x y, 22),
-   g = rnd(3 x 2^44 - p y, 23) and y = rnd(y g, 22).
-5. The reciprocal of U_jj is y_j 2^(e_j - 22), with y_j = y and
-   e_j = 11 - q. The pair is stored in place of the diagonal sum.
-
-The seeds are 1/sqrt of the midpoint of each range of x, at 9 bits. The
-table gives the seed divided by 2^14.
-
-=============  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
-x bits 22:19   4     5     6     7     8     9     10    11    12    13    14    15
-=============  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
-seed / 2^14    341   309   284   264   248   235   223   214   205   197   190   184
-=============  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
-
-7.1.4 Substitutions
-~~~~~~~~~~~~~~~~~~~
-
-The forward substitution is the column step of 7.1.3 on the cross-vector,
-for i = 0 to K - 1:
-
-    acc = c'_i 2^22 - sum over k < i of conj(U_ki) z_k,
-    z_i = rnd(rnd(acc, 22) y_i, 22 - e_i).
-
-The back substitution runs for i = K - 1 down to 0:
-
-    acc = z_i 2^22 - sum over k > i of U_ik w'_k,
-    w'_i = rnd(rnd(acc, 22) y_i, 22 - e_i).
-
-The product U_ik w'_k is not conjugated. For every z_i and w'_i, each of
-its four roundings gives an excess L - 23 over 24 bits. If the largest
-excess of both substitutions is positive, t is increased by it, and both
-substitutions are repeated from the raw sums c_i with the same factor.
-The repetition ends because each pass increases t by at least 1, and c'
-is zero once s_i + t reaches 39 for every i.
-
-7.1.5 Coefficients
-~~~~~~~~~~~~~~~~~~
-
-After the last pass, coefficient t is written to the coefficient file as
-RE = Re w'_t, IM = Im w'_t and EXP = t - s_t - 22, so that
-w_t = (RE + j IM) 2^EXP. EXP lies between -43 and 56. The file is written
-for t = 0 to K - 1 before the solve is reported done, and a singular solve
-writes no coefficient.
-
-7.1.6 Memory use and time
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The solver reaches its set only through slots, one access at a time, and
-writes over the sums as it goes. The words it writes are listed below, with
-u(i, j) the sum numbering of the interface specification.
-
-===========================  ==============================  ===========================
-Word                         After the factorization         After the substitutions
-===========================  ==============================  ===========================
-u(i, j), i < j < K           U_ij                            U_ij
-u(j, j)                      y_j (real), e_j (imaginary)     unchanged
-u(i, K)                      c_i, not written                c_i, not written
-U(K) + i                     not used                        w'_i
-===========================  ==============================  ===========================
-
-The words U(K) to U(K) + K - 1 follow the last sum and hold z, then w'.
-They lie in the set, since U(16) + 16 = 168 words fit in two lanes of 128.
-
-A read may be issued while one other read is in flight, except after the
-second read of a product pair, whose return must arrive first. Each dot
-product term reads two words (one on the diagonal), and each result adds
-a read of the head sum and of its reciprocal and one write. At K = 16,
-with a slot granted in every fourth cycle and no repetition of the
-substitutions, the solve takes 20,947 cycles at three lanes and 20,738 at
-two, measured from the start pulse to done in the unit testbench. APB
-reads that take slots lengthen it.
-
-8. Binner
-=========
-
-The binner takes the bin from the top bits of abs(x) after the configured
-shift, and adds 1, abs(y) and the wrapped phase difference into three
-saturating 32-bit words of its macro. The reference phase is subtracted
-before the wrap, so a path phase near 180 degrees does not split a bin's
-samples across the wrap. One full-scale record of 32,768 samples adds at
-most 32,768 x 46,341 = 1.52 x 10^9 to a magnitude word, so at least two
-records fit below 2^32 before the word saturates. A clear stops binner
-issue at a sample boundary and lets the loop drain before the valid bits
-are cleared, so no update in flight carries an old total across it.
-
-9. Registers and the APB crossing
-=================================
-
-The bridge holds each access in registers without reset, which load only
-when a new access starts, and raises a request. The core synchronizes the
-request, performs the access in the register block, loads its read data
-and error flag into registers without reset, and raises the acknowledge.
-The bridge completes the transfer once it sees the acknowledge, then
-lowers the request, and the core lowers the acknowledge in turn. Because
-the held values never change while the other side may read them, a reset
-of either domain cannot present a half-cleared address, data or write flag
-to the other.
-
-10. Physical plan
-=================
-
-10.1 Outline
-------------
-
-The outline is an L, whose top-right quarter is left to the capture
-memory controller. The floorplan script sizes it from the synthesized
-netlist for 46% utilization counted over the L, with a bounding box of
-1.4:1. The derivation for the netlist of run r04 is given below.
-
-==================================  =================
-Quantity                            Value
-==================================  =================
-standard cells after synthesis      549,580 um2
-seven SRAM macros                   1,334,988 um2
-tap cells                           about 47,044 um2
-sum                                 1,931,612 um2
-core area of the L at 46%           4.20 mm2
-die bounding box                    2,834 x 2,024 um
-==================================  =================
-
-OpenROAD accepts the L as the die's own outline, so rows, taps and power
-straps are generated only inside it. Taps, repair and the clock tree add
-further cells after the floorplan, so utilization rises in later stages.
-
-10.2 Macro placement
---------------------
-
-The macros are placed by the flow's own script, which finds them by
-instance name. Each tile's read edge faces its lane's logic, where the
-capture registers sit, and each write edge faces a channel of at least
-100 um, either at the die edge or shared with a facing macro. The side
-gaps are 60 um and the gap between the two left columns 80 um. Channels
-between macros carry soft placement blockages. With two lanes the
-placement below is used, with lower-left corners in um for the die of
-section 10.1.
-
-=======================  ========================  ===========  =======================
-Macro                    Place (x, y)              Orientation  Read edge faces
-=======================  ========================  ===========  =======================
-lane 0 tiles 0 and 1     (60, 1526), (620, 1526)   MX           lane 0 channel below
-lane 0 tile 2            (60, 1015)                R0           lane 0 channel above
-lane 1 tiles 0, 1, 2     (1214, 101), (1754,       R0           lane 1 area above, in
-                         101), (2294, 101)                      the bottom arm
-binner                   (60, 101)                 R0           hub, bottom-left area
-=======================  ========================  ===========  =======================
-
-The macro limits the slew at its address pins to 40 ps (10% to 90%),
-which is 30 ps in the cells' own 20% to 80% tables. At the pin's 6.89 fF no
-buffer meets it, since a two-stage cell's small first stage sets its edge,
-while ``clkinv_8`` gives 37.9 ps at ss with no wire. Each address pin is
-therefore driven by a pair of ``clkinv_8`` in front of it, behind a
-``buf_8`` placed 10 um back that keeps the address net's slow edge off the
-pair. The write mask pins are tied high.
-
-The three-lane table of the architecture placed lane 2 along the bottom
-arm. With two lanes that row holds lane 1, and the binner moves to the
-bottom-left corner, so the bottom pin window lies between the binner and
-lane 1, from x = 540 to 1,214 um.
-
-10.3 Pins
----------
-
-The stream pins sit on the two edges of the notch, next to the inner
-corner, facing the capture memory controller. Every other pin sits in the
-window on the bottom edge between the binner and lane 1.
-
-10.4 Power grid
----------------
-
-The grid has met1 rails, met4 vertical straps over the standard cells and
-met5 horizontal straps over the whole L, joined to the macros' met4
-``vccd1`` and ``vssd1`` pins. The supply nets are VPWR and VGND. Signals
-use met1 to met4. Met5 carries power only. The static IR drop limit is 3%
-per rail at 8 mW per macro, which is an estimate.
-
-10.5 Clock
-----------
-
-The clock enters at the bottom pin window. Each unit clock gate is placed
-at the centre of the registers it drives and roots their subtree, so the
-trunk from the pin runs to the six gates and the few registers on the
-ungated clock, and the tree builder completes the leaves with clusters of
-up to 20 registers within 70 um. The root buffer is ``clkbuf_16``, and
-the tree uses ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``.
-
-Two passes follow the tree builder. A register or gate that the builder
-left on a net that also drives buffers (a cluster of one, or a gate beside
-a balancing chain) gets a ``clkbuf_4`` of its own at its pin, so every
-sink hangs on a leaf buffer. Each net at the end of a branch then feeds
-its leaf buffers through one ``clkbuf_16`` for each group of up to four
-nearby leaves, which gives every leaf the same extra stage and keeps the
-leaves' input slew low enough for 150 ps at the register pins at the
-typical corner.
-
-The macros' clock pins are taken off the net before the tree is built.
-Afterwards each pin gets its own ``clkbuf_8`` at the pin, fed from the net
-above the leaf buffer that clocks most of the registers capturing its read
-data, so the macro and those registers see the same number of stages. The
-capture then has the macro's 1 ns output hold as its margin, less the skew
-between the two, which the project's own check measures at every corner
-(section 12). A tree of its own for the macros would clock them earlier
-than their capture registers, and hanging the pins on the registers' own
-leaf would slow that leaf's slew.
-
-Each clock pin drives a ``clkbuf_16`` placed at the pin, since the tree's
-root buffer stands at the centre of its loads. In scan shift both clocks
-come from the tester in phase, so the short APB tree gets a chain of
-``clkbuf_2`` at its root until its mean arrival is within 0.1 ns of the
-core clock's. Legalization spreads the chain, so the match is taken
-again on the legal placement and stages come off while the APB clock is
-late.
-
-The insertion delay at ss is about 4 ns. It is set by the size of the
-largest gated domain (the basis generator's 4,847 registers over about
-1.8 x 0.9 mm, five levels below its gate), by the balancing buffers that
-bring the smaller domains to the same depth, and by the 1.1 mm wire from
-the pin window to the root. Regional gates for the basis generator, a
-branch of its own for each gate and moving the macro clock buffers off
-the capture leaf's parent would each shorten it. Port budgets count from
-the mean arrival, so the insertion costs only the derate on the part of
-the tree that launch and capture do not share.
-
-The SDC is read again once the tree is built, so that clocks are
-propagated and the port budgets count from the mean arrival at the
-registers. The flow's SDC leaves ``scan_en`` and ``test_mode`` free, so
-that hold repair covers the scan paths and the open clock gates of scan
-shift together with the functional paths. Hold repair uses the approved
-buffers, since the delay cells are not approved.
-
-10.6 Approved cells
--------------------
-
-A script derives the approved cell list from the installed library at
-build time. It binds synthesis, every repair step, the clock tree, hold
-repair and fill. The removed classes are: drive-0 cells, drives 12 and 16
-except clock buffers, the delay-gate and clock-delay families, four-input
-NORs, and-or cells with inverted inputs, flops with asynchronous set, and
-low-power-flow and probe cells.
-
-10.7 Scan
----------
-
-Every flop except the first stages of the reset synchronizers is a scan
-flop. The flops form eight chains whose lengths differ by one at most,
-stitched after global placement. The APB domain's flops lead the first
-chain, so one lockup latch (``dlxtn``, open while the APB clock is low)
-joins it to the core domain. Within a domain, each clock gate's registers
-are walked together in horizontal bands of 40 um, in alternate
-directions, so that shift paths stay inside one subtree and need little
-hold repair. A synchronizer's first stage is followed by its own second
-stage, so it feeds nothing else and no chain ends on it.
-
-Each ``scan_out`` port is driven through an ``and2`` with ``scan_en``,
-placed at the port. Outside scan shift the port is held low, as the RTL
-ties it, so the last register of a chain is no port register in the
-functional mode and its clock arrival does not count in the port skew of
-that mode. The rtl and equivalence checks compare the block with
-``scan_en`` at 0 and leave ``scan_out`` out, the crossings are unchanged
-since the gate's inputs are a register and a static pin, and the scan
-shift simulation holds ``scan_en`` at 1.
-
-Every flop is clocked on the rising edge. A chain that mixed edges would
-shift a falling-edge flop's bit one cycle early and lose the bit of the
-flop ahead of it, so the scan shift simulation checks that each chain's
-delay in cycles equals its number of flops. The floorplan check in CI
-walks each chain through the database and checks its length, its lockup
-latches and its last flop.
-
-11. Sizes and budgets
-=====================
-
-11.1 Timing budget
-------------------
-
-A core stage at the slow corner has 12.5 ns less 0.35 ns of uncertainty
-and 5% derate, about 11.5 ns including the register. A full adder or a
-4-input mux costs about 1.2 ns there, so every multiplier is pipelined
-over two stages, and the lanes' 40-bit add with its forwarding mux has a
-stage of its own.
-
-11.2 SRAM read margin
----------------------
-
-The read data is launched at the falling edge, 6.25 ns after the read
-edge, and captured at the next rising edge. On the kit's typical model it
-arrives 0.34 to 0.48 ns after the falling edge, and its Verilog model uses
-3 ns, which leaves 3.25 ns of setup margin. The capture's hold margin is
-the macro's 1 ns output hold less the clock skew between the macro and its
-capture registers. The kit's 100 C characterization of this organization
-gives an access time of 5.9 to 7.8 ns, which is more than the half period
-allows, so a read at that corner would be late. This is an open item,
-whose fix is a shorter high phase of the read clock.
-
 11.3 Cell count
 ---------------
 
