@@ -565,7 +565,12 @@ capture then has the macro's 1 ns output hold as its margin, less the skew
 between the two, which the project's own check measures at every corner
 (section 12). A tree of its own for the macros would clock them earlier
 than their capture registers, and hanging the pins on the registers' own
-leaf would slow that leaf's slew.
+leaf would slow that leaf's slew. A macro clock pin more than 300 um from
+the buffer of its feed net, which includes every pin on a macro's far
+side, is fed through a ``clkbuf_16`` of its own placed beside that buffer.
+The long wire then loads only that driver, and the feed net keeps its
+slew at ss within the 0.5 ns limit. The macro's clock is one stage later,
+which adds to the capture hold margin.
 
 Each clock pin drives a ``clkbuf_16`` placed at the pin, since the tree's
 root buffer stands at the centre of its loads. In scan shift both clocks
@@ -589,7 +594,9 @@ The SDC is read again once the tree is built, so that clocks are
 propagated and the port budgets count from the mean arrival at the
 registers. The flow's SDC leaves ``scan_en`` and ``test_mode`` free, so
 that hold repair covers the scan paths and the open clock gates of scan
-shift together with the functional paths. Hold repair uses the approved
+shift together with the functional paths. It also times hold between the
+two clocks, which are in phase in scan shift and asynchronous in
+``func``, and it takes the tester's 50 fF on ``s_axis_tready``. Hold repair uses the approved
 buffers, since the delay cells are not approved.
 
 10.6 Approved cells
@@ -601,6 +608,11 @@ repair and fill. The removed classes are: drive-0 cells, drives 12 and 16
 except clock buffers, the delay-gate and clock-delay families, four-input
 NORs, and-or cells with inverted inputs, flops with asynchronous set, and
 low-power-flow and probe cells.
+
+Synthesis also leaves ``a222oi_1`` out of its mapping, although the cell
+stays approved. It has no stronger size, and its rise transition at ss
+reaches the 0.5 ns limit into about 5 fF, so it fails the limit with any
+routed load.
 
 10.7 Scan
 ---------
