@@ -57,7 +57,7 @@ reason = "a lockup latch where a scan chain passes from the APB clock to the cor
 
 [[timing.macro_pin]]
 name   = ["*u_macro/addr0*", "*u_macro/addr1*"]
-reason = "the SRAM's own 40 ps slew limit on its address pins is met by no approved cell at ss; each pin has its own buf_8 and is held to the SDC's limit"
+reason = "the SRAM's own 40 ps slew limit on its address pins is met by no approved cell at ss; each pin is driven by a buf_8 and a pair of clkinv_8 of its own and is held to the SDC's limit"
 
 [[allow]]
 what   = "unread_input"
