@@ -122,6 +122,52 @@ proc buffer_macro_outputs {} {
   return $count
 }
 
+# Signal nets named in a violation report of the router
+proc violation_nets {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set block [ord::get_db_block]
+  set names {}
+  foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    dict set names $name 1
+  }
+  return [dict keys $names]
+}
+
+# Detailed routing until the router's report is clean. The router leaves
+# alone the wires of nets that it was not asked to route, so a resized or
+# new cell that legalization put under a passing wire leaves a short that
+# no iteration removes (1,873 markers in the first try of r09). The nets
+# named in the report lose their wires and are routed again.
+proc route_clean {label} {
+  set block   [ord::get_db_block]
+  set reports $::env(REPORTS)
+  detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+  for {set pass 1} {$pass <= $::env(ECO_CLEANUP_PASSES)} {incr pass} {
+    set names [violation_nets $reports/5_3_eco_drc.rpt]
+    if {![llength $names]} break
+    puts "eco: $label, clean-up pass $pass, [llength $names] nets in routing violations routed again"
+    global_route -start_incremental
+    foreach name $names {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      set pin [lindex [$net getITerms] 0]
+      if {$pin ne ""} {
+        $pin disconnect
+        $pin connect $net
+      }
+    }
+    global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+    detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+    mark "$label clean-up pass $pass"
+  }
+}
+
 proc cell_state {} {
   set state {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -342,7 +388,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # that repair never touched. Its wires are removed and the route run again.
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1} message]
+    set failed [catch {route_clean "round $round"} message]
     set log [utl::teeStringEnd]
     if {!$failed} break
     if {$message ne "DRT-1231" || $attempt > 2} {
@@ -368,7 +414,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   for {set pass 1} {$pass <= $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr pass} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
     global_connect
-    detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+    route_clean "round $round antenna pass $pass"
     mark "round $round antenna pass $pass"
   }
   global_connect
