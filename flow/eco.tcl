@@ -137,6 +137,63 @@ proc violation_nets {file} {
   return [dict keys $names]
 }
 
+# Wires of every signal net on the cells within a margin of one cell
+proc clear_around {inst margin} {
+  set block [ord::get_db_block]
+  set reach [expr {round($margin * [$block getDbUnitsPerMicron])}]
+  set box   [$inst getBBox]
+  set x_min [expr {[$box xMin] - $reach}]
+  set x_max [expr {[$box xMax] + $reach}]
+  set y_min [expr {[$box yMin] - $reach}]
+  set y_max [expr {[$box yMax] + $reach}]
+  set nets {}
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < $x_min || [$other_box xMin] > $x_max
+        || [$other_box yMax] < $y_min || [$other_box yMin] > $y_max} continue
+    foreach term [$other getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  set removed 0
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  return $removed
+}
+
+# One detailed route. The router can stop on a pin without access point
+# (DRT-1231), also on a net that repair never touched: in the first try of
+# r09 a reset pin whose cell and neighbours had not changed, once its
+# net's wires had been removed. Removing that net's wires again did not
+# help, so the wires of every net on the cells around the pin are removed
+# and the route runs again.
+proc route_once {label} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS)/5_3_eco_drc.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} return
+    if {$message ne "DRT-1231" || $attempt > 3} {
+      error $message
+    }
+    foreach {-> name} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+      set pin [$block findITerm $name]
+      if {$pin eq "NULL"} {
+        error "eco: $label, DRT-1231 on $name, which the database does not hold"
+      }
+      set removed [clear_around [$pin getInst] [expr {$attempt * $::env(ECO_ACCESS_CLEARANCE)}]]
+      puts "eco: $label, DRT-1231 on $name, wires of $removed nets around its cell removed"
+    }
+  }
+}
+
 # Detailed routing until the router's report is clean. The router leaves
 # alone the wires of nets that it was not asked to route, so a resized or
 # new cell that legalization put under a passing wire leaves a short that
@@ -145,7 +202,7 @@ proc violation_nets {file} {
 proc route_clean {label} {
   set block   [ord::get_db_block]
   set reports $::env(REPORTS)
-  detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+  route_once $label
   for {set pass 1} {$pass <= $::env(ECO_CLEANUP_PASSES)} {incr pass} {
     set names [violation_nets $reports/5_3_eco_drc.rpt]
     if {![llength $names]} break
@@ -163,7 +220,7 @@ proc route_clean {label} {
       }
     }
     global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
-    detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+    route_once "$label, clean-up pass $pass"
     mark "$label clean-up pass $pass"
   }
 }
@@ -384,30 +441,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
   mark "round $round global_route"
 
-  # Detailed routing. The router can stop on a pin without access point (DRT-1231) on a net
-  # that repair never touched. Its wires are removed and the route run again.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {route_clean "round $round"} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    if {$message ne "DRT-1231" || $attempt > 2} {
-      error $message
-    }
-    foreach line [split $log "\n"] {
-      if {![string match *DRT-1231* $line]} continue
-      foreach word [split [string map {( " " ) " " , " " ' " " \" " "} $line]] {
-        set net [$block findNet $word]
-        if {$net eq "NULL" && [set pin [$block findITerm $word]] ne "NULL"} {
-          set net [$pin getNet]
-        }
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-          puts "eco: removing the wires of [$net getName] after DRT-1231"
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-    }
-  }
+  route_clean "round $round"
   mark "round $round detailed_route"
 
   # Antennas on the new wires, as in the detailed routing stage
