@@ -37,6 +37,9 @@ r07    784e27f netlist with       clock tree   -0.068    -0.56      +0.047      
 r08    clean clone of 49a0bb9     GDS and      +0.040    0          -0.080      0         0        67,131 synthesized
        (ECO script of c01dcbc),   sign-off                           (shift)                       cells, 53.08% of
        ``make signoff``                                                                            the L with taps
+r09    clean clone of b8ae6ec,    GDS and      +0.022    0          +0.011      0         0        67,455 synthesized
+       ``make signoff``; ECO      sign-off                                                         cells, 52.98% of
+       left out (07f8e5b)         without ECO                                                      the L with taps
 =====  =========================  ===========  ========  =========  ==========  ========  =======  ===================
 
 Run r07 tried the fixes of each failing sign-off class on the r06 databases and on a
@@ -46,9 +49,12 @@ Its records are r07_rtl_names.rst, r07_lane_placement.rst,
 r07_slew_estimates.rst, r07_clock_tree.rst and r07_sram_pins.rst, and
 s01_sram_read_access.rst holds the SRAM read access simulation. Run r08 is
 the release run (r08_signoff.rst), and r08_audit.rst holds its layout
-audit.
+audit. Run r09 built the flow with the fixes of r08's misses from a clean clone,
+and its ECO stage did not route clean, so its detailed-routing database
+was filled, streamed and signed off by hand (r09_signoff.rst). Its class
+records are r09_slew.rst, r09_shift_hold.rst and r09_read_data_load.rst.
 
 The file signoff.csv is written by ``signoff run signoff/bmx.toml --record
 --only timing,layout`` and holds the main figures that the sign-off
 command's record check compares later runs with. It was recorded again on
-the layout of run r08.
+the layout of run r09 (``--only timing,layout,bench,size,design``).

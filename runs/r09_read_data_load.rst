@@ -41,4 +41,7 @@ the two buffers at (1387.3, 501.1) and (1920.1, 501.1) um.
 4. Result
 =========
 
-The figures of run r09 are given in r09_signoff.rst.
+Run r09 was signed off without its ECO stage (r09_signoff.rst), so the fix
+was not in that layout. There the read data pin ``dout1[20]`` of lane 1,
+tile part 0, reached 35.96 fF at ss against 27.56 fF, and the row stays
+open. The stage's first round in r09 had found and buffered that pin.

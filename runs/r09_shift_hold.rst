@@ -47,4 +47,14 @@ synchronizer input from the bridge) to +0.050 ns with 113 hold buffers.
 4. Result
 =========
 
-The figures of run r09 are given in r09_signoff.rst.
+Sign-off of run r09 (r09_signoff.rst) met hold in both modes at every
+corner, with +0.011 ns at ff as the worst, and the two shift-mode rows left
+the pending list.
+
+=====================  ====================  ====================
+Hold slack (ns)        r08                   r09
+=====================  ====================  ====================
+shift, ff              -0.080 (13 misses)    +0.011
+shift, tt              -0.047 (7 misses)     +0.072
+func, ff               +0.050                +0.011
+=====================  ====================  ====================

@@ -84,4 +84,19 @@ buffers on 775 nets and left setup at -9.4 ns, so the stage keeps 10%.
 4. Result
 =========
 
-The figures of run r09 are given in r09_signoff.rst.
+Run r09 was signed off without its ECO stage (r09_signoff.rst). The
+figures at ss are given below.
+
+==================================  ============  ============
+Pins over 0.5 ns at ss, func        r08           r09
+==================================  ============  ============
+``a222oi_1`` outputs and repeaters  63            0
+clock tree pins                     15            0
+``s_axis_tready`` (shift)           2             0
+all pins                            100           478
+==================================  ============  ============
+
+The three fixes removed their classes. The total rose because r09's layout
+had no ECO repair and because its global routing detoured about 450 nets
+around the congested neck between the hub and lane 1 (r09_signoff.rst,
+section 3), with slews up to 2.874 ns. The class stays open.

@@ -10,84 +10,89 @@ statistics in 64 bins. Software reaches it over APB. It is built for
 sky130hd with the fab's approved cell list, at 80 MHz, with two lanes and
 seven `sky130_sram_1kbyte_1rw1r_32x256_8` macros.
 
-![Routed layout, run r08 (cells without taps and fill, macro outlines)](runs/layout.png)
+![Routed layout, run r09 (cells without taps and fill, macro outlines)](runs/layout.png)
 
 ## Status
 
-The design is **not signed off**. Release 1.0 stands on run r08, the
-release run: `make signoff` in a clean clone of commit 49a0bb9 with an empty
-build folder, which built the layout to GDS with the ECO stage, ran the
-whole sign-off command and the project's own checks (runs/r08_signoff.rst).
-Its sign-off verdict is SIGNOFF FAIL with 26 checks passed. DRC, LVS,
-antenna, routing, crossings, equivalence, the rtl check, gate simulation,
-setup at every corner in both modes, functional hold, clocks, IR and the
-goals pass. Hold in scan shift, slew and two SRAM read data pins'
-capacitance fail, and the layout audit finds 49 clock tree dummy loads of a
-cell that the approved list removes. Every miss stands in signoff/pending
-with its figure and cause. The RTL is frozen at commit 784e27f (the plan,
-section 13).
+The design is **not signed off**. Release 1.0 stands on run r08
+(runs/r08_signoff.rst), whose layout and views are the released ones.
 
-The clone's ECO script was brought to commit c01dcbc before that stage
-began. The ECO stage ran its first round and was stopped in its second for
-time. The stage had written the first round's database as its output,
-which was put back, and `make signoff` was started again and went on from
-fill (runs/r08_signoff.rst gives the details). Commits after 49a0bb9 change
-CI's placement mode, the tree stage's cell list (the audit miss above),
-the view read-back (it stopped on the gated `scan_out` ports and was run
-again by hand), the picture script and the documents. The release figures
-come from the r08 database.
+The latest run is r09 (runs/r09_signoff.rst): `make signoff` in a clean
+clone of commit b8ae6ec built every stage up to detailed routing, with
+hold repair between the two clocks as scan shift times them, synthesis
+without `a222oi_1`, own drivers for far macro clock pins and the tester's
+load on `s_axis_tready`. Its ECO stage ended every route with 1,873
+routing markers, also with the clean-up of commits 31851c9 and 07f8e5b,
+because resized cells were legalized over other cells' pin access. The
+detailed-routing database was therefore filled, streamed and signed off by
+hand without the ECO stage. That sign-off gave SIGNOFF FAIL with 28 checks
+passed. Setup and hold are met in both modes at every corner (+0.022 ns
+setup at ss, +0.011 ns hold at ff), and DRC, LVS, routing, antenna,
+crossings, equivalence, the rtl check, gate simulation, clocks, IR, power
+and the goals pass. Electrical is open under signoff/pending (478 slew
+misses at ss and 3 capacitance misses), and the record check failed since
+the wire length had moved by 9.9%, after which the figures were recorded
+again on r09. The layout audit, scan shift and SRAM capture hold pass on
+r09. The RTL is frozen at commit 784e27f (the plan, section 13).
 
-## Release 1.0
+The slew misses come from global routing. The placer packs lane 1's logic
+into the hub beside lane 0's, and leaves the band above lane 1's tiles
+almost empty (see the picture), so about 450 nets are detoured around the
+neck between the hub and lane 1, by up to 5 mm. The fix belongs to
+placement and has not been built.
 
-Release 1.0 is declared with the commit that adds this section, with run
-r08 as its layout and views (`make views` builds them under build/views),
-and it is not signed off. `signoff run signoff/bmx.toml --release` on the
-r08 database gave SIGNOFF FAIL with the release bars: 26 checks passed,
-and slack, electrical and record failed. The record check failed because
-the figures had moved since r06, and they were recorded again on r08. The
-rows that remain open are listed below with their best figures and
-causes.
+## Open rows
+
+The rows below are open, each with its best figure and its cause, and
+each stands in signoff/pending.
 
 | Row | Best figure | Cause |
 |---|---|---|
-| Hold in scan shift | -0.080 ns at ff, -0.047 ns at tt (APB to core paths) | hold repair reads the functional constraints, where these paths are asynchronous; fix: hold repair with the shift constraints |
-| Slew at ss | 100 pins over 0.5 ns in func (407 in r06), worst 0.693 ns | repeaters placed on estimates route longer than estimated; the ECO's second round was stopped for time |
-| SRAM read data pin load | 2 pins at 44.3 and 39.6 fF against 27.6 fF | long read data wires in lane 1, not repaired |
-| Approved cells | 49 `clkinv_16` dummy loads in the clock tree | the tree stage freed every clock-class cell; fixed in flow/cts.tcl for the next build |
-| SRAM address pin slew (kit limit 40 ps) | 44.7 ps at ss, 27.8 ps at tt, 20.5 ps at ff | the macro's pin load against the fastest approved inverter, after three attempts |
+| Slew at ss | 100 pins over 0.5 ns in r08 after its ECO; 478 in r09 without ECO, worst 2.874 ns | global routing detours nets around the crowded neck between the hub and lane 1; the r09 ECO stage did not route clean |
+| Capacitance | 2 SRAM read data pins in r08; 3 pins in r09 (two on detoured nets, one read data pin at 35.96 fF against 27.56) | the ECO stage's pin buffer, which cleared the r08 pins in a trial, is not in r09's layout |
+| SRAM address pin slew (kit limit 40 ps) | 44.7 ps at ss in r08, 46.2 ps in r09, under 30 ps at tt and ff | the macro's pin load against the fastest approved inverter, after three attempts |
 | SRAM read access at ss | 6.7 to 6.9 ns after the falling edge against 6.25 ns (estimate) | the macro's word line and sense timing; fix designed (3.5 ns high phase), not built |
 | Surviving mutants | 29 of 30 and 19 of 20 caught | the two survivors are equivalent at the ports |
 
+Closed since r08: hold in scan shift (-0.080 ns in r08, met in r09), the
+approved-cell audit (49 `clkinv_16` in r08, none in r09), and clock-tree
+slew at ss (15 pins in r08, none in r09).
+
 ## Targets
 
-The table gives each target against its figure in run r08, unless another
-run is named. Timing through a macro rests on the typical-only SRAM model,
-so those figures are estimates.
+The table gives each target against its figure in run r09, signed off
+without its ECO stage, unless another run is named. Timing through a
+macro rests on the typical-only SRAM model, so those figures are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, ss 100 C with OCV | 12.5 ns, setup slack >= 0 | +0.040 ns in `func` at ss, met at every corner in both modes | r08 sign-off |
-| Hold, both modes, every corner | slack >= 0 | met in `func` (+0.050 ns at ff); -0.080 ns in `shift` at ff on 13 APB-to-core endpoints, -0.047 ns at tt | r08 sign-off |
-| Slew, capacitance, fanout | Liberty and SDC (0.5 ns) | 100 pins over 0.5 ns at ss in `func` (worst 0.693 ns), 102 in `shift`; 2 SRAM `dout1` pins over their 27.56 fF | r08 sign-off |
-| Clock-pin slew at typical | 150 ps | 115.8 ps | r08 sign-off |
-| Port register skew | the sign-off limit (0.5 ns in `func`) | 0.415 ns at ss in `func` on 164 port registers (0.568 ns in r06) | r08 sign-off |
+| Core clock, ss 100 C with OCV | 12.5 ns, setup slack >= 0 | +0.022 ns in `func` at ss, met at every corner in both modes | r09 sign-off |
+| Hold, both modes, every corner | slack >= 0 | +0.011 ns at ff (both modes), +0.072 ns at tt | r09 sign-off |
+| Slew, capacitance, fanout | Liberty and SDC (0.5 ns) | 478 pins over 0.5 ns at ss (worst 2.874 ns), 92 at tt, 32 at ff; 3 pins over their capacitance; 100 slew misses in r08 after its ECO | r09 sign-off |
+| Clock-pin slew at typical | 150 ps | 128.6 ps | r09 sign-off |
+| Port register skew | the sign-off limit (0.5 ns in `func`) | 0.420 ns at ss in `func` | r09 sign-off |
 | Throughput at K = 16, solver idle | 76 cycles | 76 | bench `test=workload` |
 | Throughput at K = 16, solver busy | 101.34 cycles | 101.33 mean | bench `test=workload` |
-| Die area | at most 5.80 mm2 | 5.734 mm2 (2,834 x 2,024 um box), 4.199 mm2 of core in the L | r08 sign-off |
-| Cell count | about 35,000 (estimate); about 67,000 planned after correction (plan, section 11.3) | 67,131 cells after synthesis at two lanes | r08 |
-| Utilization over the L | 46% at the floorplan | 46.1% at the floorplan, 53.08% routed with taps | r08, `make audit` |
-| Static IR drop | 3% per rail | 0.05% (0.90 mV) with every met5 strap fed (estimate) | r08 sign-off |
-| Hold buffers | under 8% of cell area | 399 buffers, 0.236% | r08, `make audit` |
-| Approved cells only | every routed instance | 49 of 405,180 instances off the list (`clkinv_16` dummy loads) | r08, `make audit` |
-| Scan | eight chains within one | 8 chains of 1,258 and 1,259 flops, each delay equal to its flop count | r08, `make scan_shift` |
-| SRAM read capture hold | at least 0.15 ns | 0.566 ns worst margin at ss, 0.734 ns at tt, 0.810 ns at ff | r08, `make sram_capture_hold` |
-| Antenna, routing | clean | clean | r08 sign-off |
-| DRC, LVS | clean | DRC clean (density not checked, the macros are black boxes), LVS clean | r08 sign-off |
-| RTL against the layout | equivalent | equiv, rtl and gate simulation pass (one register listed as retimed by synthesis) | r08 sign-off |
-| Testbench | every run passes | 12 of 12, and all on the final netlist | r08 sign-off |
-| Coverage | 90% lines and branches | 98.3% lines, 97.5% branches | r08 sign-off |
-| Mutants | 85% and 70% | 96.7% (29 of 30), 95% (19 of 20) | r08 sign-off |
-| Power | reported | 131.0 mW (68.4 mW of it in the macros, estimate) | r08 sign-off |
+| Die area | at most 5.80 mm2 | 5.734 mm2 (2,834 x 2,024 um box), 4.199 mm2 of core in the L | r09 sign-off |
+| Cell count | about 35,000 (estimate); about 67,000 planned after correction (plan, section 11.3) | 67,455 cells after synthesis at two lanes | r09 |
+| Utilization over the L | 46% at the floorplan | 46.1% at the floorplan, 52.98% routed with taps | r09 audit |
+| Static IR drop | 3% per rail | 0.05% (0.90 mV) with every met5 strap fed (estimate) | r09 sign-off |
+| Hold buffers | under 8% of cell area | 204 buffers, 0.121% | r09 audit |
+| Approved cells only | every routed instance | 402,744 instances, none off the list | r09 audit |
+| Scan | eight chains within one | 8 chains of 1,258 and 1,259 flops, each delay equal to its flop count | r09 scan shift |
+| SRAM read capture hold | at least 0.15 ns | 0.593 ns worst margin at ss, 0.747 ns at tt, 0.827 ns at ff | r09 capture hold check |
+| Antenna, routing | clean | clean | r09 sign-off |
+| DRC, LVS | clean | DRC clean (density not checked, the macros are black boxes), LVS clean | r09 sign-off |
+| RTL against the layout | equivalent | equiv, rtl and gate simulation pass (one register listed as retimed by synthesis) | r09 sign-off |
+| Testbench | every run passes | 12 of 12, and all on the final netlist | r09 sign-off |
+| Coverage | 90% lines and branches | 98.3% lines, 97.5% branches | r09 sign-off |
+| Mutants | 85% and 70% | 96.7% (29 of 30), 95% (19 of 20) | r09 sign-off |
+| Power | reported | 131.1 mW (68.4 mW of it in the macros, estimate) | r09 sign-off |
+
+The own checks of r09 ran by hand with the flow's scripts on the
+database that was signed off, since their make targets read the flow's
+own folder (runs/r09_signoff.rst, section 5).
 
 ## Repository
 
@@ -140,4 +145,4 @@ script on its bad input, `make function` (bench, coverage and mutants)
 beside the flow through global placement and scan stitching with its
 constraint, macro, supply, floorplan and chain checks, and
 `signoff run --early` on the stitched database. CI places without the
-timing-driven mode, which its checks do not need. It took under 10 minutes (573 s) in a clean clone with an empty HOME on this machine at commit a9ab308, and 663 s at commit 9c9a9eb with other runs loading the machine.
+timing-driven mode, which its checks do not need. It took 538 s in a clean clone with an empty HOME on this machine at commit 4976601, with other runs loading the machine.
