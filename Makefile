@@ -135,9 +135,11 @@ ROUTE_THREADS          := 12
 export ANTENNA_ROUNDS  := 3
 
 # ECO on the routed database: extracted parasitics, slew and setup at ss,
-# hold at ff, rounds of repair and incremental routing
+# hold at ff, rounds of repair and incremental routing. No round runs until
+# the stage routes clean again, since in r09 its legalization put resized
+# cells over other cells' pin access and left 1,873 routing markers.
 export RCX_RULES        := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-export ECO_ROUNDS       := 2
+export ECO_ROUNDS       := 0
 export ECO_SLEW_MARGIN  := 10
 export ECO_CAP_MARGIN   := 10
 export ECO_SETUP_MARGIN := 0.05

@@ -471,9 +471,14 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 # Results
 # ----------------------------------------------------------------------------
 
-set channel [open $reports/5_3_eco_drc.rpt]
-set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
+# With no round the routed database passes through unchanged
+if {$::env(ECO_ROUNDS) > 0} {
+  set channel [open $reports/5_3_eco_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+} else {
+  set markers "no new"
+}
 set antennas [check_antennas -report_file $reports/5_3_eco_antenna.rpt]
 puts "eco: $markers routing violations, $antennas antenna violations"
 

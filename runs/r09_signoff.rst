@@ -193,4 +193,8 @@ The figures were recorded again on this database (``signoff run
 signoff/bmx.toml --record --only timing,layout,bench,size,design``), so
 that runs/signoff.csv holds r09's. The four-state check and the hand-off
 views were not run on r09, so the views of release 1.0 remain those of
-r08. The ECO stage has no working version in this run.
+r08. The ECO stage has no working version in this run. The Makefile now sets
+``ECO_ROUNDS`` to 0, with which the stage passes the routed database
+through (tried on r09's detailed-routing database), so that ``make
+signoff`` builds the layout signed off here. That was not run as one
+command.

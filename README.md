@@ -35,6 +35,12 @@ the wire length had moved by 9.9%, after which the figures were recorded
 again on r09. The layout audit, scan shift and SRAM capture hold pass on
 r09. The RTL is frozen at commit 784e27f (the plan, section 13).
 
+The flow now runs no ECO round (`ECO_ROUNDS` = 0 in the Makefile), so the
+stage passes the routed database through and `make signoff` builds the
+layout that r09 signed off. That setting was tried on r09's routed
+database as a stage of its own (0 antenna violations, no routing change),
+but `make signoff` has not been run as one command with it.
+
 The slew misses come from global routing. The placer packs lane 1's logic
 into the hub beside lane 0's, and leaves the band above lane 1's tiles
 almost empty (see the picture), so about 450 nets are detoured around the
