@@ -151,4 +151,4 @@ script on its bad input, `make function` (bench, coverage and mutants)
 beside the flow through global placement and scan stitching with its
 constraint, macro, supply, floorplan and chain checks, and
 `signoff run --early` on the stitched database. CI places without the
-timing-driven mode, which its checks do not need. It took 538 s in a clean clone with an empty HOME on this machine at commit 4976601, with other runs loading the machine.
+timing-driven mode, which its checks do not need. It took 600 s in a clean clone with an empty HOME on this machine at commit d735edb (538 s at 4976601), with other runs loading the machine.
