@@ -94,8 +94,11 @@ export SCAN_BAND_HEIGHT := 40
 export SCAN_LOCKUP_CELL   := sky130_fd_sc_hd__dlxtn_1
 export SCAN_OUT_GATE_CELL := sky130_fd_sc_hd__and2_2
 
-# Placement and repair
-export PLACE_DENSITY       := 0.60
+# Placement and repair. At a target density of 0.60 the placer packed lane
+# 1's logic into the hub and global routing detoured nets around the neck
+# between them (r09); 0.50 left a third of the overflow after five rip-up
+# iterations and placed with better slack (runs/r10_placement_density.rst).
+export PLACE_DENSITY       := 0.50
 export PLACE_TIMING_DRIVEN ?= 1
 export SLEW_MARGIN   := 10
 export CAP_MARGIN    := 10
@@ -135,18 +138,23 @@ ROUTE_THREADS          := 12
 export ANTENNA_ROUNDS  := 3
 
 # ECO on the routed database: extracted parasitics, slew and setup at ss,
-# hold at ff, rounds of repair and incremental routing. No round runs until
-# the stage routes clean again, since in r09 its legalization put resized
-# cells over other cells' pin access and left 1,873 routing markers.
+# hold at ff, then legalization and routing again. Rerouting only the
+# edited nets left 1,873 routing markers in r09 (wires of untouched nets
+# over resized cells), so each round routes the whole design again on the
+# global routes (ECO_FULL_ROUTE); a round that does not route clean is
+# dropped and the stage hands on the last clean database.
 export RCX_RULES        := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-export ECO_ROUNDS       := 0
+export ECO_ROUNDS       := 1
 export ECO_SLEW_MARGIN  := 10
 export ECO_CAP_MARGIN   := 10
 export ECO_SETUP_MARGIN := 0.05
 export ECO_PIN_BUFFER     := sky130_fd_sc_hd__buf_4
 export ECO_PIN_BUFFER_GAP := 3
 export ECO_CLEANUP_PASSES := 3
-export ECO_ACCESS_CLEARANCE := 5
+export ECO_ACCESS_CLEARANCE := 1
+export ECO_CELL_CLEARANCE   := 0.5
+export ECO_MARKER_CLEARANCE := 1
+export ECO_FULL_ROUTE       := 1
 
 # Fill
 export FILL_CELLS := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
@@ -309,7 +317,7 @@ $(eval $(call late_stage,4_1_cts,3_4_detail,flow/cts.tcl,CTS_ROOT_BUFFER=$(CTS_R
 $(eval $(call late_stage,4_2_cts_repair,4_1_cts,flow/cts_repair.tcl,$(ROUTE_REPAIR_SETTINGS) $(HOLD_SETTINGS),1,$(THREADS)))
 $(eval $(call late_stage,5_1_route_global,4_2_cts_repair,flow/route_global.tcl,$(ROUTE_REPAIR_SETTINGS) $(HOLD_SETTINGS) GRT_ADJUST_MET1=$(GRT_ADJUST_MET1) GRT_ADJUST_MET2=$(GRT_ADJUST_MET2) GRT_ADJUST_MET3=$(GRT_ADJUST_MET3) GRT_ADJUST_MET4=$(GRT_ADJUST_MET4),1,$(THREADS)))
 $(eval $(call late_stage,5_2_route_detail,5_1_route_global,flow/route_detail.tcl,ANTENNA_ROUNDS=$(ANTENNA_ROUNDS),1,$(ROUTE_THREADS)))
-$(eval $(call late_stage,5_3_eco,5_2_route_detail,flow/eco.tcl,ECO_ROUNDS=$(ECO_ROUNDS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_PIN_BUFFER=$(ECO_PIN_BUFFER) ECO_PIN_BUFFER_GAP=$(ECO_PIN_BUFFER_GAP) ECO_CLEANUP_PASSES=$(ECO_CLEANUP_PASSES) ECO_ACCESS_CLEARANCE=$(ECO_ACCESS_CLEARANCE) RCX_RULES=$(RCX_RULES) REPAIR_PASSES=$(REPAIR_PASSES) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) $(HOLD_SETTINGS),1,$(ROUTE_THREADS)))
+$(eval $(call late_stage,5_3_eco,5_2_route_detail,flow/eco.tcl,ECO_ROUNDS=$(ECO_ROUNDS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_PIN_BUFFER=$(ECO_PIN_BUFFER) ECO_PIN_BUFFER_GAP=$(ECO_PIN_BUFFER_GAP) ECO_CLEANUP_PASSES=$(ECO_CLEANUP_PASSES) ECO_ACCESS_CLEARANCE=$(ECO_ACCESS_CLEARANCE) ECO_CELL_CLEARANCE=$(ECO_CELL_CLEARANCE) ECO_MARKER_CLEARANCE=$(ECO_MARKER_CLEARANCE) ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) RCX_RULES=$(RCX_RULES) REPAIR_PASSES=$(REPAIR_PASSES) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) $(HOLD_SETTINGS),1,$(ROUTE_THREADS)))
 $(eval $(call late_stage,6_final,5_3_eco,flow/final.tcl,FILL_CELLS="$(FILL_CELLS)",1,$(THREADS)))
 
 # ----------------------------------------------------------------------------

@@ -122,57 +122,112 @@ proc buffer_macro_outputs {} {
   return $count
 }
 
-# Signal nets named in a violation report of the router
-proc violation_nets {file} {
+# Signal nets named in a violation report of the router, and the boxes of
+# its markers in database units
+proc violation_report {file} {
   set channel [open $file]
   set text [read $channel]
   close $channel
   set block [ord::get_db_block]
+  set unit  [$block getDbUnitsPerMicron]
   set names {}
   foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     dict set names $name 1
   }
-  return [dict keys $names]
+  set boxes {}
+  foreach {-> x0 y0 x1 y1} [regexp -all -inline \
+      {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend boxes [lmap v [list $x0 $y0 $x1 $y1] { expr {round($v * $unit)} }]
+  }
+  return [list [dict keys $names] $boxes]
 }
 
-# Wires of every signal net on the cells within a margin of one cell
-proc clear_around {inst margin} {
+# Signal nets with a wire or via shape that overlaps one of the boxes
+# (database units), each box grown by a margin in um. The router takes the
+# wires of nets that it is not asked to route as they are: in the first try
+# of r09 a resized xnor2_2's met1 obstruction lay under another net's wire
+# (a short that no iteration removed), and a reset pin that had not moved
+# lost every access point under other nets' wires (DRT-1231). Such nets
+# lose their wires and are routed again.
+proc nets_over {boxes margin} {
   set block [ord::get_db_block]
-  set reach [expr {round($margin * [$block getDbUnitsPerMicron])}]
-  set box   [$inst getBBox]
-  set x_min [expr {[$box xMin] - $reach}]
-  set x_max [expr {[$box xMax] + $reach}]
-  set y_min [expr {[$box yMin] - $reach}]
-  set y_max [expr {[$box yMax] + $reach}]
-  set nets {}
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < $x_min || [$other_box xMin] > $x_max
-        || [$other_box yMax] < $y_min || [$other_box yMin] > $y_max} continue
-    foreach term [$other getITerms] {
-      set net [$term getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-      dict set nets [$net getName] $net
+  set grow  [expr {round($margin * [$block getDbUnitsPerMicron])}]
+  set bin   20000
+  set grid  {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set grown [list [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
+    lassign $grown x0 y0 x1 y1
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        dict lappend grid $bx,$by $grown
+      }
     }
   }
-  set removed 0
-  dict for {name net} $nets {
+  set names {}
+  if {![dict size $grid]} { return $names }
+  set walker [odb::dbWirePathItr]
+  set path   [odb::dbWirePath]
+  set piece  [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set hit 0
+    $walker begin $wire
+    while {!$hit && [$walker getNextPath $path]} {
+      while {!$hit && [$walker getNextShape $piece]} {
+        set shape [$piece cget -shape]
+        set x0 [$shape xMin]
+        set y0 [$shape yMin]
+        set x1 [$shape xMax]
+        set y1 [$shape yMax]
+        for {set bx [expr {$x0 / $bin}]} {!$hit && $bx <= $x1 / $bin} {incr bx} {
+          for {set by [expr {$y0 / $bin}]} {!$hit && $by <= $y1 / $bin} {incr by} {
+            if {![dict exists $grid $bx,$by]} continue
+            foreach box [dict get $grid $bx,$by] {
+              lassign $box a0 b0 a1 b1
+              if {$x0 < $a1 && $x1 > $a0 && $y0 < $b1 && $y1 > $b0} {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$hit} { lappend names [$net getName] }
+  }
+  return $names
+}
+
+# Wires of the named nets removed inside an incremental global route, each
+# net reconnected so that the global router routes it again
+proc reroute_nets {names} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr removed
+    }
+    set pin [lindex [$net getITerms] 0]
+    if {$pin ne ""} {
+      $pin disconnect
+      $pin connect $net
     }
   }
-  return $removed
+  global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_3_eco_congestion.rpt
 }
 
 # One detailed route. The router can stop on a pin without access point
 # (DRT-1231), also on a net that repair never touched: in the first try of
-# r09 a reset pin whose cell and neighbours had not changed, once its
-# net's wires had been removed. Removing that net's wires again did not
-# help, so the wires of every net on the cells around the pin are removed
-# and the route runs again.
+# r09 a reset pin whose cell and neighbours had not moved. The nets whose
+# wires cross that cell, grown by a margin, are routed again, and the route
+# runs again.
 proc route_once {label} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
@@ -183,46 +238,43 @@ proc route_once {label} {
     if {$message ne "DRT-1231" || $attempt > 3} {
       error $message
     }
+    set boxes {}
     foreach {-> name} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
       set pin [$block findITerm $name]
       if {$pin eq "NULL"} {
         error "eco: $label, DRT-1231 on $name, which the database does not hold"
       }
-      set removed [clear_around [$pin getInst] [expr {$attempt * $::env(ECO_ACCESS_CLEARANCE)}]]
-      puts "eco: $label, DRT-1231 on $name, wires of $removed nets around its cell removed"
+      set box [[$pin getInst] getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
+    set names [nets_over $boxes [expr {$attempt * $::env(ECO_ACCESS_CLEARANCE)}]]
+    puts "eco: $label, DRT-1231 on [llength $boxes] pins, [llength $names] nets over their cells routed again"
+    reroute_nets $names
   }
 }
 
-# Detailed routing until the router's report is clean. The router leaves
-# alone the wires of nets that it was not asked to route, so a resized or
-# new cell that legalization put under a passing wire leaves a short that
-# no iteration removes (1,873 markers in the first try of r09). The nets
-# named in the report lose their wires and are routed again.
+# Detailed routing until the router's report is clean: the nets named in
+# its markers and the nets with wires over them are routed again
 proc route_clean {label} {
-  set block   [ord::get_db_block]
   set reports $::env(REPORTS)
   route_once $label
   for {set pass 1} {$pass <= $::env(ECO_CLEANUP_PASSES)} {incr pass} {
-    set names [violation_nets $reports/5_3_eco_drc.rpt]
-    if {![llength $names]} break
-    puts "eco: $label, clean-up pass $pass, [llength $names] nets in routing violations routed again"
-    global_route -start_incremental
-    foreach name $names {
-      set net [$block findNet $name]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      set pin [lindex [$net getITerms] 0]
-      if {$pin ne ""} {
-        $pin disconnect
-        $pin connect $net
-      }
-    }
-    global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+    lassign [violation_report $reports/5_3_eco_drc.rpt] named boxes
+    if {![llength $boxes]} break
+    set names [lsort -unique [concat $named [nets_over $boxes $::env(ECO_MARKER_CLEARANCE)]]]
+    puts "eco: $label, clean-up pass $pass, [llength $boxes] markers, [llength $names] nets routed again"
+    reroute_nets $names
     route_once "$label, clean-up pass $pass"
     mark "$label clean-up pass $pass"
   }
+}
+
+# Markers in a violation report of the router
+proc marker_count {file} {
+  set channel [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
 }
 
 proc cell_state {} {
@@ -284,6 +336,8 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkd
 # Another round runs only where routing left misses that repair can reach
 # (setup, hold, or more slew misses than repair itself left), and only while
 # each round reduces them
+set kept    $::env(INPUT)
+set dropped 0
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set kept_cells [llength [get_cells {sram_pin_buffer_* sram_clock_buffer_* sram_clock_driver_*}]]
   set clock_nets {}
@@ -435,11 +489,52 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       incr destroyed
     }
   }
+
+  # Nets whose wires cross a new, resized or moved cell are routed again
+  # too, clock nets among them (their cells and pins stay as built)
+  set boxes {}
+  foreach name [dict keys $changed] {
+    set box [[$block findInst $name] getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set crossing 0
+  set crossing_clocks 0
+  set over [expr {$::env(ECO_FULL_ROUTE) ? {} : [nets_over $boxes $::env(ECO_CELL_CLEARANCE)]}]
+  foreach name $over {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    set pin [lindex [$net getITerms] 0]
+    if {$pin ne ""} {
+      $pin disconnect
+      $pin connect $net
+    }
+    incr crossing
+    if {[dict exists $clock_nets $name]} { incr crossing_clocks }
+  }
   puts "eco: round $round, $edits(added) cells added, $edits(resized) resized, $edits(moved) moved,\
-    $edits(removed) removed, [llength $dirty] nets to route, $destroyed wires removed"
+    $edits(removed) removed, [llength $dirty] nets to route, $destroyed wires removed,\
+    $crossing nets over changed cells routed again ($crossing_clocks of them clock nets)"
 
   global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
   mark "round $round global_route"
+
+  # With ECO_FULL_ROUTE every signal wire goes, and the router routes the
+  # whole design again on the global routes, as in the detailed routing
+  # stage. Rerouting only the edited nets and those over edited cells
+  # (ECO_FULL_ROUTE = 0) left 45,118 violations after the router's first
+  # iteration on r09's database, against 4,709 without the nets over cells.
+  if {$::env(ECO_FULL_ROUTE)} {
+    set removed 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+      }
+    }
+    puts "eco: round $round, all $removed signal wires removed for a full detailed route"
+  }
 
   route_clean "round $round"
   mark "round $round detailed_route"
@@ -453,8 +548,20 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   global_connect
 
+  # A round that does not route clean is dropped: the stage then hands on
+  # the last clean database, the routed input or an earlier round
+  set markers  [marker_count $reports/5_3_eco_drc.rpt]
+  set antennas [check_antennas]
+  if {$markers > 0 || $antennas > 0} {
+    puts "eco: round $round ends with $markers routing violations and $antennas antenna\
+      violations, so its edits are dropped"
+    set dropped $round
+    break
+  }
+
   # Timing as rerouted
   write_db $::env(OUTPUT)
+  set kept $::env(OUTPUT)
   extract_corners $::env(OUTPUT)
   mark "round $round extraction"
   set previous $figures
@@ -471,11 +578,18 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 # Results
 # ----------------------------------------------------------------------------
 
+if {$dropped} {
+  if {$kept eq $::env(INPUT)} {
+    file copy -force $::env(INPUT) $::env(OUTPUT)
+  }
+  puts "eco: round $dropped dropped, [file tail $kept] handed on"
+  mark done
+  exit
+}
+
 # With no round the routed database passes through unchanged
 if {$::env(ECO_ROUNDS) > 0} {
-  set channel [open $reports/5_3_eco_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
+  set markers [marker_count $reports/5_3_eco_drc.rpt]
 } else {
   set markers "no new"
 }
