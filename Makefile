@@ -147,7 +147,10 @@ export RCX_RULES        := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.
 export ECO_ROUNDS       := 1
 export ECO_SLEW_MARGIN  := 10
 export ECO_CAP_MARGIN   := 10
-export ECO_SETUP_MARGIN := 0.05
+# Repair's estimate of the enable path of the front clock gate was 0.22 ns
+# better than the same path routed again (r09's database), so setup is
+# repaired to 0.25 ns
+export ECO_SETUP_MARGIN := 0.25
 export ECO_PIN_BUFFER     := sky130_fd_sc_hd__buf_4
 export ECO_PIN_BUFFER_GAP := 3
 export ECO_CLEANUP_PASSES := 3

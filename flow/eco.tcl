@@ -306,6 +306,7 @@ estimate_parasitics -placement
 extract_corners $::env(INPUT)
 mark extraction
 set figures [report_figures before]
+set initial $figures
 
 # ----------------------------------------------------------------------------
 # Global routing settings
@@ -559,14 +560,26 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     break
   }
 
-  # Timing as rerouted
-  write_db $::env(OUTPUT)
-  set kept $::env(OUTPUT)
-  extract_corners $::env(OUTPUT)
+  # Timing as rerouted. A round that leaves a setup or hold miss where the
+  # routed input met it is dropped as well: on r09's database one round
+  # took the slew misses at ss from 473 to 167 data pins, but the clock
+  # gate enable of the front end went from +0.055 to -0.144 ns of setup,
+  # 0.22 ns below repair's estimate after the new routes.
+  set round_db [file rootname $::env(OUTPUT)]_round_$round.odb
+  write_db $round_db
+  extract_corners $round_db
   mark "round $round extraction"
   set previous $figures
   set figures [report_figures round_$round]
   lassign $figures setup hold slews
+  lassign $initial setup_in hold_in
+  if {($setup < 0 && $setup_in >= 0) || ($hold < 0 && $hold_in >= 0)} {
+    puts "eco: round $round leaves setup at [format %.3f $setup] ns and hold at\
+      [format %.3f $hold] ns where the routed input met them, so its edits are dropped"
+    set dropped $round
+    break
+  }
+  set kept $round_db
   if {$setup >= 0 && $hold >= 0 && $slews <= $repair_left} break
   if {$slews >= [lindex $previous 2] && $setup <= [lindex $previous 0]} {
     puts "eco: round $round reduced no miss, so no further round runs"
@@ -579,9 +592,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 # ----------------------------------------------------------------------------
 
 if {$dropped} {
-  if {$kept eq $::env(INPUT)} {
-    file copy -force $::env(INPUT) $::env(OUTPUT)
-  }
+  file copy -force $kept $::env(OUTPUT)
   puts "eco: round $dropped dropped, [file tail $kept] handed on"
   mark done
   exit
