@@ -40,6 +40,9 @@ r08    clean clone of 49a0bb9     GDS and      +0.040    0          -0.080      
 r09    clean clone of b8ae6ec,    GDS and      +0.022    0          +0.011      0         0        67,455 synthesized
        ``make signoff``; ECO      sign-off                                                         cells, 52.98% of
        left out (07f8e5b)         without ECO                                                      the L with taps
+r10    clean clone of ed5c687     GDS and      +0.156    0          +0.017      0         0        67,455 synthesized
+       (ECO stage on 4d0834d),    sign-off                                                         cells, 53.15% of
+       ``make signoff``                                                                            the L with taps
 =====  =========================  ===========  ========  =========  ==========  ========  =======  ===================
 
 Run r07 tried the fixes of each failing sign-off class on the r06 databases and on a
@@ -53,6 +56,9 @@ audit. Run r09 built the flow with the fixes of r08's misses from a clean clone,
 and its ECO stage did not route clean, so its detailed-routing database
 was filled, streamed and signed off by hand (r09_signoff.rst). Its class
 records are r09_slew.rst, r09_shift_hold.rst and r09_read_data_load.rst.
+Run r10 placed at a lower density (r10_placement_density.rst) and ran the
+ECO stage, which now routes the whole design again, as part of ``make
+signoff`` (r10_signoff.rst).
 
 The file signoff.csv is written by ``signoff run signoff/bmx.toml --record
 --only timing,layout`` and holds the main figures that the sign-off

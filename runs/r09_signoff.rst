@@ -42,7 +42,10 @@ first one checked is a resized cell (``_077730_``, now ``xnor2_2``) that
 legalization put where another cell's pin access had been, so the cause
 lies in how the stage legalizes resized and new cells, not in routing.
 The run was stopped in the second clean-up pass. Neither ECO change is in
-the layout that was signed off.
+the layout that was signed off. Run r10 found the fixed geometry to be
+the resized cells' own metal under wires of untouched nets, and a pin
+that lost its access points under other nets' wires (r10_signoff.rst,
+section 3).
 
 The routed database of detailed routing (0 markers, 0 antenna
 violations) was therefore filled and streamed by hand with the flow's own

@@ -10,42 +10,39 @@ statistics in 64 bins. Software reaches it over APB. It is built for
 sky130hd with the fab's approved cell list, at 80 MHz, with two lanes and
 seven `sky130_sram_1kbyte_1rw1r_32x256_8` macros.
 
-![Routed layout, run r09 (cells without taps and fill, macro outlines)](runs/layout.png)
+![Routed layout, run r10 (cells without taps and fill, macro outlines)](runs/layout.png)
 
 ## Status
 
 The design is **not signed off**. Release 1.0 stands on run r08
 (runs/r08_signoff.rst), whose layout and views are the released ones.
 
-The latest run is r09 (runs/r09_signoff.rst): `make signoff` in a clean
-clone of commit b8ae6ec built every stage up to detailed routing, with
-hold repair between the two clocks as scan shift times them, synthesis
-without `a222oi_1`, own drivers for far macro clock pins and the tester's
-load on `s_axis_tready`. Its ECO stage ended every route with 1,873
-routing markers, also with the clean-up of commits 31851c9 and 07f8e5b,
-because resized cells were legalized over other cells' pin access. The
-detailed-routing database was therefore filled, streamed and signed off by
-hand without the ECO stage. That sign-off gave SIGNOFF FAIL with 28 checks
-passed. Setup and hold are met in both modes at every corner (+0.022 ns
-setup at ss, +0.011 ns hold at ff), and DRC, LVS, routing, antenna,
-crossings, equivalence, the rtl check, gate simulation, clocks, IR, power
-and the goals pass. Electrical is open under signoff/pending (478 slew
-misses at ss and 3 capacitance misses), and the record check failed since
-the wire length had moved by 9.9%, after which the figures were recorded
-again on r09. The layout audit, scan shift and SRAM capture hold pass on
-r09. The RTL is frozen at commit 784e27f (the plan, section 13).
+The latest run is r10 (runs/r10_signoff.rst): `make signoff` in a clean
+clone of commit ed5c687, whose ECO stage and later stages ran on commit
+4d0834d (the run record says how). It places at a target density of 0.50
+(runs/r10_placement_density.rst) and its ECO stage routes the whole
+design again after repair on the extracted parasitics. The sign-off gave
+SIGNOFF FAIL with 29 checks passed and electrical the only one failed.
+Setup and hold are met in both modes at every corner (+0.156 ns setup,
++0.017 ns hold), no pin is over its capacitance limit, and DRC, LVS,
+routing, antenna, crossings, equivalence, the rtl check, gate simulation,
+clocks, IR, power, the goals and the record pass. Electrical failed on
+74 slew misses at ss (none at tt or ff), which the pending list holds
+open, and on a pending capacitance row of r09 under which nothing failed
+any more; that row is now removed, so the same layout would give
+electrical OPEN (not run again). The RTL is frozen at commit 784e27f
+(the plan, section 13).
 
-The flow now runs no ECO round (`ECO_ROUNDS` = 0 in the Makefile), so the
-stage passes the routed database through and `make signoff` builds the
-layout that r09 signed off. That setting was tried on r09's routed
-database as a stage of its own (0 antenna violations, no routing change),
-but `make signoff` has not been run as one command with it.
-
-The slew misses come from global routing. The placer packs lane 1's logic
-into the hub beside lane 0's, and leaves the band above lane 1's tiles
-almost empty (see the picture), so about 450 nets are detoured around the
-neck between the hub and lane 1, by up to 5 mm. The fix belongs to
-placement and has not been built.
+From r09 to r10 the slew misses at ss fell from 478 to 74 (worst 2.874
+to 0.812 ns), and those at tt and ff from 92 and 32 to none. The lower
+placement density let the placer use the band above lane 1's tiles, so
+global routing needed 17 extra rip-up iterations instead of 33 and
+detoured 300 nets by up to 2.2 mm instead of 459 by up to 5.0 mm; 130
+misses were left before the ECO. The ECO stage then works for the first
+time since r08: rerouting only the edited nets had left 1,873 markers in
+r09, from wires of untouched nets over resized cells, and routing the
+whole design again on the global routes ends clean (0 markers, 0 antenna
+violations).
 
 ## Open rows
 
@@ -54,51 +51,48 @@ each stands in signoff/pending.
 
 | Row | Best figure | Cause |
 |---|---|---|
-| Slew at ss | 100 pins over 0.5 ns in r08 after its ECO; 478 in r09 without ECO, worst 2.874 ns | global routing detours nets around the crowded neck between the hub and lane 1; the r09 ECO stage did not route clean |
-| Capacitance | 2 SRAM read data pins in r08; 3 pins in r09 (two on detoured nets, one read data pin at 35.96 fF against 27.56) | the ECO stage's pin buffer, which cleared the r08 pins in a trial, is not in r09's layout |
+| Slew at ss | 74 pins over 0.5 ns in r10, worst 0.812 ns; none at tt or ff | long nets that repair buffers on its own estimate of the wire; one ECO round ran, a second (`ECO_ROUNDS` = 2, about 50 minutes) was not run |
 | SRAM address pin slew (kit limit 40 ps) | 44.7 ps at ss in r08, 46.2 ps in r09, under 30 ps at tt and ff | the macro's pin load against the fastest approved inverter, after three attempts |
 | SRAM read access at ss | 6.7 to 6.9 ns after the falling edge against 6.25 ns (estimate) | the macro's word line and sense timing; fix designed (3.5 ns high phase), not built |
 | Surviving mutants | 29 of 30 and 19 of 20 caught | the two survivors are equivalent at the ports |
 
-Closed since r08: hold in scan shift (-0.080 ns in r08, met in r09), the
-approved-cell audit (49 `clkinv_16` in r08, none in r09), and clock-tree
-slew at ss (15 pins in r08, none in r09).
+Closed since r09: capacitance (3 pins in r09, none in r10). Closed
+since r08: hold in scan shift, the approved-cell audit and clock-tree
+slew at ss.
 
 ## Targets
 
-The table gives each target against its figure in run r09, signed off
-without its ECO stage, unless another run is named. Timing through a
-macro rests on the typical-only SRAM model, so those figures are
-estimates.
+The table gives each target against its figure in run r10, unless
+another run is named. Timing through a macro rests on the typical-only
+SRAM model, so those figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, ss 100 C with OCV | 12.5 ns, setup slack >= 0 | +0.022 ns in `func` at ss, met at every corner in both modes | r09 sign-off |
-| Hold, both modes, every corner | slack >= 0 | +0.011 ns at ff (both modes), +0.072 ns at tt | r09 sign-off |
-| Slew, capacitance, fanout | Liberty and SDC (0.5 ns) | 478 pins over 0.5 ns at ss (worst 2.874 ns), 92 at tt, 32 at ff; 3 pins over their capacitance; 100 slew misses in r08 after its ECO | r09 sign-off |
-| Clock-pin slew at typical | 150 ps | 128.6 ps | r09 sign-off |
-| Port register skew | the sign-off limit (0.5 ns in `func`) | 0.420 ns at ss in `func` | r09 sign-off |
+| Core clock, ss 100 C with OCV | 12.5 ns, setup slack >= 0 | +0.156 ns, met at every corner in both modes | r10 sign-off |
+| Hold, both modes, every corner | slack >= 0 | +0.017 ns at ff (both modes), +0.075 ns at tt | r10 sign-off |
+| Slew, capacitance, fanout | Liberty and SDC (0.5 ns) | 74 pins over 0.5 ns at ss (worst 0.812 ns), none at tt or ff; no pin over its capacitance | r10 sign-off |
+| Clock-pin slew at typical | 150 ps | 123.3 ps | r10 sign-off |
+| Port register skew | the sign-off limit (0.5 ns in `func`) | 0.240 ns at ss in `func` (0.360 ns in `shift` against 1.5) | r10 sign-off |
 | Throughput at K = 16, solver idle | 76 cycles | 76 | bench `test=workload` |
 | Throughput at K = 16, solver busy | 101.34 cycles | 101.33 mean | bench `test=workload` |
-| Die area | at most 5.80 mm2 | 5.734 mm2 (2,834 x 2,024 um box), 4.199 mm2 of core in the L | r09 sign-off |
-| Cell count | about 35,000 (estimate); about 67,000 planned after correction (plan, section 11.3) | 67,455 cells after synthesis at two lanes | r09 |
-| Utilization over the L | 46% at the floorplan | 46.1% at the floorplan, 52.98% routed with taps | r09 audit |
-| Static IR drop | 3% per rail | 0.05% (0.90 mV) with every met5 strap fed (estimate) | r09 sign-off |
-| Hold buffers | under 8% of cell area | 204 buffers, 0.121% | r09 audit |
-| Approved cells only | every routed instance | 402,744 instances, none off the list | r09 audit |
-| Scan | eight chains within one | 8 chains of 1,258 and 1,259 flops, each delay equal to its flop count | r09 scan shift |
-| SRAM read capture hold | at least 0.15 ns | 0.593 ns worst margin at ss, 0.747 ns at tt, 0.827 ns at ff | r09 capture hold check |
-| Antenna, routing | clean | clean | r09 sign-off |
-| DRC, LVS | clean | DRC clean (density not checked, the macros are black boxes), LVS clean | r09 sign-off |
-| RTL against the layout | equivalent | equiv, rtl and gate simulation pass (one register listed as retimed by synthesis) | r09 sign-off |
-| Testbench | every run passes | 12 of 12, and all on the final netlist | r09 sign-off |
-| Coverage | 90% lines and branches | 98.3% lines, 97.5% branches | r09 sign-off |
-| Mutants | 85% and 70% | 96.7% (29 of 30), 95% (19 of 20) | r09 sign-off |
-| Power | reported | 131.1 mW (68.4 mW of it in the macros, estimate) | r09 sign-off |
+| Die area | at most 5.80 mm2 | 5.734 mm2 (2,834 x 2,024 um box), 4.199 mm2 of core in the L | r10 sign-off |
+| Cell count | about 35,000 (estimate); about 67,000 planned after correction (plan, section 11.3) | 67,455 cells after synthesis at two lanes | r10 sign-off |
+| Utilization over the L | 46% at the floorplan | 46.1% at the floorplan, 53.15% routed with taps | r10 audit |
+| Static IR drop | 3% per rail | 0.05% (0.90 mV) with every met5 strap fed (estimate) | r10 sign-off |
+| Hold buffers | under 8% of cell area | 147 buffers, 0.087% | r10 audit |
+| Approved cells only | every routed instance | 406,350 instances, none off the list | r10 audit |
+| Scan | eight chains within one | 8 chains of 1,258 and 1,259 flops, each delay equal to its flop count | r10 scan shift |
+| SRAM read capture hold | at least 0.15 ns | CAPTURE_HOLD | r10 capture hold check |
+| Antenna, routing | clean | clean | r10 sign-off |
+| DRC, LVS | clean | DRC clean (density not checked, the macros are black boxes), LVS clean | r10 sign-off |
+| RTL against the layout | equivalent | equiv, rtl and gate simulation pass (one register listed as retimed by synthesis) | r10 sign-off |
+| Testbench | every run passes | 12 of 12, and all on the final netlist | r10 sign-off |
+| Coverage | 90% lines and branches | 98.3% lines, 97.5% branches | r10 sign-off |
+| Mutants | 85% and 70% | 96.7% (29 of 30), 95% (19 of 20) | r10 sign-off |
+| Power | reported | 132.7 mW at tt on the workload (estimate: the macros count only what their typical view states) | r10 sign-off |
 
-The own checks of r09 ran by hand with the flow's scripts on the
-database that was signed off, since their make targets read the flow's
-own folder (runs/r09_signoff.rst, section 5).
+The own checks of r10 ran as part of `make signoff` on the signed-off
+database (runs/r10_signoff.rst, section 5).
 
 ## Repository
 
@@ -151,4 +145,4 @@ script on its bad input, `make function` (bench, coverage and mutants)
 beside the flow through global placement and scan stitching with its
 constraint, macro, supply, floorplan and chain checks, and
 `signoff run --early` on the stitched database. CI places without the
-timing-driven mode, which its checks do not need. It took 600 s in a clean clone with an empty HOME on this machine at commit d735edb (538 s at 4976601), with other runs loading the machine.
+timing-driven mode, which its checks do not need. It took 1,216 s in a clean clone with an empty HOME on this machine at commit ed5c687, at a lowered priority while run r10 used twelve cores (600 s at d735edb and 538 s at 4976601, with lighter load).
