@@ -63,4 +63,4 @@ signoff`` (r10_signoff.rst).
 The file signoff.csv is written by ``signoff run signoff/bmx.toml --record
 --only timing,layout`` and holds the main figures that the sign-off
 command's record check compares later runs with. It was recorded again on
-the layout of run r09 (``--only timing,layout,bench,size,design``).
+the layout of run r10 (``--only timing,layout,bench,size,design``).

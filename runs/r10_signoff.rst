@@ -127,8 +127,8 @@ capacitance    bmx:electrical:capacitance/*: remove the row``
 
 Electrical failed because the capacitance row of r09 was still listed;
 no pin is over its capacitance limit in r10. The row is removed from
-signoff/pending, so the same layout would give electrical OPEN; that was
-not run again.
+signoff/pending; electrical alone then gives OPEN on the same layout
+(section 6).
 
 The main figures against r09 are given below.
 
@@ -155,3 +155,47 @@ and its antenna diode (0.81 ns) and the 0.6 to 0.7 ns group behind
 estimate of the wire, which does not show the routed length. A second
 ECO round (``ECO_ROUNDS`` = 2) would repair them again on the new
 extraction, at about 50 more minutes; it was not run.
+
+5. Own checks
+=============
+
+The own checks ran as part of ``make signoff`` on the signed-off
+database, and every one passed. The SRAM address pin figures come from
+``scripts/sram_pin_slew.tcl`` on the sign-off parasitics, run by hand
+after the run.
+
+====================  =========================================================
+Check                 Result
+====================  =========================================================
+layout audit          PASS: 406,350 instances, none off the approved list;
+                      hold buffers 147 (0.087% of the cell area); utilization
+                      53.15% over the L with taps
+scan shift            PASS: 7 chains of 1,259 flops and one of 1,258, each
+                      delay equal to its flop count, one lockup latch
+four-state            PASS: 2,144 output samples known after reset
+hand-off views        written at each corner in a session of its own; read
+                      back against the layout with 0 failures at ss, tt and ff
+                      (largest setup difference, model less layout, 0.437 ns
+                      on ``s_axis_tvalid`` at ss)
+SRAM capture hold     PASS at every corner: worst margin 0.627 ns at ss,
+                      0.761 ns at tt, 0.831 ns at ff, against 0.15 ns
+clock report          ``clk`` at ss arrives at 3.824 to 4.555 ns at the
+                      registers (mean 4.194, skew 0.731 ns) and at 4.054 to
+                      4.741 ns at the 14 macro clock pins; 2.118 to 2.534 ns
+                      at tt, 1.405 to 1.675 ns at ff; ``apb_pclk`` within
+                      0.028 ns
+SRAM address pins     46.4 ps worst at ss with 49 of 112 pins over the kit's
+                      40 ps, 28.9 ps at tt, 21.3 ps at ff
+====================  =========================================================
+
+6. Record and after the run
+===========================
+
+The record check passed against the figures of r09 (wire length 3,409
+mm against 3,357). The figures were then recorded on this layout with
+``signoff run signoff/bmx.toml --record --only
+timing,layout,bench,size,design``, so that runs/signoff.csv holds r10's.
+With the capacitance row removed from signoff/pending, electrical alone
+was run again on the same layout (``signoff run --only electrical``) and
+gave OPEN: the 74 slew pins at ss in both modes under the pending row, and
+no other electrical miss.

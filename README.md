@@ -29,8 +29,8 @@ routing, antenna, crossings, equivalence, the rtl check, gate simulation,
 clocks, IR, power, the goals and the record pass. Electrical failed on
 74 slew misses at ss (none at tt or ff), which the pending list holds
 open, and on a pending capacitance row of r09 under which nothing failed
-any more; that row is now removed, so the same layout would give
-electrical OPEN (not run again). The RTL is frozen at commit 784e27f
+any more. With that row removed, `signoff run --only electrical` on the
+same layout gives electrical OPEN (SIGNOFF PARTIAL for that class alone). The RTL is frozen at commit 784e27f
 (the plan, section 13).
 
 From r09 to r10 the slew misses at ss fell from 478 to 74 (worst 2.874
@@ -52,7 +52,7 @@ each stands in signoff/pending.
 | Row | Best figure | Cause |
 |---|---|---|
 | Slew at ss | 74 pins over 0.5 ns in r10, worst 0.812 ns; none at tt or ff | long nets that repair buffers on its own estimate of the wire; one ECO round ran, a second (`ECO_ROUNDS` = 2, about 50 minutes) was not run |
-| SRAM address pin slew (kit limit 40 ps) | 44.7 ps at ss in r08, 46.2 ps in r09, under 30 ps at tt and ff | the macro's pin load against the fastest approved inverter, after three attempts |
+| SRAM address pin slew (kit limit 40 ps) | 44.7 ps at ss in r08, 46.4 ps in r10 (49 of 112 pins over), under 30 ps at tt and ff | the macro's pin load against the fastest approved inverter, after three attempts |
 | SRAM read access at ss | 6.7 to 6.9 ns after the falling edge against 6.25 ns (estimate) | the macro's word line and sense timing; fix designed (3.5 ns high phase), not built |
 | Surviving mutants | 29 of 30 and 19 of 20 caught | the two survivors are equivalent at the ports |
 
@@ -82,7 +82,7 @@ SRAM model, so those figures are estimates.
 | Hold buffers | under 8% of cell area | 147 buffers, 0.087% | r10 audit |
 | Approved cells only | every routed instance | 406,350 instances, none off the list | r10 audit |
 | Scan | eight chains within one | 8 chains of 1,258 and 1,259 flops, each delay equal to its flop count | r10 scan shift |
-| SRAM read capture hold | at least 0.15 ns | CAPTURE_HOLD | r10 capture hold check |
+| SRAM read capture hold | at least 0.15 ns | 0.627 ns worst margin at ss, 0.761 ns at tt, 0.831 ns at ff | r10 capture hold check |
 | Antenna, routing | clean | clean | r10 sign-off |
 | DRC, LVS | clean | DRC clean (density not checked, the macros are black boxes), LVS clean | r10 sign-off |
 | RTL against the layout | equivalent | equiv, rtl and gate simulation pass (one register listed as retimed by synthesis) | r10 sign-off |
