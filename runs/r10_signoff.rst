@@ -151,10 +151,17 @@ DRC markers                       0                0
 
 The remaining slew misses lie on long nets, for example ``wire42679``
 and its antenna diode (0.81 ns) and the 0.6 to 0.7 ns group behind
-``place41027`` and ``place41001``. Repair buffers them on its own
-estimate of the wire, which does not show the routed length. A second
-ECO round (``ECO_ROUNDS`` = 2) would repair them again on the new
-extraction, at about 50 more minutes; it was not run.
+``place41027`` and ``place41001``. A second round of the stage was tried
+on r10's ECO database after the run (nine threads, outside make). Its
+``repair_design`` found 36 slew violations on its own estimate, resized
+6 cells, added one buffer and reported none left, yet timing after that
+repair (extracted parasitics on the nets it left, its estimate on the 32
+it changed) still showed 74 pins over at ss; the trial was
+stopped before its route, since another round would not remove them.
+Repair judges these nets on its own estimate of the wire, not on the
+routed one. The next fix is to buffer each such net on its extracted
+wire, as the stage already does for macro outputs over their
+capacitance limit; it is not built.
 
 5. Own checks
 =============

@@ -51,7 +51,7 @@ each stands in signoff/pending.
 
 | Row | Best figure | Cause |
 |---|---|---|
-| Slew at ss | 74 pins over 0.5 ns in r10, worst 0.812 ns; none at tt or ff | long nets that repair buffers on its own estimate of the wire; one ECO round ran, a second (`ECO_ROUNDS` = 2, about 50 minutes) was not run |
+| Slew at ss | 74 pins over 0.5 ns in r10, worst 0.812 ns; none at tt or ff | long nets that repair judges on its own estimate of the wire: a second ECO round tried on r10's ECO database left the same 74 pins while its repair reported none left; buffering on the extracted wire is not built |
 | SRAM address pin slew (kit limit 40 ps) | 44.7 ps at ss in r08, 46.4 ps in r10 (49 of 112 pins over), under 30 ps at tt and ff | the macro's pin load against the fastest approved inverter, after three attempts |
 | SRAM read access at ss | 6.7 to 6.9 ns after the falling edge against 6.25 ns (estimate) | the macro's word line and sense timing; fix designed (3.5 ns high phase), not built |
 | Surviving mutants | 29 of 30 and 19 of 20 caught | the two survivors are equivalent at the ports |
