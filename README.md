@@ -145,4 +145,4 @@ script on its bad input, `make function` (bench, coverage and mutants)
 beside the flow through global placement and scan stitching with its
 constraint, macro, supply, floorplan and chain checks, and
 `signoff run --early` on the stitched database. CI places without the
-timing-driven mode, which its checks do not need. It took 1,216 s in a clean clone with an empty HOME on this machine at commit ed5c687, at a lowered priority while run r10 used twelve cores (600 s at d735edb and 538 s at 4976601, with lighter load).
+timing-driven mode, which its checks do not need. It took 567 s in a clean clone with an empty HOME on this machine at commit cf243e9 (1,216 s at ed5c687 at a lowered priority while run r10 used twelve cores; later commits change only documents and the pending list).
