@@ -158,6 +158,15 @@ export ECO_ACCESS_CLEARANCE := 1
 export ECO_CELL_CLEARANCE   := 0.5
 export ECO_MARKER_CLEARANCE := 1
 export ECO_FULL_ROUTE       := 1
+# Nets that the router detours: those whose extracted slew at ss comes
+# within ECO_ROUTE_SLEW_MARGIN percent of the limit are buffered on their
+# Steiner trees with a wire length limit. In r10 the 17 nets still over the
+# limit after the round ran 2.2 to 3.4 times their pin span as routed, a
+# buf_8 at their head; 200 um stays under the limit at three times as long.
+# The margin is wider than repair's, since the round routes every net again
+# (6 of r10's 74 pins over the limit after its round were not over before).
+export ECO_ROUTE_SLEW_MARGIN := 20
+export ECO_ROUTE_WIRE_LENGTH := 200
 
 # Fill
 export FILL_CELLS := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
@@ -320,7 +329,7 @@ $(eval $(call late_stage,4_1_cts,3_4_detail,flow/cts.tcl,CTS_ROOT_BUFFER=$(CTS_R
 $(eval $(call late_stage,4_2_cts_repair,4_1_cts,flow/cts_repair.tcl,$(ROUTE_REPAIR_SETTINGS) $(HOLD_SETTINGS),1,$(THREADS)))
 $(eval $(call late_stage,5_1_route_global,4_2_cts_repair,flow/route_global.tcl,$(ROUTE_REPAIR_SETTINGS) $(HOLD_SETTINGS) GRT_ADJUST_MET1=$(GRT_ADJUST_MET1) GRT_ADJUST_MET2=$(GRT_ADJUST_MET2) GRT_ADJUST_MET3=$(GRT_ADJUST_MET3) GRT_ADJUST_MET4=$(GRT_ADJUST_MET4),1,$(THREADS)))
 $(eval $(call late_stage,5_2_route_detail,5_1_route_global,flow/route_detail.tcl,ANTENNA_ROUNDS=$(ANTENNA_ROUNDS),1,$(ROUTE_THREADS)))
-$(eval $(call late_stage,5_3_eco,5_2_route_detail,flow/eco.tcl,ECO_ROUNDS=$(ECO_ROUNDS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_PIN_BUFFER=$(ECO_PIN_BUFFER) ECO_PIN_BUFFER_GAP=$(ECO_PIN_BUFFER_GAP) ECO_CLEANUP_PASSES=$(ECO_CLEANUP_PASSES) ECO_ACCESS_CLEARANCE=$(ECO_ACCESS_CLEARANCE) ECO_CELL_CLEARANCE=$(ECO_CELL_CLEARANCE) ECO_MARKER_CLEARANCE=$(ECO_MARKER_CLEARANCE) ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) RCX_RULES=$(RCX_RULES) REPAIR_PASSES=$(REPAIR_PASSES) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) $(HOLD_SETTINGS),1,$(ROUTE_THREADS)))
+$(eval $(call late_stage,5_3_eco,5_2_route_detail,flow/eco.tcl,ECO_ROUNDS=$(ECO_ROUNDS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_PIN_BUFFER=$(ECO_PIN_BUFFER) ECO_PIN_BUFFER_GAP=$(ECO_PIN_BUFFER_GAP) ECO_CLEANUP_PASSES=$(ECO_CLEANUP_PASSES) ECO_ACCESS_CLEARANCE=$(ECO_ACCESS_CLEARANCE) ECO_CELL_CLEARANCE=$(ECO_CELL_CLEARANCE) ECO_MARKER_CLEARANCE=$(ECO_MARKER_CLEARANCE) ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) ECO_ROUTE_SLEW_MARGIN=$(ECO_ROUTE_SLEW_MARGIN) ECO_ROUTE_WIRE_LENGTH=$(ECO_ROUTE_WIRE_LENGTH) RCX_RULES=$(RCX_RULES) REPAIR_PASSES=$(REPAIR_PASSES) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) $(HOLD_SETTINGS),1,$(ROUTE_THREADS)))
 $(eval $(call late_stage,6_final,5_3_eco,flow/final.tcl,FILL_CELLS="$(FILL_CELLS)",1,$(THREADS)))
 
 # ----------------------------------------------------------------------------

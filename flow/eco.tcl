@@ -122,6 +122,62 @@ proc buffer_macro_outputs {} {
   return $count
 }
 
+# Data nets whose extracted slew at ss comes within the slew margin of the
+# limit, from the pins that report_check_types lists in order of slack
+proc slew_margin_nets {scene margin} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -scenes $scene -max_count 20000 -no_line_splits
+  set text [sta::redirect_string_end]
+  set nets  {}
+  set count 0
+  set last  1
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+\S+\s+\((?:VIOLATED|MET)\)} $line -> name limit slew]} continue
+    incr count
+    set last [expr {$slew > $limit * (1 - $margin / 100.0)}]
+    if {!$last} break
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [sta::is_clock $pin] || [$pin net] eq "NULL"} continue
+    dict set nets [get_full_name [$pin net]] 1
+  }
+  if {!$count} {
+    error "eco: the slew report at $scene lists no pin"
+  }
+  if {$last} {
+    error "eco: all $count pins of the slew report at $scene lie within the margin"
+  }
+  return [dict keys $nets]
+}
+
+# Long routes. The router detours nets through the band above lane 1's
+# tiles: in r10 each of the 17 nets still over the limit after the ECO ran
+# 400 to 530 um between its pins and 1.0 to 1.6 mm as routed, a buf_8 at
+# its head. repair_design judges a net on its Steiner estimate, which shows
+# no miss on such a net, so it leaves it as routed. Each net whose
+# extracted slew comes within ECO_ROUTE_SLEW_MARGIN of the limit is
+# buffered on its Steiner tree with a wire length limit, short enough that
+# a route three times as long stays under the limit.
+proc buffer_long_routes {nets} {
+  set before [llength [get_cells *]]
+  set count 0
+  set gone  0
+  foreach name $nets {
+    # A net of a repeater that the round removed is gone
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
+      incr gone
+      continue
+    }
+    rsz::repair_net_cmd $net [sta::distance_ui_sta $::env(ECO_ROUTE_WIRE_LENGTH)] \
+      $::env(ECO_SLEW_MARGIN) $::env(ECO_CAP_MARGIN)
+    incr count
+  }
+  set added [expr {[llength [get_cells *]] - $before}]
+  puts "eco: $count nets within the slew margin as routed ($gone others removed with\
+    repeaters), $added buffers added on their Steiner trees at $::env(ECO_ROUTE_WIRE_LENGTH) um"
+  return $added
+}
+
 # Signal nets named in a violation report of the router, and the boxes of
 # its markers in database units
 proc violation_report {file} {
@@ -347,6 +403,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   set cells_before [cell_state]
   set pins_before  [net_pins]
+  set long_routes [slew_margin_nets ss_100C_1v60 $::env(ECO_ROUTE_SLEW_MARGIN)]
 
   # Clock buffers and buf_1 wire repeaters that earlier repair left on
   # failing data paths are removed, so that repair_design buffers those
@@ -391,6 +448,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
   # Electrical, setup at ss, hold at ff
   buffer_macro_outputs
+  buffer_long_routes $long_routes
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   mark "round $round repair_design"
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
