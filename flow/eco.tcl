@@ -123,8 +123,12 @@ proc buffer_macro_outputs {} {
 }
 
 # Data nets whose extracted slew at ss comes within the slew margin of the
-# limit, from the pins that report_check_types lists in order of slack
-proc slew_margin_nets {scene margin} {
+# limit, from the pins that report_check_types lists in order of slack. A
+# net that is not over the limit is taken only where its driver has more
+# setup slack than min_slack: in the first trial of this step on r10's
+# routed database two buf_8 on the 495 um enable net of the front clock
+# gate left that path at -0.642 ns, where the input's worst was -0.048 ns.
+proc slew_margin_nets {scene margin min_slack} {
   sta::redirect_string_begin
   report_check_types -max_slew -scenes $scene -max_count 20000 -no_line_splits
   set text [sta::redirect_string_end]
@@ -138,6 +142,17 @@ proc slew_margin_nets {scene margin} {
     if {!$last} break
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || [sta::is_clock $pin] || [$pin net] eq "NULL"} continue
+    if {$slew <= $limit} {
+      set head   $pin
+      set driver [[sta::sta_to_db_net [$pin net]] getFirstOutput]
+      if {$driver ne "NULL"} {
+        set head [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+      }
+      if {$head eq "NULL"} {
+        error "eco: no timing pin for the driver of [get_full_name [$pin net]]"
+      }
+      if {[get_property $head slack_max] < $min_slack} continue
+    }
     dict set nets [get_full_name [$pin net]] 1
   }
   if {!$count} {
@@ -403,7 +418,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   set cells_before [cell_state]
   set pins_before  [net_pins]
-  set long_routes [slew_margin_nets ss_100C_1v60 $::env(ECO_ROUTE_SLEW_MARGIN)]
+  set long_routes [slew_margin_nets ss_100C_1v60 $::env(ECO_ROUTE_SLEW_MARGIN) $::env(ECO_ROUTE_SLACK)]
 
   # Clock buffers and buf_1 wire repeaters that earlier repair left on
   # failing data paths are removed, so that repair_design buffers those
@@ -618,8 +633,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     break
   }
 
-  # Timing as rerouted. A round that leaves a setup or hold miss where the
-  # routed input met it is dropped as well: on r09's database one round
+  # Timing as rerouted. A round that leaves a setup or hold miss worse than
+  # the routed input's is dropped as well: on r09's database one round
   # took the slew misses at ss from 473 to 167 data pins, but the clock
   # gate enable of the front end went from +0.055 to -0.144 ns of setup,
   # 0.22 ns below repair's estimate after the new routes.
@@ -631,9 +646,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set figures [report_figures round_$round]
   lassign $figures setup hold slews
   lassign $initial setup_in hold_in
-  if {($setup < 0 && $setup_in >= 0) || ($hold < 0 && $hold_in >= 0)} {
+  if {($setup < 0 && $setup < $setup_in) || ($hold < 0 && $hold < $hold_in)} {
     puts "eco: round $round leaves setup at [format %.3f $setup] ns and hold at\
-      [format %.3f $hold] ns where the routed input met them, so its edits are dropped"
+      [format %.3f $hold] ns against [format %.3f $setup_in] and [format %.3f $hold_in] ns\
+      routed, so its edits are dropped"
     set dropped $round
     break
   }
