@@ -170,6 +170,10 @@ export ECO_ROUTE_WIRE_LENGTH := 200
 # A net within the margin but not over the limit is buffered only with more
 # setup slack than two buffers cost (about 0.27 ns each at ss)
 export ECO_ROUTE_SLACK       := 1.0
+# A net over the limit whose route leaves its pins' box by this much (um)
+# is buffered at the route's far point instead (flow/eco.tcl, detours)
+export ECO_DETOUR_REACH      := 50
+export ECO_DETOUR_BUFFER     := sky130_fd_sc_hd__buf_8
 
 # Fill
 export FILL_CELLS := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
@@ -332,7 +336,7 @@ $(eval $(call late_stage,4_1_cts,3_4_detail,flow/cts.tcl,CTS_ROOT_BUFFER=$(CTS_R
 $(eval $(call late_stage,4_2_cts_repair,4_1_cts,flow/cts_repair.tcl,$(ROUTE_REPAIR_SETTINGS) $(HOLD_SETTINGS),1,$(THREADS)))
 $(eval $(call late_stage,5_1_route_global,4_2_cts_repair,flow/route_global.tcl,$(ROUTE_REPAIR_SETTINGS) $(HOLD_SETTINGS) GRT_ADJUST_MET1=$(GRT_ADJUST_MET1) GRT_ADJUST_MET2=$(GRT_ADJUST_MET2) GRT_ADJUST_MET3=$(GRT_ADJUST_MET3) GRT_ADJUST_MET4=$(GRT_ADJUST_MET4),1,$(THREADS)))
 $(eval $(call late_stage,5_2_route_detail,5_1_route_global,flow/route_detail.tcl,ANTENNA_ROUNDS=$(ANTENNA_ROUNDS),1,$(ROUTE_THREADS)))
-$(eval $(call late_stage,5_3_eco,5_2_route_detail,flow/eco.tcl,ECO_ROUNDS=$(ECO_ROUNDS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_PIN_BUFFER=$(ECO_PIN_BUFFER) ECO_PIN_BUFFER_GAP=$(ECO_PIN_BUFFER_GAP) ECO_CLEANUP_PASSES=$(ECO_CLEANUP_PASSES) ECO_ACCESS_CLEARANCE=$(ECO_ACCESS_CLEARANCE) ECO_CELL_CLEARANCE=$(ECO_CELL_CLEARANCE) ECO_MARKER_CLEARANCE=$(ECO_MARKER_CLEARANCE) ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) ECO_ROUTE_SLEW_MARGIN=$(ECO_ROUTE_SLEW_MARGIN) ECO_ROUTE_WIRE_LENGTH=$(ECO_ROUTE_WIRE_LENGTH) ECO_ROUTE_SLACK=$(ECO_ROUTE_SLACK) RCX_RULES=$(RCX_RULES) REPAIR_PASSES=$(REPAIR_PASSES) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) $(HOLD_SETTINGS),1,$(ROUTE_THREADS)))
+$(eval $(call late_stage,5_3_eco,5_2_route_detail,flow/eco.tcl,ECO_ROUNDS=$(ECO_ROUNDS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_PIN_BUFFER=$(ECO_PIN_BUFFER) ECO_PIN_BUFFER_GAP=$(ECO_PIN_BUFFER_GAP) ECO_CLEANUP_PASSES=$(ECO_CLEANUP_PASSES) ECO_ACCESS_CLEARANCE=$(ECO_ACCESS_CLEARANCE) ECO_CELL_CLEARANCE=$(ECO_CELL_CLEARANCE) ECO_MARKER_CLEARANCE=$(ECO_MARKER_CLEARANCE) ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) ECO_ROUTE_SLEW_MARGIN=$(ECO_ROUTE_SLEW_MARGIN) ECO_ROUTE_WIRE_LENGTH=$(ECO_ROUTE_WIRE_LENGTH) ECO_ROUTE_SLACK=$(ECO_ROUTE_SLACK) ECO_DETOUR_REACH=$(ECO_DETOUR_REACH) ECO_DETOUR_BUFFER=$(ECO_DETOUR_BUFFER) RCX_RULES=$(RCX_RULES) REPAIR_PASSES=$(REPAIR_PASSES) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) $(HOLD_SETTINGS),1,$(ROUTE_THREADS)))
 $(eval $(call late_stage,6_final,5_3_eco,flow/final.tcl,FILL_CELLS="$(FILL_CELLS)",1,$(THREADS)))
 
 # ----------------------------------------------------------------------------

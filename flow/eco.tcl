@@ -122,8 +122,9 @@ proc buffer_macro_outputs {} {
   return $count
 }
 
-# Data nets whose extracted slew at ss comes within the slew margin of the
-# limit, from the pins that report_check_types lists in order of slack. A
+# Data nets whose extracted slew at ss is over the limit, and those that
+# come within the slew margin of it, from the pins that report_check_types
+# lists in order of slack. A
 # net that is not over the limit is taken only where its driver has more
 # setup slack than min_slack: in the first trial of this step on r10's
 # routed database two buf_8 on the 495 um enable net of the front clock
@@ -153,7 +154,10 @@ proc slew_margin_nets {scene margin min_slack} {
       }
       if {[get_property $head slack_max] < $min_slack} continue
     }
-    dict set nets [get_full_name [$pin net]] 1
+    set net [get_full_name [$pin net]]
+    if {![dict exists $nets $net]} {
+      dict set nets $net [expr {$slew > $limit}]
+    }
   }
   if {!$count} {
     error "eco: the slew report at $scene lists no pin"
@@ -161,7 +165,10 @@ proc slew_margin_nets {scene margin min_slack} {
   if {$last} {
     error "eco: all $count pins of the slew report at $scene lie within the margin"
   }
-  return [dict keys $nets]
+  # Nets over the limit first, then those within the margin
+  set over [dict keys [dict filter $nets value 1]]
+  set near [dict keys [dict filter $nets value 0]]
+  return [list $over $near]
 }
 
 # Long routes. The router detours nets through the band above lane 1's
@@ -191,6 +198,91 @@ proc buffer_long_routes {nets} {
   puts "eco: $count nets within the slew margin as routed ($gone others removed with\
     repeaters), $added buffers added on their Steiner trees at $::env(ECO_ROUTE_WIRE_LENGTH) um"
   return $added
+}
+
+# Detours. A net over the limit with one load, whose route leaves the box
+# of its pins by more than ECO_DETOUR_REACH, gets a buffer at the point of
+# its route that lies farthest outside that box. In r10 such nets climbed 300 to 400 um on
+# met4 out of the band above lane 1's tiles to find horizontal room, and a
+# buffer on the straight line between the pins (the Steiner tree) sat in
+# the same band, so that each half was detoured again (a 190 um span
+# routed over 1,073 um in the first trial of the step above).
+proc buffer_detours {nets} {
+  set block [ord::get_db_block]
+  set unit  [$block getDbUnitsPerMicron]
+  set reach [expr {$::env(ECO_DETOUR_REACH) * $unit}]
+  set core  [$block getCoreArea]
+  set walker [odb::dbWirePathItr]
+  set path   [odb::dbWirePath]
+  set piece  [odb::dbWirePathShape]
+  set count  0
+  set left   {}
+  foreach name $nets {
+    set net [get_nets -quiet $name]
+    if {$net eq ""} continue
+    set dbnet [sta::sta_to_db_net $net]
+    set wire  [$dbnet getWire]
+    if {$wire eq "NULL" || [$dbnet getFirstOutput] eq "NULL"} {
+      lappend left $name
+      continue
+    }
+    set xs {}
+    set ys {}
+    set loads 0
+    foreach pin [$dbnet getITerms] {
+      lassign [$pin getAvgXY] ok x y
+      if {$ok} {
+        lappend xs $x
+        lappend ys $y
+      }
+      if {[$pin isInputSignal] && ![string match *__diode_* [[[$pin getInst] getMaster] getName]]} {
+        incr loads
+      }
+    }
+    # A buffer at one point of a tree with several loads would drive them
+    # all from there: such nets go to the Steiner tree below
+    if {$loads != 1} {
+      lappend left $name
+      continue
+    }
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    set far  0
+    set apex {}
+    $walker begin $wire
+    while {[$walker getNextPath $path]} {
+      while {[$walker getNextShape $piece]} {
+        set shape [$piece cget -shape]
+        if {[$shape isVia]} continue
+        foreach x [list [$shape xMin] [$shape xMax]] {
+          foreach y [list [$shape yMin] [$shape yMax]] {
+            set out [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}]
+            if {$out > $far} {
+              set far  $out
+              set apex [list $x $y]
+            }
+          }
+        }
+      }
+    }
+    if {$far < $reach} {
+      lappend left $name
+      continue
+    }
+    lassign $apex x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+    insert_buffer -buffer_cell $::env(ECO_DETOUR_BUFFER) -net $net \
+      -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+      -buffer_name eco_detour_buffer_$count
+    puts "eco: $name leaves its pins' box by [format %.0f [expr {double($far) / $unit}]] um,\
+      buffered at ([format %.1f [expr {double($x) / $unit}]], [format %.1f [expr {double($y) / $unit}]])"
+    incr count
+  }
+  puts "eco: $count detoured nets over the slew limit buffered at their routes' far point"
+  return $left
 }
 
 # Signal nets named in a violation report of the router, and the boxes of
@@ -463,7 +555,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
   # Electrical, setup at ss, hold at ff
   buffer_macro_outputs
-  buffer_long_routes $long_routes
+  lassign $long_routes over near
+  set straight [buffer_detours $over]
+  buffer_long_routes [concat $straight $near]
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   mark "round $round repair_design"
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
