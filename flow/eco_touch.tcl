@@ -1,0 +1,154 @@
+# ============================================================================
+# eco_touch.tcl : last slew misses on the ECO stage's routed database
+# ============================================================================
+#
+# The ECO stage's round routes the whole design again, so each of its nets
+# can come out of that route with a detour of its own. In r11 the round
+# left four pins at 0.50 to 0.51 ns, on two nets that its own buffers had
+# split. This stage buffers only the nets over the limit, at the far point
+# of their routes (or on their Steiner trees where they have several
+# loads), moves only the new and resized cells, and routes again only the
+# nets whose pins changed or moved and those whose wires cross such a cell. It hands on its
+# input where the touch does not route clean, leaves a setup or hold miss
+# worse than its input's, or does not reduce the slew misses.
+#
+# The ECO stage's script runs first with no round: it reads the database,
+# extracts it at ss and ff, reports it, sets the repair cells and the
+# global-routing layer adjustments, and defines the procedures used here.
+
+set ::env(ECO_ROUNDS) 0
+set ::env(REPORTS) $::env(REPORTS)/touch
+file mkdir $::env(REPORTS)
+source flow/eco.tcl
+set started [clock seconds]
+
+set block  [ord::get_db_block]
+set output $::env(OUTPUT)
+
+proc hand_on_input {reason} {
+  puts "eco_touch: $reason, so the input is handed on"
+  file copy -force $::env(INPUT) $::env(OUTPUT)
+  exit
+}
+
+# Slacks in ns; report_figures gives them in seconds
+proc ns {value} {
+  return [format %.3f [expr {$value * 1e9}]]
+}
+lassign $initial setup_in hold_in slews_in
+if {$slews_in == 0} {
+  hand_on_input "no slew miss at ss"
+}
+
+# ----------------------------------------------------------------------------
+# Buffers on the nets over the limit
+# ----------------------------------------------------------------------------
+
+lassign [slew_margin_nets ss_100C_1v60 0 0] over near
+puts "eco_touch: [llength $over] nets over the slew limit at ss"
+set cells_before [cell_state]
+set pins_before  [net_pins]
+
+global_route -start_incremental
+set straight [buffer_detours $over]
+if {[llength $straight]} {
+  buffer_long_routes $straight
+}
+
+# Only new and resized cells move (repair_net also sizes a net's driver)
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement
+mark "touch legalization"
+
+# Nets whose pins changed or moved lose their wires; nets whose wires
+# cross a new, resized or moved cell are routed again as well
+set changed {}
+set boxes {}
+dict for {name state} [cell_state] {
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} continue
+  dict set changed $name 1
+  set box [[$block findInst $name] getBBox]
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set dirty {}
+dict for {name pins} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    lappend dirty $name
+    continue
+  }
+  foreach pin $pins {
+    if {[dict exists $changed [lindex $pin 0]]} {
+      lappend dirty $name
+      break
+    }
+  }
+}
+foreach name $dirty {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set over_cells [nets_over $boxes $::env(ECO_CELL_CLEARANCE)]
+foreach name $over_cells {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  set pin [lindex [$net getITerms] 0]
+  if {$pin ne ""} {
+    $pin disconnect
+    $pin connect $net
+  }
+}
+puts "eco_touch: [dict size $changed] cells added, resized or moved, [llength $dirty] nets\
+  with changed or moved pins, [llength $over_cells] nets over those cells routed again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_3_eco_congestion.rpt
+mark "touch global_route"
+
+route_clean touch
+mark "touch detailed_route"
+for {set pass 1} {$pass <= $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr pass} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  global_connect
+  route_clean "touch antenna pass $pass"
+  mark "touch antenna pass $pass"
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+set markers  [marker_count $::env(REPORTS)/5_3_eco_drc.rpt]
+set antennas [check_antennas -report_file $::env(REPORTS)/5_3_eco_antenna.rpt]
+if {$markers > 0 || $antennas > 0} {
+  hand_on_input "the touch ends with $markers routing and $antennas antenna violations"
+}
+set touched [file rootname $output]_touched.odb
+write_db $touched
+extract_corners $touched
+mark "touch extraction"
+lassign [report_figures touch] setup hold slews
+if {($setup < 0 && $setup < $setup_in) || ($hold < 0 && $hold < $hold_in)} {
+  hand_on_input "the touch leaves setup at [ns $setup] ns and hold at [ns $hold] ns\
+    against [ns $setup_in] and [ns $hold_in] ns"
+}
+if {$slews >= $slews_in} {
+  hand_on_input "the touch leaves $slews slew misses at ss against $slews_in"
+}
+file copy -force $touched $output
+puts "eco_touch: slew misses at ss $slews_in -> $slews, setup [ns $setup_in] -> [ns $setup] ns,\
+  hold [ns $hold_in] -> [ns $hold] ns"
+mark done
