@@ -161,8 +161,8 @@ export ECO_FULL_ROUTE       := 1
 # Nets that the router detours: those whose extracted slew at ss comes
 # within ECO_ROUTE_SLEW_MARGIN percent of the limit are buffered on their
 # Steiner trees with a wire length limit. In r10 the 17 nets still over the
-# limit after the round ran 2.2 to 3.4 times their pin span as routed, a
-# buf_8 at their head; 200 um stays under the limit at three times as long.
+# limit after the round ran 1.4 to 3.4 times their pin span as routed, 12 of
+# them from a buf_8; 200 um stays under the limit at three times as long.
 # The margin is wider than repair's, since the round routes every net again
 # (6 of r10's 74 pins over the limit after its round were not over before).
 export ECO_ROUTE_SLEW_MARGIN := 20

@@ -172,9 +172,9 @@ proc slew_margin_nets {scene margin min_slack} {
 }
 
 # Long routes. The router detours nets through the band above lane 1's
-# tiles: in r10 each of the 17 nets still over the limit after the ECO ran
-# 400 to 530 um between its pins and 1.0 to 1.6 mm as routed, a buf_8 at
-# its head. repair_design judges a net on its Steiner estimate, which shows
+# tiles: in r10 the 17 nets still over the limit after the ECO spanned 275
+# to 526 um between their pins and ran 490 to 1,562 um as routed, 12 of
+# them from a buf_8 in that band. repair_design judges a net on its Steiner estimate, which shows
 # no miss on such a net, so it leaves it as routed. Each net whose
 # extracted slew comes within ECO_ROUTE_SLEW_MARGIN of the limit is
 # buffered on its Steiner tree with a wire length limit, short enough that
@@ -741,8 +741,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   lassign $figures setup hold slews
   lassign $initial setup_in hold_in
   if {($setup < 0 && $setup < $setup_in) || ($hold < 0 && $hold < $hold_in)} {
-    puts "eco: round $round leaves setup at [format %.3f $setup] ns and hold at\
-      [format %.3f $hold] ns against [format %.3f $setup_in] and [format %.3f $hold_in] ns\
+    puts "eco: round $round leaves setup at [format %.3f [expr {$setup * 1e9}]] ns and hold at\
+      [format %.3f [expr {$hold * 1e9}]] ns against [format %.3f [expr {$setup_in * 1e9}]] and\
+      [format %.3f [expr {$hold_in * 1e9}]] ns\
       routed, so its edits are dropped"
     set dropped $round
     break
