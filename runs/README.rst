@@ -43,6 +43,9 @@ r09    clean clone of b8ae6ec,    GDS and      +0.022    0          +0.011      
 r10    clean clone of ed5c687     GDS and      +0.156    0          +0.017      0         0        67,455 synthesized
        (ECO stage on 4d0834d),    sign-off                                                         cells, 53.15% of
        ``make signoff``                                                                            the L with taps
+r11    clean clone of c49e509,    GDS and      +0.015    0          +0.015      0         0        67,455 synthesized
+       ``make signoff`` in steps  sign-off                                                         cells, 53.22% of
+       to c7fc119 (touch stage)   (PASS)                                                           the L with taps
 =====  =========================  ===========  ========  =========  ==========  ========  =======  ===================
 
 Run r07 tried the fixes of each failing sign-off class on the r06 databases and on a
@@ -59,8 +62,12 @@ records are r09_slew.rst, r09_shift_hold.rst and r09_read_data_load.rst.
 Run r10 placed at a lower density (r10_placement_density.rst) and ran the
 ECO stage, which now routes the whole design again, as part of ``make
 signoff`` (r10_signoff.rst).
+Run r11 buffered the nets that the router detours, in the ECO stage and
+in a new touch stage on its routed database, and gave SIGNOFF PASS; it was
+built in one clean clone in steps, as the fixes were pulled into it
+(r11_signoff.rst).
 
 The file signoff.csv is written by ``signoff run signoff/bmx.toml --record
 --only timing,layout`` and holds the main figures that the sign-off
 command's record check compares later runs with. It was recorded again on
-the layout of run r10 (``--only timing,layout,bench,size,design``).
+the layout of run r11 (``--only timing,layout,bench,size,design``).

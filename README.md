@@ -10,89 +10,94 @@ statistics in 64 bins. Software reaches it over APB. It is built for
 sky130hd with the fab's approved cell list, at 80 MHz, with two lanes and
 seven `sky130_sram_1kbyte_1rw1r_32x256_8` macros.
 
-![Routed layout, run r10 (cells without taps and fill, macro outlines)](runs/layout.png)
+![Routed layout, run r11 (cells without taps and fill, macro outlines)](runs/layout.png)
 
 ## Status
 
-The design is **not signed off**. Release 1.0 stands on run r08
-(runs/r08_signoff.rst), whose layout and views are the released ones.
+The `signoff` command gives **SIGNOFF PASS** on run r11
+(runs/r11_signoff.rst): 30 checks passed, none failed or open, with
+frozen, rebuilt, levels and faults not applicable. Setup and hold are met
+in both modes at every corner (+0.015 ns setup at ss, +0.015 ns removal at
+ff), no pin is over its slew, capacitance or fanout limit at any corner,
+and DRC, LVS, routing, antenna, crossings, equivalence, the rtl check,
+gate simulation, clocks, IR, power, the goals and the record pass.
 
-The latest run is r10 (runs/r10_signoff.rst): `make signoff` in a clean
-clone of commit ed5c687, whose ECO stage and later stages ran on commit
-4d0834d (the run record says how). It places at a target density of 0.50
-(runs/r10_placement_density.rst) and its ECO stage routes the whole
-design again after repair on the extracted parasitics. The sign-off gave
-SIGNOFF FAIL with 29 checks passed and electrical the only one failed.
-Setup and hold are met in both modes at every corner (+0.156 ns setup,
-+0.017 ns hold), no pin is over its capacitance limit, and DRC, LVS,
-routing, antenna, crossings, equivalence, the rtl check, gate simulation,
-clocks, IR, power, the goals and the record pass. Electrical failed on
-74 slew misses at ss (none at tt or ff), which the pending list holds
-open, and on a pending capacitance row of r09 under which nothing failed
-any more. With that row removed, `signoff run --only electrical` on the
-same layout gives electrical OPEN (SIGNOFF PARTIAL for that class alone). The RTL is frozen at commit 784e27f
-(the plan, section 13).
+r11 was built in one clean clone with an empty build folder, in steps:
+the fixes of the slew misses were written while it ran and pulled into
+the clone, and `make` was started again four times. Every stage was
+built by make from the commit in the clone at that moment, and a stage is
+rebuilt when the content of its script, input or settings changes; the
+last step, `make signoff` on commit c7fc119, ran the final stage, the
+stream, the whole sign-off run and the own checks. The record lists each
+step. A single uninterrupted `make signoff` from a clean checkout has not
+yet been run on these commits. After c7fc119, commit b997af3 changes
+comments in the Makefile and flow/eco.tcl and one message of the ECO
+stage, and later commits change documents only; since a stage's hash
+covers its script, a rebuild from the current commit runs the ECO and
+touch stages again, and that rebuild has not been run.
 
-From r09 to r10 the slew misses at ss fell from 478 to 74 (worst 2.874
-to 0.812 ns), and those at tt and ff from 92 and 32 to none. The lower
-placement density let the placer use the band above lane 1's tiles, so
-global routing needed 17 extra rip-up iterations instead of 33 and
-detoured 300 nets by up to 2.2 mm instead of 459 by up to 5.0 mm; 130
-misses were left before the ECO. The ECO stage then works for the first
-time since r08: rerouting only the edited nets had left 1,873 markers in
-r09, from wires of untouched nets over resized cells, and routing the
-whole design again on the global routes ends clean (0 markers, 0 antenna
-violations).
+From r10 to r11 the slew misses at ss went from 74 to none. They sat on
+nets that the router detours out of the band above lane 1's tiles, where
+the horizontal layers are full; repair judges a net on its Steiner
+estimate and did not see them. The ECO stage now buffers, before its
+repair, each net whose extracted slew comes within 20% of the limit (a
+detoured net over the limit at the far point of its route, the others on
+their Steiner trees), which left 4 pins at 0.50 to 0.51 ns; a new touch
+stage on the ECO stage's routed database buffered the last two nets and
+rerouted only what changed (4 to 0, 0 markers).
+
+Release 1.0 stands on run r08 (runs/r08_signoff.rst), whose layout and
+views are the released ones; no release has been declared on r11. The
+RTL is frozen at commit 784e27f (the plan, section 13).
 
 ## Open rows
 
-The rows below are open, each with its best figure and its cause, and
-each stands in signoff/pending.
+These rows stand in signoff/pending as the project's own items; none is
+a sign-off class, and the sign-off passes with them listed.
 
 | Row | Best figure | Cause |
 |---|---|---|
-| Slew at ss | 74 pins over 0.5 ns in r10, worst 0.812 ns; none at tt or ff | long nets that repair judges on its own estimate of the wire: a second ECO round tried on r10's ECO database left the same 74 pins while its repair reported none left; buffering on the extracted wire is not built |
-| SRAM address pin slew (kit limit 40 ps) | 44.7 ps at ss in r08, 46.4 ps in r10 (49 of 112 pins over), under 30 ps at tt and ff | the macro's pin load against the fastest approved inverter, after three attempts |
+| SRAM address pin slew (kit limit 40 ps) | 44.7 ps at ss in r08; 46.3 ps in r11 (45 of 112 pins over), 28.8 ps at tt, 21.2 ps at ff | the macro's pin load against the fastest approved inverter, after three attempts |
 | SRAM read access at ss | 6.7 to 6.9 ns after the falling edge against 6.25 ns (estimate) | the macro's word line and sense timing; fix designed (3.5 ns high phase), not built |
 | Surviving mutants | 29 of 30 and 19 of 20 caught | the two survivors are equivalent at the ports |
 
-Closed since r09: capacitance (3 pins in r09, none in r10). Closed
-since r08: hold in scan shift, the approved-cell audit and clock-tree
-slew at ss.
+Closed in r11: slew at ss (74 pins in r10). Closed in r10: capacitance
+(3 pins in r09). Closed since r08: hold in scan shift, the approved-cell
+audit and clock-tree slew at ss.
 
 ## Targets
 
-The table gives each target against its figure in run r10, unless
+The table gives each target against its figure in run r11, unless
 another run is named. Timing through a macro rests on the typical-only
 SRAM model, so those figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, ss 100 C with OCV | 12.5 ns, setup slack >= 0 | +0.156 ns, met at every corner in both modes | r10 sign-off |
-| Hold, both modes, every corner | slack >= 0 | +0.017 ns at ff (both modes), +0.075 ns at tt | r10 sign-off |
-| Slew, capacitance, fanout | Liberty and SDC (0.5 ns) | 74 pins over 0.5 ns at ss (worst 0.812 ns), none at tt or ff; no pin over its capacitance | r10 sign-off |
-| Clock-pin slew at typical | 150 ps | 123.3 ps | r10 sign-off |
-| Port register skew | the sign-off limit (0.5 ns in `func`) | 0.240 ns at ss in `func` (0.360 ns in `shift` against 1.5) | r10 sign-off |
+| Core clock, ss 100 C with OCV | 12.5 ns, setup slack >= 0 | +0.015 ns (lane 1 select to sum), met at every corner in both modes | r11 sign-off |
+| Hold, both modes, every corner | slack >= 0 | +0.015 ns at ff (reset removal, both modes), register hold +0.049 ns (`func`) and +0.046 ns (`shift`) at ff, +0.072 ns at tt | r11 sign-off |
+| Slew, capacitance, fanout | Liberty and SDC (0.5 ns) | no pin over at ss, tt or ff in either mode; worst capacitance 23.5 fF against 27.56 on an SRAM read data pin | r11 sign-off |
+| Clock-pin slew at typical | 150 ps | 122.5 ps | r11 sign-off |
+| Port register skew | the sign-off limit (0.5 ns in `func`) | 0.241 ns at ss in `func` (0.360 ns in `shift` against 1.5) | r11 sign-off |
 | Throughput at K = 16, solver idle | 76 cycles | 76 | bench `test=workload` |
 | Throughput at K = 16, solver busy | 101.34 cycles | 101.33 mean | bench `test=workload` |
-| Die area | at most 5.80 mm2 | 5.734 mm2 (2,834 x 2,024 um box), 4.199 mm2 of core in the L | r10 sign-off |
-| Cell count | about 35,000 (estimate); about 67,000 planned after correction (plan, section 11.3) | 67,455 cells after synthesis at two lanes | r10 sign-off |
-| Utilization over the L | 46% at the floorplan | 46.1% at the floorplan, 53.15% routed with taps | r10 audit |
-| Static IR drop | 3% per rail | 0.05% (0.90 mV) with every met5 strap fed (estimate) | r10 sign-off |
-| Hold buffers | under 8% of cell area | 147 buffers, 0.087% | r10 audit |
-| Approved cells only | every routed instance | 406,350 instances, none off the list | r10 audit |
-| Scan | eight chains within one | 8 chains of 1,258 and 1,259 flops, each delay equal to its flop count | r10 scan shift |
-| SRAM read capture hold | at least 0.15 ns | 0.627 ns worst margin at ss, 0.761 ns at tt, 0.831 ns at ff | r10 capture hold check |
-| Antenna, routing | clean | clean | r10 sign-off |
-| DRC, LVS | clean | DRC clean (density not checked, the macros are black boxes), LVS clean | r10 sign-off |
-| RTL against the layout | equivalent | equiv, rtl and gate simulation pass (one register listed as retimed by synthesis) | r10 sign-off |
-| Testbench | every run passes | 12 of 12, and all on the final netlist | r10 sign-off |
-| Coverage | 90% lines and branches | 98.3% lines, 97.5% branches | r10 sign-off |
-| Mutants | 85% and 70% | 96.7% (29 of 30), 95% (19 of 20) | r10 sign-off |
-| Power | reported | 132.7 mW at tt on the workload (estimate: the macros count only what their typical view states) | r10 sign-off |
+| Die area | at most 5.80 mm2 | 5.734 mm2 (2,834 x 2,024 um box), 4.199 mm2 of core in the L | r11 sign-off |
+| Cell count | about 35,000 (estimate); about 67,000 planned after correction (plan, section 11.3) | 67,455 cells after synthesis at two lanes | r11 sign-off |
+| Utilization over the L | 46% at the floorplan | 46.1% at the floorplan, 53.22% routed with taps | r11 audit |
+| Static IR drop | 3% per rail | 0.05% (0.90 mV) with every met5 strap fed (estimate) | r11 sign-off |
+| Hold buffers | under 8% of cell area | 147 buffers, 0.086% | r11 audit |
+| Approved cells only | every routed instance | 406,333 instances, none off the list | r11 audit |
+| Scan | eight chains within one | 8 chains of 1,258 and 1,259 flops, each delay equal to its flop count | r11 scan shift |
+| SRAM read capture hold | at least 0.15 ns | 0.626 ns worst margin at ss, 0.761 ns at tt, 0.832 ns at ff | r11 capture hold check |
+| Antenna, routing | clean | clean | r11 sign-off |
+| DRC, LVS | clean | DRC clean (density not checked, the macros are black boxes), LVS clean | r11 sign-off |
+| RTL against the layout | equivalent | equiv, rtl and gate simulation pass (one register listed as retimed by synthesis) | r11 sign-off |
+| Testbench | every run passes | 12 of 12, and all on the final netlist | r11 sign-off |
+| Coverage | 90% lines and branches | 98.3% lines, 97.5% branches | r11 sign-off |
+| Mutants | 85% and 70% | 96.7% (29 of 30), 95% (19 of 20) | r11 sign-off |
+| Power | reported | 132.7 mW at tt on the workload (estimate: the macros count only what their typical view states) | r11 sign-off |
 
-The own checks of r10 ran as part of `make signoff` on the signed-off
-database (runs/r10_signoff.rst, section 5).
+The own checks of r11 ran as part of `make signoff` on the signed-off
+database and all passed (runs/r11_signoff.rst, section 7).
 
 ## Repository
 
@@ -123,7 +128,7 @@ command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make gds` | synthesis to the routed, filled GDS, one database per stage, with the ECO stage on the routed database |
+| `make gds` | synthesis to the routed, filled GDS, one database per stage, with the ECO and touch stages on the routed database |
 | `make signoff` | `make gds`, the whole sign-off run, then the own checks: layout audit, scan shift, four-state, hand-off views and their read-back, SRAM capture hold, clock report |
 | `make views` | hand-off views under build/views: GDS, abstract LEF, netlists, SPEF and Liberty models per corner, SDC per mode, pin order |
 | `make audit` | the layout audit against the approved cell list, with counts by cell family |
@@ -145,4 +150,4 @@ script on its bad input, `make function` (bench, coverage and mutants)
 beside the flow through global placement and scan stitching with its
 constraint, macro, supply, floorplan and chain checks, and
 `signoff run --early` on the stitched database. CI places without the
-timing-driven mode, which its checks do not need. It took 567 s in a clean clone with an empty HOME on this machine at commit cf243e9 (1,216 s at ed5c687 at a lowered priority while run r10 used twelve cores; later commits change only documents and the pending list).
+timing-driven mode, which its checks do not need. It took 671 s in a clean clone with an empty HOME on this machine at commit 6dcd450, at a lowered priority while run r11 used twelve cores (567 s at cf243e9 on an idle machine); the later commits add the touch stage, which CI does not run, and change documents and the pending list.
