@@ -150,4 +150,4 @@ script on its bad input, `make function` (bench, coverage and mutants)
 beside the flow through global placement and scan stitching with its
 constraint, macro, supply, floorplan and chain checks, and
 `signoff run --early` on the stitched database. CI places without the
-timing-driven mode, which its checks do not need. It took 671 s in a clean clone with an empty HOME on this machine at commit 6dcd450, at a lowered priority while run r11 used twelve cores (567 s at cf243e9 on an idle machine); the later commits add the touch stage, which CI does not run, and change documents and the pending list.
+timing-driven mode, which its checks do not need. It took 643 s in a clean clone with an empty HOME on this machine at commit b93bc7a (671 s at 6dcd450 at a lowered priority while run r11 used twelve cores); later commits change only this line.
