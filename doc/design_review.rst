@@ -9,13 +9,13 @@ bmx design review table
 1. Findings
 ===========
 
-The plan was reviewed against the statement of work by reviewers who had
-no part in it, working concrete cases by reading and arithmetic. A second
-review of the plan added cases R11 to R15. Each finding that held is
+The plan was reviewed against the statement of work in two passes, by
+working concrete cases through the plan by reading and arithmetic. The
+second pass added cases R11 to R15. Each finding that held is
 listed below with its fix and the test or run that covers it. Severity is
 serious where a record's results or the stream would be wrong or stop.
 The bench runs and cases named below pass. The layout rows (R4 to R6,
-R13 and R15) were read from run r08, as section 2 gives.
+R13 and R15) were read from run r12, as section 2 gives.
 
 =====  ==========================================  ========  ==============================================  ==========================================
 Row    Failing case                                Severity  Fix                                             Covered by
@@ -62,10 +62,10 @@ R15    Scan chains that mix clock edges lose       none      Does not arise: aft
 2. Layout results
 =================
 
-The findings that only the layout can settle were read from the release
-run r08 (the frozen RTL, routed, with the sign-off command's extracted
-parasitics and the project's own checks). Figures through a macro rest on
-its typical-only model and are estimates.
+The findings that only the layout can settle were read from run r12,
+which is signed off (the frozen RTL, routed, with the sign-off command's
+extracted parasitics and the project's own checks). Figures through a
+macro rest on its typical-only model and are estimates.
 
 The read data capture (R4, R11) has the macro's own output hold as its
 margin. The kit's Verilog model holds the data for 1 ns after the macro's
@@ -75,19 +75,19 @@ own ``clkbuf_8`` from the net above its capture registers' leaf buffer.
 The project's capture hold check (scripts/sram_capture_hold.tcl) takes the
 macro's early clock arrival plus the 1 ns, less the capture register's
 late arrival and its own hold, and passed at every corner with a worst
-margin of 0.566 ns at ss, 0.734 ns at tt and 0.810 ns at ff, against a
+margin of 0.626 ns at ss, 0.761 ns at tt and 0.832 ns at ff, against a
 floor of 0.15 ns. The read access at ss, the other side of R4 and R11, is
 0.5 to 0.6 ns too slow for the half period in a SPICE estimate (plan,
 section 11.2) and stays open.
 
 The SRAM address pins (R5) each have a pair of ``clkinv_8`` in front of
-them, behind a ``buf_8``. Their worst slew is 44.7 ps at ss (46 of 112
-pins over), 27.8 ps at tt and 20.5 ps at ff, against the macro's own
+them, behind a ``buf_8``. Their worst slew is 46.3 ps at ss (45 of 112
+pins over), 28.8 ps at tt and 21.2 ps at ff, against the macro's own
 40 ps, so the kit's limit is met at tt and ff and missed at ss. The pins
 are listed as macro pins and pass the SDC's 0.5 ns limit.
 
 The write channels (R6) routed without overflow. Global routing used
-25.34% of the met1 to met4 resources with no overflow on any layer, and
+28.47% of the met1 to met4 resources with no overflow on any layer, and
 detailed routing ended with no violation.
 
 The crossings (R13) passed with the request and acknowledge synchronizers,

@@ -16,10 +16,12 @@ sample stream. The block has two clocks, two resets, one supply pair
 (VPWR and VGND at 1.8 V) and 171 signal pins. Signals are routed on met1
 to met4, and met5 carries only the block's power straps.
 
-Every figure below comes from the release run r08, that is from its
-routed database, its whole sign-off run and the checks run on that
-database. Run r08 is not signed off (section 12). Figures through an SRAM
-macro rest on the macro's typical-only Liberty view and are estimates.
+Every figure below comes from run r12, that is from its routed database,
+its whole sign-off run and the checks run on that database. Run r12 is
+signed off: the sign-off run gave SIGNOFF PASS and the project's own
+checks passed. Two items of the project's own stay open (section 12).
+Figures through an SRAM macro rest on the macro's typical-only Liberty
+view and are estimates.
 
 2. Views
 ========
@@ -52,7 +54,7 @@ File                         Content
 
 Fill and tap cells have no signal pin and are left out of both netlists.
 The parasitics are extracted by OpenRCX with the cut resistances that the
-sign-off extraction sets. For run r08 all three files equal the sign-off
+sign-off extraction sets. For run r12 all three files equal the sign-off
 run's own, apart from the date in the header.
 
 The committed constraints count each port budget from the mean clock
@@ -62,8 +64,8 @@ measures on the layout. The SDC views are therefore written by
 database with all three corners and their parasitics loaded. Each budget
 then names one register clock pin (``-reference_pin``) that lies near the
 mean at every corner, and the files stand alone. The sign-off command
-picks its register at each corner on its own. For run r08 the register
-of the view arrives within 0.3 ps of the sign-off command's at every
+picks its register at each corner on its own. For run r12 the register
+of the view arrives within 2.3 ps of the sign-off command's at every
 corner, for both clocks.
 
 Each timing model is written in an OpenROAD session of its own with one
@@ -81,7 +83,7 @@ The die is an L in a bounding box of 2833.6 x 2023.68 um, with its origin
 at the lower-left corner. The top-right quarter, 1416.8 x 1011.84 um, is
 the notch for the capture memory controller. The outline, the pins and
 the supply straps in this section and the next two were read from the
-abstract and the pin list of run r08, which are written from its routed
+abstract and the pin list of run r12, which are written from its routed
 database. The corners of the outline are listed below, anticlockwise from
 the origin.
 
@@ -179,15 +181,15 @@ straps at the same y coordinates up to these ends, or reach each end with
 a met5 stub from its ring.
 
 The static IR drop limit is 3% of 1.8 V per rail, shared between the
-block and the top, since their drops add. Run r08's sign-off gave the
-figures below for the block alone, with the workload's power of 131 mW
-(68 mW of it in the macros, an estimate).
+block and the top, since their drops add. Run r12's sign-off gave the
+figures below for the block alone, with the workload's power of 132.7 mW
+(68.3 mW of it in the macros, an estimate).
 
 =====  ==================  ==========  =====================
 Net    Worst drop (mV)     Share       Left to the top
 =====  ==================  ==========  =====================
-VPWR   0.883               0.05%       2.95%
-VGND   0.904               0.05%       2.95%
+VPWR   0.882               0.05%       2.95%
+VGND   0.903               0.05%       2.95%
 =====  ==================  ==========  =====================
 
 Note that the sign-off analysis fed every strap along its whole length,
@@ -229,19 +231,19 @@ the latest arrival less the earliest.
 ==========  ============  ==============  ===========  =============  ===========
 Clock       Corner        Earliest (ns)   Mean (ns)    Latest (ns)    Skew (ns)
 ==========  ============  ==============  ===========  =============  ===========
-clk         ss_100C_1v60  3.941           4.316        4.872          0.931
-clk         tt_025C_1v80  2.192           2.400        2.706          0.514
-clk         ff_n40C_1v95  1.457           1.593        1.797          0.340
-apb_pclk    ss_100C_1v60  4.200           4.218        4.235          0.035
-apb_pclk    tt_025C_1v80  2.281           2.292        2.302          0.021
-apb_pclk    ff_n40C_1v95  1.509           1.517        1.523          0.013
+clk         ss_100C_1v60  3.824           4.192        4.555          0.731
+clk         tt_025C_1v80  2.117           2.333        2.535          0.418
+clk         ff_n40C_1v95  1.405           1.546        1.676          0.271
+apb_pclk    ss_100C_1v60  4.049           4.065        4.078          0.029
+apb_pclk    tt_025C_1v80  2.198           2.208        2.215          0.017
+apb_pclk    ff_n40C_1v95  1.458           1.465        1.470          0.012
 ==========  ============  ==============  ===========  =============  ===========
 
 The 14 clock pins of the macros are not counted above, and at
-ss_100C_1v60 they see 4.441 to 4.850 ns. In scan shift both clocks come
+ss_100C_1v60 they see 4.050 to 4.721 ns. In scan shift both clocks come
 from the tester in phase, and the APB tree is lengthened at its root so
 that its mean arrival matches the core clock's at ss_100C_1v60, where it
-lies 0.098 ns earlier (0.108 ns at tt_025C_1v80 and 0.076 ns at
+lies 0.127 ns earlier (0.125 ns at tt_025C_1v80 and 0.081 ns at
 ff_n40C_1v95).
 
 8. Resets
@@ -299,9 +301,10 @@ to one period of the capturing clock (12.5 ns into ``clk``, 20 ns into
 ``apb_pclk``). In scan shift every port has 10 ns in and out of a 50 ns
 period.
 
-The worst setup path of the block in func at ss_100C_1v60 starts at the
-``s_axis_tvalid`` input and ends at the front clock gate, with 0.040 ns
-of slack, so the stream input budget of 4.5 ns leaves no margin.
+Of the ports, the ``s_axis_tvalid`` input has the least setup slack in
+func at ss_100C_1v60, 0.190 ns on its path to the front clock gate, so the
+stream input budget of 4.5 ns leaves little margin. The next are the
+``irq`` output with 4.010 ns and the ``s_axis_tlast`` input with 4.434 ns.
 
 10. Timing models
 =================
@@ -319,9 +322,9 @@ left out.
 ============  ==============  ==============  ==============  ==============
 Corner        Input setup     Input hold      Output setup    Output hold
 ============  ==============  ==============  ==============  ==============
-ss_100C_1v60  0.214 to 0.312  0.248 to 0.328  0.221 to 0.302  0.294 to 1.224
-tt_025C_1v80  0.117 to 0.171  0.138 to 0.181  0.105 to 0.155  0.150 to 0.666
-ff_n40C_1v95  0.077 to 0.109  0.093 to 0.122  0.062 to 0.090  0.101 to 0.442
+ss_100C_1v60  0.207 to 0.433  0.077 to 0.327  0.212 to 0.327  0.238 to 1.047
+tt_025C_1v80  0.112 to 0.228  0.048 to 0.180  0.100 to 0.175  0.133 to 0.582
+ff_n40C_1v95  0.073 to 0.147  0.031 to 0.118  0.059 to 0.113  0.088 to 0.388
 ============  ==============  ==============  ==============  ==============
 
 Every difference is positive, so the models are optimistic, for two
@@ -334,15 +337,18 @@ times the block by its models must therefore derate their arcs as the
 block's sign-off does, and must check output hold with margins of at
 least those above or by flat timing with the netlist and parasitics. Note
 that at ff_n40C_1v95 the tightest input hold slack on the layout is
-0.054 ns (``apb_pwdata[27]``), where the model gives 0.155 ns.
+0.015 ns (``rst_n``, the removal check at the core reset synchronizer),
+where the model gives 0.128 ns.
 
 The models also hold setup and hold arcs from ``rst_n`` and
 ``scan_in[0]`` to ``apb_pclk``. These paths cross into the APB domain
 inside the block (the bridge's core reset synchronizer and the first flop
 of chain 0), where the block's SDC bounds them by ``set_max_delay`` and
 has no hold check, so the top must give them the same exceptions. The
-models' insertion delays leave out the clock driver, and at ss_100C_1v60
-give 3.869 to 4.800 ns for ``clk`` against 3.941 to 4.872 ns in section 7.
+models' insertion delays leave out the clock driver and count the macro
+clock pins. At ss_100C_1v60 they give 3.753 to 4.651 ns for ``clk``,
+against 3.824 ns at the earliest register and 4.721 ns at the latest
+macro clock pin in section 7.
 The supply pins VPWR and VGND appear in the models as input pins without
 arcs.
 
@@ -351,7 +357,7 @@ arcs.
 
 Every flop of the block except the first stages of the reset
 synchronizers is a scan flop, clocked on the rising edge. The eight
-chains of run r08 are listed below, each from ``scan_in[i]`` to
+chains of run r12 are listed below, each from ``scan_in[i]`` to
 ``scan_out[i]``.
 
 =======  =========  =====================================================
@@ -377,59 +383,48 @@ shift      1                1               both 50 ns, in phase
 ``test_mode`` opens every clock gate and bypasses the reset
 synchronizers. A chain shifts one bit on each rising clock edge, so its
 delay in cycles equals its number of flops. A shift simulation of the
-run r08 netlist confirms this for all eight chains.
+run r12 netlist confirms this for all eight chains.
 
 12. Open items
 ==============
 
-Run r08 missed the items below. They are listed with their figures in
-the sign-off configuration's pending list.
+Run r12 passes the sign-off run in both modes at every corner. Two items
+of the project's own stay open, with their figures in the sign-off
+configuration's pending list. They are listed below.
 
 =====================================  ======================================
-Item                                   Figure in run r08
+Item                                   Figure in run r12
 =====================================  ======================================
-hold in shift at ff_n40C_1v95          -0.080 ns on 13 of 20,467 endpoints
-                                       of APB to core paths, TNS -0.605 ns
-hold in shift at tt_025C_1v80          -0.047 ns on 7 endpoints of the same
-                                       paths
-slew at ss_100C_1v60                   100 pins over 0.5 ns in func (worst
-                                       0.693 ns) and 102 in shift, whose
-                                       worst is the ``s_axis_tready``
-                                       output at 0.967 ns
-SRAM read data load at ss_100C_1v60    2 ``dout1`` pins of lane 1 at 44.26
-                                       and 39.56 fF against 27.56 fF
-SRAM address pin slew at ss_100C_1v60  44.7 ps against the kit's 40 ps on
-                                       46 of 112 pins
+SRAM address pin slew at ss_100C_1v60  46.3 ps against the kit's 40 ps on
+                                       45 of 112 pins (28.8 ps at
+                                       tt_025C_1v80, 21.2 ps at
+                                       ff_n40C_1v95)
 SRAM read access at ss_100C_1v60       0.5 to 0.6 ns late against the
                                        6.25 ns half period (estimate from a
                                        circuit simulation of the macro)
-approved cells                         49 clock tree dummy loads are
-                                       ``clkinv_16``, which the approved
-                                       list excludes
 =====================================  ======================================
 
-The hold misses are internal to scan shift, because the flow's hold
-repair reads the functional constraints, where these paths are
-asynchronous. They are to be fixed by hold repair with the shift
-constraints. Hold in func passes, with +0.050 ns at ff_n40C_1v95. The
-``s_axis_tready`` output is also over the slew limit in shift at
-tt_025C_1v80 (0.606 ns). The flow now applies the approved list again
-after the clock tree stage has freed the clock cells, which takes effect
-at the next build.
+The address pins are held to the SDC's 0.5 ns limit by the sign-off run,
+which they meet. The read access is a figure of the macro's circuit that
+its typical-only Liberty view does not give, so STA does not see it.
 
-The setup, clock pin slew and port register skew misses of run r06 pass
-in run r08, with +0.040 ns of setup in func at ss_100C_1v60, 115.8 ps
-against 150 ps at tt_025C_1v80, and 0.415 ns against 0.5 ns in func at
-ss_100C_1v60 (0.480 ns against 1.5 ns in shift).
+The misses of run r08 pass in run r12. Register hold in shift is
++0.046 ns at ff_n40C_1v95 (the reset removal check +0.015 ns), no pin is
+over its slew or capacitance limit at any corner (the worst SRAM read
+data load is 23.5 fF against 27.56 fF), and every instance is on the
+approved list. Setup in func at ss_100C_1v60 is met
+by 0.015 ns, the clock pin slew is 122.5 ps against 150 ps at
+tt_025C_1v80, and the port register skew 0.241 ns against 0.5 ns in func
+at ss_100C_1v60 (0.360 ns against 1.5 ns in shift).
 
 The views add three items of their own, listed below.
 
 =================  =====================================================
-Item               State in run r08
+Item               State in run r12
 =================  =====================================================
 IR drop, end feed  not analysed with the straps fed only at their ends
                    (section 5)
-timing models      optimistic by up to 0.33 ns on inputs and 1.22 ns on
+timing models      optimistic by up to 0.43 ns on inputs and 1.05 ns on
                    output hold at ss_100C_1v60, since they hold no
                    derate and one clock-to-output table (section 10)
 antenna values     none in the abstract (section 4)

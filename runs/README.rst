@@ -46,6 +46,9 @@ r10    clean clone of ed5c687     GDS and      +0.156    0          +0.017      
 r11    clean clone of c49e509,    GDS and      +0.015    0          +0.015      0         0        67,455 synthesized
        ``make signoff`` in steps  sign-off                                                         cells, 53.22% of
        to c7fc119 (touch stage)   (PASS)                                                           the L with taps
+r12    clean clone of 2c8ee34,    GDS and      +0.015    0          +0.015      0         0        67,455 synthesized
+       one ``make signoff``       sign-off                                                         cells, 53.22% of
+                                  (PASS)                                                           the L with taps
 =====  =========================  ===========  ========  =========  ==========  ========  =======  ===================
 
 Run r07 tried the fixes of each failing sign-off class on the r06 databases and on a
@@ -54,8 +57,8 @@ the machine to run r08. Its figures are the flow's placement estimates.
 Its records are r07_rtl_names.rst, r07_lane_placement.rst,
 r07_slew_estimates.rst, r07_clock_tree.rst and r07_sram_pins.rst, and
 s01_sram_read_access.rst holds the SRAM read access simulation. Run r08 is
-the release run (r08_signoff.rst), and r08_audit.rst holds its layout
-audit. Run r09 built the flow with the fixes of r08's misses from a clean clone,
+the run of release 1.0 (r08_signoff.rst), and r08_audit.rst holds its
+layout audit. Run r09 built the flow with the fixes of r08's misses from a clean clone,
 and its ECO stage did not route clean, so its detailed-routing database
 was filled, streamed and signed off by hand (r09_signoff.rst). Its class
 records are r09_slew.rst, r09_shift_hold.rst and r09_read_data_load.rst.
@@ -65,9 +68,12 @@ signoff`` (r10_signoff.rst).
 Run r11 buffered the nets that the router detours, in the ECO stage and
 in a new touch stage on its routed database, and gave SIGNOFF PASS; it was
 built in one clean clone in steps, as the fixes were pulled into it
-(r11_signoff.rst).
+(r11_signoff.rst). Run r12 is one uninterrupted ``make signoff`` from a
+clean checkout, which gave r11's figures to the last digit and SIGNOFF
+PASS, and release 1.1 is declared on it (r12_signoff.rst).
 
 The file signoff.csv is written by ``signoff run signoff/bmx.toml --record
 --only timing,layout`` and holds the main figures that the sign-off
 command's record check compares later runs with. It was recorded again on
-the layout of run r11 (``--only timing,layout,bench,size,design``).
+the layout of run r11 (``--only timing,layout,bench,size,design``), and
+run r12 gives every figure in it to the last digit.
