@@ -16,7 +16,8 @@ sample stream. The block has two clocks, two resets, one supply pair
 (VPWR and VGND at 1.8 V) and 171 signal pins. Signals are routed on met1
 to met4, and met5 carries only the block's power straps.
 
-Every figure below comes from run r12, that is from its routed database,
+This datasheet describes release 1.1. Every figure below comes from run
+r12, on which that release is declared, that is from its routed database,
 its whole sign-off run and the checks run on that database. Run r12 is
 signed off: the sign-off run gave SIGNOFF PASS and the project's own
 checks passed. Two items of the project's own stay open (section 12).

@@ -143,4 +143,7 @@ script on its bad input, `make function` (bench, coverage and mutants)
 beside the flow through global placement and scan stitching with its
 constraint, macro, supply, floorplan and chain checks, and
 `signoff run --early` on the stitched database. CI places without the
-timing-driven mode, which its checks do not need. It took 643 s in a clean clone with an empty HOME on this machine at commit b93bc7a (671 s at 6dcd450 at a lowered priority while run r11 used twelve cores); later commits change only this line.
+timing-driven mode, which its checks do not need. It took 583 s in a
+clean clone with an empty HOME on this machine at commit d5a5018. Later
+commits change only this line and the first section of the integration
+datasheet.
