@@ -45,6 +45,8 @@ export SRAM
 export LIB_SLOW      := $(KIT_SLOW)
 export LIB_FAST      := $(KIT_FAST)
 export SRAM_LIB      := $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
+export SRAM_LIB_SLOW := $(VIEWS)/$(SRAM)_ss_100C_1v60_flow.lib
+export SRAM_LIB_FAST := $(VIEWS)/$(SRAM)_ff_n40C_1v95_flow.lib
 export SRAM_LEF      := $(VIEWS)/$(SRAM).lef
 export LEF_FILES     := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 export DONT_USE_FILE := $(CELLS)/dont_use.txt
@@ -53,7 +55,7 @@ export SIGNAL_LAYERS := met1-met4
 export CLOCK_LAYERS  := met3-met4
 export REPORTS
 
-COMMON_INPUTS   := flow/setup.tcl $(DONT_USE_FILE) $(SRAM_LIB) $(SDC)
+COMMON_INPUTS   := flow/setup.tcl $(DONT_USE_FILE) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(SDC)
 COMMON_SETTINGS := SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) LIB_SLOW=$(LIB_SLOW) LIB_FAST=$(LIB_FAST)
 
 # ----------------------------------------------------------------------------
@@ -252,12 +254,22 @@ cells_bad:
 # SRAM views
 # ----------------------------------------------------------------------------
 
-$(VIEWS)/views.hash: FORCE
-	@$(STAMP) $@ flow/macro_views.py $(SRAM_KIT)/lef/$(SRAM).lef $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
+# The core clock is high for 3.7 ns, with its falling edge within 0.2 ns
+# of that point (constraints/bmx_func.sdc). The read arcs come from the
+# decks of scripts/sram_read_access.py with a 4 ns high phase, just past
+# the latest falling edge, since the access grows with the high phase.
+SRAM_TIMING    := flow/sram_timing.json
+SRAM_DECK_HIGH := 4
+SRAM_VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SRAM_VIEW_FILES   := $(foreach corner,$(SRAM_VIEW_CORNERS),$(VIEWS)/$(SRAM)_$(corner).lib $(VIEWS)/$(SRAM)_$(corner)_flow.lib)
 
-$(SRAM_LEF) $(SRAM_LIB) &: $(VIEWS)/views.hash
+$(VIEWS)/views.hash: FORCE
+	@$(STAMP) $@ flow/macro_views.py $(SRAM_KIT)/lef/$(SRAM).lef $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib \
+	  $(SRAM_TIMING) -- SRAM_DECK_HIGH=$(SRAM_DECK_HIGH)
+
+$(SRAM_LEF) $(SRAM_LIB) $(SRAM_VIEW_FILES) &: $(VIEWS)/views.hash
 	python3 flow/macro_views.py --lef $(SRAM_KIT)/lef/$(SRAM).lef \
-	  --lib $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib --out $(VIEWS)
+	  --lib $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib --timing $(SRAM_TIMING) --high $(SRAM_DECK_HIGH) --out $(VIEWS)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -308,12 +320,12 @@ endef
 $(eval $(call stage,2_2_grid,2_1_floorplan,flow/grid.tcl,PDN_MET4_PITCH=$(PDN_MET4_PITCH) PDN_MET5_PITCH=$(PDN_MET5_PITCH) MACRO_HALO=$(MACRO_HALO)))
 $(eval $(call stage,2_3_taps,2_2_grid,flow/taps.tcl,TAP_CELL=$(TAP_CELL) TAP_DISTANCE=$(TAP_DISTANCE) MACRO_HALO=$(MACRO_HALO)))
 $(eval $(call stage,2_4_scan,2_3_taps,flow/scan.tcl,SCAN_EXCLUDE=$(SCAN_EXCLUDE) SCAN_ENABLE_BUFFER=$(SCAN_ENABLE_BUFFER) SCAN_ENABLE_FANOUT=$(SCAN_ENABLE_FANOUT)))
-$(eval $(call stage,3_1_global,2_4_scan,flow/global.tcl,PLACE_DENSITY=$(PLACE_DENSITY) PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)))
+$(eval $(call stage,3_1_global,2_4_scan,flow/global.tcl,PLACE_DENSITY=$(PLACE_DENSITY) PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) MACRO_HALO=$(MACRO_HALO)))
 
 # From scan stitching on, the flow SDC leaves the mode pins free. After the
 # tree, clocks are propagated.
 FLOW_SDC    := constraints/bmx_flow.sdc
-LATE_INPUTS := flow/setup.tcl $(DONT_USE_FILE) $(SRAM_LIB) $(FLOW_SDC) $(SDC)
+LATE_INPUTS := flow/setup.tcl $(DONT_USE_FILE) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST) $(FLOW_SDC) $(SDC)
 REPAIR_SETTINGS := SLEW_MARGIN=$(SLEW_MARGIN) CAP_MARGIN=$(CAP_MARGIN) SETUP_MARGIN=$(SETUP_MARGIN) REPAIR_PASSES=$(REPAIR_PASSES)
 HOLD_SETTINGS   := HOLD_MARGIN=$(HOLD_MARGIN) HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT)
 ROUTE_REPAIR_SETTINGS := ROUTE_SLEW_MARGIN=$(ROUTE_SLEW_MARGIN) ROUTE_CAP_MARGIN=$(ROUTE_CAP_MARGIN) SETUP_MARGIN=$(SETUP_MARGIN) REPAIR_PASSES=$(REPAIR_PASSES)
@@ -375,7 +387,7 @@ VIEW_SCRIPTS := scripts/views_layout.tcl scripts/pin_order.py scripts/views_spef
 
 # Every view from the routed database, then the read-back of the layout
 # views, which fails on a missing view or pin
-views: $(FLOW)/6_final.odb $(FLOW)/6_final.gds $(SRAM_LIB) $(VIEW_SCRIPTS)
+views: $(FLOW)/6_final.odb $(FLOW)/6_final.gds $(SRAM_VIEW_FILES) $(VIEW_SCRIPTS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/logs
 	cp $(FLOW)/6_final.gds $(HANDOFF)/bmx.gds
@@ -388,11 +400,11 @@ views: $(FLOW)/6_final.odb $(FLOW)/6_final.gds $(SRAM_LIB) $(VIEW_SCRIPTS)
 	    $(OPENROAD) scripts/views_spef.tcl 2>&1 | tee $(HANDOFF)/logs/spef_$$corner.log; \
 	done
 	for mode in func shift; do \
-	  INPUT=$(FLOW)/6_final.odb VIEWS_DIR=$(HANDOFF) MODE=$$mode LIB_DIR=$(KIT)/lib \
+	  INPUT=$(FLOW)/6_final.odb VIEWS_DIR=$(HANDOFF) MODE=$$mode LIB_DIR=$(KIT)/lib SRAM_VIEW_DIR=$(VIEWS) \
 	    $(OPENROAD) scripts/views_sdc.tcl 2>&1 | tee $(HANDOFF)/logs/sdc_$$mode.log; \
 	done
 	for pair in $(VIEW_CORNERS); do corner=$${pair%:*}; \
-	  INPUT=$(FLOW)/6_final.odb VIEWS_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF)/work CORNER=$$corner \
+	  INPUT=$(FLOW)/6_final.odb VIEWS_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF)/work CORNER=$$corner SRAM_LIB=$(VIEWS)/$(SRAM)_$$corner.lib \
 	    LIBERTY=$(KIT)/lib/sky130_fd_sc_hd__$$corner.lib SDC=$(SDC) \
 	    $(OPENROAD) scripts/views_liberty.tcl 2>&1 | tee $(HANDOFF)/logs/liberty_$$corner.log; \
 	done
@@ -403,7 +415,7 @@ views: $(FLOW)/6_final.odb $(FLOW)/6_final.gds $(SRAM_LIB) $(VIEW_SCRIPTS)
 # port slacks, one corner per session
 views_timing: views
 	for pair in $(VIEW_CORNERS); do corner=$${pair%:*}; \
-	  INPUT=$(FLOW)/6_final.odb VIEWS_DIR=$(HANDOFF) CHECK=$$corner \
+	  INPUT=$(FLOW)/6_final.odb VIEWS_DIR=$(HANDOFF) CHECK=$$corner SRAM_LIB=$(VIEWS)/$(SRAM)_$$corner.lib \
 	    LIBERTY=$(KIT)/lib/sky130_fd_sc_hd__$$corner.lib SDC=$(SDC) SIGNOFF_TIMING=build/signoff/full/timing/func \
 	    $(OPENROAD) scripts/read_views.tcl 2>&1 | tee $(HANDOFF)/logs/read_$$corner.log; \
 	done
@@ -454,9 +466,9 @@ audit_bad: $(AUDIT_ODB) $(CELLS)/approved.txt
 
 # Design review figures on the routed database, with the parasitics that
 # the whole sign-off run extracted, one corner per session
-review_figures: $(FLOW)/6_final.odb | $(LOGS)
+review_figures: $(FLOW)/6_final.odb $(SRAM_VIEW_FILES) | $(LOGS)
 	for corner in ss_100C_1v60 ff_n40C_1v95; do \
-	  CORNER=$$corner LIB_TYPICAL=$(KIT_TYPICAL) INPUT=$(FLOW)/6_final.odb SPEF_DIR=build/signoff/full/parasitics \
+	  CORNER=$$corner LIB_TYPICAL=$(KIT_TYPICAL) SRAM_LIB=$(VIEWS)/$(SRAM)_$$corner.lib INPUT=$(FLOW)/6_final.odb SPEF_DIR=build/signoff/full/parasitics \
 	    $(OPENROAD) scripts/review_figures.tcl 2>&1 | grep "^review:\|rror"; \
 	done | tee $(LOGS)/review_figures.log
 
@@ -470,10 +482,10 @@ export SRAM_READ_PINS   := dout1*
 SIGNOFF_SPEF ?= build/signoff/full/parasitics
 HOLD_ODB     ?= $(FLOW)/6_final.odb
 
-sram_capture_hold: $(HOLD_ODB) | $(LOGS)
+sram_capture_hold: $(HOLD_ODB) $(SRAM_VIEW_FILES) | $(LOGS)
 	@status=0; \
 	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
-	  CORNER=$$corner LIB_TYPICAL=$(KIT_TYPICAL) INPUT=$(HOLD_ODB) SPEF_DIR=$(SIGNOFF_SPEF) \
+	  CORNER=$$corner LIB_TYPICAL=$(KIT_TYPICAL) SRAM_LIB=$(VIEWS)/$(SRAM)_$$corner.lib INPUT=$(HOLD_ODB) SPEF_DIR=$(SIGNOFF_SPEF) \
 	    $(OPENROAD) scripts/sram_capture_hold.tcl > $(LOGS)/sram_capture_hold_$$corner.log 2>&1 || status=1; \
 	  grep "^sram_capture_hold:" $(LOGS)/sram_capture_hold_$$corner.log || status=1; \
 	done; \
@@ -481,10 +493,10 @@ sram_capture_hold: $(HOLD_ODB) | $(LOGS)
 
 # Each run in tests/cases/sram_hold_bad/runs.txt changes one setting at the
 # slow corner and must end in the verdict that it names
-sram_capture_hold_bad: $(HOLD_ODB) | $(LOGS)
+sram_capture_hold_bad: $(HOLD_ODB) $(SRAM_VIEW_FILES) | $(LOGS)
 	@grep -v '^#' tests/cases/sram_hold_bad/runs.txt | { status=0; while read -r verdict change; do \
 	  [[ -n $$verdict ]] || continue; \
-	  if env CORNER=ss_100C_1v60 LIB_TYPICAL=$(KIT_TYPICAL) INPUT=$(HOLD_ODB) SPEF_DIR=$(SIGNOFF_SPEF) $$change \
+	  if env CORNER=ss_100C_1v60 LIB_TYPICAL=$(KIT_TYPICAL) SRAM_LIB=$(VIEWS)/$(SRAM)_ss_100C_1v60.lib INPUT=$(HOLD_ODB) SPEF_DIR=$(SIGNOFF_SPEF) $$change \
 	      $(OPENROAD) scripts/sram_capture_hold.tcl > $(LOGS)/sram_hold_bad.log 2>&1; then \
 	    echo "sram_capture_hold_bad: FAIL, $$change passed"; status=1; \
 	  elif grep -q "^sram_capture_hold: $$verdict" $(LOGS)/sram_hold_bad.log; then \
@@ -496,11 +508,11 @@ sram_capture_hold_bad: $(HOLD_ODB) | $(LOGS)
 
 # Insertion delay and skew per clock, mode and corner on the routed
 # database, one corner per session, with the sign-off run's parasitics
-clock_report: $(HOLD_ODB) | $(LOGS) $(REPORTS)
+clock_report: $(HOLD_ODB) $(SRAM_VIEW_FILES) | $(LOGS) $(REPORTS)
 	rm -f $(REPORTS)/clock_report*.txt
 	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
 	  for mode in func shift; do \
-	    CORNER=$$corner MODE=$$mode LIB_TYPICAL=$(KIT_TYPICAL) INPUT=$(HOLD_ODB) SPEF_DIR=$(SIGNOFF_SPEF) \
+	    CORNER=$$corner MODE=$$mode LIB_TYPICAL=$(KIT_TYPICAL) SRAM_LIB=$(VIEWS)/$(SRAM)_$$corner.lib INPUT=$(HOLD_ODB) SPEF_DIR=$(SIGNOFF_SPEF) \
 	      $(OPENROAD) scripts/clock_report.tcl 2>&1 | grep "^clock_report:"; \
 	  done; \
 	done | tee $(LOGS)/clock_report.log
@@ -542,7 +554,7 @@ model_test:
 fourstate:
 	tests/fourstate/run.sh
 
-function:
+function: $(SRAM_VIEW_FILES)
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 early: $(FLOW)/3_2_stitch.odb

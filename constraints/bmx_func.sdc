@@ -6,7 +6,16 @@
 # Core clock
 # ----------------------------------------------------------------------------
 
-create_clock -name clk -period 12.5 [get_ports clk]
+# The SRAM launches its read data from the falling edge, and at the slow
+# corner the read takes about 6.7 ns from that edge, so the clock is high
+# for 3.7 ns of its period instead of half. The clock generator holds the
+# falling edge within 0.2 ns of that point. The falling edge's source
+# latency spans that window, so that STA times the read from the latest
+# falling edge and the macros' 3.0 ns high pulse from the earliest.
+set clock_duty_window 0.2
+create_clock -name clk -period 12.5 -waveform {0 3.7} [get_ports clk]
+set_clock_latency -source -fall -early -$clock_duty_window [get_clocks clk]
+set_clock_latency -source -fall -late   $clock_duty_window [get_clocks clk]
 set_clock_uncertainty -setup 0.35 [get_clocks clk]
 set_clock_uncertainty -hold  0.05 [get_clocks clk]
 

@@ -57,6 +57,27 @@ R14    The pivot limit falls below one LSB for     serious   Each term is normal
        high-order terms under one block exponent.            two before the factorization.                   and 6, constant stimulus), model test
 R15    Scan chains that mix clock edges lose       none      Does not arise: after R11 every flop is         scan shift simulation, chain delay equal
        bits.                                                 clocked on the rising edge.                     to flop count
+R16    With a 3.5 ns high phase the read still     serious   Each ``dout1`` pin drives its capture register  STA read setup per macro at ss on the per-
+       needs 12.31 to 12.54 ns at ss with the                alone, placed at the pin. The budget is redone  corner views (run r13)
+       register on the pin (3.5 + 6.9 + 0.69 of              with the register's setup at the simulated
+       derate + 0.35 uncertainty + 0.87 to 1.10              edge, and the high phase is set from it (plan,
+       ns of setup at a 1.2 to 2.0 ns edge), and             section 11.2).
+       12.56 to 12.77 ns behind a repeater.
+R17    The simulated ``dout1`` edge exceeds the    serious   One load per pin, and the views take the edge   electrical check of the sign-off run on
+       SDC's 0.5 ns slew limit at ss and tt on               at that load from the decks, so that no view    the per-corner views (run r13)
+       the 192 read data pins in use.                        understates it.
+R18    STA checks the hold of a falling-edge arc   serious   A rising-edge arc from ``clk1`` to ``dout1``    STA hold at ss, tt and ff against the
+       against the rising edge before the launch,            for the falling output, with the lesser of the  capture hold check on the same layout (run
+       so a 1 ns minimum reads as about 3.9 ns of            kit model's 1 ns and the simulated fall as its  r13)
+       margin at ss, and a capture clock 3 ns                delay. The capture hold check stays in ``make
+       late would pass.                                      signoff``.
+R19    The clock credit can run the wrong way:     minor     The budget takes the clock arrival per macro    read setup slack per macro at ss (run r13)
+       registers at 3.82 to 4.56 ns and macro                from STA.
+       pins at 4.05 to 4.72 ns at ss in r12.
+R20    An ideal ``{0 3.5}`` waveform times the     minor     A source latency window on the falling edge of  read setup and pulse width slack at the
+       read and the 3.0 ns pulse floor at exactly            ``clk`` in the functional mode, so that STA     two ends of the window (run r13)
+       3.5 ns, with no duty tolerance.                       times the read at the latest falling edge and
+                                                             the pulse at the earliest.
 =====  ==========================================  ========  ==============================================  ==========================================
 
 2. Layout results

@@ -220,8 +220,32 @@ met5   power straps only, no signal wire
 =========
 
 The block has two asynchronous clocks, ``clk`` at 80 MHz and
-``apb_pclk`` at 50 MHz. Each clock pin drives a ``clkbuf_16`` at the pin,
-and the core tree runs from the bottom pin window to one clock gate for
+``apb_pclk`` at 50 MHz. From release 2.0 the core clock is not a 50%
+clock. It must reach the ``clk`` pin with the waveform below, in
+functional mode, and the chip's clock generator must hold it.
+
+===========================  =============================================
+Parameter                    Value at the ``clk`` pin
+===========================  =============================================
+Period                       12.5 ns
+High phase                   3.7 ns
+Falling edge window          3.5 to 3.9 ns after the rising edge
+Port budgets                 from the rising edge (section 9)
+===========================  =============================================
+
+The SRAM macros launch their read data from the falling edge of their
+clock, and at ss_100C_1v60 the read takes about 6.7 ns from that edge in
+a circuit simulation of the macro, so a 50% clock left no time before
+the capture edge. The macros also need a high pulse of at least 3.0 ns at
+their clock pins, below which the precharge is cut short. The functional
+SDC gives the falling edge a source latency of -0.2 to +0.2 ns, so STA
+times the read from the latest falling edge and the pulse width from the
+earliest, through the tree's own duty distortion. The capture memory
+controller, which abuts the block and drives the sample stream, shares
+this clock and must time any falling-edge logic of its own against the
+same window. In scan shift the tester's clock stays a 50% clock of 50 ns.
+
+Each clock pin drives a ``clkbuf_16`` at the pin, and the core tree runs from the bottom pin window to one clock gate for
 each unit. The insertion delays are listed below, from the clock pin to
 the clock pins of the 9,992 ``clk`` registers and the 83 ``apb_pclk``
 registers, on the rising edge. They are taken on the sign-off run's

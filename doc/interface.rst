@@ -28,7 +28,7 @@ external delays in the functional mode, relative to the named clock.
 =================  =====  =====  =========  ===============================
 Port               Dir    Width  Clock      Function
 =================  =====  =====  =========  ===============================
-``clk``            in     1                 core clock, 80 MHz
+``clk``            in     1                 core clock, 80 MHz, see below
 ``rst_n``          in     1                 core reset, active low
 ``apb_pclk``       in     1                 APB clock, 50 MHz, asynchronous
 ``apb_presetn``    in     1                 APB reset, active low
@@ -50,6 +50,11 @@ Port               Dir    Width  Clock      Function
 ``scan_in``        in     8      clk        scan chain inputs
 ``scan_out``       out    8      clk        scan chain outputs
 =================  =====  =====  =========  ===============================
+
+The core clock is high for 3.7 ns of its 12.5 ns period, with the
+falling edge 3.5 to 3.9 ns after the rising edge, because the SRAM macros
+launch their read data from the falling edge. Every port of the core
+domain is timed from the rising edge.
 
 In functional operation ``test_mode`` and ``scan_en`` are held at 0. The
 scan ports are present in the RTL so that the RTL, the netlist and the

@@ -658,41 +658,82 @@ stage of its own.
 11.2 SRAM read margin
 ---------------------
 
-The read data is launched at the falling edge, 6.25 ns after the read
-edge, and captured at the next rising edge. The kit's typical Liberty gives
-0.34 to 0.48 ns from the falling edge, which is optimistic by 2 to 4 ns.
-The read access of port 1 was therefore simulated in ngspice from the
-kit's netlist of the macro, with the kit's ss (1.60 V, 100 C) and tt
-(1.80 V, 25 C) models, on an array reduced to the word line being read,
-the replica columns and the whole periphery, with 30 fF on ``dout1`` and
-the far word and bit (address 0, ``dout1[0]``) chosen from the layout
-(runs/s01_sram_read_access.rst). The netlist as shipped has no wiring and
-gives 4.0 to 4.2 ns after the falling edge at ss and 2.7 to 2.9 ns at tt.
-With the bit-line and word-line capacitance of the bit cell layout added,
-the access is 3.9 to 4.0 ns at tt and 6.7 to 6.9 ns at ss, so at the slow
-corner the data reaches ``dout1`` 0.5 to 0.6 ns after the capture edge and
-the half period leaves no margin. These figures leave out wire resistance
-and the periphery wiring, so they are optimistic estimates.
+The macro launches its read data from the falling edge of its clock, and
+the data is captured at the next rising edge. The kit's typical Liberty
+gives 0.34 to 0.48 ns from the falling edge, which is optimistic by 3 to
+6 ns. The read of port 1 was therefore simulated in ngspice from the kit's
+netlist of the macro, on an array reduced to the rows in use with the
+line capacitance of the bit cell layout on every bit and word line
+(runs/s01_sram_read_access.rst, runs/s02_sram_read_views.rst). The
+Liberty view of the earlier macro of the same 32 x 256 organization in
+the kit, ``sram_1rw1r_32_256_8_sky130`` (168,000 um2 against 190,713), at
+TT, 1.8 V and 100 C gives 5.919, 6.302 and 7.834 ns from the falling edge
+at 1.7, 6.9 and 27.6 fF, which agrees with the simulation. Its views at
+25 C and 0 C give 0.4 to 0.7 ns, like the typical view of the macro in
+use.
 
-The access is set by the word line and the replica bit line that times the
-sense enable, and both run from the falling edge, so the fix is a shorter
-high phase of the clock. With a 3.5 ns high phase the same ss deck reads
-every value correctly, with the data 10.15 to 10.23 ns after the read edge,
-about 2.3 ns before the capture edge. The designed fix specifies the core
-clock at its port with a 3.5 ns high phase in the 12.5 ns period
-(``create_clock -period 12.5 -waveform {0 3.5}``), so that STA times the
-macro's launch from the propagated falling edge at every corner with the
-tree's duty distortion. It needs a timing view of the macro for each
-corner with the simulated falling-edge-to-``dout1`` delay (about 6.9 ns at
-ss and 4.0 ns at tt, transitions up to 1.2 ns) and a minimum high pulse of
-3.0 ns on the macro clock pins, since a shorter high phase cuts the
-self-timed precharge. Only the macros and the clock gates' latches see the
-falling edge, because the block has no falling-edge flops. The fix changes
-the clock interface and is not built, so the read at ss stays an open
-item. The capture hold is unaffected, since the old data leaves ``dout1``
-only when the next precharge starts, 4.3 to 4.7 ns after the next rising
-edge at ss and 2.2 to 2.9 ns at tt. The fast corner could not be
-simulated.
+At ss_100C_1v60 the read takes 6.69 to 6.85 ns from the falling edge with
+2 to 30 fF on ``dout1`` and a 4.0 ns high phase, so a 50% clock leaves the
+data 0.5 to 0.6 ns after the capture edge. The access runs from the
+falling edge, because the word line and the replica column that times
+the sense enable start there, so the core clock is high for only 3.7 ns
+of its 12.5 ns period (``create_clock -period 12.5 -waveform {0 3.7}``).
+The clock generator holds the falling edge within 0.2 ns of that point,
+and the functional SDC gives the falling edge a source latency of -0.2
+to +0.2 ns. STA then times the read from the latest falling edge and the
+macros' 3.0 ns minimum high pulse from the earliest, through the tree's
+duty distortion at every corner. The pulse floor is the shortest high
+phase simulated at ss and tt, 3.0 ns, at which every write was right and
+the reads behaved as at 4.0 ns. A shorter high phase cuts the self-timed
+precharge. Only the macros and the clock gates' latches see the falling
+edge, because the block has no falling-edge flops.
+
+The read budget at ss, with the latest falling edge at 3.9 ns, is listed
+below for a capture register at the pin. The output edge of the macro is
+slow at every load (1.0 to 1.5 ns at ss, 0.9 to 1.0 ns at tt), because
+the sense amplifier drives the pin, so each ``dout1`` pin drives its
+capture register alone, placed at the pin, and the net is never
+buffered. A repeater would add its own delay to the slow edge and take
+about 0.4 ns more.
+
+=================================  ==========
+Part                               ss (ns)
+=================================  ==========
+Latest falling edge                3.90
+Access at 5 fF                     6.71
+Macro derate (10%)                 0.67
+Uncertainty                        0.35
+Register setup at a 1.4 ns edge    0.3 to 0.5
+Total                              11.9 to 12.1
+=================================  ==========
+
+The difference between the capture register's earliest clock and the
+macro pin's latest falling clock, net of the path that both share, is
+taken per macro from STA. Section 12 of the run record of each build
+gives the read slack per macro.
+
+Each corner has its own timing view of the macro, written at build time
+by ``flow/macro_views.py`` from the kit's typical view and the decks'
+summary (``flow/sram_timing.json``). A view carries the access from the
+falling edge with its rise transition over the load, a rising-edge arc
+for the falling output with the lesser of the kit model's 1 ns output
+hold and the simulated fall, and the 3.0 ns high pulse on both clock
+pins. The kit's setup and hold on the inputs and the 10% derate on the
+macro stay. The falling output appears at the precharge after the rising
+edge (2.9 to 4.1 ns at ss and 1.7 to 2.1 ns at tt), so the capture hold
+has the kit's 1 ns as its delay. The project's own capture hold check
+stays in ``make signoff`` beside STA's.
+
+The decks are estimates. They leave out the wire resistance of the bit
+and word lines, the periphery wiring, mismatch and supply drop, and they
+lump the line load to ground, so the figures are optimistic. At ss they
+also show reads that resolve to the wrong value, which no clock waveform
+in the simulated range removes (runs/s02_sram_read_views.rst, section 3).
+With port 0 writing the row that port 1 reads, every 1 read after a 0 is
+read as 0, and with port 0 in another row about a third of the reads of a
+0 after a 1 keep the 1. The views take the timing of the reads that
+resolved right. These reads are an open item of the macro at the slow
+corner.
 
 11.3 Cell count
 ---------------

@@ -98,7 +98,7 @@ proc buffer_macro_outputs {} {
     if {$pin eq "NULL" || ![$pin is_driver]} continue
     set iterm [sta::sta_to_db_pin $pin]
     set inst  [$iterm getInst]
-    if {![[$inst getMaster] isBlock]} continue
+    if {![[$inst getMaster] isBlock] || [[$iterm getNet] isDoNotTouch]} continue
     set box  [$iterm getBBox]
     set x    [expr {([$box xMin] + [$box xMax]) / 2}]
     set y    [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -143,6 +143,8 @@ proc slew_margin_nets {scene margin min_slack} {
     if {!$last} break
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || [sta::is_clock $pin] || [$pin net] eq "NULL"} continue
+    # SRAM read data nets keep their one register at the pin
+    if {[[sta::sta_to_db_net [$pin net]] isDoNotTouch]} continue
     if {$slew <= $limit} {
       set head   $pin
       set driver [[sta::sta_to_db_net [$pin net]] getFirstOutput]

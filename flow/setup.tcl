@@ -8,13 +8,13 @@ set_thread_count $::env(THREADS)
 # Corners
 # ----------------------------------------------------------------------------
 
-# The SRAM has a typical view only, so it stands in at both corners and
-# every figure through a macro is an estimate.
+# The SRAM views are the kit's typical one with the read arcs and pulse
+# width simulated at each corner, so figures through a macro are estimates
 define_corners ss_100C_1v60 ff_n40C_1v95
 read_liberty -corner ss_100C_1v60 $::env(LIB_SLOW)
 read_liberty -corner ff_n40C_1v95 $::env(LIB_FAST)
-read_liberty -corner ss_100C_1v60 $::env(SRAM_LIB)
-read_liberty -corner ff_n40C_1v95 $::env(SRAM_LIB)
+read_liberty -corner ss_100C_1v60 $::env(SRAM_LIB_SLOW)
+read_liberty -corner ff_n40C_1v95 $::env(SRAM_LIB_FAST)
 
 # ----------------------------------------------------------------------------
 # Database and constraints

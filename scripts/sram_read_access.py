@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import bisect
 import json
 import os
 import re
@@ -21,12 +22,23 @@ CORNERS = {
     "ff_n40C_1v95": ("ff", 1.95, -40),
 }
 
+# Operating point methods: netlist options and control commands ahead of
+# the transient. At ff the operating point stalled in gmin stepping and
+# then in source stepping, 23 minutes each, so the ff decks find it with
+# ngspice's transient operating point instead. It skips both steppings,
+# ramps every source from 0 over 2 ns with the cells set to their initial
+# values, and runs 10 ns before the transient starts from the result.
+START_OPTIONS = {
+    "op":     ([], []),
+    "optran": ([], ["optran 0 0 0 10p 10n 2n"]),
+}
+CORNER_START = {"ff_n40C_1v95": "optran"}
+
 # Stimulus timing (ns)
 PERIOD     = 12.5
 FIRST_EDGE = 2.0
 CLOCK_RAMP = 0.1
 INPUT_LAG  = 1.0
-EDGES      = 3
 STOP_AFTER = 0.5
 TIME_STEP  = 20e-12
 MAX_STEP   = 50e-12
@@ -34,6 +46,9 @@ MAX_STEP   = 50e-12
 # Capture load on every dout1 bit (F): worst extracted wire of a dout1 net
 # at ss in run r06 (23.95 fF) plus the input pins behind it
 DOUT_LOAD = 30e-15
+
+# Load steps of the timing views (F), bit b of dout1 carries LOADS[b % 4]
+LOADS = (2e-15, 5e-15, 12e-15, 30e-15)
 
 # Far word and bit of port 1: row 0 lies at the bottom of the array, away
 # from the port 1 sense amplifiers at the top, and column 0 at the left,
@@ -48,17 +63,53 @@ KEPT_ROWS = (0,)
 
 # Both words of row 0 start with PATTERN. Cycle plan: (port 0 write word
 # and data, port 1 read word), one per edge.
+INITIAL = {FAR_WORD: PATTERN, NEAR_WORD: PATTERN}
 PLAN = [
     (None, FAR_WORD),
     ((FAR_WORD, ~PATTERN & 0xFFFF_FFFF), NEAR_WORD),
     (None, FAR_WORD),
 ]
 
+# Busy plan: port 0 writes one word of row 0 on every edge while port 1
+# reads the other, which port 0 wrote on the edge before. The words step
+# through ROTATION, in which every nibble runs 0, 0, 1, 1 with its own
+# phase. Every write then flips every cell it writes, every bit is read as
+# 1 after 0 and as 0 after 1, and each read differs from the old and the
+# new value of the other word in 16 bits.
+ROTATION = (0xF00F_F00F, 0xFF00_FF00, 0x0FF0_0FF0, 0x00FF_00FF)
+BUSY_INITIAL = {FAR_WORD: ROTATION[1], NEAR_WORD: ROTATION[0]}
+BUSY_PLAN = [
+    ((NEAR_WORD, ROTATION[2]), FAR_WORD),
+    ((FAR_WORD, ROTATION[3]), NEAR_WORD),
+    ((NEAR_WORD, ROTATION[0]), FAR_WORD),
+    ((FAR_WORD, ROTATION[1]), NEAR_WORD),
+    ((NEAR_WORD, ROTATION[2]), FAR_WORD),
+    ((FAR_WORD, ROTATION[3]), NEAR_WORD),
+]
+
+# Apart plan: as the busy plan, but port 0 writes row 1 (words 2 and 3)
+# while port 1 reads row 0, and the other way round, so the two ports never
+# open the same row in one cycle. Each read returns the word written on
+# the edge before.
+APART_INITIAL = {0: ROTATION[1], 1: ROTATION[0], 2: ROTATION[3], 3: ROTATION[2]}
+APART_PLAN = [
+    ((2, ROTATION[2]), 0),
+    ((0, ROTATION[3]), 2),
+    ((3, ROTATION[0]), 0),
+    ((1, ROTATION[1]), 3),
+    ((2, ROTATION[2]), 1),
+    ((0, ROTATION[3]), 2),
+]
+
 ARRAY = "xsram.xbank0.xbitcell_array.xbitcell_array"
 
-# Waveforms written by each deck
+# Waveforms written by each deck. Busy decks add every dout1 bit and every
+# cell of row 0.
 SAVED = ["clk1", "dout1_0", "dout1_31", "xsram.xbank0.wl_1_0", "xsram.s_en1",
          "xsram.p_en_bar1", "xsram.rbl_bl1", f"{ARRAY}.xbit_r0_c0.q"]
+BUSY_SAVED = (SAVED + [f"dout1_{bit}" for bit in range(1, 31)]
+              + [f"{ARRAY}.xbit_r0_c{column}.q" for column in range(1, COLUMNS)])
+APART_SAVED = BUSY_SAVED + [f"{ARRAY}.xbit_r1_c{column}.q" for column in range(COLUMNS)]
 
 
 def kit_netlist():
@@ -154,13 +205,13 @@ def add_wire_caps(text, caps):
 # Reduced array
 # ----------------------------------------------------------------------------
 
-def reduce_array(text):
-    # Keep the rows in KEPT_ROWS and hang the rest of each column on one
+def reduce_array(text, kept_rows=KEPT_ROWS):
+    # Keep the rows in kept_rows and hang the rest of each column on one
     # cell with every device multiplied, so the bit lines keep their
     # junction and overlap load while the other word lines carry no gates.
     cell = re.search(r"^\.SUBCKT sky130_fd_bd_sram__openram_dp_cell .*?^\.ENDS\s*$",
                      text, re.S | re.M).group(0)
-    dropped = ROWS - len(KEPT_ROWS)
+    dropped = ROWS - len(kept_rows)
     load = cell.replace("sky130_fd_bd_sram__openram_dp_cell ", "bitcell_load ", 1)
     load = re.sub(r"\bm=1\b", f"m={dropped}", load)
 
@@ -169,7 +220,7 @@ def reduce_array(text):
     body = array.group(0).splitlines()
     kept = [line for line in body
             if not line.startswith("Xbit_r")
-            or int(re.match(r"Xbit_r(\d+)_", line).group(1)) in KEPT_ROWS]
+            or int(re.match(r"Xbit_r(\d+)_", line).group(1)) in kept_rows]
     loads = [f"Xload_c{c} bl_0_{c} br_0_{c} bl_1_{c} br_1_{c} gnd gnd vdd gnd bitcell_load"
              for c in range(COLUMNS)]
     reduced = "\n".join(kept[:-1] + loads + kept[-1:])
@@ -191,10 +242,10 @@ def pwl(values, vdd):
     return f"PWL({text})"
 
 
-def port_values(pins):
+def port_values(pins, plan):
     # Value of each input pin before each edge, held after the last
     values = {pin: [] for pin in pins}
-    for write, read in PLAN:
+    for write, read in plan:
         levels = {"csb0": 1, "csb1": 1, "web0": 1}
         for bit in range(4):
             levels[f"wmask0_{bit}"] = 1
@@ -221,7 +272,15 @@ def netlist_kind(reduced, wire):
     return ("reduced" if reduced else "full") + ("_wire" if wire else "")
 
 
-def write_deck(corner, reduced, wire, high, folder):
+def write_if_changed(path, text):
+    # Decks running in parallel include the same netlist copy, so an
+    # unchanged file is left alone rather than rewritten under them
+    if not path.exists() or path.read_text() != text:
+        path.write_text(text)
+
+
+def write_deck(corner, reduced, wire, high, folder, busy=False, loads=False, method="op",
+               apart=False):
     netlist, models, _ = kit_netlist()
     section, vdd, temperature = CORNERS[corner]
     text = netlist.read_text()
@@ -229,23 +288,32 @@ def write_deck(corner, reduced, wire, high, folder):
     nodes = [plain(pin) for pin in pins]
 
     kind = netlist_kind(reduced, wire)
+    kept_rows = (0, 1) if apart else KEPT_ROWS
+    if apart:
+        kind += "_rows2"
     if reduced or wire:
         if reduced:
-            text = reduce_array(text)
+            text = reduce_array(text, kept_rows)
         if wire:
             text = add_wire_caps(text, wire)
         macro = folder / f"{MACRO}_{kind}.spice"
-        macro.write_text(f"* Run-time copy of the kit netlist ({kind}), written by\n"
-                         f"* scripts/sram_read_access.py\n" + text)
+        write_if_changed(macro, f"* Run-time copy of the kit netlist ({kind}), written by\n"
+                                f"* scripts/sram_read_access.py\n" + text)
     else:
         macro = netlist
+    kind += "_busy" * busy + "_loads" * loads + "_apart" * apart
+    if method != "op":
+        kind += f"_{method}"
     if high != PERIOD / 2:
         kind += f"_high{high:g}"
 
-    stop = edge(EDGES) + PERIOD + STOP_AFTER
+    plan, initial = (BUSY_PLAN, BUSY_INITIAL) if busy else (PLAN, INITIAL)
+    if apart:
+        plan, initial = APART_PLAN, APART_INITIAL
+    stop = edge(len(plan)) + PERIOD + STOP_AFTER
     inputs = [node for node in nodes
               if node not in ("vccd1", "vssd1") and not node.startswith("dout")]
-    values = port_values(inputs)
+    values = port_values(inputs, plan)
 
     lines = [
         f"* {MACRO} read access, {corner}, {kind} array",
@@ -254,6 +322,9 @@ def write_deck(corner, reduced, wire, high, folder):
         f".include {macro}",
         f".temp {temperature}",
         ".option klu",
+    ]
+    lines += START_OPTIONS[method][0]
+    lines += [
         "",
         f"Vvccd1 vccd1 0 {vdd:.2f}",
         "Vvssd1 vssd1 0 0",
@@ -268,18 +339,22 @@ def write_deck(corner, reduced, wire, high, folder):
             continue
         lines.append(f"V{node} {node} 0 {pwl(values[node], vdd)}")
     for node in nodes:
-        if node.startswith("dout"):
+        if node.startswith("dout1_") and loads:
+            load = LOADS[int(node.split("_")[1]) % len(LOADS)]
+            lines.append(f"C{node} {node} 0 {load:.3g}")
+        elif node.startswith("dout"):
             lines.append(f"C{node} {node} 0 {DOUT_LOAD:.3g}")
     lines.append(f"Xsram {' '.join(nodes)} {MACRO}")
     lines.append("")
 
-    # Initial contents: both words of row 0 hold PATTERN, every other cell 0.
-    # Bit b of word w sits in column 2b + w % 2 of row w / 2.
-    rows = KEPT_ROWS if reduced else range(ROWS)
+    # Initial contents: the two words of row 0 from the plan, every other
+    # cell 0. Bit b of word w sits in column 2b + w % 2 of row w / 2.
+    rows = kept_rows if reduced else range(ROWS)
     for row in rows:
         for column in range(COLUMNS):
             cell = f"{ARRAY}.xbit_r{row}_c{column}"
-            value = (PATTERN >> (column // 2)) & 1 if row == 0 else 0
+            word = 2 * row + column % 2
+            value = (initial[word] >> (column // 2)) & 1 if word in initial else 0
             lines.append(f".ic v({cell}.q)={value * vdd:.2f} v({cell}.q_bar)={(1 - value) * vdd:.2f}")
     if reduced:
         for column in range(COLUMNS):
@@ -287,11 +362,12 @@ def write_deck(corner, reduced, wire, high, folder):
             lines.append(f".ic v({cell}.q)=0 v({cell}.q_bar)={vdd:.2f}")
     lines.append("")
 
-    saved = " ".join(f"v({node})" for node in SAVED)
+    saved = " ".join(f"v({node})" for node in saved_nodes(busy, apart))
     lines += [
         ".control",
         "set num_threads=1",
         f"save {saved}",
+        *START_OPTIONS[method][1],
         f"tran {TIME_STEP * 1e12:.0f}p {stop:.3f}n 0 {MAX_STEP * 1e12:.0f}p",
         f"wrdata {folder}/{corner}_{kind}.txt {saved}",
         ".endc",
@@ -306,20 +382,21 @@ def write_deck(corner, reduced, wire, high, folder):
 # Results
 # ----------------------------------------------------------------------------
 
-def read_waveforms(path):
+def read_waveforms(path, saved):
     # wrdata writes a time and a value column for each saved vector
-    waves = {node: ([], []) for node in SAVED}
+    waves = {node: ([], []) for node in saved}
     for line in path.read_text().splitlines():
         numbers = [float(field) for field in line.split()]
-        for index, node in enumerate(SAVED):
+        for index, node in enumerate(saved):
             waves[node][0].append(numbers[2 * index] * 1e9)
             waves[node][1].append(numbers[2 * index + 1])
     return waves
 
 
-def crossing(wave, level, direction, start, end):
-    # First crossing of level in the given direction between start and end
+def crossings(wave, level, direction, start, end):
+    # Every crossing of level in the given direction between start and end
     times, values = wave
+    found = []
     for i in range(1, len(times)):
         if times[i] <= start or times[i - 1] >= end:
             continue
@@ -330,8 +407,21 @@ def crossing(wave, level, direction, start, end):
             continue
         when = times[i - 1] + (level - before) * (times[i] - times[i - 1]) / (after - before)
         if start <= when < end:
-            return when
-    return None
+            found.append(when)
+    return found
+
+
+def crossing(wave, level, direction, start, end):
+    found = crossings(wave, level, direction, start, end)
+    return found[0] if found else None
+
+
+def level_at(wave, when):
+    times, values = wave
+    i = bisect.bisect_left(times, when)
+    if i == 0 or i == len(times):
+        return values[min(i, len(times) - 1)]
+    return values[i - 1] + (values[i] - values[i - 1]) * (when - times[i - 1]) / (times[i] - times[i - 1])
 
 
 def figures(waves, vdd, high):
@@ -383,6 +473,107 @@ def figures(waves, vdd, high):
     return data
 
 
+def swing(wave, vdd, direction, start, middle, end):
+    # 10% to 90% transition around the 50% crossing at middle, ending
+    # before dout1 turns back
+    low, high = (0.1, 0.9) if direction == "rise" else (0.9, 0.1)
+    back = crossing(wave, 0.5 * vdd, "fall" if direction == "rise" else "rise", middle, end)
+    before = crossings(wave, low * vdd, direction, start, middle)
+    after = crossing(wave, high * vdd, direction, middle, end if back is None else back)
+    if not before or after is None:
+        return None
+    return round(after - before[-1], 3)
+
+
+def saved_nodes(busy, apart):
+    return APART_SAVED if apart else BUSY_SAVED if busy else SAVED
+
+
+def busy_figures(waves, vdd, high, apart=False):
+    # Every dout1 bit of every read at the capture edge, and every cell of
+    # row 0 at the end of each cycle, against the expected contents. A 1
+    # reaches dout1 after the falling edge. The precharge after the rising
+    # edge pulls a high dout1 down first, for a 1 after a 1 as well as for
+    # a 0 after a 1, so both count as falls.
+    plan, initial = (APART_PLAN, APART_INITIAL) if apart else (BUSY_PLAN, BUSY_INITIAL)
+    rows = (0, 1) if apart else (0,)
+    memory = dict(initial)
+    reads = []
+    wrong_cells = []
+    for k, (write, read) in enumerate(plan, start=1):
+        rising = edge(k)
+        falling = rising + high
+        capture = rising + PERIOD
+        for bit in range(32):
+            wave = waves[f"dout1_{bit}"]
+            value = (memory[read] >> bit) & 1
+            sample = level_at(wave, capture)
+            entry = {"edge": k, "word": read, "bit": bit, "value": value,
+                     "previous": int(level_at(wave, rising) > vdd / 2),
+                     "sample": round(sample, 3),
+                     "right": bool(sample > 0.9 * vdd if value else sample < 0.1 * vdd)}
+            if crossing(wave, 0.5 * vdd, "rise", rising, falling) is not None:
+                entry["right"] = False
+                entry["early_rise"] = True
+            if entry["previous"]:
+                when = crossing(wave, 0.5 * vdd, "fall", rising, capture)
+                if when is not None:
+                    entry["fall"] = {"from_rise": round(when - rising, 3),
+                                     "transition": swing(wave, vdd, "fall", rising, when,
+                                                         capture + high)}
+            if value:
+                found = crossings(wave, 0.5 * vdd, "rise", rising, capture + high)
+                if found:
+                    entry["rise"] = {"from_fall": round(found[-1] - falling, 3),
+                                     "transition": swing(wave, vdd, "rise", rising, found[-1],
+                                                         capture + high)}
+            reads.append(entry)
+
+        word, data = write
+        if word == read:
+            raise ValueError(f"edge {k} writes the word it reads")
+        memory[word] = data
+        for row in rows:
+            for column in range(COLUMNS):
+                value = (memory[2 * row + column % 2] >> (column // 2)) & 1
+                cell = level_at(waves[f"{ARRAY}.xbit_r{row}_c{column}.q"], capture)
+                if not (cell > 0.9 * vdd if value else cell < 0.1 * vdd):
+                    wrong_cells.append({"edge": k, "row": row, "column": column,
+                                        "value": value, "q": round(cell, 3)})
+
+    checked = len(plan) * COLUMNS * len(rows)
+    wrong_reads = [entry for entry in reads if not entry["right"]]
+    return {"all_correct": bool(reads) and not wrong_reads and not wrong_cells,
+            "reads_checked": len(reads), "wrong_reads": wrong_reads,
+            "cells_checked": checked, "wrong_cells": wrong_cells,
+            "by_load": load_figures(reads), "reads": reads}
+
+
+def load_figures(reads):
+    # Latest rise and earliest fall of dout1 for each load, with the worst
+    # transitions
+    rows = []
+    for index, load in enumerate(LOADS):
+        mine = [entry for entry in reads if entry["bit"] % len(LOADS) == index]
+        rises = [(entry["rise"], entry) for entry in mine if entry.get("rise")]
+        falls = [(entry["fall"], entry) for entry in mine if entry.get("fall")]
+        row = {"load_pf": round(load * 1e12, 3), "rises": len(rises), "falls": len(falls)}
+        if rises:
+            latest = max(rises, key=lambda pair: pair[0]["from_fall"])
+            row["rise_from_fall_ns"] = latest[0]["from_fall"]
+            row["latest_rise"] = f"edge {latest[1]['edge']} bit {latest[1]['bit']}"
+            row["rise_transition_ns"] = max((rise["transition"] for rise, _ in rises
+                                             if rise["transition"] is not None), default=None)
+        if falls:
+            earliest = min(falls, key=lambda pair: pair[0]["from_rise"])
+            row["fall_from_rise_ns"] = earliest[0]["from_rise"]
+            row["earliest_fall"] = f"edge {earliest[1]['edge']} bit {earliest[1]['bit']}"
+            row["fall_transition_ns"] = max((fall["transition"] for fall, _ in falls
+                                             if fall["transition"] is not None), default=None)
+        rows.append(row)
+    return rows
+
+
 def reads(data):
     # Reads that move dout1: every 1, since the precharge returns dout1 to 0,
     # and a 0 after a 1
@@ -409,6 +600,28 @@ def summary(corner, result):
               f"{cross['from_fall']:>9} {cross['from_rise']:>9} {entry.get('slew', '-'):>6}")
 
 
+def busy_summary(corner, result):
+    data = result["figures"]
+    print(f"{corner} ({result['kind']}, {result['seconds']} s)")
+    print(f"  {'load (fF)':>9} {'rise from fall':>14} {'transition':>10} "
+          f"{'fall from rise':>14} {'transition':>10}")
+    for row in data["by_load"]:
+        numbers = [row.get(key) for key in ("rise_from_fall_ns", "rise_transition_ns",
+                                            "fall_from_rise_ns", "fall_transition_ns")]
+        numbers = ["-" if number is None else number for number in numbers]
+        print(f"  {row['load_pf'] * 1e3:>9g} {numbers[0]:>14} {numbers[1]:>10} "
+              f"{numbers[2]:>14} {numbers[3]:>10}")
+    print(f"  reads right {data['reads_checked'] - len(data['wrong_reads'])} of "
+          f"{data['reads_checked']}, cells right {data['cells_checked'] - len(data['wrong_cells'])} "
+          f"of {data['cells_checked']}")
+    for entry in data["wrong_reads"]:
+        print(f"  wrong read: edge {entry['edge']} bit {entry['bit']} expected {entry['value']}, "
+              f"{entry['sample']} V at the capture edge")
+    for entry in data["wrong_cells"]:
+        print(f"  wrong cell: edge {entry['edge']} column {entry['column']} expected "
+              f"{entry['value']}, q at {entry['q']} V")
+
+
 def run(deck, limit):
     log = deck.with_suffix(".log")
     start = time.time()
@@ -422,6 +635,79 @@ def run(deck, limit):
     return log, code, round(time.time() - start)
 
 
+# ----------------------------------------------------------------------------
+# Timing figures of the macro views
+# ----------------------------------------------------------------------------
+
+NOTE = ("simulated estimates on the kit netlist with the array reduced to the rows in use "
+        "(the other rows merged into one loaded cell per column), the bit cell wire capacitance "
+        "lumped to ground on every bit and word line, no wire resistance, no periphery wiring, "
+        "no mismatch and no supply drop; rise is from the falling edge of clk1 to 50% of dout1 "
+        "and fall from the rising edge, the earliest precharge pull-down of a high dout1; "
+        "transitions are 10% to 90%; each figure is the worst over every bit and read with that "
+        "load; port 0 writes on every edge, in the row that port 1 reads where that deck read "
+        "every value right, else in the other row (port0 of each entry)")
+
+
+def timing_figures(folder, out, command):
+    # One entry per corner and high phase from the busy decks with the load
+    # steps. The deck with port 0 in the same row as port 1 is the harder
+    # case and is taken where it reads every value right. Where it does not,
+    # the deck with port 0 in the other row is taken and the failure is
+    # noted. A corner without a finished deck keeps the kit's typical view.
+    results = {}
+    for path in sorted(folder.glob("results_*_busy_loads*.json")):
+        result = json.loads(path.read_text())
+        results.setdefault(result["corner"], []).append(result)
+
+    corners = {}
+    for corner in CORNERS:
+        finished = [result for result in results.get(corner, [])
+                    if result["exit"] == 0 and result["figures"]]
+        if not finished:
+            reasons = [f"{Path(result['deck']).name} ended with {result['exit']} after "
+                       f"{result['seconds']} s" for result in results.get(corner, [])]
+            corners[corner] = {"source": "typical",
+                               "reason": "; ".join(reasons) or "no busy deck with the load steps"}
+            continue
+
+        decks = {}
+        for result in finished:
+            plan = "other row" if "_apart" in result["kind"] else "same row"
+            key = (f"{result['high']:g}", plan)
+            if key in decks:
+                raise SystemExit(f"two finished decks at {corner}, {key[0]} ns high, {plan}")
+            decks[key] = result
+
+        by_high = {}
+        for high in sorted({key[0] for key in decks}, key=float, reverse=True):
+            same, other = decks.get((high, "same row")), decks.get((high, "other row"))
+            chosen = same if other is None or (same and same["figures"]["all_correct"]) else other
+            rows = chosen["figures"]["by_load"]
+            entry = {}
+            for name in ("rise_from_fall_ns", "rise_transition_ns", "fall_from_rise_ns",
+                         "fall_transition_ns"):
+                entry[name] = [row.get(name) for row in rows]
+            entry["all_correct"] = chosen["figures"]["all_correct"]
+            entry["port0"] = "other row" if chosen is other else "same row"
+            entry["deck"] = f"{out}/{Path(chosen['deck']).name}"
+            entry["seconds"] = chosen["seconds"]
+            for plan, result in (("same_row", same), ("other_row", other)):
+                if result is not None:
+                    figures = result["figures"]
+                    entry[f"{plan}_wrong_reads"] = len(figures["wrong_reads"])
+                    entry[f"{plan}_wrong_cells"] = len(figures["wrong_cells"])
+                    entry[f"{plan}_reads"] = figures["reads_checked"]
+            by_high[high] = entry
+        corners[corner] = {"source": "simulated", "by_high": by_high}
+        passed = [float(key) for key, entry in by_high.items() if entry["all_correct"]]
+        if passed:
+            corners[corner]["pulse_floor_ns"] = round(min(passed), 3)
+
+    return {"generated_by": command, "note": NOTE,
+            "load_pf": [round(load * 1e12, 3) for load in LOADS], "corners": corners}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--corner", action="append", choices=sorted(CORNERS))
@@ -429,40 +715,81 @@ def main():
                         help="simulate the whole array instead of the reduced one")
     parser.add_argument("--wire", action="store_true",
                         help="add the bit cell's extracted line capacitance to the array")
+    parser.add_argument("--busy", action="store_true",
+                        help="write on port 0 on every edge while port 1 reads")
+    parser.add_argument("--apart", action="store_true",
+                        help="with --busy, port 0 writes the row that port 1 does not read")
+    parser.add_argument("--loads", action="store_true",
+                        help="load dout1 bit b with LOADS[b %% 4] instead of 30 fF")
+    parser.add_argument("--start", choices=sorted(START_OPTIONS),
+                        help="operating point method (default: the corner's own)")
     parser.add_argument("--high", type=float, default=PERIOD / 2,
                         help="clock high phase at the macro (ns)")
     parser.add_argument("--out", default="build/spice_sram")
     parser.add_argument("--limit", type=int, default=3600, help="seconds per deck")
     parser.add_argument("--parse-only", action="store_true",
                         help="write the decks and read the waveforms of an earlier run")
+    parser.add_argument("--figures", metavar="FILE",
+                        help="gather the busy results in --out into FILE and stop")
     args = parser.parse_args()
 
     folder = Path(args.out).resolve()
+    if args.figures:
+        command = " ".join(["scripts/sram_read_access.py"] + sys.argv[1:])
+        summary_json = timing_figures(folder, args.out.rstrip("/"), command)
+        Path(args.figures).write_text(json.dumps(summary_json, indent=1) + "\n")
+        for corner, entry in summary_json["corners"].items():
+            print(f"{corner}: {entry['source']}, high phases "
+                  f"{', '.join(entry.get('by_high', {})) or 'none'}")
+        return 0
+
     folder.mkdir(parents=True, exist_ok=True)
     _, _, spinit = kit_netlist()
-    (folder / ".spiceinit").write_text(spinit.read_text())
+    write_if_changed(folder / ".spiceinit", spinit.read_text())
 
     wire = cell_wire_caps(folder) if args.wire else None
+    if args.apart and not args.busy:
+        parser.error("--apart needs --busy")
+    saved = saved_nodes(args.busy, args.apart)
     results = {}
     for corner in args.corner or ("ss_100C_1v60", "tt_025C_1v80"):
-        deck, kind = write_deck(corner, not args.full, wire, args.high, folder)
+        start = args.start or CORNER_START.get(corner, "op")
+        deck, kind = write_deck(corner, not args.full, wire, args.high, folder,
+                                args.busy, args.loads, start, args.apart)
         if args.parse_only:
             log, code, seconds = deck.with_suffix(".log"), "not run", None
         else:
             log, code, seconds = run(deck, args.limit)
         waveform = deck.with_suffix(".txt")
-        waves = read_waveforms(waveform) if waveform.exists() else {node: ([], []) for node in SAVED}
-        results[corner] = {"deck": str(deck), "kind": kind, "exit": code,
-                           "seconds": seconds, "wire_caps_fF": wire,
-                           "figures": figures(waves, CORNERS[corner][1], args.high)}
+        vdd = CORNERS[corner][1]
+        if args.busy:
+            data = busy_figures(read_waveforms(waveform, saved), vdd, args.high, args.apart) \
+                if waveform.exists() else None
+            results[corner] = {"deck": str(deck), "kind": kind, "corner": corner,
+                               "high": args.high, "start": start, "exit": code,
+                               "seconds": seconds, "wire_caps_fF": wire,
+                               "loads_fF": [round(load * 1e15, 3) for load in LOADS]
+                               if args.loads else None, "figures": data}
+        else:
+            waves = read_waveforms(waveform, saved) if waveform.exists() \
+                else {node: ([], []) for node in saved}
+            results[corner] = {"deck": str(deck), "kind": kind, "exit": code,
+                               "seconds": seconds, "wire_caps_fF": wire,
+                               "figures": figures(waves, vdd, args.high)}
         if not args.parse_only:
             (folder / f"results_{corner}_{kind}.json").write_text(
                 json.dumps(results[corner], indent=1) + "\n")
-        summary(corner, results[corner])
+        if args.busy and results[corner]["figures"]:
+            busy_summary(corner, results[corner])
+        elif not args.busy:
+            summary(corner, results[corner])
 
-    # A deck that did not finish, or a read that missed its cycle, fails
+    # A deck that did not finish, a read that missed its cycle, or a busy
+    # deck with a wrong read or cell fails
     failed = [corner for corner, result in results.items()
-              if result["exit"] not in (0, "not run") or late_reads(result["figures"])]
+              if result["exit"] not in (0, "not run")
+              or (args.busy and not (result["figures"] or {}).get("all_correct"))
+              or (not args.busy and late_reads(result["figures"]))]
     print("FAIL" if failed else "PASS")
     return 1 if failed else 0
 

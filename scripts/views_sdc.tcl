@@ -8,7 +8,7 @@ set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 define_corners {*}$corners
 foreach corner $corners {
   read_liberty -corner $corner $::env(LIB_DIR)/sky130_fd_sc_hd__$corner.lib
-  read_liberty -corner $corner $::env(SRAM_LIB)
+  read_liberty -corner $corner $::env(SRAM_VIEW_DIR)/$::env(SRAM)_$corner.lib
 }
 read_db $::env(INPUT)
 set top [[ord::get_db_block] getName]

@@ -19,10 +19,13 @@ gds   = "$flow/6_final.gds"
 
 # ---------------------------------------------------------------- macros
 
-# Run-time copy of the kit's LEF with antenna gate area on every input pin
+# Run-time copy of the kit's LEF with antenna gate area on every input pin,
+# and a timing view per corner: the kit's typical view with its read arcs
+# and clock pulse width from the project's own read simulation
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef  = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib  = { ss_100C_1v60 = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8_ss_100C_1v60.lib", tt_025C_1v80 = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8_tt_025C_1v80.lib", ff_n40C_1v95 = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8_ff_n40C_1v95.lib" }
 
 # ---------------------------------------------------------------- modes
 

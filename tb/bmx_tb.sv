@@ -95,6 +95,7 @@ module bmx_tb;
   string       step_name;
   int          seed;
   real         clk_period;
+  real         clk_high;
   real         apb_period;
   real         apb_phase;
   real         reset_min;
@@ -143,9 +144,8 @@ module bmx_tb;
   function automatic bit near_edge(real t);
     real half;
     real rest;
-    half = clk_period / 2.0;
-    rest = t - half * $floor(t / half);
-    if (rest < 0.2 || rest > half - 0.2)
+    rest = (t - clk_period / 2.0) - clk_period * $floor((t - clk_period / 2.0) / clk_period);
+    if (rest < 0.2 || rest > clk_period - 0.2 || (rest > clk_high - 0.2 && rest < clk_high + 0.2))
       return 1;
     half = apb_period / 2.0;
     rest = (t - apb_phase) - half * $floor((t - apb_phase) / half);
@@ -2198,6 +2198,10 @@ module bmx_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 12.5;
+    // The core clock is high for 3.7 ns of its 12.5 ns period, because the
+    // SRAM launches its read data from the falling edge
+    if (!$value$plusargs("high_ns=%f", clk_high))
+      clk_high = clk_period * 0.296;
     if (!$value$plusargs("apb_period_ps=%d", apb_period_ps))
       apb_period_ps = 20000;
     if (!$value$plusargs("workload_length=%d", workload_length))
@@ -2215,11 +2219,19 @@ module bmx_tb;
     response_gain_i = random_range(8000, 14000);
     response_gain_q = random_range(-6000, 6000);
     step_name = "start";
-    $display("RUN test=%s seed=%0d clk %0.3f ns apb_pclk %0.3f ns phase %0.3f ns reset %0.1f ns",
-             test_name, seed, clk_period, apb_period, apb_phase, reset_min);
+    $display("RUN test=%s seed=%0d clk %0.3f ns (high %0.3f ns) apb_pclk %0.3f ns phase %0.3f ns reset %0.1f ns",
+             test_name, seed, clk_period, clk_high, apb_period, apb_phase, reset_min);
 
     fork
-      forever #(clk_period / 2.0) clk = ~clk;
+      begin
+        #(clk_period / 2.0);
+        forever begin
+          clk = 1;
+          #(clk_high);
+          clk = 0;
+          #(clk_period - clk_high);
+        end
+      end
       begin
         #(apb_phase);
         forever #(apb_period / 2.0) apb_pclk = ~apb_pclk;

@@ -10,7 +10,8 @@ module bmx_fourstate_tb;
   // Clocks and stimulus
   // --------------------------------------------------------------------------
 
-  localparam real         CLK_HALF      = 6.25;
+  localparam real         CLK_PERIOD    = 12.5;
+  localparam real         CLK_HIGH      = 3.7;
   localparam real         APB_HALF      = 10.0;
   localparam real         UNKNOWN_TIME  = 41.3;
   localparam real         RESET_STAGGER = 3.6;
@@ -40,7 +41,15 @@ module bmx_fourstate_tb;
   wire         irq;
   wire  [7:0]  scan_out;
 
-  always #(CLK_HALF) clk = ~clk;
+  initial begin
+    #(CLK_PERIOD / 2.0);
+    forever begin
+      clk = 1'b1;
+      #(CLK_HIGH);
+      clk = 1'b0;
+      #(CLK_PERIOD - CLK_HIGH);
+    end
+  end
 
   initial begin
     #3.1;
