@@ -199,7 +199,7 @@ export KEEPOUT_SHARE
 .PHONY: all cells macro_views views views_timing synth floorplan grid taps scan global stitch repair place cts cts_repair \
         route_global route_detail eco final gds picture ci \
         check_floorplan cells_bad clean_flow flow_checks model_test fourstate function early \
-        audit audit_bad scan_shift scan_shift_bad signoff own_checks review_figures ci_parts sram_capture_hold sram_capture_hold_bad clock_report \
+        audit audit_bad scan_shift scan_shift_bad signoff own_checks review_figures ci_parts sram_capture_hold sram_capture_hold_bad sram_read_report clock_report \
         cell_count FORCE
 FORCE:
 
@@ -506,6 +506,17 @@ sram_capture_hold_bad: $(HOLD_ODB) $(SRAM_VIEW_FILES) | $(LOGS)
 	  fi; \
 	done; exit $$status; }
 
+# SRAM read setup and hold per macro and the macros' high pulse, with the
+# falling edge at each end of its window, one corner per session, with the
+# sign-off run's parasitics
+sram_read_report: $(HOLD_ODB) $(SRAM_VIEW_FILES) | $(LOGS)
+	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	  CORNER=$$corner LIBERTY=$(KIT)/lib/sky130_fd_sc_hd__$$corner.lib SRAM_LIB=$(VIEWS)/$(SRAM)_$$corner.lib \
+	    INPUT=$(HOLD_ODB) SPEF_DIR=$(SIGNOFF_SPEF) SDC=$(SDC) \
+	    $(OPENROAD) scripts/sram_read_report.tcl 2>&1 | grep "^sram_read_report:"; \
+	done | tee $(LOGS)/sram_read_report.log
+	@! grep -q "ERROR" $(LOGS)/sram_read_report.log
+
 # Insertion delay and skew per clock, mode and corner on the routed
 # database, one corner per session, with the sign-off run's parasitics
 clock_report: $(HOLD_ODB) $(SRAM_VIEW_FILES) | $(LOGS) $(REPORTS)
@@ -570,7 +581,7 @@ ci_parts: model_test fourstate scan_shift_bad function flow_checks early
 # The whole sign-off on the routed design, then the project's own checks.
 # Every part runs, and the target fails if any of them fails.
 SIGNOFF_JOBS := 12
-OWN_CHECKS   := audit scan_shift fourstate views_timing sram_capture_hold clock_report
+OWN_CHECKS   := audit scan_shift fourstate views_timing sram_capture_hold sram_read_report clock_report
 
 signoff: $(FLOW)/6_final.gds $(CELLS)/approved.txt
 	@status=0; \

@@ -11,7 +11,9 @@ bmx design review table
 
 The plan was reviewed against the statement of work in two passes, by
 working concrete cases through the plan by reading and arithmetic. The
-second pass added cases R11 to R15. Each finding that held is
+second pass added cases R11 to R15. A review of the shorter high phase of
+the core clock (plan, section 11.2) added R16 to R20, and the decks that
+build the macro's timing views added R21. Each finding that held is
 listed below with its fix and the test or run that covers it. Severity is
 serious where a record's results or the stream would be wrong or stop.
 The bench runs and cases named below pass. The layout rows (R4 to R6,
@@ -78,6 +80,12 @@ R20    An ideal ``{0 3.5}`` waveform times the     minor     A source latency wi
        read and the 3.0 ns pulse floor at exactly            ``clk`` in the functional mode, so that STA     two ends of the window (run r13)
        3.5 ns, with no duty tolerance.                       times the read at the latest falling edge and
                                                              the pulse at the earliest.
+R21    At ss the macro reads wrong values in the   serious   None built. No clock waveform from 2.5 to 6.25  open item ``sram_read_sense``
+       decks that build the views: with port 0               ns high removes it, and tt reads every value    (runs/s02_sram_read_views.rst)
+       writing the row that port 1 reads every 1             right. The fix lies in the macro or in how the
+       after a 0 reads as 0, and with port 0 in              design uses its two ports.
+       another row 24 to 26 of 40 reads of a 0
+       after a 1 keep the 1.
 =====  ==========================================  ========  ==============================================  ==========================================
 
 2. Layout results

@@ -517,6 +517,12 @@ therefore driven by a pair of ``clkinv_8`` in front of it, behind a
 ``buf_8`` placed 10 um back that keeps the address net's slow edge off the
 pair. The write mask pins are tied high.
 
+Each ``dout1`` pin in use drives its capture register alone. After global
+placement the flow finds each such register by query from the pin, places
+it just outside the macro's 5 um halo at the pin, and marks the net so
+that no repair stage buffers it (section 11.2). Detailed placement then
+legalizes the registers within a few microns of their pins.
+
 The three-lane table of the architecture placed lane 2 along the bottom
 arm. With two lanes that row holds lane 1, and the binner moves to the
 bottom-left corner, so the bottom pin window lies between the binner and
@@ -730,7 +736,7 @@ lump the line load to ground, so the figures are optimistic. At ss they
 also show reads that resolve to the wrong value, which no clock waveform
 in the simulated range removes (runs/s02_sram_read_views.rst, section 3).
 With port 0 writing the row that port 1 reads, every 1 read after a 0 is
-read as 0, and with port 0 in another row about a third of the reads of a
+read as 0, and with port 0 in another row 24 to 26 of the 40 reads of a
 0 after a 1 keep the 1. The views take the timing of the reads that
 resolved right. These reads are an open item of the macro at the slow
 corner.
