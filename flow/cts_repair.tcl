@@ -9,6 +9,11 @@ estimate_parasitics -placement
 # Slew, capacitance and setup
 # ----------------------------------------------------------------------------
 
+# The SRAM pin buffers stay, but repair may buffer the nets ahead of them.
+# Left untouchable, one of them stopped repair_design in run r13 (RSZ-3006
+# on the net that drives sram_pin_buffer_38).
+unset_dont_touch [get_cells sram_pin_buffer_*]
+
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
   -max_passes $::env(REPAIR_PASSES)
