@@ -737,7 +737,7 @@ also show reads that resolve to the wrong value, which no clock waveform
 in the simulated range removes (runs/s02_sram_read_views.rst, section 3).
 With port 0 writing the row that port 1 reads, every 1 read after a 0 is
 read as 0, and with port 0 in another row 24 to 26 of the 40 reads of a
-0 after a 1 keep the 1. The views take the timing of the reads that
+0 after a 1 keep the 1 (16 to 22 with port 0 idle). The views take the timing of the reads that
 resolved right. These reads are an open item of the macro at the slow
 corner.
 

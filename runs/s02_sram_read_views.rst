@@ -20,12 +20,14 @@ read is checked at the capture edge, and every cell of the kept rows at
 the end of every cycle. A read is right when the pin is above 90% or below
 10% of the supply at the next rising edge.
 
-Two plans were run. In the first, port 0 writes the other word of the row
-that port 1 reads, which is the hardest case for the cell. In the second
-(``--apart``), rows 0 and 1 are kept and port 0 always writes the row that
-port 1 does not read. In both, each read returns the word written on the
-edge before, every bit is read as a 1 after a 0 and as a 0 after a 1, and
-six edges are simulated.
+Three plans were run. In the first, port 0 writes the other word of the
+row that port 1 reads, which is the hardest case for the cell. In the
+second (``--apart``), rows 0 and 1 are kept and port 0 always writes the
+row that port 1 does not read. In both, each read returns the word
+written on the edge before. The third (``--idle``) is a control with port
+0 deselected, in which port 1 reads the four words of rows 0 and 1 in
+turn. In every plan each bit is read as a 1 after a 0 and as a 0 after a
+1, and six edges are simulated.
 
 The fast corner's operating point did not converge by source stepping in
 23 minutes (``.option gminsteps=0``, stopped). Its decks use ngspice's
@@ -51,6 +53,8 @@ ss_100C_1v60      other row  3.0         1,211     160 of 192   768 of 768
 ss_100C_1v60      other row  3.5         1,203     160 of 192   768 of 768
 ss_100C_1v60      other row  4.0         1,227     158 of 192   768 of 768
 ss_100C_1v60      other row  6.25        1,133     48 of 192    768 of 768
+ss_100C_1v60      idle       3.5         1,024     160 of 192   768 of 768
+ss_100C_1v60      idle       4.0         1,038     144 of 192   768 of 768
 tt_025C_1v80      same row   3.0         1,064     192 of 192   384 of 384
 tt_025C_1v80      same row   3.5         1,067     192 of 192   384 of 384
 tt_025C_1v80      same row   4.0         1,013     192 of 192   384 of 384
@@ -116,11 +120,13 @@ at 0.75 V against 1.05 V on the other input, and the latch resolves to 0.
 With port 0 in the other row, every read of a 1 is right, but 24 of the
 40 reads of a 0 after a 1 keep the 1 at 3.0 and 3.5 ns (26 at 4.0 ns), at
 every load, and so do the 8 reads of a 0 that follow such a wrong read.
-Every wrong read is a 0 read while the pin still holds a 1. A control deck with port 0 idle (a hand edit of the 3.5 ns
-same-row deck with ``csb0`` held high, 40 ns, not written by the script)
-read two of its three words right and kept a 1 on four bits of the third
-at 12 and 30 fF. At 6.25 ns, the half period, most reads of a 1 had not
-arrived by the capture edge, which is the late read of run s01.
+Every wrong read is a 0 read while the pin still holds a 1. The idle
+control fails the same way without any port 0 access: 16 of the 40 reads
+of a 0 after a 1 keep the 1 at 3.5 ns (22 at 4.0 ns, most of the added
+ones at 30 fF), with the reads that follow them and the first read, where
+the pin starts at 1 from the operating point. At 6.25 ns, the half
+period, most reads of a 1 in the other-row deck had not arrived by the
+capture edge, which is the late read of run s01.
 
 No high phase in the simulated range removes these reads, and tt reads
 and writes every value right. The reduced array holds 0 in every merged
@@ -150,5 +156,7 @@ The line load is lumped to ground, so the wire resistance of the bit and
 word lines is missing. The periphery wiring, mismatch and supply drop are
 not simulated. The views take one clock slew (0.1 ns) for every input
 slew. All figures are estimates, and the timing figures are optimistic.
-Machine time was about 7 CPU hours for the decks above, the stopped ff
-deck, the diagnostic and the control.
+Machine time was about 8 CPU hours for the decks above, the stopped ff
+deck and the diagnostic deck. A first control with port 0 idle, a hand
+edit of the 3.5 ns same-row deck with ``csb0`` held high, was superseded
+by the scripted idle decks.

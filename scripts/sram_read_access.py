@@ -101,6 +101,10 @@ APART_PLAN = [
     ((0, ROTATION[3]), 2),
 ]
 
+# Idle plan: port 0 stays deselected while port 1 reads the four words of
+# rows 0 and 1 in turn, as a control for the two plans above
+IDLE_PLAN = [(None, 0), (None, 1), (None, 2), (None, 3), (None, 0), (None, 1)]
+
 ARRAY = "xsram.xbank0.xbitcell_array.xbitcell_array"
 
 # Waveforms written by each deck. Busy decks add every dout1 bit and every
@@ -280,7 +284,7 @@ def write_if_changed(path, text):
 
 
 def write_deck(corner, reduced, wire, high, folder, busy=False, loads=False, method="op",
-               apart=False):
+               apart=False, idle=False):
     netlist, models, _ = kit_netlist()
     section, vdd, temperature = CORNERS[corner]
     text = netlist.read_text()
@@ -288,8 +292,8 @@ def write_deck(corner, reduced, wire, high, folder, busy=False, loads=False, met
     nodes = [plain(pin) for pin in pins]
 
     kind = netlist_kind(reduced, wire)
-    kept_rows = (0, 1) if apart else KEPT_ROWS
-    if apart:
+    kept_rows = (0, 1) if apart or idle else KEPT_ROWS
+    if apart or idle:
         kind += "_rows2"
     if reduced or wire:
         if reduced:
@@ -301,7 +305,7 @@ def write_deck(corner, reduced, wire, high, folder, busy=False, loads=False, met
                                 f"* scripts/sram_read_access.py\n" + text)
     else:
         macro = netlist
-    kind += "_busy" * busy + "_loads" * loads + "_apart" * apart
+    kind += "_busy" * busy + "_loads" * loads + "_apart" * apart + "_idle" * idle
     if method != "op":
         kind += f"_{method}"
     if high != PERIOD / 2:
@@ -310,6 +314,8 @@ def write_deck(corner, reduced, wire, high, folder, busy=False, loads=False, met
     plan, initial = (BUSY_PLAN, BUSY_INITIAL) if busy else (PLAN, INITIAL)
     if apart:
         plan, initial = APART_PLAN, APART_INITIAL
+    if idle:
+        plan, initial = IDLE_PLAN, APART_INITIAL
     stop = edge(len(plan)) + PERIOD + STOP_AFTER
     inputs = [node for node in nodes
               if node not in ("vccd1", "vssd1") and not node.startswith("dout")]
@@ -362,7 +368,7 @@ def write_deck(corner, reduced, wire, high, folder, busy=False, loads=False, met
             lines.append(f".ic v({cell}.q)=0 v({cell}.q_bar)={vdd:.2f}")
     lines.append("")
 
-    saved = " ".join(f"v({node})" for node in saved_nodes(busy, apart))
+    saved = " ".join(f"v({node})" for node in saved_nodes(busy, apart, idle))
     lines += [
         ".control",
         "set num_threads=1",
@@ -485,18 +491,20 @@ def swing(wave, vdd, direction, start, middle, end):
     return round(after - before[-1], 3)
 
 
-def saved_nodes(busy, apart):
-    return APART_SAVED if apart else BUSY_SAVED if busy else SAVED
+def saved_nodes(busy, apart, idle=False):
+    return APART_SAVED if apart or idle else BUSY_SAVED if busy else SAVED
 
 
-def busy_figures(waves, vdd, high, apart=False):
+def busy_figures(waves, vdd, high, apart=False, idle=False):
     # Every dout1 bit of every read at the capture edge, and every cell of
     # row 0 at the end of each cycle, against the expected contents. A 1
     # reaches dout1 after the falling edge. The precharge after the rising
     # edge pulls a high dout1 down first, for a 1 after a 1 as well as for
     # a 0 after a 1, so both count as falls.
     plan, initial = (APART_PLAN, APART_INITIAL) if apart else (BUSY_PLAN, BUSY_INITIAL)
-    rows = (0, 1) if apart else (0,)
+    if idle:
+        plan, initial = IDLE_PLAN, APART_INITIAL
+    rows = (0, 1) if apart or idle else (0,)
     memory = dict(initial)
     reads = []
     wrong_cells = []
@@ -529,10 +537,11 @@ def busy_figures(waves, vdd, high, apart=False):
                                                          capture + high)}
             reads.append(entry)
 
-        word, data = write
-        if word == read:
-            raise ValueError(f"edge {k} writes the word it reads")
-        memory[word] = data
+        if write is not None:
+            word, data = write
+            if word == read:
+                raise ValueError(f"edge {k} writes the word it reads")
+            memory[word] = data
         for row in rows:
             for column in range(COLUMNS):
                 value = (memory[2 * row + column % 2] >> (column // 2)) & 1
@@ -658,6 +667,8 @@ def timing_figures(folder, out, command):
     results = {}
     for path in sorted(folder.glob("results_*_busy_loads*.json")):
         result = json.loads(path.read_text())
+        if "_idle" in result["kind"]:
+            continue
         results.setdefault(result["corner"], []).append(result)
 
     corners = {}
@@ -719,6 +730,8 @@ def main():
                         help="write on port 0 on every edge while port 1 reads")
     parser.add_argument("--apart", action="store_true",
                         help="with --busy, port 0 writes the row that port 1 does not read")
+    parser.add_argument("--idle", action="store_true",
+                        help="with --busy, port 0 stays deselected (control)")
     parser.add_argument("--loads", action="store_true",
                         help="load dout1 bit b with LOADS[b %% 4] instead of 30 fF")
     parser.add_argument("--start", choices=sorted(START_OPTIONS),
@@ -748,14 +761,14 @@ def main():
     write_if_changed(folder / ".spiceinit", spinit.read_text())
 
     wire = cell_wire_caps(folder) if args.wire else None
-    if args.apart and not args.busy:
-        parser.error("--apart needs --busy")
-    saved = saved_nodes(args.busy, args.apart)
+    if (args.apart or args.idle) and not args.busy:
+        parser.error("--apart and --idle need --busy")
+    saved = saved_nodes(args.busy, args.apart, args.idle)
     results = {}
     for corner in args.corner or ("ss_100C_1v60", "tt_025C_1v80"):
         start = args.start or CORNER_START.get(corner, "op")
         deck, kind = write_deck(corner, not args.full, wire, args.high, folder,
-                                args.busy, args.loads, start, args.apart)
+                                args.busy, args.loads, start, args.apart, args.idle)
         if args.parse_only:
             log, code, seconds = deck.with_suffix(".log"), "not run", None
         else:
@@ -763,7 +776,8 @@ def main():
         waveform = deck.with_suffix(".txt")
         vdd = CORNERS[corner][1]
         if args.busy:
-            data = busy_figures(read_waveforms(waveform, saved), vdd, args.high, args.apart) \
+            data = busy_figures(read_waveforms(waveform, saved), vdd, args.high, args.apart,
+                                args.idle) \
                 if waveform.exists() else None
             results[corner] = {"deck": str(deck), "kind": kind, "corner": corner,
                                "high": args.high, "start": start, "exit": code,
