@@ -83,9 +83,9 @@ R20    An ideal ``{0 3.5}`` waveform times the     minor     A source latency wi
 R21    At ss the macro reads wrong values in the   serious   None built. No clock waveform from 2.5 to 6.25  open item ``sram_read_sense``
        decks that build the views: with port 0               ns high removes it, and tt reads every value    (runs/s02_sram_read_views.rst)
        writing the row that port 1 reads every 1             right. The fix lies in the macro or in how the
-       after a 0 reads as 0, and with port 0 in              design uses its two ports.
-       another row 24 to 26 of 40 reads of a 0
-       after a 1 keep the 1.
+       after a 0 reads as 0, and with port 0 in              design uses it.
+       another row or idle 16 to 26 of 40 reads
+       of a 0 after a 1 keep the 1.
 =====  ==========================================  ========  ==============================================  ==========================================
 
 2. Layout results
