@@ -461,6 +461,29 @@ proc net_pins {} {
   return $pins
 }
 
+# The SRAM read data nets stay as built through every repair, but take
+# antenna diodes: repair_antennas stops on a dont_touch net (ODB-0373 in
+# run r13), so they are freed for each repair and kept again after it.
+proc repair_antennas_with_read_nets {} {
+  set read_nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && [string match "dout1*" [[$pin getMTerm] getName]] && [$net isDoNotTouch]} {
+        lappend read_nets $net
+      }
+    }
+  }
+  foreach net $read_nets {
+    $net setDoNotTouch 0
+  }
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  foreach net $read_nets {
+    $net setDoNotTouch 1
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Timing as routed
 # ----------------------------------------------------------------------------
@@ -711,7 +734,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
   # Antennas on the new wires, as in the detailed routing stage
   for {set pass 1} {$pass <= $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr pass} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    repair_antennas_with_read_nets
     global_connect
     route_clean "round $round antenna pass $pass"
     mark "round $round antenna pass $pass"

@@ -120,7 +120,7 @@ mark "touch global_route"
 route_clean touch
 mark "touch detailed_route"
 for {set pass 1} {$pass <= $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr pass} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  repair_antennas_with_read_nets
   global_connect
   route_clean "touch antenna pass $pass"
   mark "touch antenna pass $pass"

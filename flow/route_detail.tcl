@@ -4,6 +4,29 @@
 
 source flow/setup.tcl
 
+# The SRAM read data nets stay as built through every repair, but take
+# antenna diodes: repair_antennas stops on a dont_touch net (ODB-0373 in
+# run r13), so they are freed for each repair and kept again after it.
+proc repair_antennas_with_read_nets {} {
+  set read_nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && [string match "dout1*" [[$pin getMTerm] getName]] && [$net isDoNotTouch]} {
+        lappend read_nets $net
+      }
+    }
+  }
+  foreach net $read_nets {
+    $net setDoNotTouch 0
+  }
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  foreach net $read_nets {
+    $net setDoNotTouch 1
+  }
+}
+
 # Layers come from set_routing_layers in the setup
 detailed_route \
   -output_drc $::env(REPORTS)/5_2_route_drc.rpt \
@@ -17,7 +40,7 @@ detailed_route \
 # diodes are added and the touched nets routed again until the check is
 # clean, three rounds at most.
 for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  repair_antennas_with_read_nets
   global_connect
   detailed_route \
     -output_drc $::env(REPORTS)/5_2_route_drc.rpt \

@@ -4,6 +4,29 @@
 
 source flow/setup.tcl
 
+# The SRAM read data nets stay as built through every repair, but take
+# antenna diodes: repair_antennas stops on a dont_touch net (ODB-0373 in
+# run r13), so they are freed for each repair and kept again after it.
+proc repair_antennas_with_read_nets {} {
+  set read_nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && [string match "dout1*" [[$pin getMTerm] getName]] && [$net isDoNotTouch]} {
+        lappend read_nets $net
+      }
+    }
+  }
+  foreach net $read_nets {
+    $net setDoNotTouch 0
+  }
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  foreach net $read_nets {
+    $net setDoNotTouch 1
+  }
+}
+
 # Lower layers are kept partly free for pin access
 set_global_routing_layer_adjustment met1 $::env(GRT_ADJUST_MET1)
 set_global_routing_layer_adjustment met2 $::env(GRT_ADJUST_MET2)
@@ -37,7 +60,7 @@ global_connect
 # Antennas
 # ----------------------------------------------------------------------------
 
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+repair_antennas_with_read_nets
 global_connect
 check_placement
 
