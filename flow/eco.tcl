@@ -368,6 +368,16 @@ proc nets_over {boxes margin} {
   return $names
 }
 
+# A pin of an SRAM read data net can be reconnected only while the net is
+# freed (ODB-0373), so the net is freed for that moment
+proc reconnect {pin net} {
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $pin disconnect
+  $pin connect $net
+  $net setDoNotTouch $kept
+}
+
 # Wires of the named nets removed inside an incremental global route, each
 # net reconnected so that the global router routes it again
 proc reroute_nets {names} {
@@ -381,8 +391,7 @@ proc reroute_nets {names} {
     }
     set pin [lindex [$net getITerms] 0]
     if {$pin ne ""} {
-      $pin disconnect
-      $pin connect $net
+      reconnect $pin $net
     }
   }
   global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_3_eco_congestion.rpt
@@ -574,8 +583,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
     set pin [lindex [$net getITerms] 0]
-    $pin disconnect
-    $pin connect $net
+    reconnect $pin $net
   }
 
   # Electrical, setup at ss, hold at ff
@@ -699,8 +707,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     odb::dbWire_destroy [$net getWire]
     set pin [lindex [$net getITerms] 0]
     if {$pin ne ""} {
-      $pin disconnect
-      $pin connect $net
+      reconnect $pin $net
     }
     incr crossing
     if {[dict exists $clock_nets $name]} { incr crossing_clocks }

@@ -108,8 +108,7 @@ foreach name $over_cells {
   odb::dbWire_destroy [$net getWire]
   set pin [lindex [$net getITerms] 0]
   if {$pin ne ""} {
-    $pin disconnect
-    $pin connect $net
+    reconnect $pin $net
   }
 }
 puts "eco_touch: [dict size $changed] cells added, resized or moved, [llength $dirty] nets\
