@@ -9,6 +9,9 @@ read_db $::env(INPUT)
 # Taps and fill cover every row evenly and would hide the logic. This
 # session saves no database.
 set block [ord::get_db_block]
+foreach net [$block getNets] {
+  $net setDoNotTouch false
+}
 foreach blockage [$block getBlockages] {
   if {![$blockage isSystemReserved]} {
     odb::dbBlockage_destroy $blockage
