@@ -17,7 +17,7 @@ build the macro's timing views added R21. Each finding that held is
 listed below with its fix and the test or run that covers it. Severity is
 serious where a record's results or the stream would be wrong or stop.
 The bench runs and cases named below pass. The layout rows (R4 to R6,
-R13 and R15) were read from run r12, as section 2 gives.
+R13 and R15 to R20) were read from run r13, as section 2 gives.
 
 =====  ==========================================  ========  ==============================================  ==========================================
 Row    Failing case                                Severity  Fix                                             Covered by
@@ -47,9 +47,9 @@ R9     Binner sums wrap after three full-scale     serious   Saturating sums and
 R10    A path phase near 180 degrees splits a      serious   Reference phase subtracted before the wrap.     bench case ``binner``, against the model
        bin's phase sum across the wrap.
 R11    Data captured at the falling edge after     serious   Capture moved to the rising edge after the      every bench run (kit SRAM model). The
-       the next read edge is already invalid,                read edge. The slow-corner access time above    slow-corner access stays a listed miss.
-       since the macro drives X 1 ns after that              about 5.9 ns needs a shorter read-clock high
-       edge.                                                 phase, which is open.
+       the next read edge is already invalid,                read edge. The slow-corner access time above    slow-corner access is timed on the
+       since the macro drives X 1 ns after that              about 5.9 ns needs a shorter high phase of      per-corner views (R16, run r13).
+       edge.                                                 the clock (R16).
 R12    A singular record never frees its set, so   serious   Every end of a solve, singular or skipped,      bench case ``singular`` (four singular
        the stream stops after two of them.                   returns the set to FREE.                        records in a row, then good ones)
 R13    A reset of one domain changes the held      serious   Address, data, write flag, read data and        bench runs ``reset_core`` and ``reset_apb`` (swept over each
@@ -91,35 +91,34 @@ R21    At ss the macro reads wrong values in the   serious   None built. No cloc
 2. Layout results
 =================
 
-The findings that only the layout can settle were read from run r12,
-which is signed off (the frozen RTL, routed, with the sign-off command's
-extracted parasitics and the project's own checks). Figures through a
-macro rest on its typical-only model and are estimates.
+The findings that only the layout can settle were read from run r13
+(release 2.0), with the sign-off command's extracted parasitics, the
+per-corner SRAM views and the project's own checks. Figures through a
+macro rest on views whose read arcs come from reduced-array decks, and
+are estimates.
 
-The read data capture (R4, R11) has the macro's own output hold as its
-margin. The kit's Verilog model holds the data for 1 ns after the macro's
-clock edge, which its Liberty does not state, so STA's hold check at the
-capture pins says nothing about it. Each macro clock pin is driven by its
-own ``clkbuf_8`` from the net above its capture registers' leaf buffer.
-The project's capture hold check (scripts/sram_capture_hold.tcl) takes the
-macro's early clock arrival plus the 1 ns, less the capture register's
-late arrival and its own hold, and passed at every corner with a worst
-margin of 0.626 ns at ss, 0.761 ns at tt and 0.832 ns at ff, against a
-floor of 0.15 ns. The read access at ss, the other side of R4 and R11, is
-0.5 to 0.6 ns too slow for the half period in a SPICE estimate (plan,
-section 11.2) and stays open.
+The read (R4, R11, R16) is timed by STA from the latest falling edge of
+the 3.7 ns high phase, with each ``dout1`` pin driving its register at
+the pin, and meets setup at every corner. The worst macro at ss has
++0.066 ns (lane 1, part 1) and the best +0.489 ns, from the latest
+falling edge, and 0.4 ns more from the earliest (R19, R20). The read data
+pins are over the SDC's slew limit at every corner, as R17 expected, with
+a worst of 1.673 ns at ss, and stay an open item. STA times the capture
+hold on the rising-edge arc (R18): +1.128 ns at ss, +0.968 ns at tt and
++0.913 ns at ff for the worst macro, beside the project's own check
+(runs/r13_signoff.rst, section 2). The macros' high pulse is 3.158 ns at
+ss from the earliest falling edge, against 3.0 ns (R20). The decks behind
+the views read wrong values at ss (R21), which stays open.
 
 The SRAM address pins (R5) each have a pair of ``clkinv_8`` in front of
-them, behind a ``buf_8``. Their worst slew is 46.3 ps at ss (45 of 112
-pins over), 28.8 ps at tt and 21.2 ps at ff, against the macro's own
-40 ps, so the kit's limit is met at tt and ff and missed at ss. The pins
-are listed as macro pins and pass the SDC's 0.5 ns limit.
+them, behind a ``buf_8``. The sign-off run holds them to the SDC's limit,
+which they meet at every corner. Their worst slew in run r13 is 46.3 ps
+at ss (45 of 112 pins over the kit's 40 ps), 28.8 ps at tt and 21.1 ps
+at ff (scripts/sram_pin_slew.tcl on the sign-off parasitics).
 
-The write channels (R6) routed without overflow. Global routing used
-28.47% of the met1 to met4 resources with no overflow on any layer, and
-detailed routing ended with no violation.
-
-The crossings (R13) passed with the request and acknowledge synchronizers,
-the bridge's core reset and the held request and response words listed.
-The scan chains (R15) shift their flop count in cycles in the scan shift
-simulation of the final netlist.
+The write channels (R6) routed without overflow, and detailed routing
+ended with no violation in r13. The crossings (R13) passed with the
+request and acknowledge synchronizers, the bridge's core reset and the
+held request and response words listed. The scan chains (R15) shift
+their flop count in cycles in the scan shift simulation of the final
+netlist.

@@ -16,13 +16,16 @@ sample stream. The block has two clocks, two resets, one supply pair
 (VPWR and VGND at 1.8 V) and 171 signal pins. Signals are routed on met1
 to met4, and met5 carries only the block's power straps.
 
-This datasheet describes release 1.1. Every figure below comes from run
-r12, on which that release is declared, that is from its routed database,
-its whole sign-off run and the checks run on that database. Run r12 is
-signed off: the sign-off run gave SIGNOFF PASS and the project's own
-checks passed. Two items of the project's own stay open (section 12).
-Figures through an SRAM macro rest on the macro's typical-only Liberty
-view and are estimates.
+This datasheet describes release 2.0, whose core clock is high for 3.7 ns
+of its 12.5 ns period (section 7). Every figure below comes from run r13,
+on which that release is declared, that is from its routed database, its
+whole sign-off run and the checks run on that database, unless run r12
+(release 1.1, 50% clock) is named. Run r13 is not signed off. The
+sign-off run gave SIGNOFF OPEN, with electrical open on the SRAM read data
+pins' slew, and the project's own circuit simulation of the macro shows
+wrong reads at the slow corner (section 12). Figures through an SRAM
+macro rest on views whose read arcs come from that simulation and whose
+other figures are the kit's typical ones, and are estimates.
 
 2. Views
 ========
@@ -55,7 +58,7 @@ File                         Content
 
 Fill and tap cells have no signal pin and are left out of both netlists.
 The parasitics are extracted by OpenRCX with the cut resistances that the
-sign-off extraction sets. For run r12 all three files equal the sign-off
+sign-off extraction sets. For run r13 all three files equal the sign-off
 run's own, apart from the date in the header.
 
 The committed constraints count each port budget from the mean clock
@@ -65,8 +68,8 @@ measures on the layout. The SDC views are therefore written by
 database with all three corners and their parasitics loaded. Each budget
 then names one register clock pin (``-reference_pin``) that lies near the
 mean at every corner, and the files stand alone. The sign-off command
-picks its register at each corner on its own. For run r12 the register
-of the view arrives within 2.3 ps of the sign-off command's at every
+picks its register at each corner on its own. For run r13 the register
+of the view arrives within 3.4 ps of the sign-off command's at every
 corner, for both clocks.
 
 Each timing model is written in an OpenROAD session of its own with one
@@ -84,7 +87,7 @@ The die is an L in a bounding box of 2833.6 x 2023.68 um, with its origin
 at the lower-left corner. The top-right quarter, 1416.8 x 1011.84 um, is
 the notch for the capture memory controller. The outline, the pins and
 the supply straps in this section and the next two were read from the
-abstract and the pin list of run r12, which are written from its routed
+abstract and the pin list of run r13, which are written from its routed
 database. The corners of the outline are listed below, anticlockwise from
 the origin.
 
@@ -182,15 +185,15 @@ straps at the same y coordinates up to these ends, or reach each end with
 a met5 stub from its ring.
 
 The static IR drop limit is 3% of 1.8 V per rail, shared between the
-block and the top, since their drops add. Run r12's sign-off gave the
-figures below for the block alone, with the workload's power of 132.7 mW
+block and the top, since their drops add. Run r13's sign-off gave the
+figures below for the block alone, with the workload's power of 131.9 mW
 (68.3 mW of it in the macros, an estimate).
 
 =====  ==================  ==========  =====================
 Net    Worst drop (mV)     Share       Left to the top
 =====  ==================  ==========  =====================
-VPWR   0.882               0.05%       2.95%
-VGND   0.903               0.05%       2.95%
+VPWR   0.881               0.05%       2.95%
+VGND   0.902               0.05%       2.95%
 =====  ==================  ==========  =====================
 
 Note that the sign-off analysis fed every strap along its whole length,
@@ -256,19 +259,19 @@ the latest arrival less the earliest.
 ==========  ============  ==============  ===========  =============  ===========
 Clock       Corner        Earliest (ns)   Mean (ns)    Latest (ns)    Skew (ns)
 ==========  ============  ==============  ===========  =============  ===========
-clk         ss_100C_1v60  3.824           4.192        4.555          0.731
-clk         tt_025C_1v80  2.117           2.333        2.535          0.418
-clk         ff_n40C_1v95  1.405           1.546        1.676          0.271
-apb_pclk    ss_100C_1v60  4.049           4.065        4.078          0.029
-apb_pclk    tt_025C_1v80  2.198           2.208        2.215          0.017
-apb_pclk    ff_n40C_1v95  1.458           1.465        1.470          0.012
+clk         ss_100C_1v60  4.028           4.276        4.714          0.686
+clk         tt_025C_1v80  2.239           2.380        2.618          0.379
+clk         ff_n40C_1v95  1.483           1.575        1.729          0.245
+apb_pclk    ss_100C_1v60  4.135           4.153        4.174          0.040
+apb_pclk    tt_025C_1v80  2.245           2.256        2.268          0.024
+apb_pclk    ff_n40C_1v95  1.487           1.494        1.502          0.015
 ==========  ============  ==============  ===========  =============  ===========
 
 The 14 clock pins of the macros are not counted above, and at
-ss_100C_1v60 they see 4.050 to 4.721 ns. In scan shift both clocks come
+ss_100C_1v60 they see 4.404 to 5.138 ns on the rising edge. In scan shift both clocks come
 from the tester in phase, and the APB tree is lengthened at its root so
 that its mean arrival matches the core clock's at ss_100C_1v60, where it
-lies 0.127 ns earlier (0.125 ns at tt_025C_1v80 and 0.081 ns at
+lies 0.123 ns earlier (0.124 ns at tt_025C_1v80 and 0.081 ns at
 ff_n40C_1v95).
 
 8. Resets
@@ -327,9 +330,9 @@ to one period of the capturing clock (12.5 ns into ``clk``, 20 ns into
 period.
 
 Of the ports, the ``s_axis_tvalid`` input has the least setup slack in
-func at ss_100C_1v60, 0.190 ns on its path to the front clock gate, so the
+func at ss_100C_1v60, 0.422 ns on its path to the front clock gate, so the
 stream input budget of 4.5 ns leaves little margin. The next are the
-``irq`` output with 4.010 ns and the ``s_axis_tlast`` input with 4.434 ns.
+``irq`` output with 3.748 ns and the ``s_axis_tlast`` input with 4.377 ns.
 
 10. Timing models
 =================
@@ -347,9 +350,9 @@ left out.
 ============  ==============  ==============  ==============  ==============
 Corner        Input setup     Input hold      Output setup    Output hold
 ============  ==============  ==============  ==============  ==============
-ss_100C_1v60  0.207 to 0.433  0.077 to 0.327  0.212 to 0.327  0.238 to 1.047
-tt_025C_1v80  0.112 to 0.228  0.048 to 0.180  0.100 to 0.175  0.133 to 0.582
-ff_n40C_1v95  0.073 to 0.147  0.031 to 0.118  0.059 to 0.113  0.088 to 0.388
+ss_100C_1v60  0.213 to 0.331  0.253 to 0.333  0.216 to 0.325  0.243 to 1.162
+tt_025C_1v80  0.116 to 0.182  0.140 to 0.183  0.104 to 0.174  0.135 to 0.626
+ff_n40C_1v95  0.075 to 0.118  0.092 to 0.123  0.061 to 0.113  0.090 to 0.404
 ============  ==============  ==============  ==============  ==============
 
 Every difference is positive, so the models are optimistic, for two
@@ -362,8 +365,7 @@ times the block by its models must therefore derate their arcs as the
 block's sign-off does, and must check output hold with margins of at
 least those above or by flat timing with the netlist and parasitics. Note
 that at ff_n40C_1v95 the tightest input hold slack on the layout is
-0.015 ns (``rst_n``, the removal check at the core reset synchronizer),
-where the model gives 0.128 ns.
+0.046 ns (``apb_pwdata[12]``), where the model gives 0.144 ns.
 
 The models also hold setup and hold arcs from ``rst_n`` and
 ``scan_in[0]`` to ``apb_pclk``. These paths cross into the APB domain
@@ -371,9 +373,9 @@ inside the block (the bridge's core reset synchronizer and the first flop
 of chain 0), where the block's SDC bounds them by ``set_max_delay`` and
 has no hold check, so the top must give them the same exceptions. The
 models' insertion delays leave out the clock driver and count the macro
-clock pins. At ss_100C_1v60 they give 3.753 to 4.651 ns for ``clk``,
-against 3.824 ns at the earliest register and 4.721 ns at the latest
-macro clock pin in section 7.
+clock pins. In run r12 they gave 3.753 to 4.651 ns for ``clk`` at
+ss_100C_1v60, against 3.824 ns at the earliest register and 4.721 ns at
+the latest macro clock pin, and they were not read again on r13.
 The supply pins VPWR and VGND appear in the models as input pins without
 arcs.
 
@@ -382,7 +384,7 @@ arcs.
 
 Every flop of the block except the first stages of the reset
 synchronizers is a scan flop, clocked on the rising edge. The eight
-chains of run r12 are listed below, each from ``scan_in[i]`` to
+chains of run r13 are listed below, each from ``scan_in[i]`` to
 ``scan_out[i]``.
 
 =======  =========  =====================================================
@@ -408,48 +410,53 @@ shift      1                1               both 50 ns, in phase
 ``test_mode`` opens every clock gate and bypasses the reset
 synchronizers. A chain shifts one bit on each rising clock edge, so its
 delay in cycles equals its number of flops. A shift simulation of the
-run r12 netlist confirms this for all eight chains.
+run r13 netlist confirms this for all eight chains.
 
 12. Open items
 ==============
 
-Run r12 passes the sign-off run in both modes at every corner. Two items
-of the project's own stay open, with their figures in the sign-off
-configuration's pending list. They are listed below.
+Run r13 passes the sign-off run's timing in both modes at every corner,
+with the SRAM read timed on the per-corner views, and leaves electrical
+open. The items are listed below, with their figures in the sign-off
+configuration's pending list.
 
 =====================================  ======================================
-Item                                   Figure in run r12
+Item                                   Figure in run r13
 =====================================  ======================================
+SRAM read data pin slew                435 pins over 0.5 ns at every corner
+                                       (worst 1.673 ns at ss_100C_1v60,
+                                       0.967 ns at tt_025C_1v80, 0.764 ns
+                                       at ff_n40C_1v95), the macro's own
+                                       edge
+other slew misses at ss_100C_1v60      21 pins at 0.504 to 0.574 ns, four
+                                       of them in the clock tree
+SRAM reads at ss_100C_1v60             wrong values in the circuit
+                                       simulation of the macro, with or
+                                       without a write on port 0
 SRAM address pin slew at ss_100C_1v60  46.3 ps against the kit's 40 ps on
                                        45 of 112 pins (28.8 ps at
-                                       tt_025C_1v80, 21.2 ps at
+                                       tt_025C_1v80, 21.1 ps at
                                        ff_n40C_1v95)
-SRAM read access at ss_100C_1v60       0.5 to 0.6 ns late against the
-                                       6.25 ns half period (estimate from a
-                                       circuit simulation of the macro)
 =====================================  ======================================
 
-The address pins are held to the SDC's 0.5 ns limit by the sign-off run,
-which they meet. The read access is a figure of the macro's circuit that
-its typical-only Liberty view does not give, so STA does not see it.
-
-The misses of run r08 pass in run r12. Register hold in shift is
-+0.046 ns at ff_n40C_1v95 (the reset removal check +0.015 ns), no pin is
-over its slew or capacitance limit at any corner (the worst SRAM read
-data load is 23.5 fF against 27.56 fF), and every instance is on the
-approved list. Setup in func at ss_100C_1v60 is met
-by 0.015 ns, the clock pin slew is 122.5 ps against 150 ps at
-tt_025C_1v80, and the port register skew 0.241 ns against 0.5 ns in func
-at ss_100C_1v60 (0.360 ns against 1.5 ns in shift).
+The read data pins' edge is set by the macro's sense amplifier and not by
+the load, and each pin drives one register placed at it. The wrong reads
+at ss are a property of the macro in its circuit simulation, which STA
+does not see (runs/s02_sram_read_views.rst). The address pins are held to
+the SDC's 0.5 ns limit by the sign-off run, which they meet. Setup in
+func at ss_100C_1v60 is met by 0.087 ns on an SRAM read path, hold by
+0.043 ns at ff_n40C_1v95, the clock pin slew is 132.9 ps against 150 ps
+at tt_025C_1v80, and the port register skew 0.380 ns against 0.5 ns in
+func at ss_100C_1v60 (0.437 ns against 1.5 ns in shift).
 
 The views add three items of their own, listed below.
 
 =================  =====================================================
-Item               State in run r12
+Item               State in run r13
 =================  =====================================================
 IR drop, end feed  not analysed with the straps fed only at their ends
                    (section 5)
-timing models      optimistic by up to 0.43 ns on inputs and 1.05 ns on
+timing models      optimistic by up to 0.33 ns on inputs and 1.16 ns on
                    output hold at ss_100C_1v60, since they hold no
                    derate and one clock-to-output table (section 10)
 antenna values     none in the abstract (section 4)

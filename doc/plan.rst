@@ -715,8 +715,26 @@ Total                              11.9 to 12.1
 
 The difference between the capture register's earliest clock and the
 macro pin's latest falling clock, net of the path that both share, is
-taken per macro from STA. Section 12 of the run record of each build
-gives the read slack per macro.
+taken per macro from STA on the routed layout. ``make sram_read_report``
+gives the read slack per macro at every corner, with the falling edge at
+each end of its window, and the macros' high pulse.
+
+In run r13 the read met its setup at every corner, as listed below for
+ss_100C_1v60, with the falling edge at the latest and the earliest end of
+its window. The macros' high pulse at ss was 3.158 ns at the earliest
+falling edge against the 3.0 ns floor.
+
+===================  ===================  ===================
+Macro                Latest edge (ns)     Earliest edge (ns)
+===================  ===================  ===================
+lane 0, part 0       +0.190               +0.590
+lane 0, part 1       +0.489               +0.889
+lane 0, part 2       +0.194               +0.594
+lane 1, part 0       +0.316               +0.716
+lane 1, part 1       +0.066               +0.466
+lane 1, part 2       +0.280               +0.680
+binner               +0.419               +0.819
+===================  ===================  ===================
 
 Each corner has its own timing view of the macro, written at build time
 by ``flow/macro_views.py`` from the kit's typical view and the decks'

@@ -49,6 +49,10 @@ r11    clean clone of c49e509,    GDS and      +0.015    0          +0.015      
 r12    clean clone of 2c8ee34,    GDS and      +0.015    0          +0.015      0         0        67,455 synthesized
        one ``make signoff``       sign-off                                                         cells, 53.22% of
                                   (PASS)                                                           the L with taps
+r13    clean clone of ff6b360,    GDS and      +0.087    0          +0.043      0         0        67,455 synthesized
+       ``make signoff`` in steps  sign-off                                                         cells, 53.11% of
+       to d3eafbb, touch stage    (OPEN)                                                           the L with taps
+       stopped
 =====  =========================  ===========  ========  =========  ==========  ========  =======  ===================
 
 Run r07 tried the fixes of each failing sign-off class on the r06 databases and on a
@@ -70,7 +74,13 @@ in a new touch stage on its routed database, and gave SIGNOFF PASS; it was
 built in one clean clone in steps, as the fixes were pulled into it
 (r11_signoff.rst). Run r12 is one uninterrupted ``make signoff`` from a
 clean checkout, which gave r11's figures to the last digit and SIGNOFF
-PASS, and release 1.1 is declared on it (r12_signoff.rst).
+PASS, and release 1.1 is declared on it (r12_signoff.rst). Run s02
+simulated the SRAM read again for the per-corner views of the macro, with
+port 0 writing on every edge and four loads on ``dout1``, and found reads
+at ss that resolve to the wrong value (s02_sram_read_views.rst). Run r13
+built the 3.7 ns high phase of the core clock on those views, in steps
+after two stops on the read data nets, and release 2.0 is declared on it
+(r13_signoff.rst).
 
 The file signoff.csv is written by ``signoff run signoff/bmx.toml --record
 --only timing,layout`` and holds the main figures that the sign-off

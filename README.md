@@ -10,87 +10,98 @@ statistics in 64 bins. Software reaches it over APB. It is built for
 sky130hd with the fab's approved cell list, at 80 MHz, with two lanes and
 seven `sky130_sram_1kbyte_1rw1r_32x256_8` macros.
 
-![Routed layout, run r12 (cells without taps and fill, macro outlines)](runs/layout.png)
+Release 2.0 changes the block's clock interface. The core clock `clk`
+must be high for 3.7 ns of its 12.5 ns period, with the falling edge 3.5
+to 3.9 ns after the rising edge, instead of a 50% clock. The SRAM macros
+launch their read data from the falling edge, and at the slow corner the
+read takes about 6.7 ns from that edge in a circuit simulation of the
+macro, which the 50% clock did not leave before the capture edge
+(integration datasheet, section 7). Release 1.1, with the 50% clock,
+stays buildable from commit 3a8358a.
+
+![Routed layout, run r13 (cells without taps and fill, macro outlines)](runs/layout.png)
 
 ## Status
 
-The design is signed off on run r12 (runs/r12_signoff.rst). One `make
-signoff` from a clean checkout of commit 2c8ee34, with an empty build
-folder, built the GDS with the ECO and touch stages, ran the `signoff`
-command and then the project's own checks, and ended with status 0 after
-4 h 0 min. The command gave **SIGNOFF PASS** with 30 checks passed, none
-failed or open, and frozen, rebuilt, levels and faults not applicable,
-and every own check passed. Setup and hold are met in both modes at every
-corner (+0.015 ns setup at ss, +0.015 ns removal at ff), no pin is over
-its slew, capacitance or fanout limit at any corner, and DRC, LVS,
-routing, antenna, crossings, equivalence, the rtl check, gate simulation,
-clocks, IR, power, the goals and the record pass.
+Release 2.0 is declared on run r13 (runs/r13_signoff.rst), which is **not
+signed off**. `make signoff` in a clean clone of commit ff6b360 stopped
+twice on the new read data nets, and each fix was pulled into the same
+clone and the command started again from the stage that stopped (commits
+36c237f, 5bc3faf and d3eafbb). The touch stage was stopped by hand after
+46 minutes with its route not clean, and its input, the ECO stage's
+database, was handed on as the stage itself does in that case. The command
+gave **SIGNOFF OPEN**: 29 checks passed and electrical is open, with the
+SRAM read data pins over the SDC's 0.5 ns slew limit at every corner and
+21 other pins at ss (signoff/pending). Setup, hold and the macros' pulse
+width are met in both modes at every corner, with the SRAM read timed by
+STA on the per-corner views (+0.087 ns setup at ss on a read path, +0.043
+ns hold at ff). DRC, LVS, routing, antenna, crossings, equivalence, the
+rtl check, gate simulation, bench, coverage, mutants, clocks, IR, power
+and the goals pass, and the record check finds every figure within 2% of
+r11's. The project's own checks, run by the same command, all pass: layout
+audit, scan shift, four-state, hand-off views and their read-back, SRAM
+capture hold, SRAM read report and clock report. `signoff run --release`
+on the same database gave SIGNOFF FAIL with the same 29 checks passed,
+since the release bars take no open item.
 
-Release 1.1 is declared on r12. `signoff run --release` on its database
-gave SIGNOFF PASS with the same items, and its layout and the views that
-`make signoff` built from it are the released ones, with their figures in
-the integration datasheet. Release 1.0 stood on run r08, which was not
-signed off. The RTL is frozen at commit 784e27f (the plan, section 13).
+The project's own circuit simulation of the macro shows reads at ss that
+resolve to the wrong value, with or without a write on port 0, at every
+high phase simulated (runs/s02_sram_read_views.rst). STA cannot see this,
+and it stays open as a fault of the macro at the slow corner.
 
-Every figure of r12 equals that of run r11 (runs/r11_signoff.rst), which
-was built in steps while the slew fixes were written. From r10 to r11 the
-slew misses at ss went from 74 to none. They sat on nets that the router
-detours out of the band above lane 1's tiles, where the horizontal layers
-are full, and repair judges a net on its Steiner estimate, so it did not
-see them. The ECO stage buffers, before its repair, each net whose
-extracted slew comes within 20% of the limit (a detoured net over the
-limit at the far point of its route, the others on their Steiner trees).
-A touch stage on the ECO stage's routed database then buffers the nets
-still over the limit and reroutes only what changed.
+Release 1.1 on run r12 (50% clock) was signed off with SIGNOFF PASS and
+stays buildable from commit 3a8358a. Its read access at ss was an open
+item of the project's own, which release 2.0 closes in STA.
 
 ## Open rows
 
-These rows stand in signoff/pending as the project's own items. None is
-a sign-off class, and the sign-off passes with them listed.
+These rows stand in signoff/pending. The rows named `bmx:electrical:...`
+are sign-off items, the others are the project's own.
 
 | Row | Best figure | Cause |
 |---|---|---|
-| SRAM address pin slew (kit limit 40 ps) | 44.7 ps at ss in r08; 46.3 ps in r12 (45 of 112 pins over), 28.8 ps at tt, 21.2 ps at ff | the macro's pin load against the fastest approved inverter, after three attempts |
-| SRAM read access at ss | 6.7 to 6.9 ns after the falling edge against 6.25 ns (estimate) | the macro's word line and sense timing; fix designed (3.5 ns high phase), not built |
-| Surviving mutants | 29 of 30 and 19 of 20 caught | the two survivors are equivalent at the ports |
+| `sram_read_sense` | at ss, 16 to 26 of 40 reads of a 0 after a 1 keep the 1 (port 0 idle or in another row), and every 1 after a 0 reads as 0 with port 0 in the same row | the macro's sense amplifier at the slow corner in the decks; no clock waveform from 2.5 to 6.25 ns high removes it; not built |
+| `bmx:electrical:slew/*` (six items) | 435 pins over 0.5 ns at every corner (worst 1.673 ns at ss, 0.967 at tt, 0.764 at ff), and at ss 21 more at 0.504 to 0.574 ns | the macro's own read data edge (0.76 to 1.5 ns at 2 to 30 fF); the 21 at ss are 17 data pins that the stopped touch stage would have buffered and four clock tree pins |
+| `sram_pin_slew` (kit limit 40 ps) | 46.3 ps at ss in r13 (45 of 112 pins over), 28.8 ps at tt, 21.1 ps at ff | the macro's pin load against the fastest approved inverter, after three attempts |
+| `mutant_survivors` | 29 of 30 and 19 of 20 caught | the two survivors are equivalent at the ports |
 
-Closed in r11: slew at ss (74 pins in r10). Closed in r10: capacitance
-(3 pins in r09). Closed since r08: hold in scan shift, the approved-cell
-audit and clock-tree slew at ss.
+Closed in r13: the SRAM read access at ss, which STA now times on the
+per-corner views and meets at every corner (+0.066 ns at ss, lane 1 part
+1, from the latest falling edge, +0.087 ns in the sign-off run). The views rest on reduced-array decks,
+so the figure is an estimate.
 
 ## Targets
 
-The table gives each target against its figure in run r12, unless
-another run is named. Timing through a macro rests on the typical-only
-SRAM model, so those figures are estimates.
+The table gives each target against its figure in run r13, unless
+another run is named. Timing through a macro rests on the macro's views,
+whose read arcs come from the project's own circuit simulation and whose
+other figures are the kit's typical ones, so those figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, ss 100 C with OCV | 12.5 ns, setup slack >= 0 | +0.015 ns (lane 1 select to sum), met at every corner in both modes | r12 sign-off |
-| Hold, both modes, every corner | slack >= 0 | +0.015 ns at ff (reset removal, both modes), register hold +0.049 ns (`func`) and +0.046 ns (`shift`) at ff, +0.072 ns at tt | r12 sign-off |
-| Slew, capacitance, fanout | Liberty and SDC (0.5 ns) | no pin over at ss, tt or ff in either mode; worst capacitance 23.5 fF against 27.56 on an SRAM read data pin | r12 sign-off |
-| Clock-pin slew at typical | 150 ps | 122.5 ps | r12 sign-off |
-| Port register skew | the sign-off limit (0.5 ns in `func`) | 0.241 ns at ss in `func` (0.360 ns in `shift` against 1.5) | r12 sign-off |
+| Core clock, ss 100 C with OCV | 12.5 ns, setup slack >= 0 | +0.087 ns on the SRAM read of lane 1, part 1 (the SRAM read report gives +0.066 ns on the same path), met at every corner in both modes | r13 sign-off, SRAM read report |
+| Core clock waveform | high 3.7 ns, falling edge within 0.2 ns (release 2.0) | macros' high pulse slack +0.191 ns at ss from the earliest falling edge (3.0 ns floor), +0.395 ns at tt, +0.471 ns at ff | r13 sign-off |
+| Hold, both modes, every corner | slack >= 0 | +0.043 ns at ff (register hold, both modes), removal +0.064 ns at ff | r13 sign-off |
+| Slew, capacitance, fanout | Liberty and SDC (0.5 ns) | slew open: 435 read data pins over at every corner, 21 more at ss; no capacitance or fanout miss | r13 sign-off |
+| Clock-pin slew at typical | 150 ps | 132.9 ps | r13 sign-off |
+| Port register skew | the sign-off limit (0.5 ns in `func`) | 0.380 ns at ss in `func` (0.437 ns in `shift` against 1.5) | r13 sign-off |
 | Throughput at K = 16, solver idle | 76 cycles | 76 | bench `test=workload` |
 | Throughput at K = 16, solver busy | 101.34 cycles | 101.33 mean | bench `test=workload` |
-| Die area | at most 5.80 mm2 | 5.734 mm2 (2,834 x 2,024 um box), 4.199 mm2 of core in the L | r12 sign-off |
-| Cell count | about 35,000 (estimate); about 67,000 planned after correction (plan, section 11.3) | 67,455 cells after synthesis at two lanes | r12 sign-off |
-| Utilization over the L | 46% at the floorplan | 46.1% at the floorplan, 53.22% routed with taps | r12 audit |
-| Static IR drop | 3% per rail | 0.05% (0.90 mV) with every met5 strap fed (estimate) | r12 sign-off |
-| Hold buffers | under 8% of cell area | 147 buffers, 0.086% | r12 audit |
-| Approved cells only | every routed instance | 406,333 instances, none off the list | r12 audit |
-| Scan | eight chains within one | 8 chains of 1,258 and 1,259 flops, each delay equal to its flop count | r12 scan shift |
-| SRAM read capture hold | at least 0.15 ns | 0.626 ns worst margin at ss, 0.761 ns at tt, 0.832 ns at ff | r12 capture hold check |
-| Antenna, routing | clean | clean | r12 sign-off |
-| DRC, LVS | clean | DRC clean (density not checked, the macros are black boxes), LVS clean | r12 sign-off |
-| RTL against the layout | equivalent | equiv, rtl and gate simulation pass (one register listed as retimed by synthesis) | r12 sign-off |
-| Testbench | every run passes | 12 of 12, and all on the final netlist | r12 sign-off |
-| Coverage | 90% lines and branches | 98.3% lines, 97.5% branches | r12 sign-off |
-| Mutants | 85% and 70% | 96.7% (29 of 30), 95% (19 of 20) | r12 sign-off |
-| Power | reported | 132.7 mW at tt on the workload (estimate: the macros count only what their typical view states) | r12 sign-off |
-
-The own checks of r12 ran as part of `make signoff` on the signed-off
-database and all passed (runs/r12_signoff.rst, section 3).
+| Die area | at most 5.80 mm2 | 5.734 mm2 (2,834 x 2,024 um box) | r13 sign-off |
+| Cell count | about 35,000 (estimate); about 67,000 planned after correction (plan, section 11.3) | 67,455 cells after synthesis at two lanes | r13 sign-off |
+| Utilization over the L | 46% at the floorplan | 46.1% at the floorplan, 53.11% routed with taps | r13 audit |
+| Static IR drop | 3% per rail | 0.05% (0.90 mV) with every met5 strap fed (estimate) | r13 sign-off |
+| Hold buffers | under 8% of cell area | +0.043BUF | r13 audit |
+| Approved cells only | every routed instance | 404,780 instances, none off the list | r13 audit |
+| Scan | eight chains within one | 8 chains of 1,258 and 1,259 flops, each delay equal to its flop count | r13 scan shift |
+| SRAM read capture hold | at least 0.15 ns | 0.842 ns worst margin at ss, 0.882 ns at tt, 0.880 ns at ff (STA on the new rising-edge arc: +1.128, +0.968, +0.913 ns) | r13 capture hold check |
+| Antenna, routing | clean | clean | r13 sign-off |
+| DRC, LVS | clean | DRC clean (density not checked, the macros are black boxes), LVS clean | r13 sign-off |
+| RTL against the layout | equivalent | equiv, rtl and gate simulation pass | r13 sign-off |
+| Testbench | every run passes | 12 of 12 on the new clock waveform, and all on the final netlist | r13 sign-off |
+| Coverage | 90% lines and branches | 98.3% lines, 97.5% branches | r13 sign-off |
+| Mutants | 85% and 70% | 96.7% (29 of 30), 95% (19 of 20) | r13 sign-off |
+| Power | reported | 131.9 mW at tt on the workload (estimate: the macros count only what their typical view states) | r13 sign-off |
 
 ## Repository
 
@@ -122,14 +133,15 @@ command, which is the project's sign-off.
 | Command | What it does |
 |---|---|
 | `make gds` | synthesis to the routed, filled GDS, one database per stage, with the ECO and touch stages on the routed database |
-| `make signoff` | `make gds`, the whole sign-off run, then the own checks: layout audit, scan shift, four-state, hand-off views and their read-back, SRAM capture hold, clock report |
+| `make signoff` | `make gds`, the whole sign-off run, then the own checks: layout audit, scan shift, four-state, hand-off views and their read-back, SRAM capture hold, SRAM read report, clock report |
+| `make sram_read_report` | SRAM read setup and hold per macro and the macros' high pulse, with the falling edge at each end of its window |
 | `make views` | hand-off views under build/views: GDS, abstract LEF, netlists, SPEF and Liberty models per corner, SDC per mode, pin order |
 | `make audit` | the layout audit against the approved cell list, with counts by cell family |
 | `make function` | sign-off checks of lock, design, bench, coverage and mutants |
 | `make sram_capture_hold_bad`, `make audit_bad`, `make scan_shift_bad`, `make cells_bad` | each own check on its bad inputs in tests/cases |
 | `make cell_count` | the RTL cell count at two and three lanes |
 | `make picture` | the layout picture of the routed database |
-| `python3 scripts/sram_read_access.py` | the SRAM read access decks in ngspice (runs/s01_sram_read_access.rst) |
+| `python3 scripts/sram_read_access.py` | the SRAM read decks in ngspice, and with `--figures` the summary that the macro views take (runs/s01_sram_read_access.rst, runs/s02_sram_read_views.rst) |
 | `tb/run.sh` | the testbench runs without the sign-off command |
 
 `make signoff` runs outside CI. The test command, which CI runs, is:
@@ -143,7 +155,7 @@ script on its bad input, `make function` (bench, coverage and mutants)
 beside the flow through global placement and scan stitching with its
 constraint, macro, supply, floorplan and chain checks, and
 `signoff run --early` on the stitched database. CI places without the
-timing-driven mode, which its checks do not need. It took 583 s in a
-clean clone with an empty HOME on this machine at commit d5a5018. Later
-commits change only this line and the first section of the integration
-datasheet.
+timing-driven mode, which its checks do not need. It took 464 s in a
+clean clone with an empty HOME on this machine at commit 969ff15, at a
+lowered priority while the sign-off run of r13 ran. Later commits change
+only documents and run records.
