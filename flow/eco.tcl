@@ -402,11 +402,15 @@ proc reroute_nets {names} {
 # r09 a reset pin whose cell and neighbours had not moved. The nets whose
 # wires cross that cell, grown by a margin, are routed again, and the route
 # runs again.
+# Extra detailed_route arguments; the touch stage bounds its iterations
+if {![info exists ::route_limits]} {
+  set ::route_limits {}
+}
 proc route_once {label} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(REPORTS)/5_3_eco_drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $::env(REPORTS)/5_3_eco_drc.rpt -verbose 1 {*}$::route_limits} message]
     set log [utl::teeStringEnd]
     if {!$failed} return
     if {$message ne "DRT-1231" || $attempt > 3} {

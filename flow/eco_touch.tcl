@@ -17,6 +17,14 @@
 # global-routing layer adjustments, and defines the procedures used here.
 
 set ::env(ECO_ROUNDS) 0
+# The touch's route is bounded. In r13 it began with 37,600 markers after a
+# DRT-1231 retry, stood at 171 (148 shorts, 23 spacing) from the fourth of
+# the router's 64 iterations to the last, and its first clean-up pass had
+# not ended when the stage was stopped by hand after 46 minutes. A route
+# that is not clean after TOUCH_ROUTE_ITERATIONS iterations and
+# TOUCH_CLEANUP_PASSES clean-up passes hands on the input, as before.
+set ::route_limits [list -droute_end_iter $::env(TOUCH_ROUTE_ITERATIONS)]
+set ::env(ECO_CLEANUP_PASSES) $::env(TOUCH_CLEANUP_PASSES)
 set ::env(REPORTS) $::env(REPORTS)/touch
 file mkdir $::env(REPORTS)
 source flow/eco.tcl
