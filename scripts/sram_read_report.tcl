@@ -38,16 +38,26 @@ if {[llength $macros] != [setting SRAM_COUNT]} {
 
 # ----------------------------------------------------------------------------
 # Read setup and hold per macro, pulse width, at each end of the window
+# and over the window
 # ----------------------------------------------------------------------------
 
 if {![info exists ::clock_duty_window]} {
   puts "sram_read_report: ERROR: [setting SDC] sets no clock_duty_window"
   exit 1
 }
+# Three passes: the falling edge held at the earliest and at the latest end
+# of the window (early and late latency equal), and the window as the SDC
+# sets it (early at the earliest end, late at the latest), which is what
+# sign-off times. On r13's layout the window pass gave sign-off's figures
+# exactly (read +0.087 ns, pulse +0.191 ns at ss), and the passes at one
+# end 0.021 ns less on the read and 0.033 ns less on the pulse: clock
+# reconvergence pessimism removal credits the common tree differently when
+# the early and late latencies differ (with the removal off, the window
+# pass read -0.272 ns and -0.323 ns).
 set window $::clock_duty_window
-foreach {end latency} [list earliest -$window latest $window] {
-  set_clock_latency -source -fall -early $latency [get_clocks clk]
-  set_clock_latency -source -fall -late  $latency [get_clocks clk]
+foreach {end early late} [list earliest -$window -$window latest $window $window window -$window $window] {
+  set_clock_latency -source -fall -early $early [get_clocks clk]
+  set_clock_latency -source -fall -late  $late  [get_clocks clk]
   foreach macro $macros {
     set name  [get_full_name $macro]
     set setup 1e9

@@ -91,7 +91,7 @@ other figures are the kit's typical ones, so those figures are estimates.
 | Cell count | about 35,000 (estimate); about 67,000 planned after correction (plan, section 11.3) | 67,455 cells after synthesis at two lanes | r13 sign-off |
 | Utilization over the L | 46% at the floorplan | 46.1% at the floorplan, 53.11% routed with taps | r13 audit |
 | Static IR drop | 3% per rail | 0.05% (0.90 mV) with every met5 strap fed (estimate) | r13 sign-off |
-| Hold buffers | under 8% of cell area | +0.043BUF | r13 audit |
+| Hold buffers | under 8% of cell area | 273 hold buffers, 0.161% of the cell area | r13 audit |
 | Approved cells only | every routed instance | 404,780 instances, none off the list | r13 audit |
 | Scan | eight chains within one | 8 chains of 1,258 and 1,259 flops, each delay equal to its flop count | r13 scan shift |
 | SRAM read capture hold | at least 0.15 ns | 0.842 ns worst margin at ss, 0.882 ns at tt, 0.880 ns at ff (STA on the new rising-edge arc: +1.128, +0.968, +0.913 ns) | r13 capture hold check |
@@ -134,7 +134,7 @@ command, which is the project's sign-off.
 |---|---|
 | `make gds` | synthesis to the routed, filled GDS, one database per stage, with the ECO and touch stages on the routed database |
 | `make signoff` | `make gds`, the whole sign-off run, then the own checks: layout audit, scan shift, four-state, hand-off views and their read-back, SRAM capture hold, SRAM read report, clock report |
-| `make sram_read_report` | SRAM read setup and hold per macro and the macros' high pulse, with the falling edge at each end of its window |
+| `make sram_read_report` | SRAM read setup and hold per macro and the macros' high pulse, with the falling edge held at each end of its window and over the window as the SDC sets it (the last pass is what sign-off times) |
 | `make views` | hand-off views under build/views: GDS, abstract LEF, netlists, SPEF and Liberty models per corner, SDC per mode, pin order |
 | `make audit` | the layout audit against the approved cell list, with counts by cell family |
 | `make function` | sign-off checks of lock, design, bench, coverage and mutants |
