@@ -203,7 +203,7 @@ export KEEPOUT_SHARE
 .PHONY: all cells macro_views views views_timing synth floorplan grid taps scan global stitch repair place cts cts_repair \
         route_global route_detail eco final gds picture ci \
         check_floorplan cells_bad clean_flow flow_checks model_test fourstate function early \
-        audit audit_bad scan_shift scan_shift_bad signoff own_checks review_figures ci_parts sram_capture_hold sram_capture_hold_bad sram_read_report clock_report \
+        audit audit_bad scan_shift scan_shift_bad signoff own_checks review_figures ci_parts sram_capture_hold sram_capture_hold_bad sram_read_report sram_ports clock_report \
         cell_count FORCE
 FORCE:
 
@@ -513,6 +513,12 @@ sram_capture_hold_bad: $(HOLD_ODB) $(SRAM_VIEW_FILES) | $(LOGS)
 # SRAM read setup and hold per macro and the macros' high pulse, with the
 # falling edge at each end of its window, one corner per session, with the
 # sign-off run's parasitics
+# How the bench's runs use the SRAM macros' two ports: reads on port 1 by
+# what port 0 does on the same edge (a report, not a pass or fail check)
+sram_ports: | $(LOGS)
+	@status=0; tb/sram_ports.sh > $(LOGS)/sram_ports.log 2>&1 || status=1; \
+	  grep "^sram_ports:" $(LOGS)/sram_ports.log; exit $$status
+
 sram_read_report: $(HOLD_ODB) $(SRAM_VIEW_FILES) | $(LOGS)
 	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
 	  CORNER=$$corner LIBERTY=$(KIT)/lib/sky130_fd_sc_hd__$$corner.lib SRAM_LIB=$(VIEWS)/$(SRAM)_$$corner.lib \

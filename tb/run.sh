@@ -7,7 +7,7 @@
 
 set -e
 root=$(cd "$(dirname "$0")/.." && pwd)
-work="$root/build/tb"
+work="${BENCH_WORK:-$root/build/tb}"
 mkdir -p "$work"
 
 # run-time models: the SRAM without access printing, and the kit clock gate
@@ -28,7 +28,7 @@ cd "$root"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
   -DFUNCTIONAL -DUNIT_DELAY=#0 --x-initial unique --x-assign unique \
   -j 2 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" --Mdir "$work/obj" --top-module bmx_tb -o bench \
-  $files "$work/sky130_sram_1kbyte_1rw1r_32x256_8.v" "$work/clock_gate_model.v" tb/bmx_tb.sv \
+  $files "$work/sky130_sram_1kbyte_1rw1r_32x256_8.v" "$work/clock_gate_model.v" tb/bmx_tb.sv ${BENCH_EXTRA:-} \
   > "$work/build.log" 2>&1 || { grep -m 5 '%Error' "$work/build.log"; exit 1; }
 
 run() {
