@@ -82,10 +82,12 @@ R20    An ideal ``{0 3.5}`` waveform times the     minor     A source latency wi
                                                              the pulse at the earliest.
 R21    At ss the macro reads wrong values in the   serious   None built. No clock waveform from 2.5 to 6.25  open item ``sram_read_sense``
        decks that build the views: with port 0               ns high removes it, and tt reads every value    (runs/s02_sram_read_views.rst)
-       writing the row that port 1 reads every 1             right. The fix lies in the macro or in how the
-       after a 0 reads as 0, and with port 0 in              design uses it.
-       another row or idle 16 to 26 of 40 reads
-       of a 0 after a 1 keep the 1.
+       writing the row that port 1 reads every 1             right. The block meets every failing case:
+       after a 0 reads as 0, and with port 0 in              over the bench's runs 20.2% of the reads on
+       another row or idle 16 to 26 of 40 reads              port 1 come with port 0 writing the same row,
+       of a 0 after a 1 keep the 1.                          67.7% another row and 12.1% with it idle
+                                                             (``make sram_ports``). The fix lies in the
+                                                             macro.
 =====  ==========================================  ========  ==============================================  ==========================================
 
 2. Layout results
