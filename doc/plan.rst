@@ -761,7 +761,7 @@ each macro in the bench (``make sram_ports``) counts the reads on port 1
 by what port 0 does on the same edge: over the bench's twelve runs, 20.0%
 of the 5,038,449 reads come with port 0 writing the other word of the
 same row, 0.18% with it writing the same word, 67.7% with it writing
-another row and 12.1% with it idle. Since the decks fail with port 0 in
+another row and 12.1% with it idle (runs/s03_sram_ports.rst). Since the decks fail with port 0 in
 another row or idle as well, no schedule of the two ports removes the
 fault, and the fix lies in the macro. These reads are an open item of the
 macro at the slow corner.

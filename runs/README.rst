@@ -80,7 +80,8 @@ port 0 writing on every edge and four loads on ``dout1``, and found reads
 at ss that resolve to the wrong value (s02_sram_read_views.rst). Run r13
 built the 3.7 ns high phase of the core clock on those views, in steps
 after two stops on the read data nets, and release 2.0 is declared on it
-(r13_signoff.rst).
+(r13_signoff.rst). Run s03 counted how the bench's runs use the macros'
+two ports, against the failing cases of the decks (s03_sram_ports.rst).
 
 The file signoff.csv is written by ``signoff run signoff/bmx.toml --record
 --only timing,layout`` and holds the main figures that the sign-off
