@@ -126,6 +126,14 @@ mark "touch global_route"
 
 route_clean touch
 mark "touch detailed_route"
+# A route that is not clean here is handed on at once: each antenna pass
+# routes again under the same bound, and in r14 one such pass (16 minutes)
+# followed a route that had stood at 171 markers through its clean-up pass,
+# and ended at 171 again
+set markers [marker_count $::env(REPORTS)/5_3_eco_drc.rpt]
+if {$markers > 0} {
+  hand_on_input "the touch's route ends with $markers routing violations"
+}
 for {set pass 1} {$pass <= $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr pass} {
   repair_antennas_with_read_nets
   global_connect
