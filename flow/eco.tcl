@@ -798,6 +798,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
 if {$dropped} {
   file copy -force $kept $::env(OUTPUT)
+  # file copy keeps the source's date, which is older than the stage's stamp, so
+  # make would run the stage again in a later invocation (it did in r14's
+  # own checks)
+  file mtime $::env(OUTPUT) [clock seconds]
   puts "eco: round $dropped dropped, [file tail $kept] handed on"
   mark done
   exit

@@ -36,6 +36,10 @@ set output $::env(OUTPUT)
 proc hand_on_input {reason} {
   puts "eco_touch: $reason, so the input is handed on"
   file copy -force $::env(INPUT) $::env(OUTPUT)
+  # file copy keeps the source's date, which is older than the stage's stamp, so
+  # make would run the stage again in a later invocation (it did in r14's
+  # own checks)
+  file mtime $::env(OUTPUT) [clock seconds]
   exit
 }
 
@@ -164,6 +168,10 @@ if {$slews >= $slews_in} {
   hand_on_input "the touch leaves $slews slew misses at ss against $slews_in"
 }
 file copy -force $touched $output
+# file copy keeps the source's date, which is older than the stage's stamp, so
+# make would run the stage again in a later invocation (it did in r14's
+# own checks)
+file mtime $output [clock seconds]
 puts "eco_touch: slew misses at ss $slews_in -> $slews, setup [ns $setup_in] -> [ns $setup] ns,\
   hold [ns $hold_in] -> [ns $hold] ns"
 mark done
