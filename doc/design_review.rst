@@ -93,8 +93,10 @@ R21    At ss the macro reads wrong values in the   serious   None built. No cloc
 2. Layout results
 =================
 
-The findings that only the layout can settle were read from run r13
-(release 2.0), with the sign-off command's extracted parasitics, the
+The findings that only the layout can settle were read from run r13,
+whose routed DEF, netlist and sign-off figures run r14, on which release
+2.0 is declared, repeats (runs/r14_signoff.rst), with the sign-off
+command's extracted parasitics, the
 per-corner SRAM views and the project's own checks. Figures through a
 macro rest on views whose read arcs come from reduced-array decks, and
 are estimates.

@@ -17,10 +17,13 @@ sample stream. The block has two clocks, two resets, one supply pair
 to met4, and met5 carries only the block's power straps.
 
 This datasheet describes release 2.0, whose core clock is high for 3.7 ns
-of its 12.5 ns period (section 7). Every figure below comes from run r13,
-on which that release is declared, that is from its routed database, its
-whole sign-off run and the checks run on that database, unless run r12
-(release 1.1, 50% clock) is named. Run r13 is not signed off. The
+of its 12.5 ns period (section 7). The release is declared on run r14,
+one ``make signoff`` from a clean checkout, whose routed DEF and netlist
+equal those of run r13 and whose sign-off run gave r13's figures to the
+last digit. Every figure below comes from run r13, that is from its
+routed database, its whole sign-off run and the checks run on that
+database, unless run r14 or run r12 (release 1.1, 50% clock) is named.
+Neither run is signed off. The
 sign-off run gave SIGNOFF OPEN, with electrical open on the SRAM read data
 pins' slew, and the project's own circuit simulation of the macro shows
 wrong reads at the slow corner (section 12). Figures through an SRAM
@@ -373,9 +376,11 @@ inside the block (the bridge's core reset synchronizer and the first flop
 of chain 0), where the block's SDC bounds them by ``set_max_delay`` and
 has no hold check, so the top must give them the same exceptions. The
 models' insertion delays leave out the clock driver and count the macro
-clock pins. In run r12 they gave 3.753 to 4.651 ns for ``clk`` at
-ss_100C_1v60, against 3.824 ns at the earliest register and 4.721 ns at
-the latest macro clock pin, and they were not read again on r13.
+clock pins. In run r14 they give 3.957 to 5.067 ns for ``clk`` at
+ss_100C_1v60 (2.201 to 2.826 ns at tt_025C_1v80, 1.458 to 1.846 ns at
+ff_n40C_1v95), against 4.028 ns at the earliest register and 5.138 ns at
+the latest macro clock pin at ss in the clock report; the models of r14
+equal r13's apart from their date lines.
 The supply pins VPWR and VGND appear in the models as input pins without
 arcs.
 

@@ -53,6 +53,10 @@ r13    clean clone of ff6b360,    GDS and      +0.087    0          +0.043      
        ``make signoff`` in steps  sign-off                                                         cells, 53.11% of
        to d3eafbb, touch stage    (OPEN)                                                           the L with taps
        stopped
+r14    clean clone of 83daf56,    GDS and      +0.087    0          +0.043      0         0        67,455 synthesized
+       one ``make signoff`` to    sign-off                                                         cells, 53.11% of
+       the sign-off run, own      (OPEN)                                                           the L with taps
+       checks by hand
 =====  =========================  ===========  ========  =========  ==========  ========  =======  ===================
 
 Run r07 tried the fixes of each failing sign-off class on the r06 databases and on a
@@ -79,9 +83,13 @@ simulated the SRAM read again for the per-corner views of the macro, with
 port 0 writing on every edge and four loads on ``dout1``, and found reads
 at ss that resolve to the wrong value (s02_sram_read_views.rst). Run r13
 built the 3.7 ns high phase of the core clock on those views, in steps
-after two stops on the read data nets, and release 2.0 is declared on it
-(r13_signoff.rst). Run s03 counted how the bench's runs use the macros'
+after two stops on the read data nets, and release 2.0 was first declared
+on it (r13_signoff.rst). Run s03 counted how the bench's runs use the macros'
 two ports, against the failing cases of the decks (s03_sram_ports.rst).
+Run r14 is one ``make signoff`` from a clean checkout, without a stop
+through the sign-off run, which gave r13's figures to the last digit; its
+own checks ran by hand after its own-check step ran the touch stage again
+(r14_signoff.rst). Release 2.0 is declared on it.
 
 The file signoff.csv is written by ``signoff run signoff/bmx.toml --record
 --only timing,layout`` and holds the main figures that the sign-off
