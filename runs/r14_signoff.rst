@@ -55,9 +55,10 @@ own checks                 1,910       ``make own_checks`` by hand, beside
 Commit 83daf56 is run r13's last commit (d3eafbb) with the commits that
 followed it, which change only documents, the layout picture script and
 the pending rows, and one flow change: the touch stage bounds its route
-at eight of the router's iterations and one clean-up pass, and hands on
+at the router's iteration 8 (nine iterations, ``-droute_end_iter 8``) and
+one clean-up pass, and hands on
 its input if the route is not clean then. In r13 that stage was stopped
-by hand after 46 minutes. Every stage up to the ECO stage gave r13's
+by hand after 46 minutes. Every stage up to and with the ECO stage gave r13's
 figures to the last digit, as the table below shows.
 
 ===============================  ===================  ===================
@@ -75,9 +76,10 @@ ECO, setup, hold (ns)            +0.089 -> +0.087,    +0.089 -> +0.087,
                                  -0.001 -> +0.043     -0.001 -> +0.043
 ECO, slew pins at ss             621 -> 451 data,     621 -> 451 data,
                                  3 -> 5 clock         3 -> 5 clock
-touch                            stopped by hand      171 markers, input
-                                 at 171 markers       handed on by the
-                                                      stage
+touch                            171 markers after    171 markers, input
+                                 64 iterations,       handed on by the
+                                 stopped by hand in   stage
+                                 its clean-up pass
 ===============================  ===================  ===================
 
 The touch stage met the same stop as in r13. After its buffers and
@@ -86,14 +88,15 @@ legalization, its first detailed route stopped with ``DRT-1231`` on
 over that cell again and ran the route a second time. That second route
 began with 37,600 markers and took about six minutes an iteration, as a
 route of the whole design does, where the first had reached half of its
-first iteration in 37 seconds. Under the new bound the route stood at 171 markers
-(148 shorts and 23 spacing in r13's report) after its ninth iteration,
+first iteration in 37 seconds. Under the new bound the route stood at
+171 markers after its ninth iteration (148 shorts and 23 spacing in the
+stage's last report, as in r13's),
 and at 171 again after its clean-up pass, which routed 605 nets again.
 The stage then found antenna violations on 10 nets, repaired them and
 routed once more under the same bound (16 minutes), and ended with 171
-markers and no antenna violation. The stage then handed on its
-input, the ECO stage's database, by itself. The stage's 17 data pins over
-the slew limit at ss therefore stay, as in r13.
+markers and no antenna violation. The stage then handed on its input,
+the ECO stage's database, by itself, so the 17 data pins over the slew
+limit at ss that its buffers address stay, as in r13.
 
 2. Sign-off
 ===========
