@@ -74,7 +74,7 @@ are sign-off items, the others are the project's own.
 | Row | Best figure | Cause |
 |---|---|---|
 | `sram_read_sense` | at ss, 16 to 26 of 40 reads of a 0 after a 1 keep the 1 (port 0 idle or in another row), and every 1 after a 0 reads as 0 with port 0 in the same row | the macro's sense amplifier at the slow corner in the decks; no clock waveform from 2.5 to 6.25 ns high removes it; the block meets every failing case (in the bench, 20.2% of reads with port 0 writing the same row, 67.7% another row, 12.1% idle: runs/s03_sram_ports.rst), so the fix lies in the macro; not built |
-| `bmx:electrical:slew/*` (six items) | 435 pins over 0.5 ns at every corner (worst 1.673 ns at ss, 0.967 at tt, 0.764 at ff), and at ss 21 more at 0.504 to 0.574 ns | the macro's own read data edge (0.76 to 1.5 ns at 2 to 30 fF); the 21 at ss are 17 data pins that the touch stage did not buffer, since its route does not come clean (171 markers), and four clock tree pins on two long clock wires: a clkbuf_16 driving two clock gates about 430 and 590 um away, and an SRAM clock driver about 700 um from the buffer at its macro |
+| `bmx:electrical:slew/*` (six items) | 435 pins over 0.5 ns at every corner (worst 1.673 ns at ss, 0.967 at tt, 0.764 at ff), and at ss 21 more at 0.504 to 0.574 ns | the macro's own read data edge (0.76 to 1.5 ns at 2 to 30 fF), after two layout attempts (repeaters on a 30 fF net in r12, one register at the pin since r13); no load on the pin meets the limit in the decks, so no third layout attempt is in reach with this macro; the 21 at ss are 17 data pins that the touch stage did not buffer, since its route does not come clean (171 markers), and four clock tree pins on two long clock wires: a clkbuf_16 driving two clock gates about 430 and 590 um away, and an SRAM clock driver about 700 um from the buffer at its macro |
 | `sram_pin_slew` (kit limit 40 ps) | 46.3 ps at ss in r14 (45 of 112 pins over), 28.8 ps at tt, 21.1 ps at ff | the macro's pin load against the fastest approved inverter, after three attempts |
 | `mutant_survivors` | 29 of 30 and 19 of 20 caught | the two survivors are equivalent at the ports |
 
