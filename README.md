@@ -169,7 +169,7 @@ script on its bad input, `make function` (bench, coverage and mutants)
 beside the flow through global placement and scan stitching with its
 constraint, macro, supply, floorplan and chain checks, and
 `signoff run --early` on the stitched database. CI places without the
-timing-driven mode, which its checks do not need. It took 604 s in a
-clean clone with an empty HOME on this machine at commit d8fd17b, at a
-lowered priority beside r14's own checks and release run. Later commits
-change only documents and run records.
+timing-driven mode, which its checks do not need. It took 557 s in a
+clean clone with an empty HOME on this machine at commit d654e2f, after
+604 s at d8fd17b beside r14's own checks and release run. Later commits
+change only documents.
