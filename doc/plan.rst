@@ -746,7 +746,35 @@ pins. The kit's setup and hold on the inputs and the 10% derate on the
 macro stay. The falling output appears at the precharge after the rising
 edge (2.9 to 4.1 ns at ss and 1.7 to 2.1 ns at tt), so the capture hold
 has the kit's 1 ns as its delay. The project's own capture hold check
-stays in ``make signoff`` beside STA's.
+stays in ``make signoff`` beside STA's. It takes the model's 1 ns hold
+with the SDC's early derate on the macro and the hold uncertainty, as STA
+does, and leaves out the credit for the clock path that the macro and the
+register share and the wire from the pin to the register. Its margin
+therefore lies under STA's slack by that credit (0.424 ns at ss in run
+r14) and by the register's hold on the other data edge.
+
+The views carry the kit's typical setup (0.103 ns) and hold (-0.056 ns)
+on every input pin at every corner, and the SDC's derate covers delays,
+not checks. The table below gives the worst slack on each group of input
+pins from ``make sram_read_report`` on run r14's routed database with the
+sign-off run's parasitics. Port 0 only writes, so ``web0`` and ``wmask0``
+are tied and not timed.
+
+=========  =====  ======================  =====================
+Pins       Count  Setup slack, ss (ns)    Hold slack, ff (ns)
+=========  =====  ======================  =====================
+addr0      56     +8.266                  +0.076
+din0       224    +9.733                  +0.059
+csb0       7      +8.924                  +0.121
+addr1      56     +6.980                  +0.434
+csb1       7      +6.177                  +0.513
+=========  =====  ======================  =====================
+
+The least setup slack at ss is 60 times the view's setup figure, so the
+setup was not simulated at ss. The least hold slack at ff, on ``din0`` of
+lane 1 part 0, covers a true hold of up to +0.003 ns against the view's
+-0.056 ns. The hold of the macro's inputs at ff was not simulated, and
+rests on the kit's typical figure.
 
 The decks are estimates. They leave out the wire resistance of the bit
 and word lines, the periphery wiring, mismatch and supply drop, and they

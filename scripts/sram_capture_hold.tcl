@@ -55,8 +55,46 @@ define_corners $corner
 read_liberty [readable [setting [dict get $liberty_setting $corner]]]
 read_liberty [readable [setting SRAM_LIB]]
 read_db [readable [setting INPUT]]
+# The SDC's early derate on the macro and its hold uncertainty on clk are
+# noted as the SDC is read, so that the margin takes them as STA does
+set macro_derate ""
+set cell_derate 1.0
+set hold_uncertainty 0.0
+rename set_timing_derate sdc_set_timing_derate
+rename set_clock_uncertainty sdc_set_clock_uncertainty
+proc set_timing_derate {args} {
+  set early [lsearch -exact $args -early]
+  if {$early >= 0 && [lsearch -exact $args -cell_delay] >= 0} {
+    set value [lindex $args [expr {$early + 1}]]
+    set objects [lrange $args [expr {$early + 2}] end]
+    set objects [lsearch -all -inline -not -regexp $objects {^-}]
+    if {$objects eq ""} {
+      set ::cell_derate $value
+    } else {
+      foreach object [join $objects] {
+        if {[get_name $object] eq [setting SRAM]} {
+          set ::macro_derate $value
+        }
+      }
+    }
+  }
+  sdc_set_timing_derate {*}$args
+}
+proc set_clock_uncertainty {args} {
+  if {[lsearch -exact $args -hold] >= 0} {
+    set ::hold_uncertainty [lindex $args [expr {[lsearch -exact $args -hold] + 1}]]
+  }
+  sdc_set_clock_uncertainty {*}$args
+}
 set ::clock_tree_built 1
 read_sdc [readable [setting SDC]]
+rename set_timing_derate {}
+rename set_clock_uncertainty {}
+rename sdc_set_timing_derate set_timing_derate
+rename sdc_set_clock_uncertainty set_clock_uncertainty
+if {$macro_derate eq ""} {
+  set macro_derate $cell_derate
+}
 read_spef $spef
 
 set macros [get_cells -quiet -hierarchical -filter "ref_name == [setting SRAM]"]
@@ -92,9 +130,10 @@ proc clock_drivers {pin} {
 # ----------------------------------------------------------------------------
 
 # The model's data stays valid from the macro's earliest clk1 edge plus its
-# hold, and a capture register needs it until its own latest clock edge plus
-# its Liberty hold. The shared clock path's early and late spread and the
-# delay from dout1 to D are left out, as credit not taken.
+# hold, early derated, and a capture register needs it until its own latest
+# clock edge plus the hold uncertainty and its Liberty hold. The shared
+# clock path's early and late spread and the delay from dout1 to D are left
+# out, as credit not taken, so the margin lies under STA's slack.
 set worst_margin 1e9
 set worst_name ""
 foreach macro $macros {
@@ -157,7 +196,7 @@ foreach macro $macros {
       set register_hold [expr {max($register_hold, [$path margin] * 1e9)}]
     }
 
-    set margin [expr {$macro_arrival + $model_hold - ($register_arrival + $register_hold)}]
+    set margin [expr {$macro_arrival + $model_hold * $macro_derate - ($register_arrival + $hold_uncertainty + $register_hold)}]
     if {$margin < $macro_worst} {
       set macro_worst $margin
       set worst_register $register
@@ -187,8 +226,8 @@ foreach macro $macros {
 # Verdict
 # ----------------------------------------------------------------------------
 
-set summary [format "%s worst margin %.3f ns at %s, at least %.3f ns with the model's hold of %.3f ns" \
-  $corner $worst_margin $worst_name $least_margin $model_hold]
+set summary [format "%s worst margin %.3f ns at %s, at least %.3f ns with the model's hold of %.3f ns derated by %.2f and %.3f ns of hold uncertainty" \
+  $corner $worst_margin $worst_name $least_margin $model_hold $macro_derate $hold_uncertainty]
 if {$worst_margin < $least_margin} {
   puts "sram_capture_hold: FAIL $summary"
   exit 1

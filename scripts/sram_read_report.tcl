@@ -88,3 +88,44 @@ foreach {end early late} [list earliest -$window -$window latest $window $window
   }
   puts "sram_read_report: $corner $end falling edge, $phase pulse $actual ns against $required ns at $pin, slack $slack ns"
 }
+
+# ----------------------------------------------------------------------------
+# Setup and hold on the macros' input pins
+# ----------------------------------------------------------------------------
+
+# The views carry the kit's typical setup and hold on these pins at every
+# corner, and the SDC's derate covers delays, not checks, so the slack is
+# given beside the view's own check value
+foreach group {addr0 din0 csb0 web0 wmask0 addr1 csb1} {
+  set pins {}
+  foreach macro $macros {
+    foreach pin [get_pins -quiet [get_full_name $macro]/$group*] {
+      if {[get_property $pin direction] eq "input"} {
+        lappend pins $pin
+      }
+    }
+  }
+  if {$pins eq ""} {
+    puts "sram_read_report: ERROR: no $group pins on the macros"
+    exit 1
+  }
+  set timed 0
+  foreach {delay check} {max setup min hold} {
+    set worst ""
+    foreach path [find_timing_paths -to $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+      if {$worst eq "" || [$path slack] < [$worst slack]} {
+        set worst $path
+      }
+    }
+    if {$worst eq ""} {
+      continue
+    }
+    incr timed
+    puts [format "sram_read_report: %s input %-6s %d pins, %s slack %7.3f ns at %s, the view's %s %.3f ns" \
+      $corner $group [llength $pins] $check [expr {[$worst slack] * 1e9}] \
+      [get_full_name [$worst pin]] $check [expr {[$worst margin] * 1e9}]]
+  }
+  if {!$timed} {
+    puts "sram_read_report: $corner input $group [llength $pins] pins, none timed (held by a constant)"
+  }
+}

@@ -147,7 +147,7 @@ command, which is the project's sign-off.
 |---|---|
 | `make gds` | synthesis to the routed, filled GDS, one database per stage, with the ECO and touch stages on the routed database |
 | `make signoff` | `make gds`, the whole sign-off run, then the own checks: layout audit, scan shift, four-state, hand-off views and their read-back, SRAM capture hold, SRAM read report, clock report |
-| `make sram_read_report` | SRAM read setup and hold per macro and the macros' high pulse, with the falling edge held at each end of its window and over the window as the SDC sets it (the last pass is what sign-off times) |
+| `make sram_read_report` | SRAM read setup and hold per macro and the macros' high pulse, with the falling edge held at each end of its window and over the window as the SDC sets it (the last pass is what sign-off times), and the worst setup and hold slack on the macros' input pins against the view's own check values |
 | `make sram_ports` | the bench's runs with a monitor on each SRAM macro, counting the reads on port 1 by what port 0 does on the same edge (runs/s03_sram_ports.rst) |
 | `make views` | hand-off views under build/views: GDS, abstract LEF, netlists, SPEF and Liberty models per corner, SDC per mode, pin order |
 | `make audit` | the layout audit against the approved cell list, with counts by cell family |
