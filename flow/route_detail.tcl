@@ -48,4 +48,17 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr r
 }
 check_antennas -report_file $::env(REPORTS)/5_2_antenna.rpt
 
+# Diodes on the SRAM read data nets, which their direct routes should not need
+set diodes 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [$inst getITerms] {
+    if {![string match "dout1*" [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+    foreach load [[$pin getNet] getITerms] {
+      if {[string match "*__diode_*" [[[$load getInst] getMaster] getName]]} { incr diodes }
+    }
+  }
+}
+puts "route_detail: $diodes antenna diodes on the SRAM read data nets"
+
 write_db $::env(OUTPUT)

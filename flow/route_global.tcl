@@ -4,9 +4,14 @@
 
 source flow/setup.tcl
 
-# The SRAM read data nets stay as built through every repair, but take
-# antenna diodes: repair_antennas stops on a dont_touch net (ODB-0373 in
-# run r13), so they are freed for each repair and kept again after it.
+# The SRAM read data nets stay as built through every repair, and
+# repair_antennas stops on a dont_touch net (ODB-0373 in run r13), so they
+# are freed for the repair and kept again after it. The diodes that it puts
+# on them are taken off again. Their global routes detour along the macro's
+# edge, where met4 is full of pins (up to 170 um in r14, with the register
+# 10 um from its pin), while their detailed routes run straight to the
+# register, and each diode adds about 1 fF to a pin whose edge grows by
+# 0.14 ns per fF. The detailed routing stage checks their real wires.
 proc repair_antennas_with_read_nets {} {
   set read_nets {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -22,6 +27,22 @@ proc repair_antennas_with_read_nets {} {
     $net setDoNotTouch 0
   }
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+
+  set diodes {}
+  foreach net $read_nets {
+    foreach load [$net getITerms] {
+      if {[string match "*__diode_*" [[[$load getInst] getMaster] getName]]} {
+        lappend diodes [$load getInst]
+      }
+    }
+  }
+  global_route -start_incremental
+  foreach diode $diodes {
+    odb::dbInst_destroy $diode
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_1_congestion_diodes.rpt
+  puts "route_global: [llength $diodes] diodes taken off the SRAM read data nets"
+
   foreach net $read_nets {
     $net setDoNotTouch 1
   }
