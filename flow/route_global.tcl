@@ -7,19 +7,23 @@ source flow/setup.tcl
 # The SRAM read data nets stay as built through every repair, and
 # repair_antennas stops on a dont_touch net (ODB-0373 in run r13), so they
 # are freed for the repair and kept again after it. The diodes that it puts
-# on them are taken off again. Their global routes detour along the macro's
-# edge, where met4 is full of pins (up to 170 um in r14, with the register
-# 10 um from its pin), while their detailed routes run straight to the
-# register, and each diode adds about 1 fF to a pin whose edge grows by
-# 0.14 ns per fF. The detailed routing stage checks their real wires.
+# on them are taken off again. The global router leaves some pins' gcells
+# along met3 at the macro's edge, and such routes ran up to 260 um beyond
+# their pins in r14, where every detailed route of these nets stayed within
+# 33 um. Each diode adds about 1 fF to a pin whose edge grows by 0.14 ns per
+# fF. The detailed routing stage checks their real wires.
 proc repair_antennas_with_read_nets {} {
   set read_nets {}
+  set registers {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach pin [$inst getITerms] {
       set net [$pin getNet]
       if {$net ne "NULL" && [string match "dout1*" [[$pin getMTerm] getName]] && [$net isDoNotTouch]} {
         lappend read_nets $net
+        foreach load [$net getITerms] {
+          if {[[$load getMTerm] getName] eq "D"} { lappend registers [$load getInst] }
+        }
       }
     }
   }
@@ -27,6 +31,12 @@ proc repair_antennas_with_read_nets {} {
     $net setDoNotTouch 0
   }
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+
+  # The repair hands the cells beside its diodes back as PLACED, the fixed
+  # read data registers among them (14 in a trial on r14's database)
+  foreach register $registers {
+    $register setPlacementStatus FIRM
+  }
 
   set diodes {}
   foreach net $read_nets {
