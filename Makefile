@@ -203,7 +203,7 @@ export KEEPOUT_SHARE
 .PHONY: all cells macro_views views views_timing synth floorplan grid taps scan global stitch repair place cts cts_repair \
         route_global route_detail eco final gds picture ci \
         check_floorplan cells_bad clean_flow flow_checks model_test fourstate function early \
-        audit audit_bad scan_shift scan_shift_bad signoff own_checks review_figures ci_parts sram_capture_hold sram_capture_hold_bad sram_read_report sram_ports clock_report \
+        audit audit_bad scan_shift scan_shift_bad signoff own_checks review_figures ci_parts sram_capture_hold sram_capture_hold_bad sram_read_report sram_read_nets sram_ports clock_report \
         cell_count FORCE
 FORCE:
 
@@ -527,6 +527,15 @@ sram_read_report: $(HOLD_ODB) $(SRAM_VIEW_FILES) | $(LOGS)
 	done | tee $(LOGS)/sram_read_report.log
 	@! grep -q "ERROR" $(LOGS)/sram_read_report.log
 
+# SRAM read data nets at ss with the sign-off run's parasitics: load, route,
+# diodes and slew per net, and each register's move since global placement
+sram_read_nets: $(HOLD_ODB) $(SRAM_VIEW_FILES) | $(LOGS)
+	CORNER=ss_100C_1v60 LIBERTY=$(KIT_SLOW) SRAM_LIB=$(VIEWS)/$(SRAM)_ss_100C_1v60.lib \
+	  INPUT=$(HOLD_ODB) PLACED_ODB=$(FLOW)/3_1_global.odb SPEF_DIR=$(SIGNOFF_SPEF) SDC=$(SDC) \
+	  $(OPENROAD) scripts/sram_read_nets.tcl 2>&1 | grep "^sram_read_nets:" | tee $(LOGS)/sram_read_nets.log
+	@! grep -q "ERROR" $(LOGS)/sram_read_nets.log
+	@grep -q "antenna diodes" $(LOGS)/sram_read_nets.log
+
 # Insertion delay and skew per clock, mode and corner on the routed
 # database, one corner per session, with the sign-off run's parasitics
 clock_report: $(HOLD_ODB) $(SRAM_VIEW_FILES) | $(LOGS) $(REPORTS)
@@ -591,7 +600,7 @@ ci_parts: model_test fourstate scan_shift_bad function flow_checks early
 # The whole sign-off on the routed design, then the project's own checks.
 # Every part runs, and the target fails if any of them fails.
 SIGNOFF_JOBS := 12
-OWN_CHECKS   := audit scan_shift fourstate views_timing sram_capture_hold sram_read_report clock_report
+OWN_CHECKS   := audit scan_shift fourstate views_timing sram_capture_hold sram_read_report sram_read_nets clock_report
 
 signoff: $(FLOW)/6_final.gds $(CELLS)/approved.txt
 	@status=0; \
