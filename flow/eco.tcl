@@ -401,7 +401,8 @@ proc reroute_nets {names} {
 # (DRT-1231), also on a net that repair never touched: in the first try of
 # r09 a reset pin whose cell and neighbours had not moved. The nets whose
 # wires cross that cell, grown by a margin, are routed again, and the route
-# runs again.
+# runs again. A stage that sets route_restart hands the pins to that
+# command instead, which runs the stage again in a new session.
 # Extra detailed_route arguments; the touch stage bounds its iterations
 if {![info exists ::route_limits]} {
   set ::route_limits {}
@@ -417,13 +418,18 @@ proc route_once {label} {
       error $message
     }
     set boxes {}
+    set pins  {}
     foreach {-> name} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+      lappend pins $name
       set pin [$block findITerm $name]
       if {$pin eq "NULL"} {
         error "eco: $label, DRT-1231 on $name, which the database does not hold"
       }
       set box [[$pin getInst] getBBox]
       lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {[info exists ::route_restart]} {
+      {*}$::route_restart $pins
     }
     set names [nets_over $boxes [expr {$attempt * $::env(ECO_ACCESS_CLEARANCE)}]]
     puts "eco: $label, DRT-1231 on [llength $boxes] pins, [llength $names] nets over their cells routed again"
@@ -432,7 +438,8 @@ proc route_once {label} {
 }
 
 # Detailed routing until the router's report is clean: the nets named in
-# its markers and the nets with wires over them are routed again
+# its markers and the nets with wires over them are routed again, or handed
+# to cleanup_restart where a stage sets it
 proc route_clean {label} {
   set reports $::env(REPORTS)
   route_once $label
@@ -441,6 +448,9 @@ proc route_clean {label} {
     if {![llength $boxes]} break
     set names [lsort -unique [concat $named [nets_over $boxes $::env(ECO_MARKER_CLEARANCE)]]]
     puts "eco: $label, clean-up pass $pass, [llength $boxes] markers, [llength $names] nets routed again"
+    if {[info exists ::cleanup_restart]} {
+      {*}$::cleanup_restart $names
+    }
     reroute_nets $names
     route_once "$label, clean-up pass $pass"
     mark "$label clean-up pass $pass"

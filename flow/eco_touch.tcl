@@ -24,9 +24,64 @@ set ::env(ECO_ROUNDS) 0
 # that is not clean after TOUCH_ROUTE_ITERATIONS iterations and
 # TOUCH_CLEANUP_PASSES clean-up passes hands on the input, as before.
 set ::route_limits [list -droute_end_iter $::env(TOUCH_ROUTE_ITERATIONS)]
-set ::env(ECO_CLEANUP_PASSES) $::env(TOUCH_CLEANUP_PASSES)
-set ::env(REPORTS) $::env(REPORTS)/touch
+set reports_root $::env(REPORTS)
+set ::env(REPORTS) $reports_root/touch
 file mkdir $::env(REPORTS)
+
+# The router reads the design only once in a session and keeps it for
+# every later detailed_route, so wires removed in the database in between
+# are not seen. In r13 and r14 the retry after DRT-1231 on
+# u_binner.bin_valid[37]_reg/RESET_B started from the stopped route,
+# routed the whole design again (37,600 markers after its first iteration,
+# 3,450 mm of wire) and kept the 171 markers of the stopped route through
+# the clean-up pass (605 nets) and an antenna pass. After DRT-1231, and for
+# each clean-up pass, the stage therefore runs again from its input in a
+# new session, which removes the wires over the cells of the named pins,
+# and those of the nets named in the markers and over them, before its
+# first route.
+set touch_script [file normalize [info script]]
+set access_pins {}
+if {[info exists ::env(TOUCH_ACCESS_PINS)]} {
+  set access_pins $::env(TOUCH_ACCESS_PINS)
+}
+set marker_nets {}
+if {[info exists ::env(TOUCH_MARKER_NETS)]} {
+  set marker_nets $::env(TOUCH_MARKER_NETS)
+}
+set cleanups 0
+if {[info exists ::env(TOUCH_CLEANUPS)]} {
+  set cleanups $::env(TOUCH_CLEANUPS)
+}
+set ::env(ECO_CLEANUP_PASSES) [expr {max(0, $::env(TOUCH_CLEANUP_PASSES) - $cleanups)}]
+proc run_again {} {
+  set ::env(REPORTS) $::reports_root
+  flush stdout
+  exec openroad -exit -no_splash -threads $::env(THREADS) $::touch_script >@ stdout 2>@ stderr
+  exit
+}
+proc restart_cleanup {names} {
+  set ::env(TOUCH_MARKER_NETS) [lsort -unique [concat $::marker_nets $names]]
+  set ::env(TOUCH_CLEANUPS) [expr {$::cleanups + 1}]
+  puts "eco_touch: clean-up pass $::env(TOUCH_CLEANUPS) runs the stage again in a new session"
+  run_again
+}
+set ::cleanup_restart restart_cleanup
+proc restart_touch {pins} {
+  set restarts 0
+  if {[info exists ::env(TOUCH_RESTARTS)]} {
+    set restarts $::env(TOUCH_RESTARTS)
+  }
+  if {$restarts >= 3} {
+    hand_on_input "the route stops on DRT-1231 after $restarts restarts ([lrange $pins 0 4])"
+  }
+  set ::env(TOUCH_ACCESS_PINS) [lsort -unique [concat $::access_pins $pins]]
+  set ::env(TOUCH_RESTARTS) [incr restarts]
+  puts "eco_touch: DRT-1231 on [join $pins], so the stage runs again in a new session\
+    (restart $restarts)"
+  run_again
+}
+set ::route_restart restart_touch
+
 source flow/eco.tcl
 set started [clock seconds]
 
@@ -113,10 +168,20 @@ foreach name $dirty {
     odb::dbWire_destroy $wire
   }
 }
-set over_cells [nets_over $boxes $::env(ECO_CELL_CLEARANCE)]
+set access_boxes {}
+foreach name $access_pins {
+  set pin [$block findITerm $name]
+  if {$pin eq "NULL"} {
+    error "eco_touch: DRT-1231 pin $name is not in the database"
+  }
+  set box [[$pin getInst] getBBox]
+  lappend access_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set over_cells [lsort -unique [concat [nets_over $boxes $::env(ECO_CELL_CLEARANCE)] \
+  [nets_over $access_boxes $::env(ECO_ACCESS_CLEARANCE)] $marker_nets]]
 foreach name $over_cells {
   set net [$block findNet $name]
-  if {[$net getWire] eq "NULL"} continue
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
   odb::dbWire_destroy [$net getWire]
   set pin [lindex [$net getITerms] 0]
   if {$pin ne ""} {
@@ -124,7 +189,8 @@ foreach name $over_cells {
   }
 }
 puts "eco_touch: [dict size $changed] cells added, resized or moved, [llength $dirty] nets\
-  with changed or moved pins, [llength $over_cells] nets over those cells routed again"
+  with changed or moved pins, [llength $over_cells] nets over those cells and\
+  [llength $access_pins] pins without access, and [llength $marker_nets] marker nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_3_eco_congestion.rpt
 mark "touch global_route"
 
