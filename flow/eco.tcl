@@ -489,12 +489,16 @@ proc net_pins {} {
 # run r13), so they are freed for each repair and kept again after it.
 proc repair_antennas_with_read_nets {} {
   set read_nets {}
+  set registers {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach pin [$inst getITerms] {
       set net [$pin getNet]
       if {$net ne "NULL" && [string match "dout1*" [[$pin getMTerm] getName]] && [$net isDoNotTouch]} {
         lappend read_nets $net
+        foreach load [$net getITerms] {
+          if {[[$load getMTerm] getName] eq "D"} { lappend registers [$load getInst] }
+        }
       }
     }
   }
@@ -502,6 +506,12 @@ proc repair_antennas_with_read_nets {} {
     $net setDoNotTouch 0
   }
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+
+  # The repair hands the cells beside its diodes back as PLACED, the fixed
+  # read data registers among them
+  foreach register $registers {
+    $register setPlacementStatus FIRM
+  }
   foreach net $read_nets {
     $net setDoNotTouch 1
   }
