@@ -28,11 +28,22 @@ CORNERS = {
 # ngspice's transient operating point instead. It skips both steppings,
 # ramps every source from 0 over 2 ns with the cells set to their initial
 # values, and runs 10 ns before the transient starts from the result.
+# The whole array skips the operating point (uic) and starts from the
+# initial solution of a reduced deck, because ngspice clears the matrix row
+# of every node with an initial condition against every other node on each
+# iteration. With the 16,384 cell nodes one iteration took about four
+# minutes.
 START_OPTIONS = {
     "op":     ([], []),
     "optran": ([], ["optran 0 0 0 10p 10n 2n"]),
+    "uic":    ([], []),
 }
 CORNER_START = {"ff_n40C_1v95": "optran"}
+
+# Added to the kit's ngspice start-up file. The sky130 compatibility mode
+# reads the netlist about four times faster (103 s against about 7 minutes
+# for the reduced deck).
+SPICEINIT = "set skywaterpdk\n"
 
 # Stimulus timing (ns)
 PERIOD     = 12.5
@@ -114,6 +125,15 @@ SAVED = ["clk1", "dout1_0", "dout1_31", "xsram.xbank0.wl_1_0", "xsram.s_en1",
 BUSY_SAVED = (SAVED + [f"dout1_{bit}" for bit in range(1, 31)]
               + [f"{ARRAY}.xbit_r0_c{column}.q" for column in range(1, COLUMNS)])
 APART_SAVED = BUSY_SAVED + [f"{ARRAY}.xbit_r1_c{column}.q" for column in range(COLUMNS)]
+
+# Port 1 read path of dout1[0] from its two bit line pairs to the sense
+# amplifier's latch, saved on request
+AMPLIFIER = "xsram.xbank0.xport_data1.xsense_amp_array1.xsa_d0"
+SENSE_SAVED = [f"{AMPLIFIER}.dint", f"{AMPLIFIER}.dint_bar",
+               "xsram.xbank0.xport_data1.bl_out_0", "xsram.xbank0.xport_data1.br_out_0",
+               "xsram.xbank0.bl_1_0", "xsram.xbank0.br_1_0",
+               "xsram.xbank0.bl_1_1", "xsram.xbank0.br_1_1",
+               "xsram.xbank0.sel1_0", "xsram.xbank0.sel1_1", "xsram.xbank0.wl_0_0"]
 
 
 def kit_netlist():
@@ -206,6 +226,101 @@ def add_wire_caps(text, caps):
 
 
 # ----------------------------------------------------------------------------
+# Transistor models at the top level
+# ----------------------------------------------------------------------------
+
+# Device subcircuits of the macro and the kit files that define them, from
+# the combined library folder
+TOP_DEVICES = {
+    "sky130_fd_pr__nfet_01v8": "continuous/models_fet.spice",
+    "sky130_fd_pr__pfet_01v8": "continuous/models_fet.spice",
+    "sky130_fd_pr__special_nfet_latch":
+        "../../libs.ref/sky130_fd_pr/spice/sky130_fd_pr__special_nfet_latch.pm3.spice",
+    "sky130_fd_pr__special_pfet_latch":
+        "../../libs.ref/sky130_fd_pr/spice/sky130_fd_pr__special_pfet_latch.pm3.spice",
+}
+
+
+def device_widths(text):
+    # Width of every instance of a device with top-level models, by device
+    widths = {device: set() for device in TOP_DEVICES}
+    for line in text.splitlines():
+        fields = line.split()
+        if not fields or fields[0][0] not in "Xx":
+            continue
+        master = [field for field in fields if "=" not in field][-1]
+        if master in widths:
+            width = re.search(r"\bw=([0-9.eE+-]+)", line, re.I)
+            widths[master].add(width.group(1))
+    return widths
+
+
+def width_tag(width):
+    return width.replace(".", "p")
+
+
+def top_models(folder, section, widths):
+    # The kit defines each transistor's models inside the device's
+    # subcircuit, so ngspice makes a set of models for every instance and
+    # searches the growing list for each new one. The whole array then does
+    # not finish reading. This copy defines one subcircuit per device and
+    # width with its models at the top level. The models' only instance
+    # terms are the drain resistance (set here from the width, nf = 1) and
+    # the mismatch terms of the bit cell devices, which MC_MM_SWITCH turns
+    # off in the corner sections used here.
+    _, library, _ = kit_netlist()
+    body = re.search(rf"^\.lib {section}\s*$.*?^\.endl {section}\s*$", library.read_text(),
+                     re.S | re.M)
+    if not body or not re.search(r"^\.param MC_MM_SWITCH=0\s*$", body.group(0), re.M):
+        raise SystemExit(f"model section {section} does not turn mismatch off")
+
+    lines = ["* Transistor models at the top level, one subcircuit per device and width"]
+    for device, source in TOP_DEVICES.items():
+        if not widths[device]:
+            continue
+        text = (library.parent / source).resolve().read_text()
+        subckt = re.search(rf"^\.subckt\s+{device}\s.*?^\.ends\b.*?$", text,
+                           re.S | re.M).group(0)
+        cards = re.findall(r"^\.model .*?(?=^\.model |^\.ends)", subckt, re.S | re.M)
+        for card in cards:
+            subckt = subckt.replace(card, "")
+        base = re.search(rf"^M{device}\s+\S+\s+\S+\s+\S+\s+\S+\s+(\S+)", subckt,
+                         re.M | re.I).group(1)
+        drain = re.search(r"\bswx_nrds\s*=\s*\{([^}]*)\}", subckt)
+
+        for width in sorted(widths[device], key=float):
+            name = f"{device}__w{width_tag(width)}"
+            model = f"{base}__w{width_tag(width)}"
+            for card in cards:
+                card = re.sub(rf"^\.model {re.escape(base)}\.", f".model {model}.", card, flags=re.M)
+                card = card.replace("sqrt(l*w*mult)", "sqrt(1.0)")
+                if drain:
+                    value = eval(drain.group(1), {}, {"nf": 1.0, "w": float(width)})
+                    card = re.sub(r"\bswx_nrds\b", f"{value:.12g}", card)
+                lines.append(card.rstrip())
+            variant = re.sub(rf"^(\.subckt\s+){device}\b", rf"\g<1>{name}", subckt, flags=re.M)
+            variant = re.sub(rf"^(\.ends\s+){device}\b", rf"\g<1>{name}", variant, flags=re.M)
+            variant = re.sub(rf"^(M{device}(?:\s+\S+){{4}}\s+){re.escape(base)}\b",
+                             rf"\g<1>{model}", variant, flags=re.M | re.I)
+            lines.append(variant)
+
+    path = folder / f"models_top_{section}.spice"
+    write_if_changed(path, "\n".join(lines) + "\n")
+    return path
+
+
+def use_top_models(text):
+    def rename(match):
+        line = match.group(0)
+        master = [field for field in line.split() if "=" not in field][-1]
+        if master not in TOP_DEVICES:
+            return line
+        width = re.search(r"\bw=([0-9.eE+-]+)", line, re.I).group(1)
+        return re.sub(rf"\b{master}\b", f"{master}__w{width_tag(width)}", line)
+    return re.sub(r"^[Xx].*$", rename, text, flags=re.M)
+
+
+# ----------------------------------------------------------------------------
 # Reduced array
 # ----------------------------------------------------------------------------
 
@@ -283,8 +398,36 @@ def write_if_changed(path, text):
         path.write_text(text)
 
 
+def initial_state(listing, kept_rows, reduced):
+    # Node voltages of the initial transient solution printed in the log of
+    # a reduced deck of the same corner and plan. For the whole array each
+    # merged cell's nodes are copied to every cell of the rows it stands for.
+    text = listing.read_text()
+    start = text.index("Initial Transient Solution")
+    values = {}
+    rows = text[start:].splitlines()
+    first = next(index for index, line in enumerate(rows) if line.split()[:2] == ["Node", "Voltage"]) + 2
+    for line in rows[first:]:
+        fields = line.split()
+        if len(fields) != 2:
+            break
+        if "#" not in fields[0]:
+            values[fields[0]] = fields[1]
+    lines = []
+    for node, value in values.items():
+        merged = re.match(rf"{re.escape(ARRAY)}\.xload_c(\d+)\.(q|q_bar)$", node)
+        if not merged or reduced:
+            lines.append(f".ic v({node})={value}")
+            continue
+        column, side = merged.groups()
+        for row in range(ROWS):
+            if row not in kept_rows:
+                lines.append(f".ic v({ARRAY}.xbit_r{row}_c{column}.{side})={value}")
+    return lines
+
+
 def write_deck(corner, reduced, wire, high, folder, busy=False, loads=False, method="op",
-               apart=False, idle=False):
+               apart=False, idle=False, sense=False, top=False, listing=None):
     netlist, models, _ = kit_netlist()
     section, vdd, temperature = CORNERS[corner]
     text = netlist.read_text()
@@ -295,17 +438,21 @@ def write_deck(corner, reduced, wire, high, folder, busy=False, loads=False, met
     kept_rows = (0, 1) if apart or idle else KEPT_ROWS
     if apart or idle:
         kind += "_rows2"
-    if reduced or wire:
+    if reduced or wire or top:
         if reduced:
             text = reduce_array(text, kept_rows)
         if wire:
             text = add_wire_caps(text, wire)
+        if top:
+            widths = device_widths(text)
+            text = use_top_models(text)
+            kind += "_top"
         macro = folder / f"{MACRO}_{kind}.spice"
         write_if_changed(macro, f"* Run-time copy of the kit netlist ({kind}), written by\n"
                                 f"* scripts/sram_read_access.py\n" + text)
     else:
         macro = netlist
-    kind += "_busy" * busy + "_loads" * loads + "_apart" * apart + "_idle" * idle
+    kind += "_busy" * busy + "_loads" * loads + "_apart" * apart + "_idle" * idle + "_sense" * sense
     if method != "op":
         kind += f"_{method}"
     if high != PERIOD / 2:
@@ -325,10 +472,13 @@ def write_deck(corner, reduced, wire, high, folder, busy=False, loads=False, met
         f"* {MACRO} read access, {corner}, {kind} array",
         "* Generated by scripts/sram_read_access.py",
         f".lib {models} {section}",
+        *([f".include {top_models(folder, section, widths)}"] if top else []),
         f".include {macro}",
         f".temp {temperature}",
         ".option klu",
     ]
+    if not reduced:
+        lines.append(".option noinit")
     lines += START_OPTIONS[method][0]
     lines += [
         "",
@@ -356,25 +506,32 @@ def write_deck(corner, reduced, wire, high, folder, busy=False, loads=False, met
     # Initial contents: the two words of row 0 from the plan, every other
     # cell 0. Bit b of word w sits in column 2b + w % 2 of row w / 2.
     rows = kept_rows if reduced else range(ROWS)
+    if listing is not None:
+        # ngspice joins the macro's own gnd to the ground node, so vssd1
+        # carries only its source, and KLU cannot add the matrix element
+        # that an initial condition needs there
+        lines += [line for line in initial_state(listing, kept_rows, reduced)
+                  if not line.startswith(".ic v(vssd1)")]
+        rows = ()
     for row in rows:
         for column in range(COLUMNS):
             cell = f"{ARRAY}.xbit_r{row}_c{column}"
             word = 2 * row + column % 2
             value = (initial[word] >> (column // 2)) & 1 if word in initial else 0
             lines.append(f".ic v({cell}.q)={value * vdd:.2f} v({cell}.q_bar)={(1 - value) * vdd:.2f}")
-    if reduced:
+    if reduced and listing is None:
         for column in range(COLUMNS):
             cell = f"{ARRAY}.xload_c{column}"
             lines.append(f".ic v({cell}.q)=0 v({cell}.q_bar)={vdd:.2f}")
     lines.append("")
 
-    saved = " ".join(f"v({node})" for node in saved_nodes(busy, apart, idle))
+    saved = " ".join(f"v({node})" for node in saved_nodes(busy, apart, idle, sense))
     lines += [
         ".control",
         "set num_threads=1",
         f"save {saved}",
         *START_OPTIONS[method][1],
-        f"tran {TIME_STEP * 1e12:.0f}p {stop:.3f}n 0 {MAX_STEP * 1e12:.0f}p",
+        f"tran {TIME_STEP * 1e12:.0f}p {stop:.3f}n 0 {MAX_STEP * 1e12:.0f}p" + " uic" * (method == "uic"),
         f"wrdata {folder}/{corner}_{kind}.txt {saved}",
         ".endc",
         ".end",
@@ -491,8 +648,9 @@ def swing(wave, vdd, direction, start, middle, end):
     return round(after - before[-1], 3)
 
 
-def saved_nodes(busy, apart, idle=False):
-    return APART_SAVED if apart or idle else BUSY_SAVED if busy else SAVED
+def saved_nodes(busy, apart, idle=False, sense=False):
+    nodes = APART_SAVED if apart or idle else BUSY_SAVED if busy else SAVED
+    return nodes + SENSE_SAVED if sense else nodes
 
 
 def busy_figures(waves, vdd, high, apart=False, idle=False):
@@ -609,6 +767,20 @@ def summary(corner, result):
               f"{cross['from_fall']:>9} {cross['from_rise']:>9} {entry.get('slew', '-'):>6}")
 
 
+def read_kinds(reads):
+    # Wrong reads by the value read and the value that the same bit read on
+    # the edge before. The first edge has no read before it, and its pins
+    # start wherever the operating point left them.
+    expected = {(entry["edge"], entry["bit"]): entry["value"] for entry in reads}
+    kinds = {}
+    for entry in reads:
+        before = expected.get((entry["edge"] - 1, entry["bit"]))
+        kind = "first read" if before is None else f"{entry['value']} after {before}"
+        wrong, total = kinds.get(kind, (0, 0))
+        kinds[kind] = (wrong + (not entry["right"]), total + 1)
+    return dict(sorted(kinds.items()))
+
+
 def busy_summary(corner, result):
     data = result["figures"]
     print(f"{corner} ({result['kind']}, {result['seconds']} s)")
@@ -623,6 +795,8 @@ def busy_summary(corner, result):
     print(f"  reads right {data['reads_checked'] - len(data['wrong_reads'])} of "
           f"{data['reads_checked']}, cells right {data['cells_checked'] - len(data['wrong_cells'])} "
           f"of {data['cells_checked']}")
+    for kind, (wrong, total) in read_kinds(data["reads"]).items():
+        print(f"  {kind}: {wrong} wrong of {total}")
     for entry in data["wrong_reads"]:
         print(f"  wrong read: edge {entry['edge']} bit {entry['bit']} expected {entry['value']}, "
               f"{entry['sample']} V at the capture edge")
@@ -642,6 +816,128 @@ def run(deck, limit):
         except subprocess.TimeoutExpired:
             code = "timeout"
     return log, code, round(time.time() - start)
+
+
+# ----------------------------------------------------------------------------
+# Sense amplifier trace and reduction check
+# ----------------------------------------------------------------------------
+
+DEVICE_PREFIX = "sky130_fd_pr__"
+TERMINALS = ("d", "g", "s", "b")
+
+
+def read_subckts(text):
+    # Subcircuit name to its ports and its instance lines (name, nodes,
+    # master, parameters)
+    subckts = {}
+    current = None
+    for line in text.splitlines():
+        fields = line.split()
+        if not fields or fields[0].startswith("*"):
+            continue
+        keyword = fields[0].upper()
+        if keyword == ".SUBCKT":
+            current = fields[1]
+            subckts[current] = {"ports": fields[2:], "instances": []}
+        elif keyword == ".ENDS":
+            current = None
+        elif current and fields[0][0] in "XxCc":
+            words = [word for word in fields[1:] if "=" not in word]
+            parameters = " ".join(word for word in fields[1:] if "=" in word)
+            if fields[0][0] in "Cc":
+                subckts[current]["instances"].append((fields[0], words[:2], "capacitor", words[2]))
+            else:
+                subckts[current]["instances"].append((fields[0], words[:-1], words[-1], parameters))
+    return subckts
+
+
+def flatten(subckts, top, nets):
+    # Every leaf device on the given top-level nets, as (device path,
+    # master, terminal, parameters), with the net names of the deck
+    # (instance path joined by dots, lower case)
+    found = {net: [] for net in nets}
+    grounds = {"0", "gnd"}
+
+    def walk(name, path, mapping):
+        for instance, nodes, master, parameters in subckts[name]["instances"]:
+            local = [mapping.get(node, f"{path}.{node}".lower() if node not in grounds else node)
+                     for node in nodes]
+            here = f"{path}.{instance}".lower()
+            if master in subckts:
+                ports = subckts[master]["ports"]
+                walk(master, here, dict(zip(ports, local)))
+                continue
+            terminals = TERMINALS if master.startswith(DEVICE_PREFIX) else ("p", "n")
+            for terminal, net in zip(terminals, local):
+                if net in found:
+                    found[net].append((here, master, terminal, parameters))
+
+    ports = subckts[top]["ports"]
+    walk(top, "xsram", {port: plain(port) for port in ports})
+    return found
+
+
+def trace_nets(bit):
+    # Port 1 read path of dout1[bit]: sense amplifier latch nodes, its
+    # inputs at the column multiplexer output, and the two bit line pairs
+    # of port 1 that the multiplexer selects from
+    data = "xsram.xbank0.xport_data1"
+    amplifier = f"{data}.xsense_amp_array1.xsa_d{bit}"
+    nets = [f"{amplifier}.dint", f"{amplifier}.dint_bar",
+            f"{data}.bl_out_{bit}", f"{data}.br_out_{bit}"]
+    for column in (2 * bit, 2 * bit + 1):
+        nets += [f"xsram.xbank0.bl_1_{column}", f"xsram.xbank0.br_1_{column}"]
+    return nets
+
+
+def summarize_devices(devices):
+    # Devices on a net grouped by place, master, terminal and size, counted
+    # with their multiplier, so a merged cell counts as the cells it stands for
+    groups = {}
+    for path, master, terminal, parameters in devices:
+        key = re.sub(r"xbit_r\d+_c\d+|xload_c\d+", "(cell)", path)
+        multiplier = re.search(r"\bm=(\d+)", parameters)
+        size = re.sub(r"\s*\bm=\d+", "", parameters).strip().lower()
+        count = int(multiplier.group(1)) if multiplier else 1
+        groups[(key, master, terminal, size)] = groups.get((key, master, terminal, size), 0) + count
+    return groups
+
+
+def check_reduction(bit, kept_rows):
+    netlist, _, _ = kit_netlist()
+    kit_text = netlist.read_text()
+    reduced_text = reduce_array(kit_text, kept_rows)
+    kit, reduced = read_subckts(kit_text), read_subckts(reduced_text)
+
+    # Subcircuits changed by the reduction
+    changed = sorted(name for name in kit if kit[name] != reduced.get(name))
+    added = sorted(name for name in reduced if name not in kit)
+    print(f"subcircuits: {len(kit)} in the kit netlist, changed {changed or 'none'}, "
+          f"added {added or 'none'}")
+    kit_cells = kit["bitcell_array"]["instances"]
+    reduced_cells = reduced["bitcell_array"]["instances"]
+    kept = [entry for entry in kit_cells
+            if int(re.match(r"Xbit_r(\d+)_", entry[0]).group(1)) in kept_rows]
+    same = [entry for entry in reduced_cells if entry in kept]
+    print(f"bitcell_array: {len(kit_cells)} cells in the kit netlist, {len(reduced_cells)} "
+          f"instances reduced, {len(same)} of {len(kept)} kept cells identical")
+
+    nets = trace_nets(bit)
+    groups = {label: {net: summarize_devices(devices)
+                      for net, devices in flatten(subckts, MACRO, nets).items()}
+              for label, subckts in (("kit", kit), ("reduced", reduced))}
+    differs = changed != ["bitcell_array"] or added != ["bitcell_load"] or len(same) != len(kept)
+    for net in nets:
+        print(f"\n{net}")
+        print(f"  {'kit':>5} {'reduced':>7}  device terminal (master size)")
+        kit_groups, reduced_groups = groups["kit"][net], groups["reduced"][net]
+        for key in sorted(set(kit_groups) | set(reduced_groups)):
+            path, master, terminal, size = key
+            counts = (kit_groups.get(key, 0), reduced_groups.get(key, 0))
+            mark = "" if counts[0] == counts[1] else "  differs"
+            differs = differs or bool(mark)
+            print(f"  {counts[0]:>5} {counts[1]:>7}  {path} {terminal} ({master} {size}){mark}")
+    return differs
 
 
 # ----------------------------------------------------------------------------
@@ -732,21 +1028,38 @@ def main():
                         help="with --busy, port 0 writes the row that port 1 does not read")
     parser.add_argument("--idle", action="store_true",
                         help="with --busy, port 0 stays deselected (control)")
+    parser.add_argument("--top-models", action="store_true",
+                        help="use copies of the transistor models defined at the top level "
+                             "(the whole array reads in time only with them)")
+    parser.add_argument("--sense", action="store_true",
+                        help="also save the port 1 read path of dout1[0]")
     parser.add_argument("--loads", action="store_true",
                         help="load dout1 bit b with LOADS[b %% 4] instead of 30 fF")
     parser.add_argument("--start", choices=sorted(START_OPTIONS),
                         help="operating point method (default: the corner's own)")
+    parser.add_argument("--initial", metavar="LOG",
+                        help="start from the initial transient solution in the log of a reduced "
+                             "deck of the same corner and plan (uic)")
     parser.add_argument("--high", type=float, default=PERIOD / 2,
                         help="clock high phase at the macro (ns)")
     parser.add_argument("--out", default="build/spice_sram")
     parser.add_argument("--limit", type=int, default=3600, help="seconds per deck")
     parser.add_argument("--parse-only", action="store_true",
                         help="write the decks and read the waveforms of an earlier run")
+    parser.add_argument("--trace", type=int, metavar="BIT",
+                        help="trace the port 1 sense amplifier of dout1[BIT] through the kit "
+                             "and the reduced netlist and stop")
     parser.add_argument("--figures", metavar="FILE",
                         help="gather the busy results in --out into FILE and stop")
     args = parser.parse_args()
 
     folder = Path(args.out).resolve()
+    if args.trace is not None:
+        kept_rows = (0, 1) if args.apart or args.idle else KEPT_ROWS
+        differs = check_reduction(args.trace, kept_rows)
+        print("FAIL" if differs else "PASS")
+        return 1 if differs else 0
+
     if args.figures:
         command = " ".join(["scripts/sram_read_access.py"] + sys.argv[1:])
         summary_json = timing_figures(folder, args.out.rstrip("/"), command)
@@ -758,17 +1071,18 @@ def main():
 
     folder.mkdir(parents=True, exist_ok=True)
     _, _, spinit = kit_netlist()
-    write_if_changed(folder / ".spiceinit", spinit.read_text())
+    write_if_changed(folder / ".spiceinit", spinit.read_text() + SPICEINIT)
 
     wire = cell_wire_caps(folder) if args.wire else None
     if (args.apart or args.idle) and not args.busy:
         parser.error("--apart and --idle need --busy")
-    saved = saved_nodes(args.busy, args.apart, args.idle)
+    saved = saved_nodes(args.busy, args.apart, args.idle, args.sense)
     results = {}
     for corner in args.corner or ("ss_100C_1v60", "tt_025C_1v80"):
-        start = args.start or CORNER_START.get(corner, "op")
+        start = "uic" if args.initial else args.start or CORNER_START.get(corner, "op")
         deck, kind = write_deck(corner, not args.full, wire, args.high, folder,
-                                args.busy, args.loads, start, args.apart, args.idle)
+                                args.busy, args.loads, start, args.apart, args.idle, args.sense,
+                                args.top_models, Path(args.initial) if args.initial else None)
         if args.parse_only:
             log, code, seconds = deck.with_suffix(".log"), "not run", None
         else:
