@@ -89,7 +89,10 @@ two ports, against the failing cases of the decks (s03_sram_ports.rst).
 Run r14 is one ``make signoff`` from a clean checkout, without a stop
 through the sign-off run, which gave r13's figures to the last digit; its
 own checks ran by hand after its own-check step ran the touch stage again
-(r14_signoff.rst). Release 2.0 is declared on it.
+(r14_signoff.rst). Release 2.0 is declared on it. Run s04 traced the
+sense amplifier's inputs and repeated the failing plans of s02 on the
+kit's netlist with the whole array, which reads right or wrong exactly as
+the reduced decks (s04_sram_read_second_method.rst).
 
 The file signoff.csv is written by ``signoff run signoff/bmx.toml --record
 --only timing,layout`` and holds the main figures that the sign-off

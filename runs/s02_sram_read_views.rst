@@ -107,8 +107,11 @@ corner and load.
 ====================
 
 With port 0 writing the row that port 1 reads, every read of a 1 after a
-0 returned 0, at every high phase from 2.5 to 6.25 ns, and at 4.0 and
-6.25 ns a quarter of the written cells kept their old value. A diagnostic
+0 returned 0, at every high phase from 2.5 to 6.25 ns. Every write
+completed. From 4.0 ns on, the cells of the word being read sat at 0.17
+to 0.22 V at the capture edge with both word lines open on the row, just
+over the check's 10% limit, and were counted as failed cells (run s04,
+section 4). A diagnostic
 deck of 15 ns, cut from the 3.5 ns same-row deck, shows the cause. The
 read port's bit line discharges slowly, because port 0's word line is open
 in the same row and lifts the cell's low node to 0.24 V. The sense
