@@ -298,8 +298,14 @@ foreach entry $macro_clocks {
   # away from its capture registers) gets a driver of its own beside the
   # feed's buffer. In r08 one group buffer drove two such wires of about
   # 1 mm with four leaf buffers, and its output reached 0.58 ns at ss,
-  # over the 0.5 ns limit, at every pin on that net.
+  # over the 0.5 ns limit, at every pin on that net. Such a pin's buffer is
+  # placed halfway from the driver, since in r14 the driver alone drove
+  # 700 um around the macro and reached 0.504 ns at the buffer on extracted
+  # wires. A driver halfway would load the feed, which also clocks
+  # capture registers, with several such wires.
   set source $parent
+  set buffer_x $pin_x
+  set buffer_y $pin_y
   lassign [[[$parent getFirstOutput] getInst] getLocation] feed_x feed_y
   set reach [expr {abs($pin_x - $feed_x) + abs($pin_y - $feed_y)}]
   if {$reach > $::env(SRAM_CLOCK_REACH) * [$block getDbUnitsPerMicron]} {
@@ -310,6 +316,8 @@ foreach entry $macro_clocks {
     [$driver findITerm X] connect $source
     $driver setLocation $feed_x $feed_y
     $driver setPlacementStatus PLACED
+    set buffer_x [expr {($feed_x + $pin_x) / 2}]
+    set buffer_y [expr {($feed_y + $pin_y) / 2}]
     incr drivers
   }
 
@@ -319,7 +327,7 @@ foreach entry $macro_clocks {
   [$buffer findITerm A] connect $source
   [$buffer findITerm X] connect $net
   $pin connect $net
-  $buffer setLocation $pin_x $pin_y
+  $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
   puts "cts: [[$pin getInst] getName]/[[$pin getMTerm] getName] beside [$leaf getName], from [$source getName],\
     [format %.0f [expr {$reach / double([$block getDbUnitsPerMicron])}]] um from the feed"
@@ -360,6 +368,186 @@ foreach clock_port {clk apb_pclk} {
   $buffer setPlacementStatus PLACED
 }
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Long clock spans
+# ----------------------------------------------------------------------------
+
+# Nets of the built tree, from the clock ports through buffers and gates
+proc tree_nets {} {
+  set block [ord::get_db_block]
+  set nets [list [$block findNet clk] [$block findNet apb_pclk]]
+  set tree {}
+  while {$nets ne {}} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend tree $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match "*sdlclkp*" $master]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {__(clk)?(buf|inv)_} $master]} {
+        foreach output {X Y} {
+          set pin [$inst findITerm $output]
+          if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+            lappend nets [$pin getNet]
+          }
+        }
+      }
+    }
+  }
+  return $tree
+}
+
+proc worst_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# Loads split in halves along the longer side until each group spans no
+# more than the reach
+proc span_groups {loads reach} {
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] == 1 || $width + $height <= $reach} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap load $loads {list $load [lindex [[$load getInst] getLocation] $axis]}]]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat \
+    [span_groups [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}] $reach] \
+    [span_groups [lmap entry [lrange $sorted $half end] {lindex $entry 0}] $reach]]
+}
+
+proc centre {loads} {
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+}
+
+# Placement estimates read long clock wires fast. In r14 the last delay
+# buffer of the tree builder drove the gates of lane 1 and of the solver,
+# 900 um apart, at 0.36 ns by the estimate after the tree and at 0.549 ns
+# on extracted wires, so the target at ss is set that much under the
+# 0.5 ns limit. A net over the target whose driver alone loads its input
+# net is split into groups of nearby loads, each with a buffer halfway from
+# that net's driver, in place of the old one, so that the loads keep their
+# number of stages. A driver with one group of loads is moved halfway
+# instead, and a shared driver is only resized.
+# Clock wires are read on met3 here, as every later stage reads them
+set_wire_rc -clock -layer met3
+set reach [expr {$::env(CLOCK_SPAN_REACH) * $dbu}]
+set strong [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+set count 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  estimate_parasitics -placement
+  set long {}
+  foreach net [tree_nets] {
+    if {[worst_slew $net] > $::env(CLOCK_SLEW_TARGET)} {
+      lappend long $net
+    }
+  }
+  set changed 0
+  foreach net $long {
+    set output [$net getFirstOutput]
+    if {$output eq "NULL" || ![regexp {__clkbuf_} [[[$output getInst] getMaster] getName]]} {
+      continue
+    }
+    set driver [$output getInst]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set groups [span_groups $loads $reach]
+
+    # Driver alone on a net driven by a cell
+    set input  [[$driver findITerm A] getNet]
+    set source [$input getFirstOutput]
+    set inputs 0
+    foreach iterm [$input getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr inputs
+      }
+    }
+    set free [expr {$source ne "NULL" && $inputs == 1}]
+    if {$free} {
+      lassign [[$source getInst] getLocation] from_x from_y
+    } else {
+      lassign [$driver getLocation] from_x from_y
+    }
+
+    if {[llength $groups] == 1} {
+      lassign [centre $loads] to_x to_y
+      set x [expr {($from_x + $to_x) / 2}]
+      set y [expr {($from_y + $to_y) / 2}]
+      lassign [$driver getLocation] driver_x driver_y
+      if {$free && abs($x - $driver_x) + abs($y - $driver_y) > 10 * $dbu} {
+        $driver setLocation $x $y
+        puts "cts: [$driver getName] moved halfway from [[$source getInst] getName] to its [llength $loads] loads"
+        incr changed
+      } elseif {[$driver getMaster] ne $strong} {
+        $driver swapMaster $strong
+        puts "cts: [$driver getName] resized to [$strong getName]"
+        incr changed
+      }
+      continue
+    }
+
+    # A split under a shared driver would add a stage to one branch only
+    if {!$free} continue
+    foreach group $groups {
+      lassign [centre $group] to_x to_y
+      set buffer [odb::dbInst_create $block [$driver getMaster] clock_span_buffer_$count]
+      set branch [odb::dbNet_create $block clock_span_buffer_${count}_x]
+      $branch setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm X] connect $branch
+      foreach load $group {
+        $load disconnect
+        $load connect $branch
+      }
+      $buffer setLocation [expr {($from_x + $to_x) / 2}] [expr {($from_y + $to_y) / 2}]
+      $buffer setPlacementStatus PLACED
+      incr count
+    }
+    puts "cts: [$driver getName] replaced by [llength $groups] buffers halfway from [[$source getInst] getName] to its load groups"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr changed
+  }
+  if {!$changed} break
+}
+estimate_parasitics -placement
+set long 0
+foreach net [tree_nets] {
+  set slew [worst_slew $net]
+  if {$slew > $::env(CLOCK_SLEW_TARGET)} {
+    puts [format "cts: %s at %.3f ns at ss, left as built" [$net getName] $slew]
+    incr long
+  }
+}
+puts "cts: $count buffers on long clock spans, $long nets over [format %.2f $::env(CLOCK_SLEW_TARGET)] ns"
+set_wire_rc -clock -layer met4
 
 # ----------------------------------------------------------------------------
 # APB clock latency matched to the core clock
