@@ -122,6 +122,13 @@ export SRAM_CLOCK_REACH      := 300
 export CLOCK_DELAY_BUFFER    := sky130_fd_sc_hd__clkbuf_2
 export CLOCK_MATCH_TOLERANCE := 0.1
 
+# Clock tree nets are split or their drivers moved until each reads under
+# this slew at ss on placement estimates. In r14 two nets read 0.36 and
+# 0.26 ns there and 0.549 and 0.504 ns extracted, so the target is 0.5 ns
+# scaled by that ratio.
+export CLOCK_SLEW_TARGET := 0.33
+export CLOCK_SPAN_REACH  := 300
+
 # Repair after the tree, with a wider slew and capacitance margin, since
 # extracted wires came out slower than the estimates of global routing
 export ROUTE_SLEW_MARGIN := 20
@@ -348,7 +355,7 @@ endef
 $(eval $(call late_stage,3_2_stitch,3_1_global,flow/stitch.tcl,SCAN_CHAINS=$(SCAN_CHAINS) SCAN_BAND_HEIGHT=$(SCAN_BAND_HEIGHT) SCAN_LOCKUP_CELL=$(SCAN_LOCKUP_CELL) SCAN_OUT_GATE_CELL=$(SCAN_OUT_GATE_CELL),0,$(THREADS)))
 $(eval $(call late_stage,3_3_repair,3_2_stitch,flow/repair.tcl,$(REPAIR_SETTINGS) REPAIR_TNS=$(REPAIR_TNS) SRAM_PIN_BUFFER=$(SRAM_PIN_BUFFER) SRAM_PIN_INVERTER=$(SRAM_PIN_INVERTER) SRAM_PIN_SETBACK=$(SRAM_PIN_SETBACK),0,$(THREADS)))
 $(eval $(call late_stage,3_4_detail,3_3_repair,flow/detail.tcl,,0,$(THREADS)))
-$(eval $(call late_stage,4_1_cts,3_4_detail,flow/cts.tcl,CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_LEAF_GROUP=$(CTS_LEAF_GROUP) SRAM_CLOCK_BUFFER=$(SRAM_CLOCK_BUFFER) SRAM_CLOCK_REACH=$(SRAM_CLOCK_REACH) CLOCK_DELAY_BUFFER=$(CLOCK_DELAY_BUFFER) CLOCK_MATCH_TOLERANCE=$(CLOCK_MATCH_TOLERANCE),0,$(THREADS)))
+$(eval $(call late_stage,4_1_cts,3_4_detail,flow/cts.tcl,CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_LEAF_GROUP=$(CTS_LEAF_GROUP) SRAM_CLOCK_BUFFER=$(SRAM_CLOCK_BUFFER) SRAM_CLOCK_REACH=$(SRAM_CLOCK_REACH) CLOCK_DELAY_BUFFER=$(CLOCK_DELAY_BUFFER) CLOCK_MATCH_TOLERANCE=$(CLOCK_MATCH_TOLERANCE) CLOCK_SLEW_TARGET=$(CLOCK_SLEW_TARGET) CLOCK_SPAN_REACH=$(CLOCK_SPAN_REACH),0,$(THREADS)))
 $(eval $(call late_stage,4_2_cts_repair,4_1_cts,flow/cts_repair.tcl,$(ROUTE_REPAIR_SETTINGS) $(HOLD_SETTINGS),1,$(THREADS)))
 $(eval $(call late_stage,5_1_route_global,4_2_cts_repair,flow/route_global.tcl,$(ROUTE_REPAIR_SETTINGS) $(HOLD_SETTINGS) GRT_ADJUST_MET1=$(GRT_ADJUST_MET1) GRT_ADJUST_MET2=$(GRT_ADJUST_MET2) GRT_ADJUST_MET3=$(GRT_ADJUST_MET3) GRT_ADJUST_MET4=$(GRT_ADJUST_MET4),1,$(THREADS)))
 $(eval $(call late_stage,5_2_route_detail,5_1_route_global,flow/route_detail.tcl,ANTENNA_ROUNDS=$(ANTENNA_ROUNDS),1,$(ROUTE_THREADS)))
