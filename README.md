@@ -23,48 +23,28 @@ stays buildable from commit 3a8358a.
 
 ## Status
 
-Release 2.0 is declared on run r14 (runs/r14_signoff.rst), which is **not
-signed off**. `make signoff` ran in a clean clone of commit 83daf56 with an
-empty build folder, without a stop through every stage and the whole
-sign-off run (4 h 24 min). Its touch stage did not route clean (171
-markers, as in run r13) and handed on its input, the ECO stage's
-database, by itself. Every stage gave run r13's figures to the last
-digit, and the routed DEF and netlist equal r13's. The sign-off run gave
-**SIGNOFF OPEN**: 29 checks passed and electrical is open, with the SRAM
-read data pins over the SDC's 0.5 ns slew limit at every corner and 21
-other pins at ss (signoff/pending). Setup, hold and the macros' pulse
-width are met in both modes at every corner, with the SRAM read timed by
-STA on the per-corner views (+0.087 ns setup at ss on a read path, +0.043
-ns hold at ff). DRC, LVS, routing, antenna, crossings, equivalence, the
-rtl check, gate simulation, bench, coverage, mutants, clocks, IR, power
-and the goals pass, and the record check finds every figure within 2% of
-r11's. The command's own-check step ran the touch stage again, since the
-handed-on database had kept its input's date; it was stopped by hand, the
-same database was put back, and `make own_checks` ran by hand in the same
-clone (the fix is commit d8fd17b). Every own check passed: layout audit,
-scan shift, four-state, hand-off views and their read-back, SRAM capture
-hold, SRAM read report and clock report. `signoff run --release` on the
-same database gave SIGNOFF FAIL with the same 29 checks passed, since the
-release bars take no open item.
+Release 2.0 is declared on run r14 (runs/r14_signoff.rst) at commit
+83daf56, and is **not signed off**. One `make signoff` from a clean
+checkout gave **SIGNOFF OPEN**, with 29 checks passed and electrical
+open. The open items are the slew of the SRAM read data pins at every
+corner and 21 other pins at ss, the macro's wrong reads at ss in the
+project's circuit simulation (`sram_read_sense`), the SRAM address pin
+slew and two equivalent mutants. `signoff run --release` on the same
+database gave SIGNOFF FAIL, since the release bars take no open item.
 
-Later commits change the SRAM read report (a third pass over the
-falling-edge window as the SDC sets it, which gives the sign-off run's
-figures), add the port use report (`make sram_ports`,
-runs/s03_sram_ports.rst), make the ECO and touch stages give a handed-on
-database the current date, make the touch stage hand on its input before
-its antenna passes when its route is not clean, and change documents.
-The read report was run by hand on r14's database; the two flow changes
-leave the stages' databases as they were and were not run in a whole
-`make signoff`.
+Release 1.1 was signed off with SIGNOFF PASS on run r12
+(runs/r12_signoff.rst) at commit 3a8358a, with a 50% clock. Its SRAM read
+access at ss was an open item of the project's own, which release 2.0
+closes in STA, and it stays buildable from that commit.
 
-The project's own circuit simulation of the macro shows reads at ss that
-resolve to the wrong value, with or without a write on port 0, at every
-high phase simulated (runs/s02_sram_read_views.rst). STA cannot see this,
-and it stays open as a fault of the macro at the slow corner.
-
-Release 1.1 on run r12 (50% clock) was signed off with SIGNOFF PASS and
-stays buildable from commit 3a8358a. Its read access at ss was an open
-item of the project's own, which release 2.0 closes in STA.
+Commits after 83daf56 change the flow and have not yet run in a whole
+`make signoff`. Each SRAM read data register is fixed at its pin from
+global placement on, and the read data nets keep no antenna diode from
+global routing. The clock tree splits long clock spans after it is
+built. The touch stage routes again in a new session after DRT-1231.
+The SRAM capture hold check takes the SDC's derate and uncertainty, the
+read report gives the slack on the macros' input pins, and the ECO and
+touch stages give a handed-on database the current date.
 
 ## Open rows
 
@@ -73,10 +53,10 @@ are sign-off items, the others are the project's own.
 
 | Row | Best figure | Cause |
 |---|---|---|
-| `sram_read_sense` | at ss, 16 to 26 of 40 reads of a 0 after a 1 keep the 1 (port 0 idle or in another row), and every 1 after a 0 reads as 0 with port 0 in the same row | the macro's sense amplifier at the slow corner in the decks; no clock waveform from 2.5 to 6.25 ns high removes it; the block meets every failing case (in the bench, 20.2% of reads with port 0 writing the same row, 67.7% another row, 12.1% idle: runs/s03_sram_ports.rst), so the fix lies in the macro; not built |
-| `bmx:electrical:slew/*` (six items) | 435 pins over 0.5 ns at every corner (worst 1.673 ns at ss, 0.967 at tt, 0.764 at ff), and at ss 21 more at 0.504 to 0.574 ns | the macro's own read data edge (0.76 to 1.5 ns at 2 to 30 fF), after two layout attempts (repeaters on a 30 fF net in r12, one register at the pin since r13); no load on the pin meets the limit in the decks, so no third layout attempt is in reach with this macro; the 21 at ss are 17 data pins that the touch stage did not buffer, since its route does not come clean (171 markers), and four clock tree pins on two long clock wires: a clkbuf_16 driving two clock gates about 430 and 590 um away, and an SRAM clock driver about 700 um from the buffer at its macro |
-| `sram_pin_slew` (kit limit 40 ps) | 46.3 ps at ss in r14 (45 of 112 pins over), 28.8 ps at tt, 21.1 ps at ff | the macro's pin load against the fastest approved inverter, after three attempts |
-| `mutant_survivors` | 29 of 30 and 19 of 20 caught | the two survivors are equivalent at the ports |
+| `sram_read_sense` | at ss, 16 to 26 of 40 reads of a 0 after a 1 keep the 1 (port 0 idle or in another row), and every 1 after a 0 reads as 0 with port 0 in the same row | the macro's sense amplifier at the slow corner in the reduced-array decks, confirmed read for read on the kit's netlist with the whole array (runs/s04_sram_read_second_method.rst); met by the block's port use, so the fix lies in the macro (runs/s02_sram_read_views.rst, runs/s03_sram_ports.rst) |
+| `bmx:electrical:slew/*` (six items) | 435 pins over 0.5 ns at every corner (worst 1.673 ns at ss, 0.967 at tt, 0.764 at ff), and at ss 21 more at 0.504 to 0.574 ns | the macro's own read data edge (0.76 to 1.5 ns at 2 to 30 fF), met by no load on the pin; at ss, 17 data pins that the touch stage left and four pins on two long clock wires (runs/r14_signoff.rst, section 6) |
+| `sram_pin_slew` (kit limit 40 ps) | 46.3 ps at ss in r14 (45 of 112 pins over), 28.8 ps at tt, 21.1 ps at ff | the macro's pin load against the fastest approved inverter, after three attempts (runs/r07_sram_pins.rst) |
+| `mutant_survivors` | 29 of 30 and 19 of 20 caught | the two survivors are equivalent at the ports (runs/f01_function.rst) |
 
 Closed in r13 and held in r14: the SRAM read access at ss, which STA now times on the
 per-corner views and meets at every corner (+0.066 ns at ss, lane 1 part
@@ -107,7 +87,7 @@ other figures are the kit's typical ones, so those figures are estimates.
 | Hold buffers | under 8% of cell area | 273 hold buffers, 0.161% of the cell area | r14 audit |
 | Approved cells only | every routed instance | 404,780 instances, none off the list | r14 audit |
 | Scan | eight chains within one | 8 chains of 1,258 and 1,259 flops, each delay equal to its flop count | r14 scan shift |
-| SRAM read capture hold | at least 0.15 ns | 0.842 ns worst margin at ss, 0.882 ns at tt, 0.880 ns at ff (STA on the new rising-edge arc: +1.128, +0.968, +0.913 ns) | r14 capture hold check |
+| SRAM read capture hold | at least 0.15 ns | 0.692 ns worst margin at ss, 0.732 ns at tt, 0.730 ns at ff, with the SDC's derate and uncertainty and without the shared clock path's credit (STA on the rising-edge arc: +1.128, +0.968, +0.913 ns) | capture hold check of 0a12223 on r14's database |
 | Antenna, routing | clean | clean | r14 sign-off |
 | DRC, LVS | clean | DRC clean (density not checked, the macros are black boxes), LVS clean | r14 sign-off |
 | RTL against the layout | equivalent | equiv, rtl and gate simulation pass | r14 sign-off |
