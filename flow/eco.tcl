@@ -124,14 +124,15 @@ proc buffer_macro_outputs {} {
 
 # Data nets whose extracted slew at ss is over the limit, and those that
 # come within the slew margin of it, from the pins that report_check_types
-# lists in order of slack. A
+# lists in order of slack. The worst ratio of slew to limit of each net is
+# kept in slew_ratio. A
 # net that is not over the limit is taken only where its driver has more
 # setup slack than min_slack: in the first trial of this step on r10's
 # routed database two buf_8 on the 495 um enable net of the front clock
 # gate left that path at -0.642 ns, where the input's worst was -0.048 ns.
 proc slew_margin_nets {scene margin min_slack} {
   sta::redirect_string_begin
-  report_check_types -max_slew -scenes $scene -max_count 20000 -no_line_splits
+  report_check_types -max_slew -scenes $scene -max_count 20000 -digits 4 -no_line_splits
   set text [sta::redirect_string_end]
   set nets  {}
   set count 0
@@ -159,6 +160,7 @@ proc slew_margin_nets {scene margin min_slack} {
     set net [get_full_name [$pin net]]
     if {![dict exists $nets $net]} {
       dict set nets $net [expr {$slew > $limit}]
+      dict set ::slew_ratio $net [expr {$slew / $limit}]
     }
   }
   if {!$count} {
@@ -181,10 +183,21 @@ proc slew_margin_nets {scene margin min_slack} {
 # extracted slew comes within ECO_ROUTE_SLEW_MARGIN of the limit is
 # buffered on its Steiner tree with a wire length limit, short enough that
 # a route three times as long stays under the limit.
-proc buffer_long_routes {nets} {
+#
+# A net of the isolate list that repair_net leaves as it was gets an
+# ECO_DETOUR_BUFFER beside its driver, which then drives only that buffer.
+# repair_net adds no buffer where the Steiner tree is shorter than the
+# length limit, and cannot size a driver that is already at its largest
+# approved size: in r14 the touch left the Q nets of u_sched.done_set[5]
+# and g_lane[1].u_lane.rd_data[21] (sdfxtp_4, 160 and 176 um between their
+# pins, 552 and 521 um as routed) at 0.51 ns.
+proc buffer_long_routes {nets {isolate {}}} {
+  set block  [ord::get_db_block]
+  set unit   [$block getDbUnitsPerMicron]
   set before [llength [get_cells *]]
-  set count 0
-  set gone  0
+  set count  0
+  set gone   0
+  set isolated 0
   foreach name $nets {
     # A net of a repeater that the round removed is gone
     set net [get_nets -quiet $name]
@@ -192,28 +205,60 @@ proc buffer_long_routes {nets} {
       incr gone
       continue
     }
+    set driver [[sta::sta_to_db_net $net] getFirstOutput]
+    set state  {}
+    if {$driver ne "NULL"} {
+      set state [list [[[$driver getInst] getMaster] getName] [llength [[$driver getNet] getITerms]]]
+    }
     rsz::repair_net_cmd $net [sta::distance_ui_sta $::env(ECO_ROUTE_WIRE_LENGTH)] \
       $::env(ECO_SLEW_MARGIN) $::env(ECO_CAP_MARGIN)
     incr count
+    if {$name ni $isolate || $driver eq "NULL"} continue
+    set master [[[$driver getInst] getMaster] getName]
+    if {$state ne [list $master [llength [[$driver getNet] getITerms]]]} continue
+    if {$master eq $::env(ECO_DETOUR_BUFFER)} {
+      puts "eco: $name is left as it was, and its driver is already a $master"
+      continue
+    }
+    lassign [$driver getAvgXY] ok x y
+    if {!$ok} {
+      set box [[$driver getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    insert_buffer -buffer_cell $::env(ECO_DETOUR_BUFFER) -net $net \
+      -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+      -buffer_name eco_driver_buffer_$isolated
+    puts "eco: $name is left as it was by repair_net, so its $master drives\
+      a $::env(ECO_DETOUR_BUFFER) beside it"
+    incr isolated
   }
   set added [expr {[llength [get_cells *]] - $before}]
   puts "eco: $count nets within the slew margin as routed ($gone others removed with\
-    repeaters), $added buffers added on their Steiner trees at $::env(ECO_ROUTE_WIRE_LENGTH) um"
+    repeaters), $added buffers added on their Steiner trees at $::env(ECO_ROUTE_WIRE_LENGTH) um\
+    or beside their drivers ($isolated)"
   return $added
 }
 
 # Detours. A net over the limit with one load, whose route leaves the box
-# of its pins by more than ECO_DETOUR_REACH, gets a buffer at the point of
-# its route that lies farthest outside that box. In r10 such nets climbed 300 to 400 um on
-# met4 out of the band above lane 1's tiles to find horizontal room, and a
-# buffer on the straight line between the pins (the Steiner tree) sat in
-# the same band, so that each half was detoured again (a 190 um span
-# routed over 1,073 um in the first trial of the step above).
+# of its pins by more than ECO_DETOUR_REACH, gets buffers on its route. In
+# r10 such nets climbed 300 to 400 um on met4 out of the band above lane
+# 1's tiles to find horizontal room, and a buffer on the straight line
+# between the pins (the Steiner tree) sat in the same band, so that each
+# half was detoured again (a 190 um span routed over 1,073 um in the first
+# trial of the step above).
+#
+# The buffers split the route into spans of equal length, measured along
+# the wires from the driver, as many as bring each span's share of the slew
+# under the limit less ECO_ROUTE_SLEW_MARGIN. A single buffer at the
+# route's far point left the driver's span at 0.55 to 0.57 ns in r14 (the
+# ECO round on net40298, then the touch on the span that remained).
 proc buffer_detours {nets} {
   set block [ord::get_db_block]
   set unit  [$block getDbUnitsPerMicron]
   set reach [expr {$::env(ECO_DETOUR_REACH) * $unit}]
   set core  [$block getCoreArea]
+  set share [expr {1 - $::env(ECO_ROUTE_SLEW_MARGIN) / 100.0}]
   set walker [odb::dbWirePathItr]
   set path   [odb::dbWirePath]
   set piece  [odb::dbWirePathShape]
@@ -222,15 +267,16 @@ proc buffer_detours {nets} {
   foreach name $nets {
     set net [get_nets -quiet $name]
     if {$net eq ""} continue
-    set dbnet [sta::sta_to_db_net $net]
-    set wire  [$dbnet getWire]
-    if {$wire eq "NULL" || [$dbnet getFirstOutput] eq "NULL"} {
+    set dbnet  [sta::sta_to_db_net $net]
+    set wire   [$dbnet getWire]
+    set driver [$dbnet getFirstOutput]
+    if {$wire eq "NULL" || $driver eq "NULL"} {
       lappend left $name
       continue
     }
     set xs {}
     set ys {}
-    set loads 0
+    set loads {}
     foreach pin [$dbnet getITerms] {
       lassign [$pin getAvgXY] ok x y
       if {$ok} {
@@ -238,52 +284,120 @@ proc buffer_detours {nets} {
         lappend ys $y
       }
       if {[$pin isInputSignal] && ![string match *__diode_* [[[$pin getInst] getMaster] getName]]} {
-        incr loads
+        lappend loads $pin
       }
     }
     # A buffer at one point of a tree with several loads would drive them
     # all from there: such nets go to the Steiner tree below
-    if {$loads != 1} {
+    lassign [$driver getAvgXY] driver_ok
+    lassign [[lindex $loads 0] getAvgXY] load_ok
+    if {[llength $loads] != 1 || !$driver_ok || !$load_ok} {
       lappend left $name
       continue
     }
+    set load [lindex $loads 0]
     set x0 [tcl::mathfunc::min {*}$xs]
     set x1 [tcl::mathfunc::max {*}$xs]
     set y0 [tcl::mathfunc::min {*}$ys]
     set y1 [tcl::mathfunc::max {*}$ys]
-    set far  0
-    set apex {}
+
+    # Route as a graph of its path points, layers merged
+    set far   0
+    set links {}
     $walker begin $wire
     while {[$walker getNextPath $path]} {
+      set point [$path cget -point]
+      set last  [list [$point getX] [$point getY]]
       while {[$walker getNextShape $piece]} {
-        set shape [$piece cget -shape]
-        if {[$shape isVia]} continue
-        foreach x [list [$shape xMin] [$shape xMax]] {
-          foreach y [list [$shape yMin] [$shape yMax]] {
-            set out [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}]
-            if {$out > $far} {
-              set far  $out
-              set apex [list $x $y]
-            }
-          }
+        set point [$piece cget -point]
+        set next  [list [$point getX] [$point getY]]
+        lassign $next x y
+        set out [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}]
+        set far [expr {max($far, $out)}]
+        if {$next ne $last} {
+          set length [expr {abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]
+          dict lappend links $last [list $next $length]
+          dict lappend links $next [list $last $length]
         }
+        set last $next
       }
     }
-    if {$far < $reach} {
+    if {$far < $reach || ![dict size $links]} {
       lappend left $name
       continue
     }
-    lassign $apex x y
-    set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
-    set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
-    insert_buffer -buffer_cell $::env(ECO_DETOUR_BUFFER) -net $net \
-      -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
-      -buffer_name eco_detour_buffer_$count
-    puts "eco: $name leaves its pins' box by [format %.0f [expr {double($far) / $unit}]] um,\
-      buffered at ([format %.1f [expr {double($x) / $unit}]], [format %.1f [expr {double($y) / $unit}]])"
-    incr count
+
+    # Path from the point nearest the driver to the one nearest the load
+    set ends {}
+    foreach pin [list $driver $load] {
+      lassign [$pin getAvgXY] -> px py
+      set best {}
+      set gap  {}
+      foreach node [dict keys $links] {
+        set d [expr {abs([lindex $node 0] - $px) + abs([lindex $node 1] - $py)}]
+        if {$gap eq "" || $d < $gap} {
+          set gap  $d
+          set best $node
+        }
+      }
+      lappend ends $best
+    }
+    lassign $ends start finish
+    set distance [dict create $start 0]
+    set parent   [dict create]
+    set open     [list $start]
+    while {[llength $open]} {
+      set node [lindex $open 0]
+      set open [lrange $open 1 end]
+      foreach link [dict get $links $node] {
+        lassign $link other length
+        set d [expr {[dict get $distance $node] + $length}]
+        if {![dict exists $distance $other] || $d < [dict get $distance $other]} {
+          dict set distance $other $d
+          dict set parent $other $node
+          lappend open $other
+        }
+      }
+    }
+    if {![dict exists $distance $finish]} {
+      lappend left $name
+      continue
+    }
+    set chain [list $finish]
+    while {[lindex $chain 0] ne $start} {
+      set chain [linsert $chain 0 [dict get $parent [lindex $chain 0]]]
+    }
+    set total [dict get $distance $finish]
+
+    set ratio 1.0
+    if {[dict exists $::slew_ratio $name]} {
+      set ratio [dict get $::slew_ratio $name]
+    }
+    set spans [expr {max(2, int(ceil($ratio / $share)))}]
+    for {set index 1} {$index < $spans} {incr index} {
+      set goal [expr {$total * $index / double($spans)}]
+      foreach node [lrange $chain 1 end] {
+        set d [dict get $distance $node]
+        if {$d >= $goal} break
+      }
+      set back [dict get $parent $node]
+      set step [expr {$d - [dict get $distance $back]}]
+      set t    [expr {$step > 0 ? ($d - $goal) / double($step) : 0}]
+      set x [expr {round([lindex $node 0] + $t * ([lindex $back 0] - [lindex $node 0]))}]
+      set y [expr {round([lindex $node 1] + $t * ([lindex $back 1] - [lindex $node 1]))}]
+      set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+      set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+      # insert_buffer gives the driver's side a new net, so the net keeps
+      # the load and takes each buffer in turn
+      insert_buffer -buffer_cell $::env(ECO_DETOUR_BUFFER) -net $net \
+        -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+        -buffer_name eco_detour_buffer_$count
+      incr count
+    }
+    puts "eco: $name leaves its pins' box by [format %.0f [expr {double($far) / $unit}]] um\
+      and runs [format %.0f [expr {double($total) / $unit}]] um, buffered in $spans spans"
   }
-  puts "eco: $count detoured nets over the slew limit buffered at their routes' far point"
+  puts "eco: $count buffers on detoured nets over the slew limit, at equal lengths of their routes"
   return $left
 }
 
@@ -614,7 +728,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   buffer_macro_outputs
   lassign $long_routes over near
   set straight [buffer_detours $over]
-  buffer_long_routes [concat $straight $near]
+  buffer_long_routes [concat $straight $near] $straight
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   mark "round $round repair_design"
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
