@@ -5,10 +5,11 @@
 # The ECO stage's round routes the whole design again, so each of its nets
 # can come out of that route with a detour of its own. In r11 the round
 # left four pins at 0.50 to 0.51 ns, on two nets that its own buffers had
-# split. This stage buffers only the nets over the limit, at the far point
-# of their routes (or on their Steiner trees where they have several
-# loads), moves only the new and resized cells, and routes again only the
-# nets whose pins changed or moved and those whose wires cross such a cell. It hands on its
+# split. This stage buffers only the nets over or near the limit, at equal
+# lengths along their routes (or on their Steiner trees where they have
+# several loads, or beside a driver that repair cannot size up), moves only
+# the new and resized cells, and routes again only the nets whose pins
+# changed or moved and those whose wires cross such a cell. It hands on its
 # input where the touch does not route clean, leaves a setup or hold miss
 # worse than its input's, or does not reduce the slew misses.
 #
