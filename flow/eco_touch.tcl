@@ -5,10 +5,11 @@
 # The ECO stage's round routes the whole design again, so each of its nets
 # can come out of that route with a detour of its own. In r11 the round
 # left four pins at 0.50 to 0.51 ns, on two nets that its own buffers had
-# split. This stage buffers only the nets over the limit, at the far point
-# of their routes (or on their Steiner trees where they have several
-# loads), moves only the new and resized cells, and routes again only the
-# nets whose pins changed or moved and those whose wires cross such a cell. It hands on its
+# split. This stage buffers only the nets over or near the limit, at equal
+# lengths along their routes (or on their Steiner trees where they have
+# several loads, or beside a driver that repair cannot size up), moves only
+# the new and resized cells, and routes again only the nets whose pins
+# changed or moved and those whose wires cross such a cell. It hands on its
 # input where the touch does not route clean, leaves a setup or hold miss
 # worse than its input's, or does not reduce the slew misses.
 #
@@ -111,15 +112,22 @@ if {$slews_in == 0} {
 # Buffers on the nets over the limit
 # ----------------------------------------------------------------------------
 
-lassign [slew_margin_nets ss_100C_1v60 0 0] over near
-puts "eco_touch: [llength $over] nets over the slew limit at ss"
+# Nets within 2% of the limit (10 ps) are taken as well, where they have
+# the slack that ECO_ROUTE_SLACK asks for. Sign-off's extraction of r14
+# gave the same slew at ss, to 0.1 ps, as the ECO stage's own on each of
+# the 2,565 data pins above 0.38 ns.
+set slew_margin 2
+lassign [slew_margin_nets ss_100C_1v60 $slew_margin $::env(ECO_ROUTE_SLACK)] over near
+set targets [concat $over $near]
+puts "eco_touch: [llength $over] nets over the slew limit at ss and [llength $near] within\
+  $slew_margin% of it"
 set cells_before [cell_state]
 set pins_before  [net_pins]
 
 global_route -start_incremental
-set straight [buffer_detours $over]
+set straight [buffer_detours $targets]
 if {[llength $straight]} {
-  buffer_long_routes $straight
+  buffer_long_routes $straight $straight
 }
 
 # Only new and resized cells move (repair_net also sizes a net's driver)
