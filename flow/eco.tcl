@@ -301,25 +301,66 @@ proc buffer_detours {nets} {
     set y0 [tcl::mathfunc::min {*}$ys]
     set y1 [tcl::mathfunc::max {*}$ys]
 
-    # Route as a graph of its path points, layers merged
-    set far   0
-    set links {}
+    # Route as a graph of its path points, layers merged. A path can start
+    # inside another path's segment, so each segment is split at every
+    # point that lies on it.
+    set far      0
+    set points   {}
+    set segments {}
     $walker begin $wire
     while {[$walker getNextPath $path]} {
       set point [$path cget -point]
       set last  [list [$point getX] [$point getY]]
+      dict set points $last 1
       while {[$walker getNextShape $piece]} {
         set point [$piece cget -point]
         set next  [list [$point getX] [$point getY]]
         lassign $next x y
         set out [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}]
         set far [expr {max($far, $out)}]
+        dict set points $next 1
         if {$next ne $last} {
-          set length [expr {abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]
-          dict lappend links $last [list $next $length]
-          dict lappend links $next [list $last $length]
+          lappend segments [list $last $next]
         }
         set last $next
+      }
+    }
+    set links {}
+    foreach segment $segments {
+      lassign $segment a b
+      lassign $a ax ay
+      lassign $b bx by
+      set inside {}
+      foreach node [dict keys $points] {
+        lassign $node x y
+        if {$x < min($ax, $bx) || $x > max($ax, $bx) || $y < min($ay, $by) || $y > max($ay, $by)} continue
+        if {($bx - $ax) * ($y - $ay) != ($by - $ay) * ($x - $ax)} continue
+        lappend inside [list [expr {abs($x - $ax) + abs($y - $ay)}] $node]
+      }
+      set inside [lsort -integer -index 0 $inside]
+      foreach first [lrange $inside 0 end-1] second [lrange $inside 1 end] {
+        set length [expr {[lindex $second 0] - [lindex $first 0]}]
+        dict lappend links [lindex $first 1] [list [lindex $second 1] $length]
+        dict lappend links [lindex $second 1] [list [lindex $first 1] $length]
+      }
+    }
+    # Parts of the route also meet on a pin, an antenna diode's among them
+    set grow [expr {$unit / 2}]
+    foreach pin [$dbnet getITerms] {
+      set box   [$pin getBBox]
+      set ports {}
+      foreach node [dict keys $points] {
+        lassign $node x y
+        if {$x >= [$box xMin] - $grow && $x <= [$box xMax] + $grow
+            && $y >= [$box yMin] - $grow && $y <= [$box yMax] + $grow} {
+          lappend ports $node
+        }
+      }
+      foreach node [lrange $ports 1 end] {
+        set first  [lindex $ports 0]
+        set length [expr {abs([lindex $node 0] - [lindex $first 0]) + abs([lindex $node 1] - [lindex $first 1])}]
+        dict lappend links $first [list $node $length]
+        dict lappend links $node [list $first $length]
       }
     }
     if {$far < $reach || ![dict size $links]} {
