@@ -269,6 +269,69 @@ puts "cts: [llength $bottom] branch ends feed their leaf buffers through $count 
 # Macro clock pins beside the capture registers' leaf
 # ----------------------------------------------------------------------------
 
+# Point halfway along a route from (x, y) to a pin on a macro's edge that
+# runs around the macro's halo, and the route's length
+proc halfway_around {macro x y pin_x pin_y} {
+  set halo [expr {round($::env(MACRO_HALO) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set box [$macro getBBox]
+  set left   [expr {[$box xMin] - $halo}]
+  set bottom [expr {[$box yMin] - $halo}]
+  set right  [expr {[$box xMax] + $halo}]
+  set top    [expr {[$box yMax] + $halo}]
+  set width  [expr {$right - $left}]
+  set height [expr {$top - $bottom}]
+  set around [expr {2 * ($width + $height)}]
+
+  # Position on the outline, counterclockwise from the lower left corner
+  set position {{px py} {
+    upvar left left bottom bottom right right top top width width height height
+    set distances [list [expr {abs($py - $bottom)}] [expr {abs($px - $right)}] [expr {abs($py - $top)}] [expr {abs($px - $left)}]]
+    set side [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+    switch $side {
+      0 { return [expr {$px - $left}] }
+      1 { return [expr {$width + $py - $bottom}] }
+      2 { return [expr {$width + $height + $right - $px}] }
+      3 { return [expr {2 * $width + $height + $top - $py}] }
+    }
+  }}
+  set point {{along} {
+    upvar left left bottom bottom right right top top width width height height around around
+    set along [expr {fmod($along + $around, $around)}]
+    if {$along <= $width} { return [list [expr {$left + $along}] $bottom] }
+    set along [expr {$along - $width}]
+    if {$along <= $height} { return [list $right [expr {$bottom + $along}]] }
+    set along [expr {$along - $height}]
+    if {$along <= $width} { return [list [expr {$right - $along}] $top] }
+    return [list $left [expr {$top - ($along - $width)}]]
+  }}
+
+  # The route reaches the outline at the nearest point to the start, then
+  # follows the outline the shorter way to the pin
+  set near_x [expr {min(max($x, $left), $right)}]
+  set near_y [expr {min(max($y, $bottom), $top)}]
+  if {$near_x > $left && $near_x < $right && $near_y > $bottom && $near_y < $top} {
+    set near_y [expr {$near_y - $bottom < $top - $near_y ? $bottom : $top}]
+  }
+  set straight [expr {abs($x - $near_x) + abs($y - $near_y)}]
+  set from [apply $position $near_x $near_y]
+  set to   [apply $position $pin_x $pin_y]
+  set step [expr {fmod($to - $from + $around, $around)}]
+  set direction 1
+  if {$step > $around / 2} {
+    set step [expr {$around - $step}]
+    set direction -1
+  }
+  set length [expr {$straight + $step}]
+  set half [expr {$length / 2.0}]
+  if {$half <= $straight} {
+    set share [expr {$straight ? $half / $straight : 0}]
+    set middle [list [expr {round($x + ($near_x - $x) * $share)}] [expr {round($y + ($near_y - $y) * $share)}]]
+  } else {
+    set middle [lmap value [apply $point [expr {$from + $direction * ($half - $straight)}]] {expr {round($value)}}]
+  }
+  return [list {*}$middle $length]
+}
+
 # Each clock pin gets its own buffer at the pin, fed from the net that feeds
 # the leaf buffer of most capture registers. The macro then sees the same
 # number of stages as those registers, and the long wire to the pin stays
@@ -299,15 +362,17 @@ foreach entry $macro_clocks {
   # feed's buffer. In r08 one group buffer drove two such wires of about
   # 1 mm with four leaf buffers, and its output reached 0.58 ns at ss,
   # over the 0.5 ns limit, at every pin on that net. Such a pin's buffer is
-  # placed halfway from the driver, since in r14 the driver alone drove
-  # 700 um around the macro and reached 0.504 ns at the buffer on extracted
-  # wires. A driver halfway would load the feed, which also clocks
-  # capture registers, with several such wires.
+  # placed halfway along the route around the macro, since in r14 the
+  # driver alone drove 700 um around the macro (0.504 ns at the buffer
+  # extracted), and a buffer halfway in a straight line left a 0.48 ns
+  # wire around the macro on global-route estimates. A driver halfway
+  # would load the feed, which also clocks capture registers, with several
+  # such wires.
   set source $parent
   set buffer_x $pin_x
   set buffer_y $pin_y
   lassign [[[$parent getFirstOutput] getInst] getLocation] feed_x feed_y
-  set reach [expr {abs($pin_x - $feed_x) + abs($pin_y - $feed_y)}]
+  lassign [halfway_around [$pin getInst] $feed_x $feed_y $pin_x $pin_y] middle_x middle_y reach
   if {$reach > $::env(SRAM_CLOCK_REACH) * [$block getDbUnitsPerMicron]} {
     set driver [odb::dbInst_create $block $group_master sram_clock_driver_$count]
     set source [odb::dbNet_create $block sram_clock_driver_${count}_x]
@@ -316,8 +381,8 @@ foreach entry $macro_clocks {
     [$driver findITerm X] connect $source
     $driver setLocation $feed_x $feed_y
     $driver setPlacementStatus PLACED
-    set buffer_x [expr {($feed_x + $pin_x) / 2}]
-    set buffer_y [expr {($feed_y + $pin_y) / 2}]
+    set buffer_x $middle_x
+    set buffer_y $middle_y
     incr drivers
   }
 
