@@ -53,6 +53,17 @@ proc repair_antennas_with_read_nets {} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_1_congestion_diodes.rpt
   puts "route_global: [llength $diodes] diodes taken off the SRAM read data nets"
 
+  # The kept diodes are renamed out of the repair's ANTENNA_<n> series.
+  # With two of that series removed here, the repair after detailed routing
+  # crashed (signal 11 in setDiodeLoc), and on the same database it ran
+  # clean once they were renamed: the repair appears to number new diodes
+  # from the count in the design, so a gap gives a name that is taken.
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> index]} {
+      $inst rename route_diode_$index
+    }
+  }
+
   foreach net $read_nets {
     $net setDoNotTouch 1
   }
