@@ -13,7 +13,8 @@ The plan was reviewed against the statement of work in two passes, by
 working concrete cases through the plan by reading and arithmetic. The
 second pass added cases R11 to R15. A review of the shorter high phase of
 the core clock (plan, section 11.2) added R16 to R20, and the decks that
-build the macro's timing views added R21. Each finding that held is
+build the macro's timing views added R21. A review of release 2.0 added
+R22 to R27. Each finding that held is
 listed below with its fix and the test or run that covers it. Severity is
 serious where a record's results or the stream would be wrong or stop.
 The bench runs and cases named below pass. The layout rows (R4 to R6,
@@ -88,6 +89,31 @@ R21    At ss the macro reads wrong values in the   serious   None built. No cloc
        of a 0 after a 1 keep the 1.                          67.7% another row and 12.1% with it idle
                                                              (``make sram_ports``). The fix lies in the
                                                              macro.
+R22    Two clock tree wires of 700 um and 1 mm     serious   A step after the tree splits each net over      global-route estimates at ss (run r15);
+       reach 0.504 to 0.549 ns at ss extracted,              0.33 ns at ss on placement estimates into       extracted figures from the next whole run
+       while the tree's placement estimates read             groups within 300 um, and a far SRAM clock
+       0.26 to 0.36 ns and no later stage repairs            pin's buffer goes halfway along the route
+       clock slew.                                           around the macro.
+R23    The touch stage's retry after DRT-1231      serious   The stage runs again in a new session with the  touch trial on r14's ECO database (run
+       routes the whole design again in the same             wires over the named pins' cells removed, and   r15): 0 markers, no data pin over the
+       session and ends at 171 markers, so 17                buffers nets that repair leaves as they were.   limit off the read data nets
+       data pins stay over the slew limit at ss.
+R24    Read data nets carry antenna diodes from    minor     Registers fixed at their pins from global       make sram_read_nets on r14 and global-
+       global routes that run far past their                 placement on, the global routes' diodes taken   route estimates (run r15); the edge stays
+       pins, and detailed placement moves their              off these nets, and the kept diodes renamed so  over the limit
+       registers, which adds load to an edge                 that the later repair runs.
+       already over the limit.
+R25    The wrong reads at ss rest on decks whose   serious   The failing plans run again on the kit's        run s04: the whole array reads right or
+       array is reduced.                                     netlist with the whole array, and the sense     wrong exactly as the reduced decks
+                                                             amplifier's input paths compared with the
+                                                             reduced netlist.
+R26    The views carry the kit's typical setup     minor     The read report gives the worst slack per       make sram_read_report on r14: setup +6.177
+       and hold on the macro's inputs at every               input group against the view's check value.     ns at ss, hold +0.059 ns at ff (plan,
+       corner, and the derate covers only delays.                                                            section 11.2)
+R27    The capture hold check and STA differ by    minor     The check takes the SDC's early derate on the   make sram_capture_hold on r14 (run r15,
+       0.03 to 0.3 ns on the same layout.                    macro and the hold uncertainty, and leaves out  section 6)
+                                                             only the shared clock path's credit and the
+                                                             better data edge.
 =====  ==========================================  ========  ==============================================  ==========================================
 
 2. Layout results

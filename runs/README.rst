@@ -57,6 +57,10 @@ r14    clean clone of 83daf56,    GDS and      +0.087    0          +0.043      
        one ``make signoff`` to    sign-off                                                         cells, 53.11% of
        the sign-off run, own      (OPEN)                                                           the L with taps
        checks by hand
+r15    clones of main with the   global       -0.304    -5.08      +0.029      0         \-       67,455 synthesized
+       release 2.1 flow changes,  routing                                                          cells (r14's
+       stages in steps on r14's   estimates                                                        netlist)
+       netlist
 =====  =========================  ===========  ========  =========  ==========  ========  =======  ===================
 
 Run r07 tried the fixes of each failing sign-off class on the r06 databases and on a
@@ -92,7 +96,10 @@ own checks ran by hand after its own-check step ran the touch stage again
 (r14_signoff.rst). Release 2.0 is declared on it. Run s04 traced the
 sense amplifier's inputs and repeated the failing plans of s02 on the
 kit's netlist with the whole array, which reads right or wrong exactly as
-the reduced decks (s04_sram_read_second_method.rst).
+the reduced decks (s04_sram_read_second_method.rst). Run r15 tried the
+flow changes of release 2.1 at the stages they change, up to detailed
+routing, and the touch stage's changes on r14's ECO database
+(r15_trial.rst).
 
 The file signoff.csv is written by ``signoff run signoff/bmx.toml --record
 --only timing,layout`` and holds the main figures that the sign-off

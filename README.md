@@ -37,14 +37,18 @@ Release 1.1 was signed off with SIGNOFF PASS on run r12
 access at ss was an open item of the project's own, which release 2.0
 closes in STA, and it stays buildable from that commit.
 
-Commits after 83daf56 change the flow and have not yet run in a whole
-`make signoff`. Each SRAM read data register is fixed at its pin from
-global placement on, and the read data nets keep no antenna diode from
-global routing. The clock tree splits long clock spans after it is
-built. The touch stage routes again in a new session after DRT-1231.
-The SRAM capture hold check takes the SDC's derate and uncertainty, the
-read report gives the slack on the macros' input pins, and the ECO and
-touch stages give a handed-on database the current date.
+Release 2.1 is in progress, and its flow changes have not yet run in a
+whole `make signoff`. Each SRAM read data register is fixed at its pin
+from global placement on, and the read data nets keep no antenna diode
+from global routing. The clock tree splits long clock spans after it is
+built, and a far SRAM clock pin's buffer goes halfway along the route
+around the macro. The touch stage routes again in a new session after
+DRT-1231 and buffers the nets that repair leaves as they were. The SRAM
+capture hold check takes the SDC's derate and uncertainty, and the read
+report gives the slack on the macros' input pins. Run r15 tried these
+changes stage by stage up to detailed routing and on r14's ECO database
+(runs/r15_trial.rst), and run s04 repeated the failing SRAM reads on the
+whole array (runs/s04_sram_read_second_method.rst).
 
 ## Open rows
 
@@ -149,7 +153,7 @@ script on its bad input, `make function` (bench, coverage and mutants)
 beside the flow through global placement and scan stitching with its
 constraint, macro, supply, floorplan and chain checks, and
 `signoff run --early` on the stitched database. CI places without the
-timing-driven mode, which its checks do not need. It took 557 s in a
-clean clone with an empty HOME on this machine at commit d654e2f, after
-604 s at d8fd17b beside r14's own checks and release run. Later commits
-change only documents.
+timing-driven mode, which its checks do not need. It took 605 s in a
+clean clone with an empty HOME on this machine at commit 10ed05d, beside
+run r15, and 557 s at d654e2f. Later commits change the stages after
+scan stitching, which CI does not run, and documents.
