@@ -519,9 +519,13 @@ pair. The write mask pins are tied high.
 
 Each ``dout1`` pin in use drives its capture register alone. After global
 placement the flow finds each such register by query from the pin, places
-it just outside the macro's 5 um halo at the pin, and marks the net so
-that no repair stage buffers it (section 11.2). Detailed placement then
-legalizes the registers within a few microns of their pins.
+it with its D pin in the pin's column in the nearest row outside the
+macro's 5 um halo that has room for the widest approved size of its
+cell, fixes it there, and marks the net so that no repair stage buffers
+it (section 11.2). Global routing takes off again the antenna diodes that
+its repair puts on these nets, since their global routes can run far
+past the pins while the detailed routes stay short, and detailed routing
+repairs what their real wires need.
 
 The three-lane table of the architecture placed lane 2 along the bottom
 arm. With two lanes that row holds lane 1, and the binner moves to the
@@ -575,8 +579,19 @@ leaf would slow that leaf's slew. A macro clock pin more than 300 um from
 the buffer of its feed net, which includes every pin on a macro's far
 side, is fed through a ``clkbuf_16`` of its own placed beside that buffer.
 The long wire then loads only that driver, and the feed net keeps its
-slew at ss within the 0.5 ns limit. The macro's clock is one stage later,
-which adds to the capture hold margin.
+slew at ss within the 0.5 ns limit. The pin's ``clkbuf_8`` is then placed
+halfway along the route around the macro's halo, and the 300 um are
+measured along that route. The macro's clock is one stage later, which
+adds to the capture hold margin.
+
+The tree builder takes the six gates as sinks of the root net and may
+give two distant gates one balancing chain, whose last buffer then drives
+both over a long wire. A pass after the tree reads every clock tree net
+at ss on placement estimates against 0.33 ns, the 0.5 ns limit scaled by
+the ratio of estimate to extraction seen on such wires. A net over it
+whose driver alone loads its input net has its loads split into groups
+no wider than 300 um, each driven by a ``clkbuf_16`` halfway from the
+driver's source in place of the driver, so no stage is added.
 
 Each clock pin drives a ``clkbuf_16`` placed at the pin, since the tree's
 root buffer stands at the centre of its loads. In scan shift both clocks
