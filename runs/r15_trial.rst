@@ -45,8 +45,8 @@ repair after it then crashed (section 4). A second clone (``p15``) ran
 the clock tree again from t15's detailed placement with the buffers of
 the far SRAM clock pins placed along the route around the macro, then
 global routing, and global and detailed routing again with the fix of
-section 4. The touch stage's changes were tried on copies of r14's ECO
-database. The ECO and touch stages, the final stage and the sign-off run
+section 4, which routed clean. The touch stage's changes were tried on
+copies of r14's ECO database. The ECO and touch stages, the final stage and the sign-off run
 were not run on the new layout.
 
 2. Clock tree
@@ -150,7 +150,13 @@ given a site. The database held 1,457 diodes named ``ANTENNA_1`` to
 data nets. With the kept diodes renamed out of that series, the repair
 on the same database inserted 261 diodes and left no violation. Global
 routing now renames them (9df1738). In r14 detailed routing left no
-antenna violation, so that repair never ran.
+antenna violation, so that repair never ran. In p15, global routing took
+10 diodes off the read data nets and renamed the 1,446 it kept. Its
+detailed routing ended with 0 markers and 98 antenna violations, the
+repair inserted 333 diodes and routed clean again, and a second round
+put 2 diodes on the one net left, without a crash.
+The stage ended with 0 markers, no antenna violation and no diode on the
+read data nets, in 51 minutes at twelve threads (39 in r14).
 
 5. Touch stage
 ==============
