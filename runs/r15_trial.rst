@@ -156,7 +156,7 @@ detailed routing ended with 0 markers and 98 antenna violations, the
 repair inserted 333 diodes and routed clean again, and a second round
 put 2 diodes on the one net left, without a crash.
 The stage ended with 0 markers, no antenna violation and no diode on the
-read data nets, in 51 minutes at twelve threads (39 in r14).
+read data nets, in 49 minutes at twelve threads (39 in r14).
 
 5. Touch stage
 ==============
