@@ -18,7 +18,7 @@ R22 to R27. Each finding that held is
 listed below with its fix and the test or run that covers it. Severity is
 serious where a record's results or the stream would be wrong or stop.
 The bench runs and cases named below pass. The layout rows (R4 to R6,
-R13 and R15 to R20) were read from run r13, as section 2 gives.
+R13 and R15 to R20) were read from run r16, as section 2 gives.
 
 =====  ==========================================  ========  ==============================================  ==========================================
 Row    Failing case                                Severity  Fix                                             Covered by
@@ -89,26 +89,26 @@ R21    At ss the macro reads wrong values in the   serious   None built. No cloc
        of a 0 after a 1 keep the 1.                          67.7% another row and 12.1% with it idle
                                                              (``make sram_ports``). The fix lies in the
                                                              macro.
-R22    Two clock tree wires of 700 um and 1 mm     serious   A step after the tree splits each net over      global-route estimates at ss (run r15);
-       reach 0.504 to 0.549 ns at ss extracted,              0.33 ns at ss on placement estimates into       extracted figures from the next whole run
-       while the tree's placement estimates read             groups within 300 um, and a far SRAM clock
+R22    Two clock tree wires of 700 um and 1 mm     serious   A step after the tree splits each net over      run r16: no clock tree pin over 0.5 ns at
+       reach 0.504 to 0.549 ns at ss extracted,              0.33 ns at ss on placement estimates into       any corner in sign-off (worst 0.373 ns at
+       while the tree's placement estimates read             groups within 300 um, and a far SRAM clock      ss), high pulse slack +0.220 ns at ss
        0.26 to 0.36 ns and no later stage repairs            pin's buffer goes halfway along the route
        clock slew.                                           around the macro.
-R23    The touch stage's retry after DRT-1231      serious   The stage runs again in a new session with the  touch trial on r14's ECO database (run
-       routes the whole design again in the same             wires over the named pins' cells removed, and   r15): 0 markers, no data pin over the
-       session and ends at 171 markers, so 17                buffers nets that repair leaves as they were.   limit off the read data nets
+R23    The touch stage's retry after DRT-1231      serious   The stage runs again in a new session with the  run r16: the touch routed clean after two
+       routes the whole design again in the same             wires over the named pins' cells removed, and   restarts, and no data pin off the read
+       session and ends at 171 markers, so 17                buffers nets that repair leaves as they were.   data nets is over the limit
        data pins stay over the slew limit at ss.
-R24    Read data nets carry antenna diodes from    minor     Registers fixed at their pins from global       make sram_read_nets on r14 and global-
-       global routes that run far past their                 placement on, the global routes' diodes taken   route estimates (run r15); the edge stays
-       pins, and detailed placement moves their              off these nets, and the kept diodes renamed so  over the limit
+R24    Read data nets carry antenna diodes from    minor     Registers fixed at their pins from global       make sram_read_nets on r16: no diode,
+       global routes that run far past their                 placement on, the global routes' diodes taken   loads 2.58 to 4.78 fF, pins 1.085 to 1.385
+       pins, and detailed placement moves their              off these nets, and the kept diodes renamed so  ns at ss; the edge stays over the limit
        registers, which adds load to an edge                 that the later repair runs.
        already over the limit.
 R25    The wrong reads at ss rest on decks whose   serious   The failing plans run again on the kit's        run s04: the whole array reads right or
        array is reduced.                                     netlist with the whole array, and the sense     wrong exactly as the reduced decks
                                                              amplifier's input paths compared with the
                                                              reduced netlist.
-R26    The views carry the kit's typical setup     minor     The read report gives the worst slack per       make sram_read_report on r14: setup +6.177
-       and hold on the macro's inputs at every               input group against the view's check value.     ns at ss, hold +0.059 ns at ff (plan,
+R26    The views carry the kit's typical setup     minor     The read report gives the worst slack per       make sram_read_report on r16: setup +6.608
+       and hold on the macro's inputs at every               input group against the view's check value.     ns at ss, hold +0.077 ns at ff (plan,
        corner, and the derate covers only delays.                                                            section 11.2)
 R27    The capture hold check and STA differ by    minor     The check takes the SDC's early derate on the   make sram_capture_hold on r14 (run r15,
        0.03 to 0.3 ns on the same layout.                    macro and the hold uncertainty, and leaves out  section 6)
@@ -119,35 +119,34 @@ R27    The capture hold check and STA differ by    minor     The check takes the
 2. Layout results
 =================
 
-The findings that only the layout can settle were read from run r13,
-whose routed DEF, netlist and sign-off figures run r14, on which release
-2.0 is declared, repeats (runs/r14_signoff.rst), with the sign-off
-command's extracted parasitics, the
-per-corner SRAM views and the project's own checks. Figures through a
+The findings that only the layout can settle were read from run r16,
+on which release 2.1 is declared (runs/r16_signoff.rst), with the
+sign-off command's extracted parasitics, the per-corner SRAM views and
+the project's own checks. Figures through a
 macro rest on views whose read arcs come from reduced-array decks, and
 are estimates.
 
 The read (R4, R11, R16) is timed by STA from the latest falling edge of
 the 3.7 ns high phase, with each ``dout1`` pin driving its register at
 the pin, and meets setup at every corner. The worst macro at ss has
-+0.066 ns (lane 1, part 1) and the best +0.489 ns, from the latest
++0.060 ns (lane 1, part 1) and the best +0.477 ns, from the latest
 falling edge, and 0.4 ns more from the earliest (R19, R20). The read data
 pins are over the SDC's slew limit at every corner, as R17 expected, with
-a worst of 1.673 ns at ss, and stay an open item. STA times the capture
-hold on the rising-edge arc (R18): +1.128 ns at ss, +0.968 ns at tt and
-+0.913 ns at ff for the worst macro, beside the project's own check
-(runs/r13_signoff.rst, section 2). The macros' high pulse is 3.158 ns at
+a worst of 1.385 ns at ss, and stay an open item. STA times the capture
+hold on the rising-edge arc (R18): +1.125 ns at ss, +0.966 ns at tt and
++0.912 ns at ff for the worst macro, beside the project's own check
+(runs/r16_signoff.rst, section 6). The macros' high pulse is 3.191 ns at
 ss from the earliest falling edge, against 3.0 ns (R20). The decks behind
 the views read wrong values at ss (R21), which stays open.
 
 The SRAM address pins (R5) each have a pair of ``clkinv_8`` in front of
 them, behind a ``buf_8``. The sign-off run holds them to the SDC's limit,
-which they meet at every corner. Their worst slew in run r13 is 46.3 ps
-at ss (45 of 112 pins over the kit's 40 ps), 28.8 ps at tt and 21.1 ps
+which they meet at every corner. Their worst slew in run r16 is 46.0 ps
+at ss (42 of 112 pins over the kit's 40 ps), 28.6 ps at tt and 21.1 ps
 at ff (scripts/sram_pin_slew.tcl on the sign-off parasitics).
 
 The write channels (R6) routed without overflow, and detailed routing
-ended with no violation in r13. The crossings (R13) passed with the
+ended with no violation in r16. The crossings (R13) passed with the
 request and acknowledge synchronizers, the bridge's core reset and the
 held request and response words listed. The scan chains (R15) shift
 their flop count in cycles in the scan shift simulation of the final

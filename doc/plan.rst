@@ -771,23 +771,23 @@ r14) and by the register's hold on the other data edge.
 The views carry the kit's typical setup (0.103 ns) and hold (-0.056 ns)
 on every input pin at every corner, and the SDC's derate covers delays,
 not checks. The table below gives the worst slack on each group of input
-pins from ``make sram_read_report`` on run r14's routed database with the
+pins from ``make sram_read_report`` on run r16's routed database with the
 sign-off run's parasitics. Port 0 only writes, so ``web0`` and ``wmask0``
 are tied and not timed.
 
 =========  =====  ======================  =====================
 Pins       Count  Setup slack, ss (ns)    Hold slack, ff (ns)
 =========  =====  ======================  =====================
-addr0      56     +8.266                  +0.076
-din0       224    +9.733                  +0.059
-csb0       7      +8.924                  +0.121
-addr1      56     +6.980                  +0.434
-csb1       7      +6.177                  +0.513
+addr0      56     +8.385                  +0.134
+din0       224    +9.940                  +0.077
+csb0       7      +8.887                  +0.207
+addr1      56     +6.811                  +0.455
+csb1       7      +6.608                  +0.608
 =========  =====  ======================  =====================
 
-The least setup slack at ss is 60 times the view's setup figure, so the
+The least setup slack at ss is 64 times the view's setup figure, so the
 setup was not simulated at ss. The least hold slack at ff, on ``din0`` of
-lane 1 part 0, covers a true hold of up to +0.003 ns against the view's
+lane 1 part 0, covers a true hold of up to +0.021 ns against the view's
 -0.056 ns. The hold of the macro's inputs at ff was not simulated, and
 rests on the kit's typical figure.
 

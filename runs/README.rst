@@ -57,10 +57,13 @@ r14    clean clone of 83daf56,    GDS and      +0.087    0          +0.043      
        one ``make signoff`` to    sign-off                                                         cells, 53.11% of
        the sign-off run, own      (OPEN)                                                           the L with taps
        checks by hand
-r15    clones of main with the   global       -0.304    -5.08      +0.029      0         \-       67,455 synthesized
+r15    clones of main with the    global       -0.304    -5.08      +0.029      0         \-       67,455 synthesized
        release 2.1 flow changes,  routing                                                          cells (r14's
        stages in steps on r14's   estimates                                                        netlist)
        netlist
+r16    clean clone of aef53b5,    GDS and      +0.073    0          +0.046      0         0        67,455 synthesized
+       one ``make signoff``       sign-off                                                         cells, 53.13% of
+                                  (OPEN)                                                           the L with taps
 =====  =========================  ===========  ========  =========  ==========  ========  =======  ===================
 
 Run r07 tried the fixes of each failing sign-off class on the r06 databases and on a
@@ -99,7 +102,9 @@ kit's netlist with the whole array, which reads right or wrong exactly as
 the reduced decks (s04_sram_read_second_method.rst). Run r15 tried the
 flow changes of release 2.1 at the stages they change, up to detailed
 routing, and the touch stage's changes on r14's ECO database
-(r15_trial.rst).
+(r15_trial.rst). Run r16 is one ``make signoff`` from a clean checkout
+with those changes, without a stop through the sign-off run and the own
+checks, and release 2.1 is declared on it (r16_signoff.rst).
 
 The file signoff.csv is written by ``signoff run signoff/bmx.toml --record
 --only timing,layout`` and holds the main figures that the sign-off

@@ -19,36 +19,33 @@ macro, which the 50% clock did not leave before the capture edge
 (integration datasheet, section 7). Release 1.1, with the 50% clock,
 stays buildable from commit 3a8358a.
 
-![Routed layout of run r13, whose DEF run r14 repeats (cells without taps and fill, macro outlines)](runs/layout.png)
+![Routed layout of run r16, release 2.1 (cells without taps and fill, macro outlines)](runs/layout.png)
 
 ## Status
 
-Release 2.0 is declared on run r14 (runs/r14_signoff.rst) at commit
-83daf56, and is **not signed off**. One `make signoff` from a clean
-checkout gave **SIGNOFF OPEN**, with 29 checks passed and electrical
-open. The open items are the slew of the SRAM read data pins at every
-corner and 21 other pins at ss, the macro's wrong reads at ss in the
-project's circuit simulation (`sram_read_sense`), the SRAM address pin
-slew and two equivalent mutants. `signoff run --release` on the same
-database gave SIGNOFF FAIL, since the release bars take no open item.
+Release 2.1 is declared on run r16 (runs/r16_signoff.rst) at commit
+aef53b5, and is **not signed off**. One `make signoff` from a clean
+checkout with an empty build folder gave **SIGNOFF OPEN**, with 29
+checks passed and electrical open on the slew of the SRAM read data nets
+alone (416 pins at every corner, worst 1.385 ns at ss). The other open
+items are the macro's wrong reads at ss in the project's circuit
+simulation (`sram_read_sense`), the SRAM address pin slew and two
+equivalent mutants. `signoff run --release` on the same database gave
+SIGNOFF FAIL, since the release bars take no open item. Release 2.1 changes
+only the flow: the clock tree splits long spans and places the far SRAM
+clock buffers along the route around the macro, the read data registers
+are fixed at their pins with no antenna diode on their nets, and the
+touch stage routes clean. Its RTL and clock interface are those of
+release 2.0.
+
+Release 2.0 was declared on run r14 (runs/r14_signoff.rst) at commit
+83daf56, with SIGNOFF OPEN: besides the read data pins, 21 other pins at
+ss were over the slew limit. It stays buildable from that commit.
 
 Release 1.1 was signed off with SIGNOFF PASS on run r12
 (runs/r12_signoff.rst) at commit 3a8358a, with a 50% clock. Its SRAM read
 access at ss was an open item of the project's own, which release 2.0
 closes in STA, and it stays buildable from that commit.
-
-Release 2.1 is in progress, and its flow changes have not yet run in a
-whole `make signoff`. Each SRAM read data register is fixed at its pin
-from global placement on, and the read data nets keep no antenna diode
-from global routing. The clock tree splits long clock spans after it is
-built, and a far SRAM clock pin's buffer goes halfway along the route
-around the macro. The touch stage routes again in a new session after
-DRT-1231 and buffers the nets that repair leaves as they were. The SRAM
-capture hold check takes the SDC's derate and uncertainty, and the read
-report gives the slack on the macros' input pins. Run r15 tried these
-changes stage by stage up to detailed routing and on r14's ECO database
-(runs/r15_trial.rst), and run s04 repeated the failing SRAM reads on the
-whole array (runs/s04_sram_read_second_method.rst).
 
 ## Open rows
 
@@ -58,47 +55,51 @@ are sign-off items, the others are the project's own.
 | Row | Best figure | Cause |
 |---|---|---|
 | `sram_read_sense` | at ss, 16 to 26 of 40 reads of a 0 after a 1 keep the 1 (port 0 idle or in another row), and every 1 after a 0 reads as 0 with port 0 in the same row | the macro's sense amplifier at the slow corner in the reduced-array decks, confirmed read for read on the kit's netlist with the whole array (runs/s04_sram_read_second_method.rst); met by the block's port use, so the fix lies in the macro (runs/s02_sram_read_views.rst, runs/s03_sram_ports.rst) |
-| `bmx:electrical:slew/*` (six items) | 435 pins over 0.5 ns at every corner (worst 1.673 ns at ss, 0.967 at tt, 0.764 at ff), and at ss 21 more at 0.504 to 0.574 ns | the macro's own read data edge (0.76 to 1.5 ns at 2 to 30 fF), met by no load on the pin; at ss, 17 data pins that the touch stage left and four pins on two long clock wires (runs/r14_signoff.rst, section 6) |
-| `sram_pin_slew` (kit limit 40 ps) | 46.3 ps at ss in r14 (45 of 112 pins over), 28.8 ps at tt, 21.1 ps at ff | the macro's pin load against the fastest approved inverter, after three attempts (runs/r07_sram_pins.rst) |
+| `bmx:electrical:slew/*` (six items) | 416 pins over 0.5 ns at every corner, all on the SRAM read data nets (worst 1.385 ns at ss, 0.959 at tt, 0.764 at ff) | the macro's own read data edge (0.76 to 1.5 ns at 2 to 30 fF), met by no load on the pin; each register is fixed at its pin with no diode on the net, after three attempts (runs/r16_signoff.rst, section 4) |
+| `sram_pin_slew` (kit limit 40 ps) | 46.0 ps at ss in r16 (42 of 112 pins over), 28.6 ps at tt, 21.1 ps at ff | the macro's pin load against the fastest approved inverter, after three attempts (runs/r07_sram_pins.rst) |
 | `mutant_survivors` | 29 of 30 and 19 of 20 caught | the two survivors are equivalent at the ports (runs/f01_function.rst) |
 
-Closed in r13 and held in r14: the SRAM read access at ss, which STA now times on the
-per-corner views and meets at every corner (+0.066 ns at ss, lane 1 part
-1, from the latest falling edge, +0.087 ns in the sign-off run). The views rest on reduced-array decks,
-so the figure is an estimate.
+Closed in release 2.1 (run r16): every slew miss of the block's own. No
+clock tree pin is over 0.5 ns at any corner (worst 0.373 ns at ss, where
+r14 had four pins at 0.504 to 0.549 ns), and no data pin off the read
+data nets is over at ss, since the touch stage now routes clean. Closed
+in r13 and held since: the SRAM read access at ss, which STA times on
+the per-corner views and meets at every corner (+0.073 ns in r16's
+sign-off run). The views rest on reduced-array decks, so the figure is
+an estimate.
 
 ## Targets
 
-The table gives each target against its figure in run r14, unless
+The table gives each target against its figure in run r16, unless
 another run is named. Timing through a macro rests on the macro's views,
 whose read arcs come from the project's own circuit simulation and whose
 other figures are the kit's typical ones, so those figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, ss 100 C with OCV | 12.5 ns, setup slack >= 0 | +0.087 ns on the SRAM read of lane 1, part 1 (the SRAM read report gives +0.066 ns on the same path with the falling edge held at the latest end of its window, and +0.087 ns over the window as the SDC sets it), met at every corner in both modes | r14 sign-off, SRAM read report |
-| Core clock waveform | high 3.7 ns, falling edge within 0.2 ns (release 2.0) | macros' high pulse slack +0.191 ns at ss from the earliest falling edge (3.0 ns floor), +0.395 ns at tt, +0.471 ns at ff | r14 sign-off |
-| Hold, both modes, every corner | slack >= 0 | +0.043 ns at ff (register hold, both modes), removal +0.064 ns at ff | r14 sign-off |
-| Slew, capacitance, fanout | Liberty and SDC (0.5 ns) | slew open: 435 read data pins over at every corner, 21 more at ss; no capacitance or fanout miss | r14 sign-off |
-| Clock-pin slew at typical | 150 ps | 132.9 ps | r14 sign-off |
-| Port register skew | the sign-off limit (0.5 ns in `func`) | 0.380 ns at ss in `func` (0.437 ns in `shift` against 1.5) | r14 sign-off |
+| Core clock, ss 100 C with OCV | 12.5 ns, setup slack >= 0 | +0.073 ns on the SRAM read of lane 1, part 1 (the SRAM read report gives +0.060 ns on the same path with the falling edge held at the latest end of its window, and +0.073 ns over the window as the SDC sets it), met at every corner in both modes | r16 sign-off, SRAM read report |
+| Core clock waveform | high 3.7 ns, falling edge within 0.2 ns (release 2.0) | macros' high pulse slack +0.220 ns at ss from the earliest falling edge (3.0 ns floor), +0.372 ns at tt, +0.448 ns at ff | r16 sign-off |
+| Hold, both modes, every corner | slack >= 0 | +0.046 ns at ff (input `apb_pwdata[23]`, both modes), removal +0.065 ns at ff | r16 sign-off |
+| Slew, capacitance, fanout | Liberty and SDC (0.5 ns) | slew open: 416 read data pins over at every corner and no other pin; no capacitance or fanout miss | r16 sign-off |
+| Clock-pin slew at typical | 150 ps | 129.2 ps | r16 sign-off |
+| Port register skew | the sign-off limit (0.5 ns in `func`) | 0.377 ns at ss in `func` (0.429 ns in `shift` against 1.5) | r16 sign-off |
 | Throughput at K = 16, solver idle | 76 cycles | 76 | bench `test=workload` |
 | Throughput at K = 16, solver busy | 101.34 cycles | 101.33 mean | bench `test=workload` |
-| Die area | at most 5.80 mm2 | 5.734 mm2 (2,834 x 2,024 um box) | r14 sign-off |
-| Cell count | about 35,000 (estimate); about 67,000 planned after correction (plan, section 11.3) | 67,455 cells after synthesis at two lanes | r14 sign-off |
-| Utilization over the L | 46% at the floorplan | 46.1% at the floorplan, 53.11% routed with taps | r14 audit |
-| Static IR drop | 3% per rail | 0.05% (0.90 mV) with every met5 strap fed (estimate) | r14 sign-off |
-| Hold buffers | under 8% of cell area | 273 hold buffers, 0.161% of the cell area | r14 audit |
-| Approved cells only | every routed instance | 404,780 instances, none off the list | r14 audit |
-| Scan | eight chains within one | 8 chains of 1,258 and 1,259 flops, each delay equal to its flop count | r14 scan shift |
-| SRAM read capture hold | at least 0.15 ns | 0.692 ns worst margin at ss, 0.732 ns at tt, 0.730 ns at ff, with the SDC's derate and uncertainty and without the shared clock path's credit (STA on the rising-edge arc: +1.128, +0.968, +0.913 ns) | capture hold check of 0a12223 on r14's database |
-| Antenna, routing | clean | clean | r14 sign-off |
-| DRC, LVS | clean | DRC clean (density not checked, the macros are black boxes), LVS clean | r14 sign-off |
-| RTL against the layout | equivalent | equiv, rtl and gate simulation pass | r14 sign-off |
-| Testbench | every run passes | 12 of 12 on the new clock waveform, and all on the final netlist | r14 sign-off |
-| Coverage | 90% lines and branches | 98.3% lines, 97.5% branches | r14 sign-off |
-| Mutants | 85% and 70% | 96.7% (29 of 30), 95% (19 of 20) | r14 sign-off |
-| Power | reported | 131.9 mW at tt on the workload (estimate: the macros count only what their typical view states) | r14 sign-off |
+| Die area | at most 5.80 mm2 | 5.734 mm2 (2,834 x 2,024 um box) | r16 sign-off |
+| Cell count | about 35,000 (estimate); about 67,000 planned after correction (plan, section 11.3) | 67,455 cells after synthesis at two lanes | r16 sign-off |
+| Utilization over the L | 46% at the floorplan | 46.1% at the floorplan, 53.13% routed with taps | r16 audit |
+| Static IR drop | 3% per rail | 0.05% (0.90 mV) with every met5 strap fed (estimate) | r16 sign-off |
+| Hold buffers | under 8% of cell area | 284 hold buffers, 0.168% of the cell area | r16 audit |
+| Approved cells only | every routed instance | 404,868 instances, none off the list | r16 audit |
+| Scan | eight chains within one | 8 chains of 1,258 and 1,259 flops, each delay equal to its flop count | r16 scan shift |
+| SRAM read capture hold | at least 0.15 ns | 0.694 ns worst margin at ss, 0.734 ns at tt, 0.732 ns at ff, with the SDC's derate and uncertainty and without the shared clock path's credit (STA on the rising-edge arc: +1.125, +0.966, +0.912 ns) | r16 capture hold check |
+| Antenna, routing | clean | clean | r16 sign-off |
+| DRC, LVS | clean | DRC clean (density not checked, the macros are black boxes), LVS clean | r16 sign-off |
+| RTL against the layout | equivalent | equiv, rtl and gate simulation pass | r16 sign-off |
+| Testbench | every run passes | 12 of 12 on the new clock waveform, and all on the final netlist | r16 sign-off |
+| Coverage | 90% lines and branches | 98.3% lines, 97.5% branches | r16 sign-off |
+| Mutants | 85% and 70% | 96.7% (29 of 30), 95% (19 of 20) | r16 sign-off |
+| Power | reported | 131.9 mW at tt on the workload (estimate: the macros count only what their typical view states) | r16 sign-off |
 
 ## Repository
 
@@ -110,7 +111,7 @@ other figures are the kit's typical ones, so those figures are estimates.
 | tests/ | generated cases, bad inputs for the own checks, the four-state reset check |
 | constraints/ | SDC of the `func` and `shift` modes, and the flow's SDC |
 | flow/ | synthesis, floorplan, grid, placement, scan, clock tree, routing, ECO and stream scripts |
-| scripts/ | approved cell list, floorplan check, layout audit, scan shift simulation, SRAM capture hold, clock report, hand-off views, SRAM read access decks, wire capacitance fit |
+| scripts/ | approved cell list, floorplan check, layout audit, scan shift simulation, SRAM capture hold, SRAM read report and read data nets, clock report, hand-off views, SRAM read access decks, wire capacitance fit |
 | signoff/ | sign-off configuration, locked limits, open items |
 | doc/ | plan and specification, interface, design review table, integration datasheet |
 | runs/ | run table, run records, sign-off and audit excerpts and the layout picture |
@@ -130,7 +131,7 @@ command, which is the project's sign-off.
 | Command | What it does |
 |---|---|
 | `make gds` | synthesis to the routed, filled GDS, one database per stage, with the ECO and touch stages on the routed database |
-| `make signoff` | `make gds`, the whole sign-off run, then the own checks: layout audit, scan shift, four-state, hand-off views and their read-back, SRAM capture hold, SRAM read report, clock report |
+| `make signoff` | `make gds`, the whole sign-off run, then the own checks: layout audit, scan shift, four-state, hand-off views and their read-back, SRAM capture hold, SRAM read report, SRAM read data nets, clock report |
 | `make sram_read_report` | SRAM read setup and hold per macro and the macros' high pulse, with the falling edge held at each end of its window and over the window as the SDC sets it (the last pass is what sign-off times), and the worst setup and hold slack on the macros' input pins against the view's own check values |
 | `make sram_ports` | the bench's runs with a monitor on each SRAM macro, counting the reads on port 1 by what port 0 does on the same edge (runs/s03_sram_ports.rst) |
 | `make views` | hand-off views under build/views: GDS, abstract LEF, netlists, SPEF and Liberty models per corner, SDC per mode, pin order |
