@@ -279,7 +279,9 @@ kit's 40 ps, 28.6 ps at tt and 21.1 ps at ff (scripts/sram_pin_slew.tcl on
 r16's sign-off parasitics, run by hand after the command; r14: 46.3 ps,
 45 pins). The layout picture (runs/layout.png) was drawn from r16's
 routed database by the commands of ``make picture``, run by hand in the
-same clone after the sign-off run.
+same clone after the sign-off run. ``make sram_capture_hold_bad`` ran in
+the same clone after the command, and each of its five bad inputs gave
+the verdict that it names (one FAIL, four ERROR).
 
 8. Release run
 ==============
