@@ -16,18 +16,24 @@ sample stream. The block has two clocks, two resets, one supply pair
 (VPWR and VGND at 1.8 V) and 171 signal pins. Signals are routed on met1
 to met4, and met5 carries only the block's power straps.
 
-This datasheet describes release 2.0, whose core clock is high for 3.7 ns
-of its 12.5 ns period (section 7). The release is declared on run r14,
-one ``make signoff`` from a clean checkout, whose routed DEF and netlist
-equal those of run r13 and whose sign-off run gave r13's figures to the
-last digit. Every figure below comes from run r13, that is from its
-routed database, its whole sign-off run and the checks run on that
-database, unless run r14 or run r12 (release 1.1, 50% clock) is named.
-Neither run is signed off. The
-sign-off run gave SIGNOFF OPEN, with electrical open on the SRAM read data
-pins' slew, and the project's own circuit simulation of the macro shows
-wrong reads at the slow corner (section 12). Figures through an SRAM
-macro rest on views whose read arcs come from that simulation and whose
+This datasheet describes release 2.1, whose core clock is high for 3.7 ns
+of its 12.5 ns period (section 7). Release 2.1 changes only the flow that
+builds the layout, and its RTL and clock interface are those of release
+2.0. Each SRAM read data register is fixed at its pin and its net carries
+no antenna diode, the clock tree splits its long spans after it is built
+and places the buffers of the far SRAM clock pins halfway along the route
+around the macro, and the touch stage routes again in a new session when
+its router stops. The routed layout therefore differs from that of run
+r14, on which release 2.0 was declared. Release 2.1 is declared on run
+r16, one ``make signoff`` from a clean checkout of commit aef53b5.
+Every figure below comes
+from run r16, that is from its routed database, its whole sign-off run
+and the checks run on that database, unless another run is named. Run
+r16 is not signed off. The sign-off run gave SIGNOFF OPEN, with
+electrical open on the slew of the SRAM read data pins alone, and the
+project's own circuit simulation of the macro shows wrong reads at the
+slow corner (section 12). Figures through an SRAM macro rest on views
+whose read arcs come from that simulation and whose
 other figures are the kit's typical ones, and are estimates.
 
 2. Views
@@ -61,7 +67,7 @@ File                         Content
 
 Fill and tap cells have no signal pin and are left out of both netlists.
 The parasitics are extracted by OpenRCX with the cut resistances that the
-sign-off extraction sets. For run r13 all three files equal the sign-off
+sign-off extraction sets. For run r16 all three files equal the sign-off
 run's own, apart from the date in the header.
 
 The committed constraints count each port budget from the mean clock
@@ -71,8 +77,8 @@ measures on the layout. The SDC views are therefore written by
 database with all three corners and their parasitics loaded. Each budget
 then names one register clock pin (``-reference_pin``) that lies near the
 mean at every corner, and the files stand alone. The sign-off command
-picks its register at each corner on its own. For run r13 the register
-of the view arrives within 3.4 ps of the sign-off command's at every
+picks its register at each corner on its own. For run r16 the register
+of the view arrives within 1.7 ps of the sign-off command's at every
 corner, for both clocks.
 
 Each timing model is written in an OpenROAD session of its own with one
@@ -90,7 +96,7 @@ The die is an L in a bounding box of 2833.6 x 2023.68 um, with its origin
 at the lower-left corner. The top-right quarter, 1416.8 x 1011.84 um, is
 the notch for the capture memory controller. The outline, the pins and
 the supply straps in this section and the next two were read from the
-abstract and the pin list of run r13, which are written from its routed
+abstract and the pin list of run r16, which are written from its routed
 database. The corners of the outline are listed below, anticlockwise from
 the origin.
 
@@ -188,7 +194,7 @@ straps at the same y coordinates up to these ends, or reach each end with
 a met5 stub from its ring.
 
 The static IR drop limit is 3% of 1.8 V per rail, shared between the
-block and the top, since their drops add. Run r13's sign-off gave the
+block and the top, since their drops add. Run r16's sign-off gave the
 figures below for the block alone, with the workload's power of 131.9 mW
 (68.3 mW of it in the macros, an estimate).
 
@@ -262,19 +268,19 @@ the latest arrival less the earliest.
 ==========  ============  ==============  ===========  =============  ===========
 Clock       Corner        Earliest (ns)   Mean (ns)    Latest (ns)    Skew (ns)
 ==========  ============  ==============  ===========  =============  ===========
-clk         ss_100C_1v60  4.028           4.276        4.714          0.686
-clk         tt_025C_1v80  2.239           2.380        2.618          0.379
-clk         ff_n40C_1v95  1.483           1.575        1.729          0.245
-apb_pclk    ss_100C_1v60  4.135           4.153        4.174          0.040
-apb_pclk    tt_025C_1v80  2.245           2.256        2.268          0.024
-apb_pclk    ff_n40C_1v95  1.487           1.494        1.502          0.015
+clk         ss_100C_1v60  3.852           4.223        4.652          0.800
+clk         tt_025C_1v80  2.152           2.351        2.579          0.427
+clk         ff_n40C_1v95  1.417           1.556        1.705          0.288
+apb_pclk    ss_100C_1v60  4.120           4.138        4.160          0.040
+apb_pclk    tt_025C_1v80  2.236           2.246        2.259          0.024
+apb_pclk    ff_n40C_1v95  1.482           1.489        1.498          0.016
 ==========  ============  ==============  ===========  =============  ===========
 
 The 14 clock pins of the macros are not counted above, and at
-ss_100C_1v60 they see 4.404 to 5.138 ns on the rising edge. In scan shift both clocks come
+ss_100C_1v60 they see 4.148 to 4.860 ns on the rising edge. In scan shift both clocks come
 from the tester in phase, and the APB tree is lengthened at its root so
 that its mean arrival matches the core clock's at ss_100C_1v60, where it
-lies 0.123 ns earlier (0.124 ns at tt_025C_1v80 and 0.081 ns at
+lies 0.085 ns earlier (0.105 ns at tt_025C_1v80 and 0.067 ns at
 ff_n40C_1v95).
 
 8. Resets
@@ -333,9 +339,9 @@ to one period of the capturing clock (12.5 ns into ``clk``, 20 ns into
 period.
 
 Of the ports, the ``s_axis_tvalid`` input has the least setup slack in
-func at ss_100C_1v60, 0.422 ns on its path to the front clock gate, so the
+func at ss_100C_1v60, 0.272 ns on its path to the front clock gate, so the
 stream input budget of 4.5 ns leaves little margin. The next are the
-``irq`` output with 3.748 ns and the ``s_axis_tlast`` input with 4.377 ns.
+``irq`` output with 3.763 ns and the ``s_axis_tlast`` input with 4.392 ns.
 
 10. Timing models
 =================
@@ -353,9 +359,9 @@ left out.
 ============  ==============  ==============  ==============  ==============
 Corner        Input setup     Input hold      Output setup    Output hold
 ============  ==============  ==============  ==============  ==============
-ss_100C_1v60  0.213 to 0.331  0.253 to 0.333  0.216 to 0.325  0.243 to 1.162
-tt_025C_1v80  0.116 to 0.182  0.140 to 0.183  0.104 to 0.174  0.135 to 0.626
-ff_n40C_1v95  0.075 to 0.118  0.092 to 0.123  0.061 to 0.113  0.090 to 0.404
+ss_100C_1v60  0.215 to 0.326  0.250 to 0.336  0.216 to 0.325  0.241 to 1.153
+tt_025C_1v80  0.115 to 0.180  0.139 to 0.184  0.103 to 0.174  0.135 to 0.621
+ff_n40C_1v95  0.075 to 0.112  0.091 to 0.123  0.061 to 0.113  0.090 to 0.402
 ============  ==============  ==============  ==============  ==============
 
 Every difference is positive, so the models are optimistic, for two
@@ -368,7 +374,7 @@ times the block by its models must therefore derate their arcs as the
 block's sign-off does, and must check output hold with margins of at
 least those above or by flat timing with the netlist and parasitics. Note
 that at ff_n40C_1v95 the tightest input hold slack on the layout is
-0.046 ns (``apb_pwdata[12]``), where the model gives 0.144 ns.
+0.046 ns (``apb_pwdata[23]``), where the model gives 0.144 ns.
 
 The models also hold setup and hold arcs from ``rst_n`` and
 ``scan_in[0]`` to ``apb_pclk``. These paths cross into the APB domain
@@ -376,11 +382,10 @@ inside the block (the bridge's core reset synchronizer and the first flop
 of chain 0), where the block's SDC bounds them by ``set_max_delay`` and
 has no hold check, so the top must give them the same exceptions. The
 models' insertion delays leave out the clock driver and count the macro
-clock pins. In run r14 they give 3.957 to 5.067 ns for ``clk`` at
-ss_100C_1v60 (2.201 to 2.826 ns at tt_025C_1v80, 1.458 to 1.846 ns at
-ff_n40C_1v95), against 4.028 ns at the earliest register and 5.138 ns at
-the latest macro clock pin at ss in the clock report; the models of r14
-equal r13's apart from their date lines.
+clock pins. They give 3.781 to 4.789 ns for ``clk`` at ss_100C_1v60
+(2.114 to 2.677 ns at tt_025C_1v80, 1.392 to 1.779 ns at ff_n40C_1v95),
+against 3.852 ns at the earliest register and 4.860 ns at the latest
+macro clock pin at ss in the clock report.
 The supply pins VPWR and VGND appear in the models as input pins without
 arcs.
 
@@ -389,7 +394,7 @@ arcs.
 
 Every flop of the block except the first stages of the reset
 synchronizers is a scan flop, clocked on the rising edge. The eight
-chains of run r13 are listed below, each from ``scan_in[i]`` to
+chains of run r16 are listed below, each from ``scan_in[i]`` to
 ``scan_out[i]``.
 
 =======  =========  =====================================================
@@ -415,53 +420,54 @@ shift      1                1               both 50 ns, in phase
 ``test_mode`` opens every clock gate and bypasses the reset
 synchronizers. A chain shifts one bit on each rising clock edge, so its
 delay in cycles equals its number of flops. A shift simulation of the
-run r13 netlist confirms this for all eight chains.
+run r16 netlist confirms this for all eight chains.
 
 12. Open items
 ==============
 
-Run r13 passes the sign-off run's timing in both modes at every corner,
+Run r16 passes the sign-off run's timing in both modes at every corner,
 with the SRAM read timed on the per-corner views, and leaves electrical
-open. The items are listed below, with their figures in the sign-off
-configuration's pending list.
+open on the SRAM read data pins alone. No other pin is over the slew
+limit at any corner. The items are listed below.
 
 =====================================  ======================================
-Item                                   Figure in run r13
+Item                                   Figure in run r16
 =====================================  ======================================
-SRAM read data pin slew                435 pins over 0.5 ns at every corner
-                                       (worst 1.673 ns at ss_100C_1v60,
-                                       0.967 ns at tt_025C_1v80, 0.764 ns
+SRAM read data pin slew                416 pins over 0.5 ns at every corner
+                                       (worst 1.385 ns at ss_100C_1v60,
+                                       0.959 ns at tt_025C_1v80, 0.764 ns
                                        at ff_n40C_1v95), the macro's own
                                        edge
-other slew misses at ss_100C_1v60      21 pins at 0.504 to 0.574 ns, four
-                                       of them in the clock tree
 SRAM reads at ss_100C_1v60             wrong values in the circuit
                                        simulation of the macro, with or
                                        without a write on port 0
-SRAM address pin slew at ss_100C_1v60  46.3 ps against the kit's 40 ps on
-                                       45 of 112 pins (28.8 ps at
+SRAM address pin slew at ss_100C_1v60  46.0 ps against the kit's 40 ps on
+                                       42 of 112 pins (28.6 ps at
                                        tt_025C_1v80, 21.1 ps at
                                        ff_n40C_1v95)
 =====================================  ======================================
 
-The read data pins' edge is set by the macro's sense amplifier and not by
-the load, and each pin drives one register placed at it. The wrong reads
+The 416 pins are the 224 ``dout1`` pins of the seven macros and the D
+pins of the 192 capture registers. The read data pins' edge is set by
+the macro's sense amplifier and not by the load, and each pin drives one
+register fixed at it, with no antenna diode on the net. The wrong reads
 at ss are a property of the macro in its circuit simulation, which STA
 does not see (runs/s02_sram_read_views.rst). The address pins are held to
 the SDC's 0.5 ns limit by the sign-off run, which they meet. Setup in
-func at ss_100C_1v60 is met by 0.087 ns on an SRAM read path, hold by
-0.043 ns at ff_n40C_1v95, the clock pin slew is 132.9 ps against 150 ps
-at tt_025C_1v80, and the port register skew 0.380 ns against 0.5 ns in
-func at ss_100C_1v60 (0.437 ns against 1.5 ns in shift).
+func at ss_100C_1v60 is met by 0.073 ns on an SRAM read path, hold by
+0.046 ns at ff_n40C_1v95, the macros' high pulse by 0.220 ns at
+ss_100C_1v60, the clock pin slew is 129.2 ps against 150 ps at
+tt_025C_1v80, and the port register skew 0.377 ns against 0.5 ns in
+func at ss_100C_1v60 (0.429 ns against 1.5 ns in shift).
 
 The views add three items of their own, listed below.
 
 =================  =====================================================
-Item               State in run r13
+Item               State in run r16
 =================  =====================================================
 IR drop, end feed  not analysed with the straps fed only at their ends
                    (section 5)
-timing models      optimistic by up to 0.33 ns on inputs and 1.16 ns on
+timing models      optimistic by up to 0.34 ns on inputs and 1.15 ns on
                    output hold at ss_100C_1v60, since they hold no
                    derate and one clock-to-output table (section 10)
 antenna values     none in the abstract (section 4)
