@@ -428,7 +428,8 @@ run r16 netlist confirms this for all eight chains.
 Run r16 passes the sign-off run's timing in both modes at every corner,
 with the SRAM read timed on the per-corner views, and leaves electrical
 open on the SRAM read data pins alone. No other pin is over the slew
-limit at any corner. The items are listed below.
+limit at any corner. The items are listed below, with their figures in
+the sign-off configuration's pending list.
 
 =====================================  ======================================
 Item                                   Figure in run r16
@@ -452,7 +453,9 @@ pins of the 192 capture registers. The read data pins' edge is set by
 the macro's sense amplifier and not by the load, and each pin drives one
 register fixed at it, with no antenna diode on the net. The wrong reads
 at ss are a property of the macro in its circuit simulation, which STA
-does not see (runs/s02_sram_read_views.rst). The address pins are held to
+does not see (runs/s02_sram_read_views.rst), and the kit's netlist with
+the whole array gives the same wrong reads
+(runs/s04_sram_read_second_method.rst). The address pins are held to
 the SDC's 0.5 ns limit by the sign-off run, which they meet. Setup in
 func at ss_100C_1v60 is met by 0.073 ns on an SRAM read path, hold by
 0.046 ns at ff_n40C_1v95, the macros' high pulse by 0.220 ns at
