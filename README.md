@@ -154,7 +154,6 @@ script on its bad input, `make function` (bench, coverage and mutants)
 beside the flow through global placement and scan stitching with its
 constraint, macro, supply, floorplan and chain checks, and
 `signoff run --early` on the stitched database. CI places without the
-timing-driven mode, which its checks do not need. It took 605 s in a
-clean clone with an empty HOME on this machine at commit 10ed05d, beside
-run r15, and 557 s at d654e2f. Later commits change the stages after
-scan stitching, which CI does not run, and documents.
+timing-driven mode, which its checks do not need. It took 511 s in a
+clean clone with an empty HOME on this machine at commit 92974f4, after
+run r16, and 605 s at 10ed05d. Later commits change only documents.
