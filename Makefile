@@ -544,9 +544,10 @@ sram_read_nets: $(HOLD_ODB) $(SRAM_VIEW_FILES) | $(LOGS)
 	@grep -q "antenna diodes" $(LOGS)/sram_read_nets.log
 
 # Insertion delay and skew per clock, mode and corner on the routed
-# database, one corner per session, with the sign-off run's parasitics
+# database, one corner per session, with the sign-off run's parasitics,
+# and the same per gated subtree, macro capture and port register group
 clock_report: $(HOLD_ODB) $(SRAM_VIEW_FILES) | $(LOGS) $(REPORTS)
-	rm -f $(REPORTS)/clock_report*.txt
+	rm -f $(REPORTS)/clock_report*.txt $(REPORTS)/clock_groups*.txt
 	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
 	  for mode in func shift; do \
 	    CORNER=$$corner MODE=$$mode LIB_TYPICAL=$(KIT_TYPICAL) SRAM_LIB=$(VIEWS)/$(SRAM)_$$corner.lib INPUT=$(HOLD_ODB) SPEF_DIR=$(SIGNOFF_SPEF) \
@@ -554,6 +555,7 @@ clock_report: $(HOLD_ODB) $(SRAM_VIEW_FILES) | $(LOGS) $(REPORTS)
 	  done; \
 	done | tee $(LOGS)/clock_report.log
 	awk 'NR == 1 || FNR > 1' $(REPORTS)/clock_report_*.txt > $(REPORTS)/clock_report.txt
+	awk 'FNR == 1 && NR > 1 {print ""} {print}' $(REPORTS)/clock_groups_*.txt > $(REPORTS)/clock_groups.txt
 
 # ----------------------------------------------------------------------------
 # Scan shift
