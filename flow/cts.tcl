@@ -41,8 +41,8 @@ detailed_placement
 # ----------------------------------------------------------------------------
 
 # The tree builder would give the macros a shorter tree of their own. Their
-# clock pins are joined after the tree to the leaf net of the registers that
-# capture their read data, which have only the macro's hold time as margin.
+# clock pins are joined after the tree to the branch of the registers that
+# capture their read data, one stage ahead of those registers (see below).
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -332,10 +332,14 @@ proc halfway_around {macro x y pin_x pin_y} {
   return [list {*}$middle $length]
 }
 
-# Each clock pin gets its own buffer at the pin, fed from the net that feeds
-# the leaf buffer of most capture registers. The macro then sees the same
-# number of stages as those registers, and the long wire to the pin stays
-# off the registers' own leaf, whose slew it would spoil.
+# Each clock pin gets its own buffer, fed from the input net of the group
+# buffer above the leaf buffer of most capture registers. A near pin then
+# leads those registers by one buffer (about 0.3 ns at ss and 0.11 ns at
+# ff), and a far pin, with its driver, has as many stages as they do. The
+# read setup gains that lead and the capture hold gives it up. Both pins of
+# a macro have the same capture registers, so they take the same tap. A tap
+# on the leaf buffer's input net gives no lead, and a pin fed without its
+# own buffer breaks the clock slew limit (0.58 ns in r08).
 set clock_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 set count 0
 set drivers 0
@@ -352,7 +356,13 @@ foreach entry $macro_clocks {
       set leaf_buffer [$iterm getInst]
     }
   }
-  set parent [[$leaf_buffer findITerm A] getNet]
+  set leaf_input [[$leaf_buffer findITerm A] getNet]
+  set group_buffer [[$leaf_input getFirstOutput] getInst]
+  if {![string match clock_group_buffer_* [$group_buffer getName]]} {
+    error "cts: the leaf buffer [$leaf_buffer getName] of [[$pin getInst] getName] is driven by\
+      [$group_buffer getName], not by a group buffer"
+  }
+  set parent [[$group_buffer findITerm A] getNet]
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -368,10 +378,15 @@ foreach entry $macro_clocks {
   # wire around the macro on global-route estimates. A driver halfway
   # would load the feed, which also clocks capture registers, with several
   # such wires.
+  # The buffer of a near pin and the driver of a far one stand at the group
+  # buffer, so that the tap's net, which also feeds the group buffers, carries
+  # no long wire and the route around the macro does not grow. With the
+  # buffer at the pin, the tap nets of lanes 0 and 1 read 0.33 to 0.38 ns
+  # at ss on placement estimates.
   set source $parent
-  set buffer_x $pin_x
-  set buffer_y $pin_y
-  lassign [[[$parent getFirstOutput] getInst] getLocation] feed_x feed_y
+  lassign [$group_buffer getLocation] feed_x feed_y
+  set buffer_x $feed_x
+  set buffer_y $feed_y
   lassign [halfway_around [$pin getInst] $feed_x $feed_y $pin_x $pin_y] middle_x middle_y reach
   if {$reach > $::env(SRAM_CLOCK_REACH) * [$block getDbUnitsPerMicron]} {
     set driver [odb::dbInst_create $block $group_master sram_clock_driver_$count]
@@ -394,7 +409,8 @@ foreach entry $macro_clocks {
   $pin connect $net
   $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
-  puts "cts: [[$pin getInst] getName]/[[$pin getMTerm] getName] beside [$leaf getName], from [$source getName],\
+  puts "cts: [[$pin getInst] getName]/[[$pin getMTerm] getName] beside [$leaf getName], tap [$parent getName]\
+    above [$group_buffer getName], from [$source getName],\
     [format %.0f [expr {$reach / double([$block getDbUnitsPerMicron])}]] um from the feed"
   incr count
 }
