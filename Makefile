@@ -187,6 +187,7 @@ export ECO_DETOUR_BUFFER     := sky130_fd_sc_hd__buf_8
 # markers stopped falling after the router's fourth iteration
 export TOUCH_ROUTE_ITERATIONS := 8
 export TOUCH_CLEANUP_PASSES   := 1
+export TOUCH_ACCESS_CELLS     := sky130_fd_sc_hd__sdfrbp_1:MX:RESET_B
 
 # Fill
 export FILL_CELLS := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
@@ -363,7 +364,7 @@ $(eval $(call late_stage,5_2_route_detail,5_1_route_global,flow/route_detail.tcl
 # its hash takes that script's content as a setting
 ECO_SETTINGS := ECO_ROUNDS=$(ECO_ROUNDS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_PIN_BUFFER=$(ECO_PIN_BUFFER) ECO_PIN_BUFFER_GAP=$(ECO_PIN_BUFFER_GAP) ECO_CLEANUP_PASSES=$(ECO_CLEANUP_PASSES) ECO_ACCESS_CLEARANCE=$(ECO_ACCESS_CLEARANCE) ECO_CELL_CLEARANCE=$(ECO_CELL_CLEARANCE) ECO_MARKER_CLEARANCE=$(ECO_MARKER_CLEARANCE) ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) ECO_ROUTE_SLEW_MARGIN=$(ECO_ROUTE_SLEW_MARGIN) ECO_ROUTE_WIRE_LENGTH=$(ECO_ROUTE_WIRE_LENGTH) ECO_ROUTE_SLACK=$(ECO_ROUTE_SLACK) ECO_DETOUR_REACH=$(ECO_DETOUR_REACH) ECO_DETOUR_BUFFER=$(ECO_DETOUR_BUFFER) RCX_RULES=$(RCX_RULES) REPAIR_PASSES=$(REPAIR_PASSES) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) $(HOLD_SETTINGS)
 $(eval $(call late_stage,5_3_eco,5_2_route_detail,flow/eco.tcl,$(ECO_SETTINGS),1,$(ROUTE_THREADS)))
-$(eval $(call late_stage,5_4_touch,5_3_eco,flow/eco_touch.tcl,$(ECO_SETTINGS) TOUCH_ROUTE_ITERATIONS=$(TOUCH_ROUTE_ITERATIONS) TOUCH_CLEANUP_PASSES=$(TOUCH_CLEANUP_PASSES) ECO_SCRIPT_HASH=$(shell sha256sum flow/eco.tcl | cut -c1-16),1,$(ROUTE_THREADS)))
+$(eval $(call late_stage,5_4_touch,5_3_eco,flow/eco_touch.tcl,$(ECO_SETTINGS) TOUCH_ROUTE_ITERATIONS=$(TOUCH_ROUTE_ITERATIONS) TOUCH_CLEANUP_PASSES=$(TOUCH_CLEANUP_PASSES) TOUCH_ACCESS_CELLS="$(TOUCH_ACCESS_CELLS)" ECO_SCRIPT_HASH=$(shell sha256sum flow/eco.tcl | cut -c1-16),1,$(ROUTE_THREADS)))
 $(eval $(call late_stage,6_final,5_4_touch,flow/final.tcl,FILL_CELLS="$(FILL_CELLS)",1,$(THREADS)))
 
 # ----------------------------------------------------------------------------

@@ -185,6 +185,29 @@ foreach name $access_pins {
   set box [[$pin getInst] getBBox]
   lappend access_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+
+# Pins reached on met1 alone
+# In r13, r14 and r16 the first route stopped with DRT-1231 on RESET_B of an
+# sdfrbp_1 in MX, whose one access point is a met1 via under other nets'
+# wires. Neither the pin's net nor any net over it was among the nets routed
+# again, and the nearest of those ran 130 um away, so the pins that can stop
+# the route are not known before it. The wires over every such pin are
+# therefore taken off before the first route, as a restart does for the
+# pin that stopped it.
+set single_access 0
+foreach inst [$block getInsts] {
+  set kind [list [[$inst getMaster] getName] [$inst getOrient]]
+  foreach entry $::env(TOUCH_ACCESS_CELLS) {
+    lassign [split $entry :] master orient term
+    if {$kind ne [list $master $orient]} continue
+    set pin [$inst findITerm $term]
+    set points [$pin getPrefAccessPoints]
+    if {[llength $points] != 1 || [[[lindex $points 0] getLayer] getName] ne "met1"} continue
+    set box [$inst getBBox]
+    lappend access_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    incr single_access
+  }
+}
 set over_cells [lsort -unique [concat [nets_over $boxes $::env(ECO_CELL_CLEARANCE)] \
   [nets_over $access_boxes $::env(ECO_ACCESS_CLEARANCE)] $marker_nets]]
 foreach name $over_cells {
@@ -198,7 +221,8 @@ foreach name $over_cells {
 }
 puts "eco_touch: [dict size $changed] cells added, resized or moved, [llength $dirty] nets\
   with changed or moved pins, [llength $over_cells] nets over those cells and\
-  [llength $access_pins] pins without access, and [llength $marker_nets] marker nets routed again"
+  [llength $access_pins] pins without access and $single_access reached on met1 alone, and\
+  [llength $marker_nets] marker nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_3_eco_congestion.rpt
 mark "touch global_route"
 
