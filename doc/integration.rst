@@ -16,25 +16,32 @@ sample stream. The block has two clocks, two resets, one supply pair
 (VPWR and VGND at 1.8 V) and 171 signal pins. Signals are routed on met1
 to met4, and met5 carries only the block's power straps.
 
-This datasheet describes release 2.1, whose core clock is high for 3.7 ns
-of its 12.5 ns period (section 7). Release 2.1 changes only the flow that
-builds the layout, and its RTL and clock interface are those of release
-2.0. Each SRAM read data register is fixed at its pin and its net carries
-no antenna diode, the clock tree splits its long spans after it is built
-and places the buffers of the far SRAM clock pins halfway along the route
-around the macro, and the touch stage routes again in a new session when
-its router stops. The routed layout therefore differs from that of run
-r14, on which release 2.0 was declared. Release 2.1 is declared on run
-r16, one ``make signoff`` from a clean checkout of commit aef53b5.
-Every figure below comes
-from run r16, that is from its routed database, its whole sign-off run
-and the checks run on that database, unless another run is named. Run
-r16 is not signed off. The sign-off run gave SIGNOFF OPEN, with
-electrical open on the slew of the SRAM read data pins alone, and the
-project's own circuit simulation of the macro shows wrong reads at the
-slow corner (section 12). Figures through an SRAM macro rest on views
-whose read arcs come from that simulation and whose
-other figures are the kit's typical ones, and are estimates.
+This datasheet describes release 2.2, whose core clock is high for 3.7 ns
+of its 12.5 ns period (section 7). Release 2.2 changes only the flow that
+builds the layout. Its RTL, clock interface, constraints and limits are
+those of releases 2.0 and 2.1. The clock pins of each SRAM macro now tap
+the clock tree one level higher, on the input net of the group buffer
+above the leaf buffer of their capture registers. A near pin's clock
+therefore leads its capture registers by about one stage, and a far pin
+arrives level with them (section 7). Before its first route, the touch
+stage now takes off the wires over every pin that is reached on met1
+alone, and on run r17 it routed clean without a second session. Release
+2.2 is declared on run r17, one ``make signoff`` from a clean checkout of
+commit 32933a8. Every figure below comes from run r17, that is from its
+routed database, its whole sign-off run and the checks run on that
+database, unless another run is named.
+
+Run r17 is not signed off. The sign-off run gave SIGNOFF OPEN, with 29
+checks passed and electrical open on the slew of the 416 SRAM read data
+pins alone, at every corner. The project's own checks on the routed
+database pass: the cell list audit, the scan shift simulation, the
+four-state simulation, the views and their timing read-back, the SRAM
+capture hold, the SRAM read report, the read data nets and the clock
+report. The circuit simulation of the macro, which the project runs
+itself, still shows wrong reads at the slow corner (section 12). Figures
+through an SRAM macro rest on views whose read arcs come from that
+simulation and whose other figures are the kit's typical ones, and are
+estimates.
 
 2. Views
 ========
@@ -67,7 +74,7 @@ File                         Content
 
 Fill and tap cells have no signal pin and are left out of both netlists.
 The parasitics are extracted by OpenRCX with the cut resistances that the
-sign-off extraction sets. For run r16 all three files equal the sign-off
+sign-off extraction sets. For run r17 all three files equal the sign-off
 run's own, apart from the date in the header.
 
 The committed constraints count each port budget from the mean clock
@@ -77,8 +84,8 @@ measures on the layout. The SDC views are therefore written by
 database with all three corners and their parasitics loaded. Each budget
 then names one register clock pin (``-reference_pin``) that lies near the
 mean at every corner, and the files stand alone. The sign-off command
-picks its register at each corner on its own. For run r16 the register
-of the view arrives within 1.7 ps of the sign-off command's at every
+picks its register at each corner on its own. For run r17 the register
+of the view arrives within 1.1 ps of the sign-off command's at every
 corner, for both clocks.
 
 Each timing model is written in an OpenROAD session of its own with one
@@ -96,7 +103,7 @@ The die is an L in a bounding box of 2833.6 x 2023.68 um, with its origin
 at the lower-left corner. The top-right quarter, 1416.8 x 1011.84 um, is
 the notch for the capture memory controller. The outline, the pins and
 the supply straps in this section and the next two were read from the
-abstract and the pin list of run r16, which are written from its routed
+abstract and the pin list of run r17, which are written from its routed
 database. The corners of the outline are listed below, anticlockwise from
 the origin.
 
@@ -193,9 +200,9 @@ x = 1415.20 um for the left arm. The top must either run its own met5
 straps at the same y coordinates up to these ends, or reach each end with
 a met5 stub from its ring.
 
-The static IR drop limit is 3% of 1.8 V per rail, shared between the
-block and the top, since their drops add. Run r16's sign-off gave the
-figures below for the block alone, with the workload's power of 131.9 mW
+The static IR drop limit is 3% of 1.8 V per rail, divided between the
+block and the top, since their drops add. Run r17's sign-off gave the
+figures below for the block alone, with the workload's power of 132.0 mW
 (68.3 mW of it in the macros, an estimate).
 
 =====  ==================  ==========  =====================
@@ -268,20 +275,60 @@ the latest arrival less the earliest.
 ==========  ============  ==============  ===========  =============  ===========
 Clock       Corner        Earliest (ns)   Mean (ns)    Latest (ns)    Skew (ns)
 ==========  ============  ==============  ===========  =============  ===========
-clk         ss_100C_1v60  3.852           4.223        4.652          0.800
-clk         tt_025C_1v80  2.152           2.351        2.579          0.427
-clk         ff_n40C_1v95  1.417           1.556        1.705          0.288
-apb_pclk    ss_100C_1v60  4.120           4.138        4.160          0.040
-apb_pclk    tt_025C_1v80  2.236           2.246        2.259          0.024
-apb_pclk    ff_n40C_1v95  1.482           1.489        1.498          0.016
+clk         ss_100C_1v60  3.939           4.333        4.803          0.864
+clk         tt_025C_1v80  2.195           2.406        2.657          0.462
+clk         ff_n40C_1v95  1.451           1.596        1.759          0.308
+apb_pclk    ss_100C_1v60  4.141           4.160        4.184          0.043
+apb_pclk    tt_025C_1v80  2.248           2.259        2.274          0.026
+apb_pclk    ff_n40C_1v95  1.489           1.497        1.507          0.017
 ==========  ============  ==============  ===========  =============  ===========
 
-The 14 clock pins of the macros are not counted above, and at
-ss_100C_1v60 they see 4.148 to 4.860 ns on the rising edge. In scan shift both clocks come
-from the tester in phase, and the APB tree is lengthened at its root so
-that its mean arrival matches the core clock's at ss_100C_1v60, where it
-lies 0.085 ns earlier (0.105 ns at tt_025C_1v80 and 0.067 ns at
-ff_n40C_1v95).
+At ss_100C_1v60 the earliest register is in lane 1 and the latest in
+the register file, whose gate lies behind more balancing buffers.
+
+In scan shift both clocks come from the tester in phase, and the APB tree
+is lengthened at its root to bring its mean arrival near the core
+clock's. On run r17 it lies 0.173 ns earlier at ss_100C_1v60 (0.147 ns
+at tt_025C_1v80 and 0.099 ns at ff_n40C_1v95).
+
+The 14 clock pins of the macros are not counted above. Each pin has a
+``clkbuf_8`` of its own, fed from the input net of the group buffer above
+the leaf buffer that clocks most of the macro's capture registers, one
+stage above those registers. A near pin's buffer hangs on that net
+directly, so the pin leads its capture registers by about one buffer. A
+far pin, which lies more than 300 um from the feed along its route, is
+reached through a ``clkbuf_16`` driver placed beside the group buffer
+and arrives level with its capture registers. The arrival of each pin on the
+rising edge and its lead over the mean arrival of its capture registers
+are listed below, on the same parasitics as the table above. Both modes
+give the same figures. A positive lead means that the pin's clock arrives
+first.
+
+==============  ========  ======  ========  =======  ========  =======  ========  =======
+Macro           Pin       Feed    ss (ns)   Lead     tt (ns)   Lead     ff (ns)   Lead
+==============  ========  ======  ========  =======  ========  =======  ========  =======
+lane 0, part 0  ``clk0``  far     4.643     -0.096   2.581     -0.054   1.714     -0.032
+lane 0, part 0  ``clk1``  near    4.185     +0.363   2.315     +0.213   1.535     +0.148
+lane 0, part 1  ``clk0``  far     4.613     -0.120   2.563     -0.070   1.701     -0.041
+lane 0, part 1  ``clk1``  near    4.236     +0.257   2.345     +0.148   1.555     +0.105
+lane 0, part 2  ``clk0``  far     4.558     -0.071   2.526     -0.036   1.678     -0.020
+lane 0, part 2  ``clk1``  far     4.442     +0.045   2.464     +0.025   1.636     +0.021
+lane 1, part 0  ``clk0``  far     4.332     -0.175   2.413     -0.096   1.589     -0.058
+lane 1, part 0  ``clk1``  near    3.887     +0.270   2.160     +0.157   1.421     +0.110
+lane 1, part 1  ``clk0``  far     4.335     -0.181   2.416     -0.099   1.591     -0.060
+lane 1, part 1  ``clk1``  far     4.201     -0.046   2.340     -0.023   1.541     -0.009
+lane 1, part 2  ``clk0``  far     4.259     -0.101   2.372     -0.052   1.563     -0.028
+lane 1, part 2  ``clk1``  far     4.097     +0.061   2.282     +0.038   1.504     +0.031
+binner          ``clk0``  far     4.635     -0.077   2.571     -0.035   1.706     -0.019
+binner          ``clk1``  near    4.348     +0.210   2.413     +0.123   1.599     +0.088
+==============  ========  ======  ========  =======  ========  =======  ========  =======
+
+The read data is launched from ``clk1``, so its lead adds to the read
+setup margin and is taken from the capture hold margin. The project's own
+check of the capture hold, with the model's hold of 1.0 ns derated by 0.9
+and 0.05 ns of hold uncertainty, leaves at least 0.358 ns at
+ss_100C_1v60 (0.545 ns at tt_025C_1v80 and 0.604 ns at ff_n40C_1v95),
+against the 0.15 ns it requires.
 
 8. Resets
 =========
@@ -339,9 +386,9 @@ to one period of the capturing clock (12.5 ns into ``clk``, 20 ns into
 period.
 
 Of the ports, the ``s_axis_tvalid`` input has the least setup slack in
-func at ss_100C_1v60, 0.272 ns on its path to the front clock gate, so the
+func at ss_100C_1v60, 0.302 ns on its path to the front clock gate, so the
 stream input budget of 4.5 ns leaves little margin. The next are the
-``irq`` output with 3.763 ns and the ``s_axis_tlast`` input with 4.392 ns.
+``irq`` output with 3.737 ns and the ``s_axis_tlast`` input with 4.411 ns.
 
 10. Timing models
 =================
@@ -359,9 +406,9 @@ left out.
 ============  ==============  ==============  ==============  ==============
 Corner        Input setup     Input hold      Output setup    Output hold
 ============  ==============  ==============  ==============  ==============
-ss_100C_1v60  0.215 to 0.326  0.250 to 0.336  0.216 to 0.325  0.241 to 1.153
-tt_025C_1v80  0.115 to 0.180  0.139 to 0.184  0.103 to 0.174  0.135 to 0.621
-ff_n40C_1v95  0.075 to 0.112  0.091 to 0.123  0.061 to 0.113  0.090 to 0.402
+ss_100C_1v60  0.216 to 0.343  0.254 to 0.346  0.217 to 0.332  0.249 to 1.147
+tt_025C_1v80  0.116 to 0.189  0.141 to 0.190  0.104 to 0.174  0.136 to 0.618
+ff_n40C_1v95  0.075 to 0.123  0.093 to 0.124  0.061 to 0.115  0.092 to 0.400
 ============  ==============  ==============  ==============  ==============
 
 Every difference is positive, so the models are optimistic, for two
@@ -374,7 +421,7 @@ times the block by its models must therefore derate their arcs as the
 block's sign-off does, and must check output hold with margins of at
 least those above or by flat timing with the netlist and parasitics. Note
 that at ff_n40C_1v95 the tightest input hold slack on the layout is
-0.046 ns (``apb_pwdata[23]``), where the model gives 0.144 ns.
+0.040 ns (``apb_pwdata[24]``), where the model gives 0.139 ns.
 
 The models also hold setup and hold arcs from ``rst_n`` and
 ``scan_in[0]`` to ``apb_pclk``. These paths cross into the APB domain
@@ -382,10 +429,10 @@ inside the block (the bridge's core reset synchronizer and the first flop
 of chain 0), where the block's SDC bounds them by ``set_max_delay`` and
 has no hold check, so the top must give them the same exceptions. The
 models' insertion delays leave out the clock driver and count the macro
-clock pins. They give 3.781 to 4.789 ns for ``clk`` at ss_100C_1v60
-(2.114 to 2.677 ns at tt_025C_1v80, 1.392 to 1.779 ns at ff_n40C_1v95),
-against 3.852 ns at the earliest register and 4.860 ns at the latest
-macro clock pin at ss in the clock report.
+clock pins. They give 3.816 to 4.732 ns for ``clk`` at ss_100C_1v60
+(2.122 to 2.619 ns at tt_025C_1v80, 1.396 to 1.734 ns at ff_n40C_1v95),
+against 3.887 ns at the earliest macro clock pin and 4.803 ns at the
+latest register at ss in the clock report.
 The supply pins VPWR and VGND appear in the models as input pins without
 arcs.
 
@@ -394,7 +441,7 @@ arcs.
 
 Every flop of the block except the first stages of the reset
 synchronizers is a scan flop, clocked on the rising edge. The eight
-chains of run r16 are listed below, each from ``scan_in[i]`` to
+chains of run r17 are listed below, each from ``scan_in[i]`` to
 ``scan_out[i]``.
 
 =======  =========  =====================================================
@@ -420,31 +467,31 @@ shift      1                1               both 50 ns, in phase
 ``test_mode`` opens every clock gate and bypasses the reset
 synchronizers. A chain shifts one bit on each rising clock edge, so its
 delay in cycles equals its number of flops. A shift simulation of the
-run r16 netlist confirms this for all eight chains.
+run r17 netlist confirms this for all eight chains.
 
 12. Open items
 ==============
 
-Run r16 passes the sign-off run's timing in both modes at every corner,
+Run r17 passes the sign-off run's timing in both modes at every corner,
 with the SRAM read timed on the per-corner views, and leaves electrical
 open on the SRAM read data pins alone. No other pin is over the slew
-limit at any corner. The items are listed below, with their figures in
-the sign-off configuration's pending list.
+limit at any corner. The items are listed below, and each of them stands
+in the sign-off configuration's pending list.
 
 =====================================  ======================================
-Item                                   Figure in run r16
+Item                                   Figure in run r17
 =====================================  ======================================
 SRAM read data pin slew                416 pins over 0.5 ns at every corner
-                                       (worst 1.385 ns at ss_100C_1v60,
-                                       0.959 ns at tt_025C_1v80, 0.764 ns
+                                       (worst 1.412 ns at ss_100C_1v60,
+                                       0.961 ns at tt_025C_1v80, 0.764 ns
                                        at ff_n40C_1v95), the macro's own
                                        edge
 SRAM reads at ss_100C_1v60             wrong values in the circuit
                                        simulation of the macro, with or
                                        without a write on port 0
-SRAM address pin slew at ss_100C_1v60  46.0 ps against the kit's 40 ps on
-                                       42 of 112 pins (28.6 ps at
-                                       tt_025C_1v80, 21.1 ps at
+SRAM address pin slew at ss_100C_1v60  46.8 ps against the kit's 40 ps on
+                                       44 of 112 pins (29.0 ps at
+                                       tt_025C_1v80, 21.3 ps at
                                        ff_n40C_1v95)
 =====================================  ======================================
 
@@ -456,21 +503,24 @@ at ss are a property of the macro in its circuit simulation, which STA
 does not see (runs/s02_sram_read_views.rst), and the kit's netlist with
 the whole array gives the same wrong reads
 (runs/s04_sram_read_second_method.rst). The address pins are held to
-the SDC's 0.5 ns limit by the sign-off run, which they meet. Setup in
-func at ss_100C_1v60 is met by 0.073 ns on an SRAM read path, hold by
-0.046 ns at ff_n40C_1v95, the macros' high pulse by 0.220 ns at
-ss_100C_1v60, the clock pin slew is 129.2 ps against 150 ps at
-tt_025C_1v80, and the port register skew 0.377 ns against 0.5 ns in
-func at ss_100C_1v60 (0.429 ns against 1.5 ns in shift).
+the SDC's 0.5 ns limit by the sign-off run, which they meet.
+
+In run r17, setup in func at ss_100C_1v60 is met by 0.258 ns on a path
+in the basis generator, and the SRAM read paths have 0.321 ns. Hold is met by
+0.040 ns at ff_n40C_1v95 on the ``apb_pwdata[24]`` input, and the
+macros' high pulse by 0.246 ns at ss_100C_1v60. The clock pin slew is
+135.2 ps against 150 ps at tt_025C_1v80. The port register skew is
+0.423 ns against 0.5 ns in func at ss_100C_1v60, and 0.470 ns against
+1.5 ns in shift.
 
 The views add three items of their own, listed below.
 
 =================  =====================================================
-Item               State in run r16
+Item               State in run r17
 =================  =====================================================
 IR drop, end feed  not analysed with the straps fed only at their ends
                    (section 5)
-timing models      optimistic by up to 0.34 ns on inputs and 1.15 ns on
+timing models      optimistic by up to 0.35 ns on inputs and 1.15 ns on
                    output hold at ss_100C_1v60, since they hold no
                    derate and one clock-to-output table (section 10)
 antenna values     none in the abstract (section 4)
