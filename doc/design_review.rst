@@ -14,11 +14,13 @@ working concrete cases through the plan by reading and arithmetic. The
 second pass added cases R11 to R15. A review of the shorter high phase of
 the core clock (plan, section 11.2) added R16 to R20, and the decks that
 build the macro's timing views added R21. A review of release 2.0 added
-R22 to R27. Each finding that held is
+R22 to R27, and a review of the macro clock lead and the touch stage of
+release 2.2 added R28 to R30. Each finding that held is
 listed below with its fix and the test or run that covers it. Severity is
 serious where a record's results or the stream would be wrong or stop.
 The bench runs and cases named below pass. The layout rows (R4 to R6,
-R13 and R15 to R20) were read from run r16, as section 2 gives.
+R13, R15 to R20 and R28 to R30) were read from run r17, as section 2
+gives.
 
 =====  ==========================================  ========  ==============================================  ==========================================
 Row    Failing case                                Severity  Fix                                             Covered by
@@ -114,13 +116,28 @@ R27    The capture hold check and STA differ by    minor     The check takes the
        0.03 to 0.3 ns on the same layout.                    macro and the hold uncertainty, and leaves out  section 6)
                                                              only the shared clock path's credit and the
                                                              better data edge.
+R28    A macro clock tap on the leaf buffer's      serious   The tap is the input net of the group buffer    run r17: clock report per macro (lead of
+       input net, as first proposed, is the tap              above that leaf, found by query, and every pin  each pin over its capture registers) and
+       already in use and gives no lead, while               keeps its own ``clkbuf_8`` (and a far pin its   the SRAM read report's setup per macro
+       dropping a stage from the pin's branch                ``clkbuf_16`` driver), placed at the group
+       breaks the clock slew limit (0.504 ns in              buffer so that the tap net carries no long
+       r14, 0.58 ns in r08).                                 wire.
+R29    Moving the touch's buffering into the ECO   serious   The touch stays a stage of its own after the    run r17: the touch routed clean with no
+       round would leave the nets that the                   round's full route, and takes the wires off     restart, and no data pin off the read data
+       round's full route detours over the slew              every pin reached on met1 alone before its      nets is over the limit at any corner
+       limit and unlisted.                                   first route, so that it needs no restart.
+R30    Targets read on the window pass gain        minor     Read setup and pulse targets are read on the    run r17: the SRAM read report's passes
+       common-path credit (r16: read +0.073 ns               pass that is worst for each, the read with the  with the falling edge held at each end of
+       on the window, +0.060 ns from the latest              falling edge held at the latest end of its      its window
+       edge; pulse +0.220 ns against +0.191 ns               window and the pulse at the earliest.
+       from the earliest).
 =====  ==========================================  ========  ==============================================  ==========================================
 
 2. Layout results
 =================
 
-The findings that only the layout can settle were read from run r16,
-on which release 2.1 is declared (runs/r16_signoff.rst), with the
+The findings that only the layout can settle were read from run r17,
+on which release 2.2 is declared (runs/r17_signoff.rst), with the
 sign-off command's extracted parasitics, the per-corner SRAM views and
 the project's own checks. Figures through a
 macro rest on views whose read arcs come from reduced-array decks, and
@@ -129,24 +146,31 @@ are estimates.
 The read (R4, R11, R16) is timed by STA from the latest falling edge of
 the 3.7 ns high phase, with each ``dout1`` pin driving its register at
 the pin, and meets setup at every corner. The worst macro at ss has
-+0.060 ns (lane 1, part 1) and the best +0.477 ns, from the latest
-falling edge, and 0.4 ns more from the earliest (R19, R20). The read data
-pins are over the SDC's slew limit at every corner, as R17 expected, with
-a worst of 1.385 ns at ss, and stay an open item. STA times the capture
-hold on the rising-edge arc (R18): +1.125 ns at ss, +0.966 ns at tt and
-+0.912 ns at ff for the worst macro, beside the project's own check
-(runs/r16_signoff.rst, section 6). The macros' high pulse is 3.191 ns at
-ss from the earliest falling edge, against 3.0 ns (R20). The decks behind
-the views read wrong values at ss (R21), which stays open.
++0.305 ns (lane 1, part 1) and the best +0.824 ns, from the latest
+falling edge, and 0.4 ns more from the earliest (R19, R20, R30). The
+macro clock pins take their clock one tree stage earlier than in r16
+(R28), and the clock report gives each pin's lead over its capture
+registers: +0.21 to +0.36 ns at ss on the four near ``clk1`` pins and
+-0.05 to +0.06 ns on the three far ones. The read data pins are over the
+SDC's slew limit at every corner, as R17 expected, with a worst of 1.412
+ns at ss, and stay an open item. STA times the capture hold on the
+rising-edge arc (R18): +0.759 ns at ss, +0.758 ns at tt and +0.771 ns at
+ff for the worst macro, beside the project's own check, whose least
+margin is 0.358 ns at ss (runs/r17_signoff.rst, section 6). The macros'
+high pulse slack is +0.219 ns at ss from the earliest falling edge,
+against the 3.0 ns floor (R20, R30). The decks behind the views read
+wrong values at ss (R21), which stays open.
 
 The SRAM address pins (R5) each have a pair of ``clkinv_8`` in front of
 them, behind a ``buf_8``. The sign-off run holds them to the SDC's limit,
-which they meet at every corner. Their worst slew in run r16 is 46.0 ps
-at ss (42 of 112 pins over the kit's 40 ps), 28.6 ps at tt and 21.1 ps
+which they meet at every corner. Their worst slew in run r17 is 46.8 ps
+at ss (44 of 112 pins over the kit's 40 ps), 29.0 ps at tt and 21.3 ps
 at ff (scripts/sram_pin_slew.tcl on the sign-off parasitics).
 
 The write channels (R6) routed without overflow, and detailed routing
-ended with no violation in r16. The crossings (R13) passed with the
+ended with no violation in r17. The touch stage routed clean in its
+first session with no restart, and no data pin off the read data nets is
+over the slew limit at any corner (R23, R29). The crossings (R13) passed with the
 request and acknowledge synchronizers, the bridge's core reset and the
 held request and response words listed. The scan chains (R15) shift
 their flop count in cycles in the scan shift simulation of the final

@@ -568,21 +568,52 @@ leaves' input slew low enough for 150 ps at the register pins at the
 typical corner.
 
 The macros' clock pins are taken off the net before the tree is built.
-Afterwards each pin gets its own ``clkbuf_8`` at the pin, fed from the net
-above the leaf buffer that clocks most of the registers capturing its read
-data, so the macro and those registers see the same number of stages. The
-capture then has the macro's 1 ns output hold as its margin, less the skew
-between the two, which the project's own check measures at every corner
-(section 12). A tree of its own for the macros would clock them earlier
-than their capture registers, and hanging the pins on the registers' own
-leaf would slow that leaf's slew. A macro clock pin more than 300 um from
-the buffer of its feed net, which includes every pin on a macro's far
-side, is fed through a ``clkbuf_16`` of its own placed beside that buffer.
-The long wire then loads only that driver, and the feed net keeps its
-slew at ss within the 0.5 ns limit. The pin's ``clkbuf_8`` is then placed
-halfway along the route around the macro's halo, and the 300 um are
-measured along that route. The macro's clock is one stage later, which
-adds to the capture hold margin.
+Afterwards each pin gets its own ``clkbuf_8``, fed from the input net of
+the group buffer above the leaf buffer that clocks most of the registers
+capturing its read data. Both pins of a macro take that tap, because the
+read simulation clocks both ports from one edge. A pin within 300 um of
+the group buffer, measured along the route around the macro's halo, has
+its ``clkbuf_8`` beside the group buffer and the wire to the pin behind
+it. A farther pin, which includes every pin on a macro's far side, is fed
+through a ``clkbuf_16`` beside the group buffer, and its ``clkbuf_8`` is
+placed halfway along the route around the halo. The long wires thus load
+only the macros' own buffers, and the tap net, which also feeds the group
+buffers, keeps its slew at ss within the 0.5 ns limit. A tree of its own
+for the macros would clock them far ahead of their capture registers, and
+hanging the pins on the registers' own leaf would slow that leaf's slew.
+
+The tap sets the macro's clock lead over its capture registers. Below the
+tap, the registers' clock passes the group buffer and the leaf buffer, a
+near pin's clock passes one ``clkbuf_8``, and a far pin's clock passes the
+driver, the long wire and the ``clkbuf_8``. A near pin therefore leads its
+registers by about one stage (0.3 ns at ss, 0.17 ns at tt, 0.11 ns at ff)
+and a far pin arrives about level with them. Release 2.1 tapped the group
+buffer's output, which left the near pins level and the far pins one stage
+late (``clk1`` leads of -0.280 to +0.067 ns at ss in r16). A lead of X
+moves four checks, as listed below, with the worst figure of each in r16
+and r17. The read setup is taken with the falling edge at the latest end
+of its window, the capture hold is the project's own check (section 12),
+which takes no credit for the shared clock path, and the input checks are
+those of the macro's views.
+
+==========================  ======  ===========================  ===========================
+Check                       Change  r16 (ss / tt / ff, ns)       r17 (ss / tt / ff, ns)
+==========================  ======  ===========================  ===========================
+SRAM read setup             +X      +0.060 / +3.509 / +4.974     +0.305 / +3.647 / +5.072
+SRAM read capture hold      -X      0.694 / 0.734 / 0.732        0.358 / 0.545 / 0.604
+Macro input setup           -X      +6.608 / +9.203 / +10.238    +6.068 / +8.918 / +10.043
+Macro input hold            +X      +0.250 / +0.112 / +0.077     +0.634 / +0.316 / +0.199
+==========================  ======  ===========================  ===========================
+
+The lead is worth more to the read setup than to the capture hold. The
+read runs from the macro's falling edge and met the capture edge with the
+least slack of any path at ss in r16, while the capture hold has the
+macro's 1 ns output hold as its margin. The changes in r17 are not X
+alone. The tap nets now also drive the macros' buffers, so the subtrees
+below them, and with them the capture registers, arrive 0.1 to 0.15 ns
+later at ss, and the three far ``clk1`` pins gain no lead over their
+registers. The clock report gives each pin's lead over its capture
+registers at every corner (runs/r17_signoff.rst, section 2).
 
 The tree builder takes the six gates as sinks of the root net and may
 give two distant gates one balancing chain, whose last buffer then drives
@@ -605,11 +636,19 @@ The insertion delay at ss is about 4 ns. It is set by the size of the
 largest gated domain (the basis generator's 4,847 registers over about
 1.8 x 0.9 mm, five levels below its gate), by the balancing buffers that
 bring the smaller domains to the same depth, and by the 1.1 mm wire from
-the pin window to the root. Regional gates for the basis generator, a
-branch of its own for each gate and moving the macro clock buffers off
-the capture leaf's parent would each shorten it. Port budgets count from
+the pin window to the root. Regional gates for the basis generator or
+a branch of its own for each gate would shorten it. Port budgets count from
 the mean arrival, so the insertion costs only the derate on the part of
 the tree that launch and capture do not share.
+
+The register skew lies between the gated subtrees rather than within
+them. In r16 it was 0.800 ns at ss (0.864 ns in r17), of which 0.776 ns stood
+at the outputs of two gates: lane 1's gate, fed through a span buffer, was the
+earliest (gate output 2.413 ns, subtree mean 4.006 ns), and the register
+file's gate, behind four balancing buffers and a leaf buffer, the latest
+(3.189 ns, mean 4.577 ns). Within a subtree the skew is 0.14 to 0.40 ns.
+No target is set on the skew. The clock report gives it per group, so
+that the macros' designed lead is read apart from it.
 
 The SDC is read again once the tree is built, so that clocks are
 propagated and the port budgets count from the mean arrival at the
@@ -771,25 +810,26 @@ r14) and by the register's hold on the other data edge.
 The views carry the kit's typical setup (0.103 ns) and hold (-0.056 ns)
 on every input pin at every corner, and the SDC's derate covers delays,
 not checks. The table below gives the worst slack on each group of input
-pins from ``make sram_read_report`` on run r16's routed database with the
+pins from ``make sram_read_report`` on run r17's routed database with the
 sign-off run's parasitics. Port 0 only writes, so ``web0`` and ``wmask0``
 are tied and not timed.
 
 =========  =====  ======================  =====================
 Pins       Count  Setup slack, ss (ns)    Hold slack, ff (ns)
 =========  =====  ======================  =====================
-addr0      56     +8.385                  +0.134
-din0       224    +9.940                  +0.077
-csb0       7      +8.887                  +0.207
-addr1      56     +6.811                  +0.455
-csb1       7      +6.608                  +0.608
+addr0      56     +8.248                  +0.321
+din0       224    +9.293                  +0.266
+csb0       7      +8.679                  +0.199
+addr1      56     +6.659                  +0.602
+csb1       7      +6.068                  +0.703
 =========  =====  ======================  =====================
 
-The least setup slack at ss is 64 times the view's setup figure, so the
-setup was not simulated at ss. The least hold slack at ff, on ``din0`` of
-lane 1 part 0, covers a true hold of up to +0.021 ns against the view's
--0.056 ns. The hold of the macro's inputs at ff was not simulated, and
-rests on the kit's typical figure.
+The least setup slack at ss is 59 times the view's setup figure, so the
+setup was not simulated at ss. The least hold slack at ff, on ``csb0`` of
+lane 0 part 2, covers a true hold of up to +0.143 ns against the view's
+-0.056 ns, since the macros' clock now leads their registers (section
+10.5). In r16 it was +0.077 ns on ``din0``. The hold of the macro's
+inputs at ff was not simulated, and rests on the kit's typical figure.
 
 The decks are estimates. They leave out the wire resistance of the bit
 and word lines, the periphery wiring, mismatch and supply drop, and they

@@ -64,6 +64,9 @@ r15    clones of main with the    global       -0.304    -5.08      +0.029      
 r16    clean clone of aef53b5,    GDS and      +0.073    0          +0.046      0         0        67,455 synthesized
        one ``make signoff``       sign-off                                                         cells, 53.13% of
                                   (OPEN)                                                           the L with taps
+r17    clean clone of 32933a8,    GDS and      +0.258    0          +0.040      0         0        67,455 synthesized
+       one ``make signoff``       sign-off                                                         cells, 53.14% of
+                                  (OPEN)                                                           the L with taps
 =====  =========================  ===========  ========  =========  ==========  ========  =======  ===================
 
 Run r07 tried the fixes of each failing sign-off class on the r06 databases and on a
@@ -104,7 +107,10 @@ flow changes of release 2.1 at the stages they change, up to detailed
 routing, and the touch stage's changes on r14's ECO database
 (r15_trial.rst). Run r16 is one ``make signoff`` from a clean checkout
 with those changes, without a stop through the sign-off run and the own
-checks, and release 2.1 is declared on it (r16_signoff.rst).
+checks, and release 2.1 is declared on it (r16_signoff.rst). Run r17 is
+one ``make signoff`` from a clean checkout with the macro clock pins one
+tree stage earlier and a touch stage that routes without restarts, and
+release 2.2 is declared on it (r17_signoff.rst).
 
 The file signoff.csv is written by ``signoff run signoff/bmx.toml --record
 --only timing,layout`` and holds the main figures that the sign-off
