@@ -20,10 +20,10 @@ checkout with an empty build folder gave **SIGNOFF OPEN**, with 29 checks
 passed and electrical open on the slew of the SRAM read data nets alone
 (416 pins at every corner, the macro's own edge). `signoff run --release`
 on the same database gave SIGNOFF FAIL, since the release bars take no
-open item. Release 2.2 changes only the
-flow: the SRAM clock pins take their clock one tree stage earlier, which
-moves the worst read setup at ss from +0.060 to +0.305
-ns, and the touch stage routes clean with no restart.
+open item. Release 2.2 changes only the flow: the SRAM clock pins take
+their clock one tree stage earlier, which moves the worst read setup at
+ss from +0.060 to +0.305 ns, and the touch stage routes clean with no
+restart.
 
 Release 2.1 was declared on run r16 at commit aef53b5 with SIGNOFF OPEN,
 slew open only on the SRAM read data nets. Release 2.0 was declared on
