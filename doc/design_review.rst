@@ -15,12 +15,14 @@ second pass added cases R11 to R15. A review of the shorter high phase of
 the core clock (plan, section 11.2) added R16 to R20, and the decks that
 build the macro's timing views added R21. A review of release 2.0 added
 R22 to R27, and a review of the macro clock lead and the touch stage of
-release 2.2 added R28 to R30. Each finding that held is
-listed below with its fix and the test or run that covers it. Severity is
-serious where a record's results or the stream would be wrong or stop.
-The bench runs and cases named below pass. The layout rows (R4 to R6,
-R13, R15 to R20 and R28 to R30) were read from run r17, as section 2
-gives.
+release 2.2 added R28 to R30. A review of ECO 1, which makes release
+2.3, added R31 to R34. Each finding that held is listed below with its
+fix and the test or run that covers it. Severity is serious where a
+record's results or the stream would be wrong or stop. The bench runs
+and cases named in R1 to R30 pass. The layout rows (R4 to R6, R13, R15
+to R20 and R28 to R30) were read from run r17, as section 2 gives. Rows
+R31 to R34 name the checks that will cover them in the ``make signoff``
+run of release 2.3 (the release run), which has not been made yet.
 
 =====  ==========================================  ========  ==============================================  ==========================================
 Row    Failing case                                Severity  Fix                                             Covered by
@@ -131,6 +133,24 @@ R30    Targets read on the window pass gain        minor     Read setup and puls
        on the window, +0.060 ns from the latest              falling edge held at the latest end of its      its window
        edge; pulse +0.220 ns against +0.191 ns               window and the pulse at the earliest.
        from the earliest).
+R31    The patched bench would read release 2.2's  minor     The patched model writes the ECO's cases into   the bench on both configurations, release
+       expected values (ID 0x424D5801 in                     ``tests/cases/eco1``, where the patched bench   2.2 and ECO 1, in the release run
+       ``k16_auto``, FLAGS 0x000 after HELD in               reads them. ``tests/cases`` stays as
+       ``k2_held``), and writing the cases again             released.
+       in place breaks the base bench.
+R32    New cells in filler sites lie under the     serious   The ECO script routes again, incrementally,     the ECO stage routed clean with no
+       met1 and met2 wires of nets that the ECO              the new and edited nets, every net whose        restart, and DRC, LVS and routing in the
+       does not edit. Routing only the edited                wires cross a new cell's box, and the wires     ECO's sign-off, in the release run
+       nets left 1,873 markers in the ECO round              over every pin reached on met1 alone.
+       of run r09, and a new ``sdfrbp_1`` in MX
+       under a met2 wire repeats DRT-1231.
+R33    Filler replaced by new cells and named in   minor     The exception names only the new cells'         frozen check of the ECO's sign-off, in
+       the frozen table's exceptions fails the               prefix (``eco1_*``).                            the release run
+       check, since filler is not compared and
+       an exception that matches nothing fails.
+R34    Scan shift against release 2.2's chain      minor     The ECO writes its own chain file.              scan shift simulation of the ECO netlist
+       file fails on the two chains that the                                                                 in the release run
+       ECO lengthens.
 =====  ==========================================  ========  ==============================================  ==========================================
 
 2. Layout results

@@ -43,6 +43,9 @@ through an SRAM macro rest on views whose read arcs come from that
 simulation and whose other figures are the kit's typical ones, and are
 estimates.
 
+Release 2.3 is release 2.2 with ECO 1, which adds an interrupt source to
+the register unit. Section 13 gives what it changes for integration.
+
 2. Views
 ========
 
@@ -525,3 +528,46 @@ timing models      optimistic by up to 0.35 ns on inputs and 1.15 ns on
                    derate and one clock-to-output table (section 10)
 antenna values     none in the abstract (section 4)
 =================  =====================================================
+
+13. ECO 1 (release 2.3)
+=======================
+
+ECO 1 adds the HELD flag, which sets when a record set goes from FULL to
+HELD. It is made on release 2.2's routed database, where every placed
+cell, the outline and the pins stay as they are. The new cells of the
+register unit go into filler sites, and its new flip-flops take their
+clock from the unit's existing leaf clock buffer. The ECO's own sign-off
+configuration holds the ports, pin order, outline, placement and clock
+tree to release 2.2's database, with only the new cells excepted.
+
+The abstract ``bmx.lef`` and the pin order ``bmx.pins`` are therefore
+those of release 2.2, and the top keeps its floorplan, its pin
+connections and its supply straps. The views that change are taken from
+the hand-off views of the ECO's database, as listed below.
+
+===========================  ==============================================
+File                         Change in release 2.3
+===========================  ==============================================
+``bmx.gds``                  new cells and their routes
+``bmx.v``, ``bmx.pg.v``      netlist with the new cells
+``bmx_*.spef``               parasitics of the ECO's routes, per corner
+``bmx_*.lib``                timing model per corner
+===========================  ==============================================
+
+The constraints are those of release 2.2, and their SDC views are written
+from the ECO's database as in section 2.
+
+The new interrupt source is FLAGS bit 5 (HELD), behind IRQ_ENABLE bit 5,
+on the same ``irq`` pin. Both bits reset to 0, so software that leaves
+IRQ_ENABLE bit 5 at 0 sees ``irq`` as on release 2.2. ID reads
+0x424D5802 on release 2.3 and 0x424D5801 on release 2.2, which lets
+software tell the two apart. The interface specification, sections 4.3,
+5.1 and 5.3, gives the flag and the interrupt.
+
+The new flip-flops are scan flops and lengthen two of the eight chains.
+The ECO writes its own chain file, and test patterns for release 2.3
+must follow that file rather than the chains of section 11.
+
+Release 2.3 has not been measured yet. Every figure in sections 5, 7 and
+9 to 12 is release 2.2's, from run r17, and none is given here for
+release 2.3.

@@ -18,6 +18,8 @@ results over APB in its own clock domain.
 
 Every value below that a testbench needs is stated once. Section 6 gives
 the arithmetic that makes the Gram sums, bins and coefficients exact.
+Release 2.2 has the base register map, and release 2.3 has its ECO 1
+revision, which adds an interrupt flag (section 4.3).
 
 2. Ports
 ========
@@ -172,7 +174,7 @@ are not mapped.
 ======  ============  =======  ======  ===========  =====================================
 Offset  Register      Bits     Access  Reset        Field
 ======  ============  =======  ======  ===========  =====================================
-0x000   ID            31:0     RO      0x424D5801   block identifier and version
+0x000   ID            31:0     RO      see below    block identifier and version
 0x004   CTRL          0        RW      0            AUTO_SOLVE: solve each full record
 \                     4        RW      0            WINDOW_SET: set read by the window
 0x008   CMD           0        W       \-           SOLVE: solve the HELD set in bit 4
@@ -191,8 +193,10 @@ Offset  Register      Bits     Access  Reset        Field
 \                     2        W1C     0            LENGTH_ERROR
 \                     3        W1C     0            COEF_OVERRUN
 \                     4        W1C     0            BIN_OVERFLOW
+\                     5        W1C     0            HELD: a set has entered HELD (ECO 1)
 \                     8        W1C     0            COEF_VALID (clears STATUS bit 9)
 0x014   IRQ_ENABLE    4:0      RW      0            enable of FLAGS bits 4:0
+\                     5        RW      0            enable of FLAGS bit 5 (ECO 1)
 0x018   NTERMS        4:0      RW      16           K, the number of terms, 2 to 16
 0x01C   SHIFT         27:0     RW      0xBBBBBBB    seven 4-bit chain shifts, section 6.3
 0x020   PIVOT         4:0      RW      16           pivot limit exponent P, 1 to 30
@@ -210,6 +214,17 @@ Offset  Register      Bits     Access  Reset        Field
 A write to NTERMS outside 2 to 16, to PIVOT outside 1 to 30, or to CMD
 with more than one of bits 2:0 set, completes with ``apb_pslverr`` and
 has no effect. A write of 0 to bits 2:0 of CMD has no effect.
+
+The two revisions of the map are told apart by ID, as listed below. The
+fields marked ECO 1 exist only in the ECO 1 revision. In the base map,
+bit 5 of FLAGS and of IRQ_ENABLE reads as zero and ignores writes.
+
+========  =======  ==========  ===========================================
+Revision  Release  ID          Bit 5 of FLAGS and IRQ_ENABLE
+========  =======  ==========  ===========================================
+base      2.2      0x424D5801  not present
+ECO 1     2.3      0x424D5802  HELD and its interrupt enable
+========  =======  ==========  ===========================================
 
 4.4 Term definitions
 --------------------
@@ -310,6 +325,13 @@ solver is idle. With AUTO_SOLVE at 0 it goes to HELD. A FULL set that
 waits for the solver follows the current value of CTRL.AUTO_SOLVE, so a
 write of 0 moves it to HELD at once.
 
+In the ECO 1 revision, FLAGS.HELD sets in the cycle in which either set
+goes from FULL to HELD, whether AUTO_SOLVE was 0 when the record ended
+or was written to 0 while the set waited. Software can therefore take
+an interrupt instead of polling STATUS, and then read STATUS to find
+which set is HELD. The flag stays set when the set leaves HELD, until it
+is cleared. In release 2.2 nothing in FLAGS marks this step.
+
 A CMD write with SOLVE moves the named set from HELD to SOLVE once the
 solver is idle, and with RELEASE from HELD to FREE. Either command on a set
 that is not HELD is ignored. When two sets wait for the solver, the one
@@ -337,8 +359,9 @@ For SINGULAR, STATUS.SINGULAR_TERM gives the term whose pivot failed, or
 5.3 Interrupt
 -------------
 
-``irq`` is high while any bit of FLAGS 4:0 is 1 with its IRQ_ENABLE bit
-at 1. It is driven from a register in the core domain.
+``irq`` is high while any bit of FLAGS 5:0 is 1 with its IRQ_ENABLE bit
+at 1. In release 2.2, which has no bit 5, the bits are FLAGS 4:0. ``irq``
+is driven from a register in the core domain.
 
 5.4 Cycles shared by the lanes
 ------------------------------
@@ -392,7 +415,7 @@ Config write during a record                 takes effect at the next record
 CMD SOLVE or RELEASE on a set not HELD       ignored, no error
 CMD SOLVE while the solver is busy           the set waits in HELD, then SOLVE
 Record start with no FREE set                ``s_axis_tready`` stays low
-FLAGS write of 1 in the cycle a flag sets    the flag stays set
+FLAGS write of 1 in the cycle a flag sets    the flag stays set, HELD (ECO 1) as well
 CTRL.AUTO_SOLVE written while a set is FULL  the new value applies
 ===========================================  ==========================================
 
