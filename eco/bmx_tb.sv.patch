@@ -182,7 +182,7 @@
      reg_expect(STATUS, {25'h0, 3'(HELD), 1'b0, 3'(HELD)}, 32'h177, "H HELD in set 1 after a quiet wait");
      reg_expect(SET_COUNT1, 40, 32'hFFFF_FFFF, "SET_COUNT1 of H");
      check_window(1, h, "record H after a quiet wait");
-@@ -1744,6 +1789,84 @@
+@@ -1744,6 +1789,86 @@
      reg_write(CMD, 32'h02);
      wait_status(32'h177, 32'h0, 50.0, "G released");
      check_irq("after the quiet steps");
@@ -195,7 +195,9 @@
 +  // HELD alone enabled, irq dips when the write lands first, falls for good
 +  // when it lands later, and stays high only when both fall in one cycle.
 +  // The first try writes at once, so its dip gives the delay from B's last
-+  // beat around which the later tries step in quarter cycles.
++  // beat. The later tries step over two cycles either side of it in quarter
++  // cycles, and step again if need be, since the cycle in which a write
++  // lands also moves with the phase of apb_pclk, which differs in each try.
 +  task automatic test_held_clear();
 +    int          first;
 +    int          tries;
@@ -228,7 +230,7 @@
 +
 +      // the write, timed from B's last beat
 +      if (tries > 0 && lead >= 0) begin
-+        delay = lead + tries - 9;
++        delay = lead - 8 + (tries - 1) % 17;
 +        while (cycle < last_beat + delay / 4)
 +          @(negedge clk);
 +        #(clk_period * real'(delay % 4) / 4.0);
@@ -267,7 +269,7 @@
    endtask
  
    // ---------------------------------------------------------------- core reset
-@@ -1838,6 +1961,13 @@
+@@ -1838,6 +1963,13 @@
      reset_all();
      check_reset_values(1, "after power-on reset");
  
@@ -281,7 +283,7 @@
      // core reset in mid-record, with transfers in flight and during it
      for (int round = 0; round < 3; round++) begin
        step_name = $sformatf("mid_stream_%0d", round);
-@@ -1845,13 +1975,15 @@
+@@ -1845,13 +1977,15 @@
        reg_write(CTRL, 32'(random_range(0, 1)));
        reg_write(BIN_CFG, 32'(random_range(6, 10)));
        reg_write(REF_PHASE, 32'(random_range(0, 65535)));
@@ -298,7 +300,7 @@
        length = round == 2 ? int'(reset_min) + random_range(0, 100) : int'(reset_min);
        fork
          begin
-@@ -1872,6 +2004,12 @@
+@@ -1872,6 +2006,12 @@
          check(rule == MUST_ERROR, "the core reset missed the read that it should cut");
        if (rule != MUST_ERROR && !error)
          check(data == ID_VALUE, $sformatf("read of ID after a core reset returned 0x%08h", data));
@@ -311,7 +313,7 @@
        apb_cycles(8);
        check_reset_values(0, "after a mid-stream core reset");
        reg_write(NTERMS, 3);
-@@ -1998,10 +2136,11 @@
+@@ -1998,10 +2138,11 @@
      int held;
      int record;
      int start;
@@ -324,7 +326,7 @@
      reg_write(PIVOT, 20);
      reg_write(SHIFT, 32'h0ABC_DEF1);
      gap_percent = 10;
-@@ -2012,6 +2151,11 @@
+@@ -2012,6 +2153,11 @@
      window_set(0);
      transfer_cycles = apb_access_cycles;
  
@@ -336,7 +338,7 @@
      for (int k = 0; k <= transfer_cycles + 1; k++) begin
        for (int kind = 0; kind < 3; kind++) begin
          step_name = $sformatf("sweep_%0d_%0d", k, kind);
-@@ -2045,11 +2189,15 @@
+@@ -2045,11 +2191,15 @@
            apb_presetn = 1;
          end
        join
