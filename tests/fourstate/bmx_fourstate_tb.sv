@@ -155,6 +155,7 @@ module bmx_fourstate_tb;
   // +skip_reset=core or +skip_reset=apb leaves that reset unasserted, so its
   // domain keeps the unknown start state and the run must fail
   string       skip_reset;
+  logic [31:0] block_id;
   int          failures = 0;
   logic [31:0] read_data;
   logic        error;
@@ -163,6 +164,9 @@ module bmx_fourstate_tb;
   initial begin
     if (!$value$plusargs("skip_reset=%s", skip_reset)) begin
       skip_reset = "none";
+    end
+    if (!$value$plusargs("block_id=%h", block_id)) begin
+      block_id = BLOCK_ID;
     end
     if (skip_reset != "none" && skip_reset != "core" && skip_reset != "apb") begin
       $display("FAIL: unknown +skip_reset=%s", skip_reset);
@@ -189,7 +193,7 @@ module bmx_fourstate_tb;
 
     // One read of the ID register
     apb_read(12'h000, read_data, error, timed_out);
-    if (timed_out || error !== 1'b0 || read_data !== BLOCK_ID) begin
+    if (timed_out || error !== 1'b0 || read_data !== block_id) begin
       failures++;
       $display("ID read %h, pslverr %b, timed out %b", read_data, error, timed_out);
     end

@@ -6,7 +6,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 kit=${PDK_ROOT:?PDK_ROOT must point at the installed PDK}/sky130A/libs.ref
-out=build/fourstate
+out=${FOURSTATE_OUT:-build/fourstate}
 mkdir -p "$out"
 
 # ----------------------------------------------------------------------------
@@ -33,7 +33,10 @@ fi
 # Build
 # ----------------------------------------------------------------------------
 
-sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# FOURSTATE_RTL names another RTL folder with the same files, such as a
+# patched copy, and FOURSTATE_BLOCK_ID the ID register value it reads
+rtl=${FOURSTATE_RTL:-rtl}
+sources=$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + name[3:] for name in json.load(open("design.json"))["files"]))' "$rtl")
 
 iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#0 -s bmx_fourstate_tb -o "$out/fourstate.vvp" \
   "$kit/sky130_fd_sc_hd/verilog/primitives.v" \
@@ -48,7 +51,8 @@ iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#0 -s bmx_fourstate_tb -o "$out/fourst
 
 # FOURSTATE_SKIP_RESET=core or apb leaves that reset unasserted, so the run
 # must then fail.
-vvp -n "$out/fourstate.vvp" +skip_reset="${FOURSTATE_SKIP_RESET:-none}" > "$out/sim.log" 2>&1 || true
+vvp -n "$out/fourstate.vvp" +skip_reset="${FOURSTATE_SKIP_RESET:-none}" ${FOURSTATE_BLOCK_ID:+"+block_id=$FOURSTATE_BLOCK_ID"} \
+  > "$out/sim.log" 2>&1 || true
 cat "$out/sim.log"
 
 if grep -q '^FAIL' "$out/sim.log" || ! grep -q '^PASS' "$out/sim.log"; then
