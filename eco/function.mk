@@ -8,7 +8,7 @@ ECO1_BASE    := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard tb/*)) $(sort $(w
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO1_SIGNOFF := signoff run signoff/bmx_eco1.toml -j $(THREADS)
 
-.PHONY: eco1_sources eco1_cases eco1_function eco1_ci eco1_fourstate
+.PHONY: eco1_sources eco1_cases eco1_model_test eco1_function eco1_ci eco1_fourstate
 
 # ----------------------------------------------------------------------------
 # Patched copy of the RTL, testbench and model
@@ -48,6 +48,11 @@ eco1_cases: eco1_sources
 # ----------------------------------------------------------------------------
 # Function checks
 # ----------------------------------------------------------------------------
+
+# Self-tests of the patched model, which also compare tests/cases/eco1 with
+# a fresh run of the patched generator
+eco1_model_test: eco1_sources
+	python3 -m pytest $(ECO1)/model -q -p no:cacheprovider
 
 eco1_function: eco1_sources $(SRAM_VIEW_FILES)
 	$(ECO1_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/eco1_function
