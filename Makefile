@@ -211,7 +211,7 @@ export KEEPOUT_SHARE
 .PHONY: all cells macro_views views views_timing synth floorplan grid taps scan global stitch repair place cts cts_repair \
         route_global route_detail eco final gds picture ci \
         check_floorplan cells_bad clean_flow flow_checks model_test fourstate function early \
-        audit audit_bad scan_shift scan_shift_bad signoff own_checks review_figures ci_parts sram_capture_hold sram_capture_hold_bad sram_read_report sram_read_nets sram_ports clock_report \
+        audit audit_bad scan_shift scan_shift_bad signoff signoff_base own_checks review_figures ci_parts sram_capture_hold sram_capture_hold_bad sram_read_report sram_read_nets sram_ports clock_report \
         cell_count FORCE
 FORCE:
 
@@ -392,43 +392,48 @@ $(FLOW)/%.png: $(FLOW)/%.odb flow/picture.tcl flow/layout_image.py
 # Hand-off views of the routed block
 # ----------------------------------------------------------------------------
 
-HANDOFF      := build/views
+# The own checks and views read FINAL, the routed database and its netlist,
+# and the whole sign-off run's folder SIGNOFF_OUT. ECO 1 runs them again on
+# its own database (eco/layout.mk).
+FINAL        ?= $(FLOW)/6_final
+SIGNOFF_OUT  ?= build/signoff/full
+HANDOFF      ?= build/views
 VIEW_CORNERS := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 VIEW_SCRIPTS := scripts/views_layout.tcl scripts/pin_order.py scripts/views_spef.tcl scripts/views_sdc.tcl \
                 scripts/views_liberty.tcl scripts/read_views.tcl
 
 # Every view from the routed database, then the read-back of the layout
 # views, which fails on a missing view or pin
-views: $(FLOW)/6_final.odb $(FLOW)/6_final.gds $(SRAM_VIEW_FILES) $(VIEW_SCRIPTS)
+views: $(FINAL).odb $(FINAL).gds $(SRAM_VIEW_FILES) $(VIEW_SCRIPTS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/logs
-	cp $(FLOW)/6_final.gds $(HANDOFF)/bmx.gds
-	INPUT=$(FLOW)/6_final.odb VIEWS_DIR=$(HANDOFF) \
+	cp $(FINAL).gds $(HANDOFF)/bmx.gds
+	INPUT=$(FINAL).odb VIEWS_DIR=$(HANDOFF) \
 	  $(OPENROAD) scripts/views_layout.tcl 2>&1 | tee $(HANDOFF)/logs/layout.log
-	INPUT=$(FLOW)/6_final.odb OUTPUT=$(HANDOFF)/bmx.pins \
+	INPUT=$(FINAL).odb OUTPUT=$(HANDOFF)/bmx.pins \
 	  $(PYROAD) scripts/pin_order.py 2>&1 | tee $(HANDOFF)/logs/pin_order.log
 	for pair in $(VIEW_CORNERS); do corner=$${pair%:*}; \
-	  INPUT=$(FLOW)/6_final.odb VIEWS_DIR=$(HANDOFF) CORNER=$$corner EXTRACTION_RULES=$(RCX_RULES).$${pair#*:}.calibre \
+	  INPUT=$(FINAL).odb VIEWS_DIR=$(HANDOFF) CORNER=$$corner EXTRACTION_RULES=$(RCX_RULES).$${pair#*:}.calibre \
 	    $(OPENROAD) scripts/views_spef.tcl 2>&1 | tee $(HANDOFF)/logs/spef_$$corner.log; \
 	done
 	for mode in func shift; do \
-	  INPUT=$(FLOW)/6_final.odb VIEWS_DIR=$(HANDOFF) MODE=$$mode LIB_DIR=$(KIT)/lib SRAM_VIEW_DIR=$(VIEWS) \
+	  INPUT=$(FINAL).odb VIEWS_DIR=$(HANDOFF) MODE=$$mode LIB_DIR=$(KIT)/lib SRAM_VIEW_DIR=$(VIEWS) \
 	    $(OPENROAD) scripts/views_sdc.tcl 2>&1 | tee $(HANDOFF)/logs/sdc_$$mode.log; \
 	done
 	for pair in $(VIEW_CORNERS); do corner=$${pair%:*}; \
-	  INPUT=$(FLOW)/6_final.odb VIEWS_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF)/work CORNER=$$corner SRAM_LIB=$(VIEWS)/$(SRAM)_$$corner.lib \
+	  INPUT=$(FINAL).odb VIEWS_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF)/work CORNER=$$corner SRAM_LIB=$(VIEWS)/$(SRAM)_$$corner.lib \
 	    LIBERTY=$(KIT)/lib/sky130_fd_sc_hd__$$corner.lib SDC=$(SDC) \
 	    $(OPENROAD) scripts/views_liberty.tcl 2>&1 | tee $(HANDOFF)/logs/liberty_$$corner.log; \
 	done
-	INPUT=$(FLOW)/6_final.odb VIEWS_DIR=$(HANDOFF) CHECK=layout \
+	INPUT=$(FINAL).odb VIEWS_DIR=$(HANDOFF) CHECK=layout \
 	  $(OPENROAD) scripts/read_views.tcl 2>&1 | tee $(HANDOFF)/logs/read_layout.log
 
 # The timing models against the layout and the whole sign-off run's own
 # port slacks, one corner per session
 views_timing: views
 	for pair in $(VIEW_CORNERS); do corner=$${pair%:*}; \
-	  INPUT=$(FLOW)/6_final.odb VIEWS_DIR=$(HANDOFF) CHECK=$$corner SRAM_LIB=$(VIEWS)/$(SRAM)_$$corner.lib \
-	    LIBERTY=$(KIT)/lib/sky130_fd_sc_hd__$$corner.lib SDC=$(SDC) SIGNOFF_TIMING=build/signoff/full/timing/func \
+	  INPUT=$(FINAL).odb VIEWS_DIR=$(HANDOFF) CHECK=$$corner SRAM_LIB=$(VIEWS)/$(SRAM)_$$corner.lib \
+	    LIBERTY=$(KIT)/lib/sky130_fd_sc_hd__$$corner.lib SDC=$(SDC) SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing/func \
 	    $(OPENROAD) scripts/read_views.tcl 2>&1 | tee $(HANDOFF)/logs/read_$$corner.log; \
 	done
 
@@ -451,7 +456,7 @@ flow_checks: cells_bad $(FLOW)/3_2_stitch.odb | $(REPORTS)
 # standard-cell area, and utilization over the L in percent with the taps in
 export HOLD_AREA_LIMIT   := 8
 export UTILIZATION_LIMIT := 70
-AUDIT_ODB ?= $(FLOW)/6_final.odb
+AUDIT_ODB ?= $(FINAL).odb
 AUDIT_BAD := build/audit_bad
 
 audit: $(AUDIT_ODB) $(CELLS)/approved.txt | $(LOGS)
@@ -491,8 +496,8 @@ export SRAM_OUTPUT_HOLD := 1.0
 export SRAM_HOLD_MARGIN := 0.15
 export SRAM_COUNT       := 7
 export SRAM_READ_PINS   := dout1*
-SIGNOFF_SPEF ?= build/signoff/full/parasitics
-HOLD_ODB     ?= $(FLOW)/6_final.odb
+SIGNOFF_SPEF ?= $(SIGNOFF_OUT)/parasitics
+HOLD_ODB     ?= $(FINAL).odb
 
 sram_capture_hold: $(HOLD_ODB) $(SRAM_VIEW_FILES) | $(LOGS)
 	@status=0; \
@@ -563,8 +568,10 @@ clock_report: $(HOLD_ODB) $(SRAM_VIEW_FILES) | $(LOGS) $(REPORTS)
 # ----------------------------------------------------------------------------
 
 # Every chain of the final netlist, flushed in shift mode
-scan_shift: $(FLOW)/6_final.odb | $(LOGS)
-	python3 scripts/scan_shift.py $(FLOW)/6_final.v $(REPORTS)/scan_chains.txt build/scan_shift 2>&1 \
+SCAN_SHIFT_DIR ?= build/scan_shift
+
+scan_shift: $(FINAL).odb | $(LOGS)
+	python3 scripts/scan_shift.py $(FINAL).v $(REPORTS)/scan_chains.txt $(SCAN_SHIFT_DIR) 2>&1 \
 	  | tee $(LOGS)/scan_shift.log
 
 # The script must find the missing link of the second chain and pass the first
@@ -605,19 +612,26 @@ early: $(FLOW)/3_2_stitch.odb
 ci:
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci_parts PLACE_TIMING_DRIVEN=0
 
-ci_parts: model_test fourstate scan_shift_bad function flow_checks early
+ci_parts: model_test fourstate scan_shift_bad function eco1_ci flow_checks early
 
-# The whole sign-off on the routed design, then the project's own checks.
-# Every part runs, and the target fails if any of them fails.
-SIGNOFF_JOBS := 12
-OWN_CHECKS   := audit scan_shift fourstate views_timing sram_capture_hold sram_read_report sram_read_nets clock_report
+# The whole sign-off of release 2.2 and of ECO 1, each with the project's
+# own checks: the base's sign-off run beside the ECO stage, then the base's
+# own checks beside the ECO's sign-off run, then the ECO's own checks. Every
+# part runs, and the target fails if any of them fails.
+SIGNOFF_JOBS      := 12
+SIGNOFF_SIDE_JOBS := 9
+OWN_CHECKS        := audit scan_shift fourstate views_timing sram_capture_hold sram_read_report sram_read_nets clock_report
 
 signoff: $(FLOW)/6_final.gds $(CELLS)/approved.txt
 	@status=0; \
-	signoff run signoff/bmx.toml -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory own_checks || status=1; \
-	echo "signoff: own checks and sign-off run, status $$status"; \
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff_base eco1_layout || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target own_checks signoff_eco1 || status=1; \
+	$(MAKE) --no-print-directory own_checks_eco1 || status=1; \
+	echo "signoff: sign-off runs and own checks of release 2.2 and ECO 1, status $$status"; \
 	exit $$status
+
+signoff_base:
+	signoff run signoff/bmx.toml -j $(SIGNOFF_SIDE_JOBS) --out build/signoff/full
 
 own_checks:
 	@status=0; \
@@ -639,3 +653,11 @@ cell_count: $(FLOW)/rtl.f $(CELLS)/approved.txt | $(LOGS)
 
 clean_flow:
 	rm -rf $(FLOW)
+
+# ----------------------------------------------------------------------------
+# ECO 1 on the routed database
+# ----------------------------------------------------------------------------
+
+ECO1 := build/eco1
+include eco/function.mk
+include eco/layout.mk

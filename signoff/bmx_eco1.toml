@@ -27,6 +27,21 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["eco1_*"]
 reason = "the ECO's new cells, and the flip-flops among them as new sinks of the register unit's leaf clock buffer"
 
+# ECO 1's own targets: 22 new cells (two scan flip-flops and 20 gates) and
+# no base cell moved or removed
+[[goal]]
+figure = "cells_added"
+min    = 22
+max    = 22
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
 # ---------------------------------------------------------------- macros
 
 # Run-time copy of the kit's LEF with antenna gate area on every input pin,

@@ -1,0 +1,690 @@
+# ============================================================================
+# eco1.py : ECO 1 on release 2.2's routed database
+# ============================================================================
+
+import os
+import re
+import sys
+import time
+
+import odb
+from openroad import Design, Tech
+
+PREFIX = "eco1_"
+started = time.time()
+
+
+def setting(name):
+    if name not in os.environ:
+        sys.exit(f"eco1: ERROR: setting {name} is not given")
+    return os.environ[name]
+
+
+def fail(message):
+    sys.exit(f"eco1: ERROR: {message}")
+
+
+def mark(step):
+    print(f"eco1: {step} at {time.time() - started:.0f} s", flush=True)
+
+
+tech = Tech()
+design = Design(tech)
+
+
+# evalTclString returns an error's message as if it were a result
+def tcl(command):
+    code = design.evalTclString(f"catch {{{command}}} ::eco1_result")
+    result = design.evalTclString("set ::eco1_result")
+    if code != "0":
+        fail(f"{command.split()[0]}: {result}")
+    return result
+
+
+# ----------------------------------------------------------------------------
+# Database and the routing procedures of the ECO stage
+# ----------------------------------------------------------------------------
+
+tcl("source flow/setup.tcl")
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+database = block.getDataBase()
+
+# flow/eco.tcl is read for its procedures alone: its own steps would take
+# every filler out and repair the whole design
+tcl("""
+set ::started [clock seconds]
+set ::route_limits {}
+set source [open flow/eco.tcl]
+set command ""
+foreach line [split [read $source] "\\n"] {
+  append command $line "\\n"
+  if {![info complete $command]} continue
+  if {[regexp {^proc } $command]} {
+    eval $command
+  }
+  set command ""
+}
+close $source
+""")
+for layer in ("met1", "met2", "met3", "met4"):
+    tcl(f"set_global_routing_layer_adjustment {layer} {setting('GRT_ADJUST_' + layer.upper())}")
+
+base_cells = {inst.getName(): inst for inst in block.getInsts()}
+base_status = {name: inst.getPlacementStatus() for name, inst in base_cells.items()}
+base_pins = {}
+for net in block.getNets():
+    if not net.isSpecial():
+        base_pins[net.getName()] = sorted((pin.getInst().getName(), pin.getMTerm().getName())
+                                          for pin in net.getITerms())
+
+
+def odb_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def register(name):
+    inst = block.findInst(odb_name(name) + "_reg")
+    if inst is None:
+        fail(f"register {name} is not in the database")
+    return inst
+
+
+def output(name):
+    net = register(name).findITerm("Q").getNet()
+    if net is None:
+        fail(f"register {name} drives no net")
+    return net
+
+
+def pin_net(inst, pin):
+    net = inst.findITerm(pin).getNet()
+    if net is None:
+        fail(f"{inst.getName()}/{pin} is not connected")
+    return net
+
+
+# ----------------------------------------------------------------------------
+# Registers and nets that the change reads
+# ----------------------------------------------------------------------------
+
+# Synthesis merged reg_index into the decode registers that hold the same
+# address bits: bit 0 is word_r[0], bits 5:1 are binner_word[5:1]
+request      = output("u_req_sync.q")
+write        = output("u_regs.write_r")
+in_control   = output("u_regs.in_control_r")
+access_state = [output(f"u_regs.access_state[{bit}]") for bit in range(3)]
+reg_index    = [output("u_regs.word_r[0]")] + [output(f"u_regs.binner_word[{bit}]") for bit in range(1, 6)]
+set_state    = [output(f"u_regs.set_state[{bit}]") for bit in range(6)]
+auto_solve   = output("u_regs.auto_solve")
+write_data_5 = output("u_apb_bridge.req_wdata[5]")
+
+flags_4 = register("u_regs.flags[4]")
+leaf_clock = pin_net(flags_4, "CLK")
+core_reset = pin_net(flags_4, "RESET_B")
+
+# The IRQ_ENABLE write strobe is the select of the multiplexer that loads
+# each enable bit
+enable_load = pin_net(register("u_regs.irq_enable[4]"), "D").getFirstOutput()
+if enable_load is None or enable_load.getMTerm().getMaster().getName() != "sky130_fd_sc_hd__mux2_1":
+    fail("IRQ_ENABLE bit 4 is not loaded through a mux2_1")
+enable_write = pin_net(enable_load.getInst(), "S")
+
+# The OR of FLAGS and IRQ_ENABLE 4:0 feeds the irq register and the clock
+# enable's comparison with it
+irq_register = register("u_regs.irq")
+irq_or = pin_net(irq_register, "D")
+
+read_data = [pin_net(register(f"u_regs.ack_rdata[{bit}]"), "D") for bit in (0, 1, 5)]
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+
+tcl("global_route -start_incremental")
+new_cells = []
+
+
+# Nets take the prefix and a net_ part, since a net and a cell of the same
+# name stop Yosys from reading the netlist
+def new_net(name):
+    created = odb.dbNet_create(block, PREFIX + "net_" + name)
+    if created is None:
+        fail(f"net {PREFIX}net_{name} exists already")
+    return created
+
+
+def cell(kind, name, pins):
+    master = database.findMaster("sky130_fd_sc_hd__" + kind)
+    if master is None:
+        fail(f"cell sky130_fd_sc_hd__{kind} is not in the library")
+    inst = odb.dbInst_create(block, master, PREFIX + name)
+    if inst is None:
+        fail(f"instance {PREFIX + name} exists already")
+    for pin, target in pins.items():
+        inst.findITerm(pin).connect(target)
+    new_cells.append(inst)
+    return inst
+
+
+def move_loads(old, new):
+    for pin in list(old.getITerms()):
+        if pin.isOutputSignal():
+            continue
+        pin.disconnect()
+        pin.connect(new)
+
+
+# Decode of a control register access in its accept cycle
+decode     = new_net("decode")
+low_index  = new_net("low_index")
+control    = new_net("control")
+index_id   = new_net("index_id")
+index_flag = new_net("index_flags")
+index_irq  = new_net("index_irq_enable")
+read_id    = new_net("read_id")
+read_flags = new_net("read_flags")
+read_irq   = new_net("read_irq_enable")
+clear_flag = new_net("write_flags")
+cell("nor3b_1", "decode",       {"A": access_state[1], "B": access_state[2], "C_N": access_state[0], "Y": decode})
+cell("nor3_1",  "low_index",    {"A": reg_index[5], "B": reg_index[4], "C": reg_index[3], "Y": low_index})
+cell("and4_1",  "control",      {"A": request, "B": decode, "C": in_control, "D": low_index, "X": control})
+cell("nor3_1",  "index_id",     {"A": reg_index[2], "B": reg_index[1], "C": reg_index[0], "Y": index_id})
+cell("nor3b_1", "index_flags",  {"A": reg_index[1], "B": reg_index[0], "C_N": reg_index[2], "Y": index_flag})
+cell("and3b_1", "index_irq",    {"A_N": reg_index[1], "B": reg_index[2], "C": reg_index[0], "X": index_irq})
+cell("and3b_1", "read_id",      {"A_N": write, "B": control, "C": index_id, "X": read_id})
+cell("and3b_1", "read_flags",   {"A_N": write, "B": control, "C": index_flag, "X": read_flags})
+cell("and3b_1", "read_irq",     {"A_N": write, "B": control, "C": index_irq, "X": read_irq})
+cell("and3_1",  "write_flags",  {"A": write, "B": control, "C": index_flag, "X": clear_flag})
+
+# FLAGS.HELD: set on a FULL set while AUTO_SOLVE is 0, which is the step
+# from FULL to HELD, and cleared by a write of 1
+held        = new_net("held")
+enable      = new_net("irq_enable_held")
+full        = [new_net("set_0_full"), new_net("set_1_full")]
+enter_held  = new_net("enter_held")
+keep_held   = new_net("keep_held")
+held_next   = new_net("held_next")
+enable_next = new_net("irq_enable_held_next")
+for index in range(2):
+    state = set_state[3 * index:3 * index + 3]
+    cell("nor3b_1", f"set_{index}_full", {"A": state[0], "B": state[2], "C_N": state[1], "Y": full[index]})
+cell("o21ba_1", "enter_held", {"A1": full[0], "A2": full[1], "B1_N": auto_solve, "X": enter_held})
+cell("nand2_1", "keep_held",  {"A": clear_flag, "B": write_data_5, "Y": keep_held})
+cell("a21o_1",  "held_next",  {"A1": held, "A2": keep_held, "B1": enter_held, "X": held_next})
+cell("mux2_1",  "irq_enable_held_next", {"A0": enable, "A1": write_data_5, "S": enable_write, "X": enable_next})
+
+# New flip-flops: scan flops with the flags' reset on their leaf clock. The
+# held and enable nets reach from the read data registers to the irq
+# register, 130 um apart, and the output of an sdfrbp_2 reached 0.59 ns of
+# slew at ss across them in a trial, so the flops are sdfrtp_4.
+held_register = cell("sdfrtp_4", "flags_held_reg", {"CLK": leaf_clock, "D": held_next, "RESET_B": core_reset,
+                                                      "Q": held})
+enable_register = cell("sdfrtp_4", "irq_enable_held_reg", {"CLK": leaf_clock, "D": enable_next,
+                                                            "RESET_B": core_reset, "Q": enable})
+
+# irq and the clock enable's comparison read FLAGS and IRQ_ENABLE 5:0
+irq_next = new_net("irq_next")
+move_loads(irq_or, irq_next)
+cell("a21o_1", "irq_next", {"A1": held, "A2": enable, "B1": irq_or, "X": irq_next})
+
+# Read data: ID 0x424D5802 in place of 0x424D5801, bit 5 of FLAGS and
+# IRQ_ENABLE. Each term is zero except in the accept cycle of its read,
+# where the old value of its bit is a constant.
+read_bits = {}
+for bit, old in zip((0, 1, 5), read_data):
+    read_bits[bit] = new_net(f"read_data_{bit}")
+    pin = register(f"u_regs.ack_rdata[{bit}]").findITerm("D")
+    pin.disconnect()
+    pin.connect(read_bits[bit])
+cell("and2b_1", "read_data_0", {"A_N": read_id, "B": read_data[0], "X": read_bits[0]})
+cell("or2_1",   "read_data_1", {"A": read_id, "B": read_data[1], "X": read_bits[1]})
+cell("a221o_1", "read_data_5", {"A1": read_flags, "A2": held, "B1": read_irq, "B2": enable,
+                                "C1": read_data[2], "X": read_bits[5]})
+mark(f"{len(new_cells)} cells added")
+
+# ----------------------------------------------------------------------------
+# Placement in filler sites
+# ----------------------------------------------------------------------------
+
+SCAN_PINS = {"CLK", "RESET_B", "SCD", "SCE"}
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+
+
+def mean(points):
+    return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+
+# Free spans of each row: runs of filler, which stand only on legal sites
+rows = {}
+for row in block.getRows():
+    x, y = row.getOrigin()
+    rows[y] = {"orient": row.getOrient(), "site": row.getSite().getWidth(), "height": row.getSite().getHeight(),
+               "fillers": [], "spans": []}
+for inst in block.getInsts():
+    if inst.getMaster().isFiller():
+        box = inst.getBBox()
+        rows[box.yMin()]["fillers"].append([box.xMin(), box.xMax(), inst])
+for row in rows.values():
+    row["fillers"].sort(key=lambda entry: entry[0])
+    for x0, x1, _ in row["fillers"]:
+        if row["spans"] and row["spans"][-1][1] == x0:
+            row["spans"][-1][1] = x1
+        else:
+            row["spans"].append([x0, x1])
+removed_fillers = []
+
+
+def take_out_filler(row, x0, x1):
+    for entry in row["fillers"]:
+        if entry[2] is not None and entry[0] < x1 and entry[1] > x0:
+            removed_fillers.append(entry[2].getName())
+            odb.dbInst_destroy(entry[2])
+            entry[2] = None
+
+
+# The nearest free site to the target, in the filler's place
+def place(inst, target):
+    width = inst.getMaster().getWidth()
+    target_x, target_y = target
+    best = None
+    for y in sorted(rows, key=lambda y: abs(y + rows[y]["height"] / 2 - target_y)):
+        row = rows[y]
+        rise = abs(y + row["height"] / 2 - target_y)
+        if best and rise >= best[0]:
+            break
+        for x0, x1 in row["spans"]:
+            if x1 - x0 < width:
+                continue
+            x = min(max(target_x - width / 2, x0), x1 - width)
+            x = x0 + round((x - x0) / row["site"]) * row["site"]
+            x = min(max(x, x0), x1 - width)
+            cost = rise + abs(x + width / 2 - target_x)
+            if best is None or cost < best[0]:
+                best = (cost, x, y)
+    if best is None:
+        fail(f"no free site for {inst.getName()}")
+    cost, x, y = best
+    row = rows[y]
+    take_out_filler(row, x, x + width)
+    spans = []
+    for x0, x1 in row["spans"]:
+        if x0 < x + width and x1 > x:
+            spans += [span for span in ([x0, x], [x + width, x1]) if span[1] > span[0]]
+        else:
+            spans.append([x0, x1])
+    row["spans"] = spans
+    inst.setOrient(row["orient"])
+    inst.setLocation(x, y)
+    inst.setPlacementStatus("PLACED")
+    print(f"eco1: {inst.getName():32s} {inst.getMaster().getName():26s} at ({x / dbu:8.2f}, {y / dbu:8.2f})"
+          f" {row['orient']}, {cost / dbu:6.1f} um from its target")
+
+
+# Inputs from the base are taken from the nearest net of the signal's
+# buffer tree: the first trial loaded the APB bridge's req_wdata[5], 200 um
+# away, and its weak flip-flop output reached 0.93 ns of slew at ss
+trees = {}
+
+
+def buffer_tree(start):
+    if start.getName() not in trees:
+        nets = [start]
+        for net in nets:
+            for pin in net.getITerms():
+                master = pin.getInst().getMaster().getName()
+                if pin.isInputSignal() and re.fullmatch(r"sky130_fd_sc_hd__buf_\d+", master):
+                    output_net = pin.getInst().findITerm("X").getNet()
+                    if output_net is not None:
+                        nets.append(output_net)
+        trees[start.getName()] = [net for net in nets if net.getFirstOutput() is not None]
+    return trees[start.getName()]
+
+
+def driver_point(net):
+    return centre(net.getFirstOutput().getInst())
+
+
+def nearest_copy(net, point):
+    return min(buffer_tree(net), key=lambda copy: abs(driver_point(copy)[0] - point[0])
+               + abs(driver_point(copy)[1] - point[1]))
+
+
+# Targets. A cell spliced into a net of the base goes beside the cells
+# that the net fed, so that the net's driver sees no longer wire. Every
+# other cell lies at the mean of its drivers (the nearest buffer of each
+# base signal) and its loads, with new cells moved in turn until they
+# settle.
+spliced = {"read_data_0": read_bits[0], "read_data_1": read_bits[1], "read_data_5": read_bits[5],
+           "irq_next": irq_next}
+new_names = {inst.getName() for inst in new_cells}
+targets = {}
+for name, output_net in spliced.items():
+    targets[PREFIX + name] = mean([centre(pin.getInst()) for pin in output_net.getITerms() if pin.isInputSignal()])
+middle = mean(list(targets.values()))
+for inst in new_cells:
+    targets.setdefault(inst.getName(), middle)
+
+
+def position(inst):
+    return targets[inst.getName()] if inst.getName() in new_names else centre(inst)
+
+
+def connected_points(inst):
+    points = []
+    for pin in inst.getITerms():
+        net = pin.getNet()
+        if pin.getMTerm().getName() in SCAN_PINS or net is None or net.isSpecial():
+            continue
+        if pin.isInputSignal():
+            driver = net.getFirstOutput()
+            if driver is None:
+                continue
+            if driver.getInst().getName() in new_names:
+                points.append(targets[driver.getInst().getName()])
+            else:
+                points.append(driver_point(nearest_copy(net, targets[inst.getName()])))
+        else:
+            points += [position(load.getInst()) for load in net.getITerms()
+                       if load.isInputSignal() and load.getInst() != inst]
+    return points
+
+
+for sweep in range(50):
+    for inst in new_cells:
+        if inst.getName()[len(PREFIX):] not in spliced:
+            targets[inst.getName()] = mean(connected_points(inst))
+# Widest first, since long free spans are rare
+for inst in sorted(new_cells, key=lambda inst: -inst.getMaster().getWidth()):
+    place(inst, targets[inst.getName()])
+
+retapped = 0
+for inst in new_cells:
+    for pin in inst.getITerms():
+        net = pin.getNet()
+        if (not pin.isInputSignal() or pin.getMTerm().getName() in SCAN_PINS or net is None
+                or net.getName().startswith(PREFIX) or net.getFirstOutput() is None):
+            continue
+        copy = nearest_copy(net, centre(inst))
+        if copy != net:
+            pin.disconnect()
+            pin.connect(copy)
+            retapped += 1
+tcl("global_connect")
+mark(f"{len(new_cells)} cells placed in the sites of {len(removed_fillers)} filler cells,"
+     f" {retapped} inputs taken from a nearer buffer of their signal")
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Each new flop goes into one of the two shortest chains, so that the chains
+# stay within one flop of each other, ahead of the nearest flop on that
+# chain behind the same clock gate. A flop behind another gate can take its
+# clock up to 0.8 ns apart (the register skew of r17), which the shift
+# path's hold would have to meet.
+def clock_gate(inst):
+    net = inst.findITerm("CLK").getNet()
+    while net is not None:
+        driver = net.getFirstOutput()
+        if driver is None:
+            return net.getName()
+        source = driver.getInst()
+        if "sdlclkp" in source.getMaster().getName():
+            return source.getName()
+        inputs = [pin for pin in source.getITerms() if pin.isInputSignal() and pin.getNet() is not None]
+        if len(inputs) != 1:
+            fail(f"clock of {inst.getName()} passes {source.getName()}, which is not a buffer")
+        net = inputs[0].getNet()
+    fail(f"{inst.getName()} has no clock")
+
+
+chains = {}
+with open(setting("BASE_CHAINS")) as listing:
+    for line in listing:
+        if line.startswith("#") or not line.strip():
+            continue
+        chain, position, name, domain = line.split()
+        chains.setdefault(int(chain), []).append([name, domain])
+
+
+def distance(flop, name):
+    other = block.findInst(name) if isinstance(name, str) else name
+    (x0, y0), (x1, y1) = centre(flop), centre(other)
+    return abs(x0 - x1) + abs(y0 - y1)
+
+
+gate = clock_gate(flags_4)
+
+
+def nearest(flop, chain):
+    members = [index for index, (name, _) in enumerate(chains[chain])
+               if clock_gate(block.findInst(name)) == gate]
+    if not members:
+        return None
+    return min(members, key=lambda index: distance(flop, chains[chain][index][0]))
+
+
+flops = [held_register, enable_register]
+lengths = sorted(chains, key=lambda chain: len(chains[chain]))
+candidates = [chain for chain in lengths if len(chains[chain]) <= len(chains[lengths[1]])]
+shortest = lengths[0]
+if nearest(flops[0], shortest) is None:
+    fail(f"the shortest chain, {shortest}, has no flop behind {gate}")
+second = min((chain for chain in candidates if chain != shortest and nearest(flops[0], chain) is not None),
+             key=lambda chain: min(distance(flop, chains[chain][nearest(flop, chain)][0]) for flop in flops),
+             default=None)
+if second is None:
+    fail(f"no chain of the second shortest length has a flop behind {gate}")
+pairs = min(([(flops[0], shortest), (flops[1], second)], [(flops[1], shortest), (flops[0], second)]),
+            key=lambda pairing: sum(distance(flop, chains[chain][nearest(flop, chain)][0]) for flop, chain in pairing))
+# A scan link longer than ECO1_SCAN_REACH gets a buffer beside its driver:
+# in the first trial the chain's flops behind the register unit's gate lay
+# 170 um from the new flop, and the links reached 0.83 ns of slew at ss
+scan_reach = float(setting("ECO1_SCAN_REACH")) * dbu
+scan_buffers = []
+
+
+def scan_link(source, driver, load):
+    if driver is None or distance(driver, load) <= scan_reach:
+        return source
+    number = len(scan_buffers)
+    link = new_net(f"scan_link_{number}")
+    buffer = cell("buf_2", f"scan_buffer_{number}", {"A": source, "X": link})
+    scan_buffers.append(buffer)
+    place(buffer, centre(driver))
+    return link
+
+
+for flop, chain in pairs:
+    index = nearest(flop, chain)
+    successor = block.findInst(chains[chain][index][0])
+    scan_in = successor.findITerm("SCD")
+    source = scan_in.getNet()
+    driver = source.getFirstOutput().getInst() if source.getFirstOutput() is not None else None
+    flop.findITerm("SCD").connect(scan_link(source, driver, flop))
+    flop.findITerm("SCE").connect(successor.findITerm("SCE").getNet())
+    scan_in.disconnect()
+    scan_in.connect(scan_link(flop.findITerm("Q").getNet(), flop, successor))
+    chains[chain].insert(index, [flop.getName(), "clk"])
+    print(f"eco1: {flop.getName()} on chain {chain} ahead of {successor.getName()}, chain length"
+          f" {len(chains[chain])}")
+new_names = {inst.getName() for inst in new_cells}
+lengths = [len(members) for members in chains.values()]
+if max(lengths) - min(lengths) > 1:
+    fail(f"chain lengths {min(lengths)} to {max(lengths)} differ by more than one flop")
+chain_file = setting("CHAINS")
+os.makedirs(os.path.dirname(chain_file), exist_ok=True)
+with open(chain_file, "w") as listing:
+    listing.write("# chain position instance domain\n")
+    for chain in sorted(chains):
+        for position, (name, domain) in enumerate(chains[chain]):
+            listing.write(f"{chain} {position} {name} {domain}\n")
+
+# ----------------------------------------------------------------------------
+# Incremental route
+# ----------------------------------------------------------------------------
+
+# Nets whose pins changed lose their wires, and so do the nets whose wires
+# cross a new cell, and those over every pin that the router reaches on
+# met1 alone (TOUCH_ACCESS_CELLS). A new sdfrbp_1 in MX under met2 can stop
+# the router with DRT-1231, as the touch stage found on base cells.
+dirty = []
+for net in block.getNets():
+    if net.isSpecial():
+        continue
+    pins = sorted((pin.getInst().getName(), pin.getMTerm().getName()) for pin in net.getITerms())
+    if base_pins.get(net.getName()) != pins:
+        dirty.append(net)
+
+
+def box_list(boxes):
+    return " ".join("{" + " ".join(str(value) for value in box) + "}" for box in boxes)
+
+
+cell_boxes = [[inst.getBBox().xMin(), inst.getBBox().yMin(), inst.getBBox().xMax(), inst.getBBox().yMax()]
+              for inst in new_cells]
+access_boxes = []
+access_kinds = [entry.split(":") for entry in setting("TOUCH_ACCESS_CELLS").split()]
+for inst in block.getInsts():
+    for master, orient, term in access_kinds:
+        if inst.getMaster().getName() != master or inst.getOrient() != orient:
+            continue
+        points = inst.findITerm(term).getPrefAccessPoints()
+        if inst.getName() in new_names or (len(points) == 1 and points[0].getLayer().getName() == "met1"):
+            box = inst.getBBox()
+            access_boxes.append([box.xMin(), box.yMin(), box.xMax(), box.yMax()])
+over = set(tcl(f"join [nets_over {{{box_list(cell_boxes)}}} {setting('ECO_CELL_CLEARANCE')}] \\n").splitlines())
+over |= set(tcl(f"join [nets_over {{{box_list(access_boxes)}}} {setting('ECO_ACCESS_CLEARANCE')}] \\n").splitlines())
+over.discard("")
+dirty_names = {net.getName() for net in dirty}
+rerouted = 0
+for net in dirty + [block.findNet(name) for name in sorted(over - dirty_names)]:
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+    if net.getName() in dirty_names or not net.getITerms():
+        rerouted += 1
+        continue
+    kept = net.isDoNotTouch()
+    net.setDoNotTouch(False)
+    pin = net.getITerms()[0]
+    pin.disconnect()
+    pin.connect(net)
+    net.setDoNotTouch(kept)
+    rerouted += 1
+print(f"eco1: {len(dirty)} new and edited nets, {len(over - dirty_names)} nets over the new cells and"
+      f" {len(access_boxes)} pins reached on met1 alone, {rerouted} nets routed again")
+reports = setting("REPORTS")
+tcl(f"global_route -end_incremental -congestion_report_file {reports}/eco1_congestion.rpt")
+mark("global route")
+tcl("route_clean eco1")
+mark("detailed route")
+markers = int(tcl(f"marker_count {reports}/5_3_eco_drc.rpt"))
+if markers:
+    fail(f"the route ends with {markers} routing violations")
+
+
+# Antennas: every base cell fixed for each repair and after it, and as
+# before at the end
+def fix_base_cells():
+    for name, inst in base_cells.items():
+        if block.findInst(name) is not None and not inst.getMaster().isFiller():
+            inst.setPlacementStatus("FIRM")
+
+
+# The repair's diodes need free sites beside the gates of each failing
+# net, so the filler around those gates comes out first (the first trial
+# left two diodes without a site, DPL-0036). Every gate of the net is
+# freed, since the repair works to a wider ratio margin than the check.
+def free_sites_at_gates(report):
+    nets = set()
+    with open(report) as listing:
+        for line in listing:
+            if line.startswith("Net: "):
+                nets.add(line.split()[1])
+    reach = int(setting("ECO1_DIODE_REACH")) * dbu
+    freed = 0
+    for name in nets:
+        for pin in block.findNet(name).getITerms():
+            if not pin.isInputSignal():
+                continue
+            box = pin.getInst().getBBox()
+            before = len(removed_fillers)
+            take_out_filler(rows[box.yMin()], box.xMin() - reach, box.xMax() + reach)
+            freed += len(removed_fillers) - before
+    return len(nets), freed
+
+
+# The repair works on the detailed routes here, so it takes no margin: the
+# base's margin of 30% suits the global routes that its stages repair on,
+# and in a trial it put diodes on seven nets where two broke the rule, and
+# one of them, routed again with its diode, went over the slew limit. The
+# SRAM read data nets are kept from repair and freed for it.
+read_nets = [pin.getNet() for inst in block.getInsts() if inst.getMaster().isBlock()
+             for pin in inst.getITerms() if pin.getNet() is not None and pin.getNet().isDoNotTouch()
+             and pin.getMTerm().getName().startswith("dout1")]
+for repair in range(1, int(setting("ANTENNA_ROUNDS")) + 1):
+    report = f"{reports}/eco1_antenna_{repair}.rpt"
+    if int(tcl(f"check_antennas -report_file {report}")) == 0:
+        break
+    nets, freed = free_sites_at_gates(report)
+    print(f"eco1: antenna pass {repair}, {nets} nets, {freed} filler cells taken out beside their gates")
+    fix_base_cells()
+    for net in read_nets:
+        net.setDoNotTouch(False)
+    tcl(f"repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin {setting('ECO1_ANTENNA_MARGIN')}")
+    for net in read_nets:
+        net.setDoNotTouch(True)
+    fix_base_cells()
+    tcl("global_connect")
+    tcl(f"route_clean {{eco1 antenna pass {repair}}}")
+    mark(f"antenna pass {repair}")
+diodes = [inst for inst in block.getInsts() if inst.getName() not in base_cells and inst.getName() not in new_names]
+for number, inst in enumerate(diodes):
+    inst.rename(f"{PREFIX}antenna_{number}")
+for name, status in base_status.items():
+    inst = block.findInst(name)
+    if inst is not None:
+        inst.setPlacementStatus(status)
+markers = int(tcl(f"marker_count {reports}/5_3_eco_drc.rpt"))
+antennas = int(tcl(f"check_antennas -report_file {reports}/eco1_antenna.rpt"))
+if markers or antennas:
+    fail(f"the ECO ends with {markers} routing and {antennas} antenna violations")
+
+# ----------------------------------------------------------------------------
+# Fill, database, netlist and timing as extracted
+# ----------------------------------------------------------------------------
+
+tcl(f"filler_placement {{{setting('FILL_CELLS')}}}")
+tcl("global_connect")
+tcl("check_placement")
+for name in base_cells:
+    inst = block.findInst(name)
+    if inst is None and name not in removed_fillers:
+        fail(f"base cell {name} was removed")
+
+stem = os.path.splitext(setting("OUTPUT"))[0]
+routed = stem + "_routed.odb"
+tcl(f"write_db {routed}")
+tcl(f"write_def {stem}.def")
+tcl(f"write_verilog {stem}.v")
+tcl(f"extract_corners {routed}")
+mark("extraction")
+setup, hold, slews = (float(value) for value in tcl("report_figures eco1").split())
+with open(setting("REPORTS") + "/eco1_cells.txt", "w") as listing:
+    listing.write("# instance master x_um y_um orient\n")
+    for inst in block.getInsts():
+        if inst.getName().startswith(PREFIX):
+            x, y = inst.getLocation()
+            listing.write(f"{inst.getName()} {inst.getMaster().getName()} {x / dbu:.3f} {y / dbu:.3f}"
+                          f" {inst.getOrient()}\n")
+    listing.write("# filler removed: " + " ".join(removed_fillers) + "\n")
+print(f"eco1: setup {setup * 1e9:.3f} ns, hold {hold * 1e9:.3f} ns, {slews:.0f} data pins over the slew limit at ss")
+if setup < 0 or hold < 0:
+    fail(f"setup {setup * 1e9:.3f} ns or hold {hold * 1e9:.3f} ns is missed")
+os.replace(routed, setting("OUTPUT"))
+mark("done")
