@@ -612,7 +612,7 @@ early: $(FLOW)/3_2_stitch.odb
 ci:
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci_parts PLACE_TIMING_DRIVEN=0
 
-ci_parts: model_test fourstate scan_shift_bad function eco1_ci flow_checks early
+ci_parts: model_test eco1_model_test fourstate scan_shift_bad function eco1_ci flow_checks early
 
 # The whole sign-off of release 2.2 and of ECO 1, each with the project's
 # own checks: the base's sign-off run beside the ECO stage, then the base's

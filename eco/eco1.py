@@ -113,9 +113,18 @@ def pin_net(inst, pin):
 request      = output("u_req_sync.q")
 write        = output("u_regs.write_r")
 in_control   = output("u_regs.in_control_r")
+in_binner    = output("u_regs.in_binner_r")
+in_window    = output("u_regs.in_window_r")
+in_sums      = output("u_regs.in_sums_r")
+range_error  = output("u_regs.range_error_r")
+window_set   = output("u_regs.window_set")
 access_state = [output(f"u_regs.access_state[{bit}]") for bit in range(3)]
 reg_index    = [output("u_regs.word_r[0]")] + [output(f"u_regs.binner_word[{bit}]") for bit in range(1, 6)]
+# The two record sets' states are one register of six bits, set 0 in the
+# upper three (as the solver's pending flags and the stream's set select
+# read them)
 set_state    = [output(f"u_regs.set_state[{bit}]") for bit in range(6)]
+state_of_set = [set_state[3:6], set_state[0:3]]
 auto_solve   = output("u_regs.auto_solve")
 write_data_5 = output("u_apb_bridge.req_wdata[5]")
 
@@ -175,27 +184,49 @@ def move_loads(old, new):
         pin.connect(new)
 
 
-# Decode of a control register access in its accept cycle
-decode     = new_net("decode")
-low_index  = new_net("low_index")
-control    = new_net("control")
-index_id   = new_net("index_id")
-index_flag = new_net("index_flags")
-index_irq  = new_net("index_irq_enable")
-read_id    = new_net("read_id")
-read_flags = new_net("read_flags")
-read_irq   = new_net("read_irq_enable")
-clear_flag = new_net("write_flags")
-cell("nor3b_1", "decode",       {"A": access_state[1], "B": access_state[2], "C_N": access_state[0], "Y": decode})
-cell("nor3_1",  "low_index",    {"A": reg_index[5], "B": reg_index[4], "C": reg_index[3], "Y": low_index})
-cell("and4_1",  "control",      {"A": request, "B": decode, "C": in_control, "D": low_index, "X": control})
-cell("nor3_1",  "index_id",     {"A": reg_index[2], "B": reg_index[1], "C": reg_index[0], "Y": index_id})
-cell("nor3b_1", "index_flags",  {"A": reg_index[1], "B": reg_index[0], "C_N": reg_index[2], "Y": index_flag})
-cell("and3b_1", "index_irq",    {"A_N": reg_index[1], "B": reg_index[2], "C": reg_index[0], "X": index_irq})
-cell("and3b_1", "read_id",      {"A_N": write, "B": control, "C": index_id, "X": read_id})
-cell("and3b_1", "read_flags",   {"A_N": write, "B": control, "C": index_flag, "X": read_flags})
-cell("and3b_1", "read_irq",     {"A_N": write, "B": control, "C": index_irq, "X": read_irq})
-cell("and3_1",  "write_flags",  {"A": write, "B": control, "C": index_flag, "X": clear_flag})
+# Decode of a control register access in its accept cycle. Every gate
+# takes its inverted inputs on small input stages and has an output of
+# drive 2: in trials, NOR3 cells of drive 1 reached 0.51 to 0.95 ns of slew
+# at ss on 60 to 100 um of wire, and of drive 4 loaded the decode
+# registers' outputs to 0.62 ns. Address bits 1 and 3 to 5 are 0 for ID,
+# FLAGS and IRQ_ENABLE, bit 2 tells ID from the other two and bit 0 FLAGS
+# from IRQ_ENABLE.
+#
+# A read loads the read data only where it waits for no slot, and a write
+# to FLAGS clears only without a range error, as in the RTL. Both hold in
+# every state the unit reaches, but equivalence compares the next states
+# from any register values, and found ack_rdata bits 0, 1 and 5 and the
+# HELD flag different without them.
+accept       = new_net("accept")
+high_index   = new_net("high_index")
+control      = new_net("control")
+read_control = new_net("read_control")
+write_control = new_net("write_control")
+set_held     = [new_net("set_0_held"), new_net("set_1_held")]
+window_held  = new_net("window_held")
+window_slot  = new_net("window_slot")
+no_slot      = new_net("read_without_slot")
+low_index    = new_net("low_index")
+read_id      = new_net("read_id")
+read_flags   = new_net("read_flags_or_irq_enable")
+clear_flag   = new_net("write_flags")
+cell("and4bb_2", "accept",       {"A_N": access_state[1], "B_N": access_state[2], "C": access_state[0], "D": request,
+                                  "X": accept})
+cell("or4_2",    "high_index",   {"A": reg_index[5], "B": reg_index[4], "C": reg_index[3], "D": reg_index[1],
+                                  "X": high_index})
+cell("and3b_2",  "control",      {"A_N": high_index, "B": accept, "C": in_control, "X": control})
+for index in range(2):
+    state = state_of_set[index]
+    cell("nor3b_2", f"set_{index}_held", {"A": state[0], "B": state[1], "C_N": state[2], "Y": set_held[index]})
+cell("mux2_2",   "window_held",  {"A0": set_held[0], "A1": set_held[1], "S": window_set, "X": window_held})
+cell("and3_2",   "window_slot",  {"A": in_window, "B": in_sums, "C": window_held, "X": window_slot})
+cell("nor3_2",   "no_slot",      {"A": window_slot, "B": in_binner, "C": write, "Y": no_slot})
+cell("and2_2",   "read_control", {"A": control, "B": no_slot, "X": read_control})
+cell("and3b_2",  "write_control", {"A_N": range_error, "B": control, "C": write, "X": write_control})
+cell("or2_2",    "low_index",    {"A": reg_index[2], "B": reg_index[0], "X": low_index})
+cell("and2b_2",  "read_id",      {"A_N": low_index, "B": read_control, "X": read_id})
+cell("and2_2",   "read_flags",   {"A": read_control, "B": reg_index[2], "X": read_flags})
+cell("and3b_2",  "write_flags",  {"A_N": reg_index[0], "B": write_control, "C": reg_index[2], "X": clear_flag})
 
 # FLAGS.HELD: set on a FULL set while AUTO_SOLVE is 0, which is the step
 # from FULL to HELD, and cleared by a write of 1
@@ -207,12 +238,12 @@ keep_held   = new_net("keep_held")
 held_next   = new_net("held_next")
 enable_next = new_net("irq_enable_held_next")
 for index in range(2):
-    state = set_state[3 * index:3 * index + 3]
-    cell("nor3b_1", f"set_{index}_full", {"A": state[0], "B": state[2], "C_N": state[1], "Y": full[index]})
-cell("o21ba_1", "enter_held", {"A1": full[0], "A2": full[1], "B1_N": auto_solve, "X": enter_held})
-cell("nand2_1", "keep_held",  {"A": clear_flag, "B": write_data_5, "Y": keep_held})
-cell("a21o_1",  "held_next",  {"A1": held, "A2": keep_held, "B1": enter_held, "X": held_next})
-cell("mux2_1",  "irq_enable_held_next", {"A0": enable, "A1": write_data_5, "S": enable_write, "X": enable_next})
+    state = state_of_set[index]
+    cell("nor3b_4", f"set_{index}_full", {"A": state[0], "B": state[2], "C_N": state[1], "Y": full[index]})
+cell("o21ba_2", "enter_held", {"A1": full[0], "A2": full[1], "B1_N": auto_solve, "X": enter_held})
+cell("nand2_2", "keep_held",  {"A": clear_flag, "B": write_data_5, "Y": keep_held})
+cell("a21o_2",  "held_next",  {"A1": held, "A2": keep_held, "B1": enter_held, "X": held_next})
+cell("mux2_2",  "irq_enable_held_next", {"A0": enable, "A1": write_data_5, "S": enable_write, "X": enable_next})
 
 # New flip-flops: scan flops with the flags' reset on their leaf clock. The
 # held and enable nets reach from the read data registers to the irq
@@ -226,7 +257,7 @@ enable_register = cell("sdfrtp_4", "irq_enable_held_reg", {"CLK": leaf_clock, "D
 # irq and the clock enable's comparison read FLAGS and IRQ_ENABLE 5:0
 irq_next = new_net("irq_next")
 move_loads(irq_or, irq_next)
-cell("a21o_1", "irq_next", {"A1": held, "A2": enable, "B1": irq_or, "X": irq_next})
+cell("a21o_2", "irq_next", {"A1": held, "A2": enable, "B1": irq_or, "X": irq_next})
 
 # Read data: ID 0x424D5802 in place of 0x424D5801, bit 5 of FLAGS and
 # IRQ_ENABLE. Each term is zero except in the accept cycle of its read,
@@ -237,10 +268,11 @@ for bit, old in zip((0, 1, 5), read_data):
     pin = register(f"u_regs.ack_rdata[{bit}]").findITerm("D")
     pin.disconnect()
     pin.connect(read_bits[bit])
-cell("and2b_1", "read_data_0", {"A_N": read_id, "B": read_data[0], "X": read_bits[0]})
-cell("or2_1",   "read_data_1", {"A": read_id, "B": read_data[1], "X": read_bits[1]})
-cell("a221o_1", "read_data_5", {"A1": read_flags, "A2": held, "B1": read_irq, "B2": enable,
-                                "C1": read_data[2], "X": read_bits[5]})
+held_or_enable = new_net("held_or_irq_enable")
+cell("and2b_2", "read_data_0",    {"A_N": read_id, "B": read_data[0], "X": read_bits[0]})
+cell("or2_2",   "read_data_1",    {"A": read_id, "B": read_data[1], "X": read_bits[1]})
+cell("mux2_2",  "held_or_enable", {"A0": held, "A1": enable, "S": reg_index[0], "X": held_or_enable})
+cell("a21o_2",  "read_data_5",    {"A1": read_flags, "A2": held_or_enable, "B1": read_data[2], "X": read_bits[5]})
 mark(f"{len(new_cells)} cells added")
 
 # ----------------------------------------------------------------------------
@@ -525,6 +557,10 @@ with open(chain_file, "w") as listing:
         for position, (name, domain) in enumerate(chains[chain]):
             listing.write(f"{chain} {position} {name} {domain}\n")
 
+stem = os.path.splitext(setting("OUTPUT"))[0]
+tcl(f"write_db {stem}_placed.odb")
+mark("placed database")
+
 # ----------------------------------------------------------------------------
 # Incremental route
 # ----------------------------------------------------------------------------
@@ -667,7 +703,6 @@ for name in base_cells:
     if inst is None and name not in removed_fillers:
         fail(f"base cell {name} was removed")
 
-stem = os.path.splitext(setting("OUTPUT"))[0]
 routed = stem + "_routed.odb"
 tcl(f"write_db {routed}")
 tcl(f"write_def {stem}.def")

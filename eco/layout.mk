@@ -24,12 +24,18 @@ $(ECO1_FLOW) $(ECO1_FLOW)/logs $(ECO1_FLOW)/reports:
 
 $(ECO1_FLOW)/1_synth.hash: FORCE eco1_sources $(CELLS)/approved.txt $(SRAM_LIB) | $(ECO1_FLOW)
 	@printf '%s\n' $(ECO1_RTL) > $(ECO1_FLOW)/rtl.f
-	@$(STAMP) $@ $(ECO1_FLOW)/rtl.f $(ECO1_RTL) flow/synth.tcl flow/synth.abc flow/synth_abc.constr \
+	@$(STAMP) $@ $(ECO1_FLOW)/rtl.f $(ECO1_RTL) eco/rename_registers.py flow/synth.tcl flow/synth.abc flow/synth_abc.constr \
 	  $(CELLS)/approved_ss_100C_1v60.lib $(SRAM_LIB) -- ABC_DELAY=$(ABC_DELAY) SYNTH_DONT_USE="$(SYNTH_DONT_USE)"
 
+# The two new registers take the names that the ECO gives its flops, so
+# that equivalence pairs them by name. Without that the proof left the HELD
+# flag unmatched, and with it every register whose next state reads it.
+ECO1_REGISTERS := u_regs.flags[5]_reg:eco1_flags_held_reg u_regs.irq_enable[5]_reg:eco1_irq_enable_held_reg
+
 $(ECO1_FLOW)/1_synth.v: $(ECO1_FLOW)/1_synth.hash | $(ECO1_FLOW)/logs
-	CELL_LIB=$(CELLS)/approved_ss_100C_1v60.lib RTL_LIST=$(ECO1_FLOW)/rtl.f ABC_DELAY=$(ABC_DELAY) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" OUTPUT=$@ \
-	  yosys -q -l $(ECO1_FLOW)/logs/1_synth.log -c flow/synth.tcl
+	CELL_LIB=$(CELLS)/approved_ss_100C_1v60.lib RTL_LIST=$(ECO1_FLOW)/rtl.f ABC_DELAY=$(ABC_DELAY) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	  OUTPUT=$(ECO1_FLOW)/1_synth_rtl_names.v yosys -q -l $(ECO1_FLOW)/logs/1_synth.log -c flow/synth.tcl
+	python3 eco/rename_registers.py $(ECO1_FLOW)/1_synth_rtl_names.v $@ $(ECO1_REGISTERS)
 
 # ----------------------------------------------------------------------------
 # ECO stage: new cells in filler sites, incremental route, fill
@@ -84,7 +90,7 @@ own_checks_eco1:
 eco1_views_compare:
 	@status=0; \
 	for view in bmx.lef bmx.pins; do \
-	  if cmp -s build/views/$$view $(ECO1)/views/$$view; then \
+	  if cmp -s build/views/$$view $(HANDOFF)/$$view; then \
 	    echo "eco1_views_compare: $$view equal to release 2.2's"; \
 	  else \
 	    echo "eco1_views_compare: FAIL, $$view differs from release 2.2's or is missing"; status=1; \
