@@ -22,7 +22,9 @@ record's results or the stream would be wrong or stop. The bench runs
 and cases named in R1 to R30 pass. The layout rows (R4 to R6, R13, R15
 to R20 and R28 to R30) were read from run r17, as section 2 gives. Rows
 R31 to R34 name the checks that will cover them in the ``make signoff``
-run of release 2.3 (the release run), which has not been made yet.
+run of release 2.3 (the release run), which has not been made yet. Run
+e01 made the same checks on run r17's database, with the base bench in
+CI at the same commit, and each passed (runs/e01_eco1_trial.rst).
 
 =====  ==========================================  ========  ==============================================  ==========================================
 Row    Failing case                                Severity  Fix                                             Covered by

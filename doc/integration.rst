@@ -564,10 +564,13 @@ IRQ_ENABLE bit 5 at 0 sees ``irq`` as on release 2.2. ID reads
 software tell the two apart. The interface specification, sections 4.3,
 5.1 and 5.3, gives the flag and the interrupt.
 
-The new flip-flops are scan flops and lengthen two of the eight chains.
-The ECO writes its own chain file, and test patterns for release 2.3
-must follow that file rather than the chains of section 11.
+The new flip-flops are scan flops on the register unit's clock and
+lengthen two of the eight chains, to 1,259 and 1,260 flops. The ECO
+writes its own chain file, and test patterns for release 2.3 must follow
+that file rather than the chains of section 11.
 
-Release 2.3 has not been measured yet. Every figure in sections 5, 7 and
-9 to 12 is release 2.2's, from run r17, and none is given here for
-release 2.3.
+ECO 1 was judged on run r17's database in run e01, where its abstract
+and pin order equalled release 2.2's and its timing, slew and layout
+figures matched r17's. Every figure in sections 5, 7 and 9 to 12 is
+release 2.2's, from run r17. Release 2.3's figures will come from its
+release run, which has not been made.

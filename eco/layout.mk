@@ -19,7 +19,7 @@ ECO1_ANTENNA_MARGIN := 0
 
 ECO1_RTL = $(ECO1)/rtl/bmx_pkg.sv $(filter-out $(ECO1)/rtl/bmx_pkg.sv,$(sort $(wildcard $(ECO1)/rtl/*.sv)))
 
-$(ECO1_FLOW) $(ECO1_FLOW)/logs $(ECO1_FLOW)/reports:
+$(ECO1_FLOW):
 	mkdir -p $@
 
 $(ECO1_FLOW)/1_synth.hash: FORCE eco1_sources $(CELLS)/approved.txt $(SRAM_LIB) | $(ECO1_FLOW)
@@ -32,7 +32,8 @@ $(ECO1_FLOW)/1_synth.hash: FORCE eco1_sources $(CELLS)/approved.txt $(SRAM_LIB) 
 # flag unmatched, and with it every register whose next state reads it.
 ECO1_REGISTERS := u_regs.flags[5]_reg:eco1_flags_held_reg u_regs.irq_enable[5]_reg:eco1_irq_enable_held_reg
 
-$(ECO1_FLOW)/1_synth.v: $(ECO1_FLOW)/1_synth.hash | $(ECO1_FLOW)/logs
+$(ECO1_FLOW)/1_synth.v: $(ECO1_FLOW)/1_synth.hash
+	mkdir -p $(ECO1_FLOW)/logs
 	CELL_LIB=$(CELLS)/approved_ss_100C_1v60.lib RTL_LIST=$(ECO1_FLOW)/rtl.f ABC_DELAY=$(ABC_DELAY) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	  OUTPUT=$(ECO1_FLOW)/1_synth_rtl_names.v yosys -q -l $(ECO1_FLOW)/logs/1_synth.log -c flow/synth.tcl
 	python3 eco/rename_registers.py $(ECO1_FLOW)/1_synth_rtl_names.v $@ $(ECO1_REGISTERS)
@@ -53,7 +54,8 @@ BASE_CHAINS := $(FLOW)/reports/scan_chains.txt
 $(ECO1_FLOW)/6_final.hash: FORCE $(FLOW)/6_final.odb $(LATE_INPUTS) | $(ECO1_FLOW)
 	@$(STAMP) $@ eco/eco1.py flow/eco.tcl $(FLOW)/6_final.odb $(BASE_CHAINS) $(LATE_INPUTS) -- $(ECO1_SETTINGS) $(COMMON_SETTINGS)
 
-$(ECO1_FLOW)/6_final.odb: $(ECO1_FLOW)/6_final.hash | $(ECO1_FLOW)/logs $(ECO1_FLOW)/reports
+$(ECO1_FLOW)/6_final.odb: $(ECO1_FLOW)/6_final.hash
+	mkdir -p $(ECO1_FLOW)/logs $(ECO1_FLOW)/reports
 	INPUT=$(FLOW)/6_final.odb OUTPUT=$@ SDC=$(FLOW_SDC) CLOCK_TREE_BUILT=1 BASE_CHAINS=$(BASE_CHAINS) \
 	  CHAINS=$(ECO1_FLOW)/reports/scan_chains.txt REPORTS=$(ECO1_FLOW)/reports $(ECO1_SETTINGS) \
 	  openroad -python -exit -no_splash -threads $(ECO1_THREADS) eco/eco1.py 2>&1 | tee $(ECO1_FLOW)/logs/6_final.log
@@ -86,11 +88,13 @@ own_checks_eco1:
 	  SIGNOFF_OUT=build/signoff/eco1_full HANDOFF=$(ECO1)/views LOGS=$(ECO1_FLOW)/logs REPORTS=$(ECO1_FLOW)/reports \
 	  SCAN_SHIFT_DIR=$(ECO1)/scan_shift
 
-# The abstract and pin order that integration holds stay as release 2.2's
+# The abstract and pin order that integration holds stay as release 2.2's,
+# apart from the comment lines that name the database they were written from
 eco1_views_compare:
 	@status=0; \
 	for view in bmx.lef bmx.pins; do \
-	  if cmp -s build/views/$$view $(HANDOFF)/$$view; then \
+	  if [[ -s build/views/$$view && -s $(HANDOFF)/$$view ]] \
+	      && cmp -s <(grep -v '^#' build/views/$$view) <(grep -v '^#' $(HANDOFF)/$$view); then \
 	    echo "eco1_views_compare: $$view equal to release 2.2's"; \
 	  else \
 	    echo "eco1_views_compare: FAIL, $$view differs from release 2.2's or is missing"; status=1; \

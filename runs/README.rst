@@ -67,6 +67,9 @@ r16    clean clone of aef53b5,    GDS and      +0.073    0          +0.046      
 r17    clean clone of 32933a8,    GDS and      +0.258    0          +0.040      0         0        67,455 synthesized
        one ``make signoff``       sign-off                                                         cells, 53.14% of
                                   (OPEN)                                                           the L with taps
+e01    ECO 1 of 452727a on        ECO and      +0.258    0          +0.047      0         0        29 cells added, none
+       r17's database, stage and  sign-off                                                         moved or removed,
+       sign-off by hand                                                                            53.14% with taps
 =====  =========================  ===========  ========  =========  ==========  ========  =======  ===================
 
 Run r07 tried the fixes of each failing sign-off class on the r06 databases and on a
@@ -110,10 +113,14 @@ with those changes, without a stop through the sign-off run and the own
 checks, and release 2.1 is declared on it (r16_signoff.rst). Run r17 is
 one ``make signoff`` from a clean checkout with the macro clock pins one
 tree stage earlier and a touch stage that routes without restarts, and
-release 2.2 is declared on it (r17_signoff.rst).
+release 2.2 is declared on it (r17_signoff.rst). Run e01 judged ECO 1,
+which makes release 2.3, on r17's routed database, in trials of the ECO
+stage and its own sign-off run (e01_eco1_trial.rst).
 
 The file signoff.csv is written by ``signoff run signoff/bmx.toml --record
 --only timing,layout`` and holds the main figures that the sign-off
 command's record check compares later runs with. It was recorded again on
 the layout of run r11 (``--only timing,layout,bench,size,design``), and
-run r12 gives every figure in it to the last digit.
+run r12 gives every figure in it to the last digit. The rows of
+bmx_eco1 were recorded by ``signoff run signoff/bmx_eco1.toml --record``
+on run e01's database.

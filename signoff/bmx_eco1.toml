@@ -27,12 +27,13 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["eco1_*"]
 reason = "the ECO's new cells, and the flip-flops among them as new sinks of the register unit's leaf clock buffer"
 
-# ECO 1's own targets: 22 new cells (two scan flip-flops and 20 gates) and
-# no base cell moved or removed
+# ECO 1's own targets: no base cell moved or removed, and 29 new cells (25
+# gates and two scan flip-flops of the change, and two scan link buffers).
+# The command does not count antenna diodes as cells.
 [[goal]]
 figure = "cells_added"
-min    = 22
-max    = 22
+min    = 29
+max    = 29
 
 [[goal]]
 figure = "cells_moved"

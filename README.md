@@ -14,6 +14,16 @@ for 3.7 ns of its 12.5 ns period (integration datasheet, section 7).
 
 ## Status
 
+Release 2.3 is release 2.2 with ECO 1, which adds the HELD flag and its
+interrupt (interface specification, section 4.3) as 30 new cells on
+release 2.2's routed database. It is built and judged on r17's database
+in run e01 (runs/e01_eco1_trial.rst) at commit 452727a. Its own sign-off
+passed 28 checks, equivalence and the frozen table among them, with slew
+open on r17's 416 read data pins, and failed a cell-count goal since
+corrected. It is **not declared**, since its release
+run, one `make signoff` that builds and signs off both releases from a
+clean checkout, has not been made.
+
 Release 2.2 is declared on run r17 (runs/r17_signoff.rst) at commit
 32933a8, and is **not signed off**. One `make signoff` from a clean
 checkout with an empty build folder gave **SIGNOFF OPEN**, with 29 checks
@@ -25,13 +35,11 @@ their clock one tree stage earlier, which moves the worst read setup at
 ss from +0.060 to +0.305 ns, and the touch stage routes clean with no
 restart.
 
-Release 2.1 was declared on run r16 at commit aef53b5 with SIGNOFF OPEN,
-slew open only on the SRAM read data nets. Release 2.0 was declared on
-run r14 at commit 83daf56 with SIGNOFF OPEN. Release 1.1 was signed off
-with SIGNOFF PASS on run r12 at commit 3a8358a, with a 50% clock. Each
-stays buildable from its commit. Open items, with their best figures
-and causes, are listed in signoff/pending, and each run's detail is in
-its record under runs/.
+Releases 2.1 (r16, aef53b5) and 2.0 (r14, 83daf56) were declared with
+SIGNOFF OPEN, and release 1.1 was signed off with SIGNOFF PASS on r12 at
+3a8358a, with a 50% clock. Each stays buildable from its commit. Open
+items, with their best figures and causes, are listed in signoff/pending,
+and each run's detail is in its record under runs/.
 
 ## Targets
 
@@ -75,7 +83,9 @@ command, which is the project's sign-off.
 | Command | What it does |
 |---|---|
 | `make gds` | synthesis to the routed, filled GDS, one database per stage |
-| `make signoff` | `make gds`, the whole sign-off run, then the own checks (layout audit, scan shift, four-state, views, SRAM capture hold, SRAM read report and read data nets, clock report) |
+| `make signoff` | `make gds`, the sign-off run and own checks (layout audit, scan shift, four-state, views, SRAM capture hold, read report and read data nets, clock report) of release 2.2, then of ECO 1 |
+| `make eco1_layout` | ECO 1 on release 2.2's routed database, and the synthesis of the patched RTL |
+| `make eco1_function` | `make function` on the patched copy (`eco/`, cases in `tests/cases/eco1`) |
 | `make sram_read_report` | SRAM read setup, hold and high pulse per macro, with the falling edge at each end of its window |
 | `make clock_report` | insertion and skew per clock and per group, with each macro clock pin's lead |
 | `make views` | hand-off views: GDS, LEF, netlists, SPEF and Liberty per corner, SDC per mode |
@@ -89,6 +99,7 @@ make ci
 ```
 
 It runs the model's self-tests, the four-state check, `make function`,
-and the flow through scan stitching with its checks and
-`signoff run --early`. It took 588 s in a clean clone with an empty HOME
-on this machine at commit 32933a8, beside run r17.
+the lock, design, bench and mutant checks of ECO 1, and the flow through
+scan stitching with its checks and `signoff run --early`. It took 896 s
+in a clean clone with an empty HOME on this machine at commit 452727a,
+beside an ECO trial.
