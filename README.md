@@ -15,14 +15,14 @@ for 3.7 ns of its 12.5 ns period (integration datasheet, section 7).
 ## Status
 
 Release 2.3 is release 2.2 with ECO 1, which adds the HELD flag and its
-interrupt (interface specification, section 4.3) as 30 new cells on
+interrupt (interface specification, section 4.3) as 29 new cells on
 release 2.2's routed database. It is built and judged on r17's database
 in run e01 (runs/e01_eco1_trial.rst) at commit 452727a. Its own sign-off
 passed 28 checks, equivalence and the frozen table among them, with slew
 open on r17's 416 read data pins, and failed a cell-count goal since
-corrected. It is **not declared**, since its release
-run, one `make signoff` that builds and signs off both releases from a
-clean checkout, has not been made.
+corrected. It is **not declared**, since its release run, one `make
+signoff` that builds and signs off both releases from a clean checkout,
+has not been made.
 
 Release 2.2 is declared on run r17 (runs/r17_signoff.rst) at commit
 32933a8, and is **not signed off**. One `make signoff` from a clean
