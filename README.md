@@ -100,6 +100,5 @@ make ci
 
 It runs the model's self-tests, the four-state check, `make function`,
 the lock, design, bench and mutant checks of ECO 1, and the flow through
-scan stitching with its checks and `signoff run --early`. It took 896 s
-in a clean clone with an empty HOME on this machine at commit 452727a,
-beside an ECO trial.
+scan stitching with its checks and `signoff run --early`. It took 703 s
+in a clean clone with an empty HOME on this machine at commit 2774a1c.
