@@ -87,8 +87,9 @@ is the last sample of a record. A record holds 1 to 32,768 samples.
 3.2 Acceptance
 --------------
 
-``s_axis_tready`` is low while the core reset is asserted and during the
-two ``clk`` cycles after its release. It is also low in these cases:
+``s_axis_tready`` is low while the core reset is asserted and until the
+third rising edge of ``clk`` after ``rst_n`` rises (section 7.4). It is
+also low in these cases:
 
 * The next beat starts a record and no record set is FREE (section 5.1).
 * The next beat starts a record and a sample of the previous record is
@@ -167,9 +168,9 @@ Offset        Access      Contents
 ============  ==========  ==============================================
 
 The control and status registers are listed below. RW fields read back
-what was written. W1C bits are cleared by writing 1. Bits not listed read
-as zero, and writes to them are ignored. Offsets not listed in the table
-are not mapped.
+what was written. W1C bits are cleared by writing 1. CMD reads as zero.
+Bits not listed read as zero, and writes to them are ignored. Offsets not
+listed in the table are not mapped.
 
 ======  ============  =======  ======  ===========  =====================================
 Offset  Register      Bits     Access  Reset        Field
@@ -183,18 +184,20 @@ Offset  Register      Bits     Access  Reset        Field
 \                     4        W       \-           SET: set for SOLVE and RELEASE
 0x00C   STATUS        2:0      RO      0            state of set 0, section 5.1
 \                     6:4      RO      0            state of set 1
-\                     8        RO      0            SOLVER_BUSY
+\                     8        RO      0            SOLVER_BUSY: 1 exactly while a set is SOLVE
 \                     9        RO      0            COEF_VALID
 \                     10       RO      0            BIN_CLEARING
 \                     12       RO      0            LAST_SET: set of the last solve
-\                     20:16    RO      0            SINGULAR_TERM: term of the failing pivot
+\                     20:16    RO      0            SINGULAR_TERM: term of the last SINGULAR
+                                                    outcome, kept until the next one
 0x010   FLAGS         0        W1C     0            SOLVED
 \                     1        W1C     0            SINGULAR
 \                     2        W1C     0            LENGTH_ERROR
 \                     3        W1C     0            COEF_OVERRUN
 \                     4        W1C     0            BIN_OVERFLOW
 \                     5        W1C     0            HELD: a set has entered HELD (ECO 1)
-\                     8        W1C     0            COEF_VALID (clears STATUS bit 9)
+\                     8        W1C     0            COEF_VALID: reads as STATUS bit 9, which
+                                                    a write of 1 clears
 0x014   IRQ_ENABLE    4:0      RW      0            enable of FLAGS bits 4:0
 \                     5        RW      0            enable of FLAGS bit 5 (ECO 1)
 0x018   NTERMS        4:0      RW      16           K, the number of terms, 2 to 16
@@ -202,8 +205,10 @@ Offset  Register      Bits     Access  Reset        Field
 0x020   PIVOT         4:0      RW      16           pivot limit exponent P, 1 to 30
 0x024   BIN_CFG       3:0      RW      9            bin shift B, 0 to 15
 0x028   REF_PHASE     15:0     RW      0            reference phase, 2^16 per turn
-0x02C   SET_COUNT0    16:0     RO      0            samples in set 0
-0x030   SET_COUNT1    16:0     RO      0            samples in set 1
+0x02C   SET_COUNT0    16:0     RO      0            samples in set 0, kept until the next
+                                                    record starts in the set
+0x030   SET_COUNT1    16:0     RO      0            samples in set 1, kept until the next
+                                                    record starts in the set
 0x034   BIN_VALID0    31:0     RO      0            valid bits of bins 31 to 0
 0x038   BIN_VALID1    31:0     RO      0            valid bits of bins 63 to 32
 0x040   TERM0         10:0     RW      see below    definition of term 0
@@ -245,7 +250,7 @@ ORDER = t div 4, so the 16 terms form a memory polynomial of memory depth
 
 NTERMS, SHIFT, BIN_CFG, REF_PHASE and the TERM registers are sampled when
 the first beat of a record is accepted. A write during a record takes
-effect at the next record.
+effect at the next record. PIVOT is sampled when a set enters SOLVE.
 
 4.5 Coefficient file
 --------------------
@@ -333,9 +338,11 @@ which set is HELD. The flag stays set when the set leaves HELD, until it
 is cleared. In release 2.2 nothing in FLAGS marks this step.
 
 A CMD write with SOLVE moves the named set from HELD to SOLVE once the
-solver is idle, and with RELEASE from HELD to FREE. Either command on a set
-that is not HELD is ignored. When two sets wait for the solver, the one
-that became FULL or was commanded first is solved first.
+solver is idle, and with RELEASE from HELD to FREE. A RELEASE of a HELD
+set whose SOLVE waits for the solver frees the set and drops the SOLVE.
+Either command on a set that is not HELD is ignored. When two sets wait
+for the solver, the one that became FULL or was commanded first is solved
+first.
 
 5.2 Solve outcome
 -----------------
@@ -414,6 +421,8 @@ Binner read during accumulation              the word after all earlier samples'
 Config write during a record                 takes effect at the next record
 CMD SOLVE or RELEASE on a set not HELD       ignored, no error
 CMD SOLVE while the solver is busy           the set waits in HELD, then SOLVE
+Coefficient file read while it is written    each word old or new, and the whole new
+                                             file is in place when SOLVED sets
 Record start with no FREE set                ``s_axis_tready`` stays low
 FLAGS write of 1 in the cycle a flag sets    the flag stays set, HELD (ECO 1) as well
 CTRL.AUTO_SOLVE written while a set is FULL  the new value applies
@@ -464,8 +473,9 @@ Term t, with taps m_t, e_t and order k_t, is computed in k_t - 1 steps:
   on each component
 
 where S_s is SHIFT bits 4s-1:4s-4 and round_sh(a, S) = (a + 2^(S-1)) >> S
-for S > 0, and a for S = 0. phi_t(n) = p_(k_t). Samples before the first
-sample of a record are taken as zero.
+for S > 0, and a for S = 0. Every >> is an arithmetic shift.
+phi_t(n) = p_(k_t). Samples before the first sample of a record are taken
+as zero.
 
 6.3 Sums
 --------
@@ -547,10 +557,11 @@ act on a request made before the reset.
 7.4 First cycle after reset
 ---------------------------
 
-``s_axis_tready`` can rise in the third ``clk`` cycle after ``rst_n``
-rises. An APB transfer whose setup phase is in the first ``apb_pclk``
-cycle after ``apb_presetn`` rises completes normally, with wait states
-until the core can take it. After a core reset, a transfer whose setup
-phase falls in the first two ``apb_pclk`` cycles after ``rst_n`` rises
-completes either with ``apb_pslverr`` and no effect or normally, so the
-order is free there. A transfer that starts later completes normally.
+``s_axis_tready`` rises at the third rising edge of ``clk`` after
+``rst_n`` rises, so the first beat can be taken at the fourth. An APB
+transfer whose setup phase is in the first ``apb_pclk`` cycle after
+``apb_presetn`` rises completes normally, with wait states until the core
+can take it. After a core reset, a transfer whose setup phase falls in
+the first two ``apb_pclk`` cycles after ``rst_n`` rises completes either
+with ``apb_pslverr`` and no effect or normally, so the order is free
+there. A transfer that starts later completes normally.

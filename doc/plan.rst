@@ -364,7 +364,7 @@ root is formed as follows.
    P is the PIVOT register, and the comparison is exact.
 4. The seed y is taken from the table below by bits 22:19 of x. Then
    three Newton steps are made, each of p = rnd(x y, 22),
-   g = rnd(3 x 2^44 - p y, 23) and y = rnd(y g, 22).
+   g = rnd(3 · 2^44 - p y, 23) and y = rnd(y g, 22).
 5. The reciprocal of U_jj is y_j 2^(e_j - 22), with y_j = y and
    e_j = 11 - q. The pair is stored in place of the diagonal sum.
 
@@ -430,10 +430,13 @@ A read may be issued while one other read is in flight, except after the
 second read of a product pair, whose return must arrive first. Each dot
 product term reads two words (one on the diagonal), and each result adds
 a read of the head sum and of its reciprocal and one write. At K = 16,
-with a slot granted in every fourth cycle and no repetition of the
-substitutions, the solve takes 20,947 cycles at three lanes and 20,738 at
-two, measured from the start pulse to done in the unit testbench. APB
-reads that take slots lengthen it.
+with one pass of the substitutions on power-amplifier data, a solve takes
+about 21,570 cycles at two lanes and 22,850 at three. The time is counted
+from the completion of the CMD SOLVE write to the rise of ``irq``, with
+the SOLVED interrupt enabled and no other APB traffic. APB reads that
+take slots lengthen it. The testbench's workload run, which polls
+STATUS.SOLVER_BUSY, gives 21,572 busy cycles at two lanes and 22,862 in a
+build with three.
 
 8. Binner
 =========

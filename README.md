@@ -27,13 +27,14 @@ has not been made.
 Release 2.2 is declared on run r17 (runs/r17_signoff.rst) at commit
 32933a8, and is **not signed off**. One `make signoff` from a clean
 checkout with an empty build folder gave **SIGNOFF OPEN**, with 29 checks
-passed and electrical open on the slew of the SRAM read data nets alone
-(416 pins at every corner, the macro's own edge). `signoff run --release`
-on the same database gave SIGNOFF FAIL, since the release bars take no
-open item. Release 2.2 changes only the flow: the SRAM clock pins take
-their clock one tree stage earlier, which moves the worst read setup at
-ss from +0.060 to +0.305 ns, and the touch stage routes clean with no
-restart.
+passed and electrical open on the slew of the SRAM read data nets (416
+pins at every corner, the macro's own edge), and the SRAM reads at ss stay
+open, since the macro reads wrong values in its circuit simulation.
+`signoff run --release` on the same database gave SIGNOFF FAIL, since the
+release bars take no open item. Release 2.2 changes only the flow: the
+SRAM clock pins take their clock one tree stage earlier, which moves the
+worst read setup at ss from +0.060 to +0.305 ns, and the touch stage
+routes clean with no restart.
 
 Releases 2.1 (r16, aef53b5) and 2.0 (r14, 83daf56) were declared with
 SIGNOFF OPEN, and release 1.1 was signed off with SIGNOFF PASS on r12 at
@@ -51,6 +52,7 @@ so they are estimates.
 |---|---|---|
 | Setup, `clk` 12.5 ns, ss with OCV | slack >= 0 | +0.258 ns (`u_basis`), met at every corner in both modes |
 | SRAM read setup, ss, latest falling edge | at least +0.25 ns (release 2.2) | +0.305 ns (lane 1, part 1) |
+| SRAM reads at ss | every read right | wrong in the macro's circuit simulation, open |
 | Macros' high pulse, earliest falling edge | 3.0 ns floor, slack no worse than +0.191 ns | +0.219 ns at ss |
 | Hold, both modes, every corner | slack >= 0 | +0.040 ns at ff (`apb_pwdata[24]`) |
 | SRAM read capture hold, own check | at least 0.15 ns (0.30 ns aimed) | 0.358 / 0.545 / 0.604 ns at ss / tt / ff |
