@@ -212,6 +212,7 @@ export KEEPOUT_SHARE
         route_global route_detail eco final gds picture ci \
         check_floorplan cells_bad clean_flow flow_checks model_test fourstate function early \
         audit audit_bad scan_shift scan_shift_bad signoff signoff_base own_checks review_figures ci_parts sram_capture_hold sram_capture_hold_bad sram_read_report sram_read_nets sram_ports clock_report \
+        slew_pins slew_pins_bad power_sources power_sources_check \
         cell_count FORCE
 FORCE:
 
@@ -563,6 +564,48 @@ clock_report: $(HOLD_ODB) $(SRAM_VIEW_FILES) | $(LOGS) $(REPORTS)
 	awk 'NR == 1 || FNR > 1' $(REPORTS)/clock_report_*.txt > $(REPORTS)/clock_report.txt
 	awk 'FNR == 1 && NR > 1 {print ""} {print}' $(REPORTS)/clock_groups_*.txt > $(REPORTS)/clock_groups.txt
 
+# Every pin over the SDC's slew limit, at each corner and mode, with the
+# sign-off run's parasitics: any pin off the SRAM read data nets (a dout1
+# pin, or the D pin of the register that it drives) fails
+slew_pins: $(HOLD_ODB) $(SRAM_VIEW_FILES) | $(LOGS) $(REPORTS)
+	@rm -f $(REPORTS)/slew_pins_*.txt $(REPORTS)/slew_pins_*.rpt
+	@status=0; \
+	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	  for mode in func shift; do \
+	    CORNER=$$corner MODE=$$mode LIB_TYPICAL=$(KIT_TYPICAL) SRAM_LIB=$(VIEWS)/$(SRAM)_$$corner.lib INPUT=$(HOLD_ODB) \
+	      SPEF_DIR=$(SIGNOFF_SPEF) $(OPENROAD) scripts/slew_pins.tcl > $(LOGS)/slew_pins_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep "^slew_pins:" $(LOGS)/slew_pins_$${mode}_$$corner.log || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# A load on an output port and on a clock net must each fail the check
+slew_pins_bad: $(HOLD_ODB) $(SRAM_VIEW_FILES) | $(LOGS) $(REPORTS)
+	@mkdir -p $(REPORTS)/slew_bad
+	@if CORNER=ss_100C_1v60 MODE=func SRAM_LIB=$(VIEWS)/$(SRAM)_ss_100C_1v60.lib INPUT=$(HOLD_ODB) SPEF_DIR=$(SIGNOFF_SPEF) \
+	    EXTRA_SDC=tests/cases/slew_bad/loads.sdc REPORTS=$(REPORTS)/slew_bad $(OPENROAD) scripts/slew_pins.tcl \
+	    > $(LOGS)/slew_pins_bad.log 2>&1; then \
+	  echo "slew_pins_bad: FAIL, the loads of tests/cases/slew_bad/loads.sdc passed"; exit 1; \
+	elif grep -q "^slew_pins: FAIL" $(LOGS)/slew_pins_bad.log; then \
+	  grep "^slew_pins:" $(LOGS)/slew_pins_bad.log; echo "slew_pins_bad: PASS, the loads fail the check"; \
+	else \
+	  cat $(LOGS)/slew_pins_bad.log; echo "slew_pins_bad: FAIL, the check did not run to a verdict"; exit 1; \
+	fi
+
+# IR drop feed points of the sign-off configurations, at the ends of the
+# met5 straps, written from the routed database and committed
+power_sources: $(FINAL).odb
+	INPUT=$(FINAL).odb OUTPUT=signoff/bmx_power_sources.toml $(PYROAD) scripts/power_sources.py
+
+# The committed feed points must be those of the database that is signed off
+power_sources_check: $(FINAL).odb | $(REPORTS)
+	@INPUT=$(FINAL).odb OUTPUT=$(REPORTS)/power_sources.toml $(PYROAD) scripts/power_sources.py
+	@if cmp -s $(REPORTS)/power_sources.toml signoff/bmx_power_sources.toml; then \
+	  echo "power_sources_check: PASS, signoff/bmx_power_sources.toml holds the strap ends of $(FINAL).odb"; \
+	else \
+	  echo "power_sources_check: FAIL, signoff/bmx_power_sources.toml differs from the strap ends of $(FINAL).odb"; exit 1; \
+	fi
+
 # ----------------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------------
@@ -620,7 +663,8 @@ ci_parts: model_test eco1_model_test fourstate scan_shift_bad function eco1_ci f
 # part runs, and the target fails if any of them fails.
 SIGNOFF_JOBS      := 12
 SIGNOFF_SIDE_JOBS := 9
-OWN_CHECKS        := audit scan_shift fourstate views_timing sram_capture_hold sram_read_report sram_read_nets clock_report
+OWN_CHECKS        := audit scan_shift fourstate views_timing sram_capture_hold sram_read_report sram_read_nets clock_report \
+                     slew_pins slew_pins_bad power_sources_check
 
 signoff: $(FLOW)/6_final.gds $(CELLS)/approved.txt
 	@status=0; \

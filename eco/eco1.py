@@ -2,6 +2,7 @@
 # eco1.py : ECO 1 on release 2.2's routed database
 # ============================================================================
 
+import itertools
 import os
 import re
 import sys
@@ -146,6 +147,19 @@ irq_or = pin_net(irq_register, "D")
 
 read_data = [pin_net(register(f"u_regs.ack_rdata[{bit}]"), "D") for bit in (0, 1, 5)]
 
+# The binner's input register, and the next state of sample_first, which
+# is the first-sample decision of the entry
+in_update    = output("u_binner.in_upd")
+in_kind      = [output(f"u_binner.in_kind[{bit}]") for bit in range(2)]
+in_bin       = [output(f"u_binner.in_bin[{bit}]") for bit in range(6)]
+in_addr      = [output(f"u_binner.in_addr[{bit}]") for bit in range(8)]
+sample_first = register("u_binner.sample_first")
+first_next   = pin_net(sample_first, "D")
+binner_clock = pin_net(sample_first, "CLK")
+binner_reset = pin_net(register("u_binner.in_upd"), "RESET_B")
+visible_register = register("u_binner.visible_q[1]")
+visible_old  = pin_net(visible_register, "D")
+
 # ----------------------------------------------------------------------------
 # Netlist
 # ----------------------------------------------------------------------------
@@ -241,7 +255,7 @@ for index in range(2):
     state = state_of_set[index]
     cell("nor3b_4", f"set_{index}_full", {"A": state[0], "B": state[2], "C_N": state[1], "Y": full[index]})
 cell("o21ba_2", "enter_held", {"A1": full[0], "A2": full[1], "B1_N": auto_solve, "X": enter_held})
-cell("nand2_2", "keep_held",  {"A": clear_flag, "B": write_data_5, "Y": keep_held})
+cell("nand2_1", "keep_held",  {"A": clear_flag, "B": write_data_5, "Y": keep_held})
 cell("a21o_2",  "held_next",  {"A1": held, "A2": keep_held, "B1": enter_held, "X": held_next})
 cell("mux2_2",  "irq_enable_held_next", {"A0": enable, "A1": write_data_5, "S": enable_write, "X": enable_next})
 
@@ -273,7 +287,51 @@ cell("and2b_2", "read_data_0",    {"A_N": read_id, "B": read_data[0], "X": read_
 cell("or2_2",   "read_data_1",    {"A": read_id, "B": read_data[1], "X": read_bits[1]})
 cell("mux2_2",  "held_or_enable", {"A0": held, "A1": enable, "S": reg_index[0], "X": held_or_enable})
 cell("a21o_2",  "read_data_5",    {"A1": read_flags, "A2": held_or_enable, "B1": read_data[2], "X": read_bits[5]})
-mark(f"{len(new_cells)} cells added")
+register_unit_cells = len(new_cells)
+
+# Binner: a first sample's magnitude and phase words stay hidden until the
+# next update entry and the one after it, which are that sample's own
+# updates of them. The pending bits load on every update entry. Inputs
+# that the base's nets already drive far are taken on cells of drive 1,
+# and the update flag through a buffer beside its register: in the first
+# trial the two select pins took the flag's net to 0.66 ns at ss, and
+# xnor2_2 inputs the address and bin nets to 0.54 ns.
+mag_pending   = new_net("binner_mag_pending")
+phase_pending = new_net("binner_phase_pending")
+first_count   = new_net("binner_first_count")
+update_copy   = new_net("binner_update")
+mag_next      = new_net("binner_mag_pending_next")
+phase_set     = new_net("binner_phase_set")
+phase_next    = new_net("binner_phase_pending_next")
+cell("buf_2",   "binner_update",             {"A": in_update, "X": update_copy})
+cell("nor3b_1", "binner_first_count",        {"A": in_kind[0], "B": in_kind[1], "C_N": first_next, "Y": first_count})
+cell("mux2_2",  "binner_mag_pending_next",   {"A0": mag_pending, "A1": first_count, "S": update_copy, "X": mag_next})
+cell("or2_2",   "binner_phase_set",          {"A": first_count, "B": mag_pending, "X": phase_set})
+cell("mux2_2",  "binner_phase_pending_next", {"A0": phase_pending, "A1": phase_set, "S": update_copy, "X": phase_next})
+mag_register = cell("sdfrtp_2", "binner_mag_pending_reg", {"CLK": binner_clock, "D": mag_next,
+                                                          "RESET_B": binner_reset, "Q": mag_pending})
+phase_register = cell("sdfrtp_2", "binner_phase_pending_reg", {"CLK": binner_clock, "D": phase_next,
+                                                              "RESET_B": binner_reset, "Q": phase_pending})
+
+# An access to the pending word of the entering bin sees it as not valid
+same_bit = [new_net(f"binner_same_bin_{bit}") for bit in range(6)]
+for bit in range(6):
+    cell("xnor2_1", f"binner_same_bin_{bit}", {"A": in_addr[bit], "B": in_bin[bit], "Y": same_bit[bit]})
+same_low     = new_net("binner_same_bin_low")
+pending_word = new_net("binner_pending_word")
+hidden       = new_net("binner_word_hidden")
+visible_next = new_net("binner_visible_next")
+cell("and4_2", "binner_same_bin_low", {"A": same_bit[0], "B": same_bit[1], "C": same_bit[2], "D": same_bit[3],
+                                       "X": same_low})
+cell("a22o_2", "binner_pending_word", {"A1": in_addr[6], "A2": mag_pending, "B1": in_addr[7], "B2": phase_pending,
+                                       "X": pending_word})
+cell("and4_2", "binner_word_hidden",  {"A": same_low, "B": same_bit[4], "C": same_bit[5], "D": pending_word,
+                                       "X": hidden})
+pin = visible_register.findITerm("D")
+pin.disconnect()
+pin.connect(visible_next)
+cell("and2b_2", "binner_visible_next", {"A_N": hidden, "B": visible_old, "X": visible_next})
+mark(f"{len(new_cells)} cells added, {len(new_cells) - register_unit_cells} of them in the binner")
 
 # ----------------------------------------------------------------------------
 # Placement in filler sites
@@ -392,14 +450,19 @@ def nearest_copy(net, point):
 # base signal) and its loads, with new cells moved in turn until they
 # settle.
 spliced = {"read_data_0": read_bits[0], "read_data_1": read_bits[1], "read_data_5": read_bits[5],
-           "irq_next": irq_next}
+           "irq_next": irq_next, "binner_visible_next": visible_next}
 new_names = {inst.getName() for inst in new_cells}
 targets = {}
 for name, output_net in spliced.items():
     targets[PREFIX + name] = mean([centre(pin.getInst()) for pin in output_net.getITerms() if pin.isInputSignal()])
-middle = mean(list(targets.values()))
+register_unit_middle = mean([targets[PREFIX + name] for name in spliced if not name.startswith("binner_")])
+anchored = {PREFIX + "binner_update": centre(register("u_binner.in_upd"))}
+targets.update(anchored)
 for inst in new_cells:
-    targets.setdefault(inst.getName(), middle)
+    if inst.getName().startswith(PREFIX + "binner_"):
+        targets.setdefault(inst.getName(), targets[PREFIX + "binner_visible_next"])
+    else:
+        targets.setdefault(inst.getName(), register_unit_middle)
 
 
 def position(inst):
@@ -428,7 +491,7 @@ def connected_points(inst):
 
 for sweep in range(50):
     for inst in new_cells:
-        if inst.getName()[len(PREFIX):] not in spliced:
+        if inst.getName()[len(PREFIX):] not in spliced and inst.getName() not in anchored:
             targets[inst.getName()] = mean(connected_points(inst))
 # Widest first, since long free spans are rare
 for inst in sorted(new_cells, key=lambda inst: -inst.getMaster().getWidth()):
@@ -454,11 +517,11 @@ mark(f"{len(new_cells)} cells placed in the sites of {len(removed_fillers)} fill
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# Each new flop goes into one of the two shortest chains, so that the chains
-# stay within one flop of each other, ahead of the nearest flop on that
-# chain behind the same clock gate. A flop behind another gate can take its
-# clock up to 0.8 ns apart (the register skew of r17), which the shift
-# path's hold would have to meet.
+# Each new flop goes into a chain that holds a flop behind the same clock
+# gate, ahead of the nearest such flop, and the chains stay within one
+# flop of each other. A flop behind another gate can take its clock up to
+# 0.8 ns apart (the register skew of r17), which the shift path's hold
+# would have to meet.
 def clock_gate(inst):
     net = inst.findITerm("CLK").getNet()
     while net is not None:
@@ -482,6 +545,15 @@ with open(setting("BASE_CHAINS")) as listing:
             continue
         chain, position, name, domain = line.split()
         chains.setdefault(int(chain), []).append([name, domain])
+gates = {}
+
+
+# The lockup latch has no CLK pin and takes no new flop ahead of it
+def gate_of(name):
+    if name not in gates:
+        inst = block.findInst(name)
+        gates[name] = clock_gate(inst) if inst.findITerm("CLK") is not None else None
+    return gates[name]
 
 
 def distance(flop, name):
@@ -490,30 +562,13 @@ def distance(flop, name):
     return abs(x0 - x1) + abs(y0 - y1)
 
 
-gate = clock_gate(flags_4)
-
-
-def nearest(flop, chain):
-    members = [index for index, (name, _) in enumerate(chains[chain])
-               if clock_gate(block.findInst(name)) == gate]
+def nearest(flop, chain, gate):
+    members = [index for index, (name, _) in enumerate(chains[chain]) if gate_of(name) == gate]
     if not members:
         return None
     return min(members, key=lambda index: distance(flop, chains[chain][index][0]))
 
 
-flops = [held_register, enable_register]
-lengths = sorted(chains, key=lambda chain: len(chains[chain]))
-candidates = [chain for chain in lengths if len(chains[chain]) <= len(chains[lengths[1]])]
-shortest = lengths[0]
-if nearest(flops[0], shortest) is None:
-    fail(f"the shortest chain, {shortest}, has no flop behind {gate}")
-second = min((chain for chain in candidates if chain != shortest and nearest(flops[0], chain) is not None),
-             key=lambda chain: min(distance(flop, chains[chain][nearest(flop, chain)][0]) for flop in flops),
-             default=None)
-if second is None:
-    fail(f"no chain of the second shortest length has a flop behind {gate}")
-pairs = min(([(flops[0], shortest), (flops[1], second)], [(flops[1], shortest), (flops[0], second)]),
-            key=lambda pairing: sum(distance(flop, chains[chain][nearest(flop, chain)][0]) for flop, chain in pairing))
 # A scan link longer than ECO1_SCAN_REACH gets a buffer beside its driver:
 # in the first trial the chain's flops behind the register unit's gate lay
 # 170 um from the new flop, and the links reached 0.83 ns of slew at ss
@@ -532,8 +587,55 @@ def scan_link(source, driver, load):
     return link
 
 
-for flop, chain in pairs:
-    index = nearest(flop, chain)
+# Chains for all new flops at once, with the shortest links among the
+# choices that leave the chains within one flop of each other. Taken one
+# flop at a time, the register unit's flops used up the chains that hold
+# the binner's flops. The binner's flops all lie on one chain, so where no
+# choice keeps the chains within one flop, a base flop of the longest
+# chain moves to the shortest, ahead of a flop behind its own gate and
+# from a place where the flop after it is behind that gate too, so that
+# every scan link keeps the clocks that it had. The move's cost counts the
+# link that closes behind it, and the flop must take its scan input from
+# the flop ahead of it: in the first trial a cordic flop moved whose input
+# came through the base's buffers of a long link, and the link across its
+# gap ran 0.97 ns at ss from a buffer at the far end.
+def flop_count(chain):
+    return sum(1 for name, _ in chains[chain] if gate_of(name) is not None)
+
+
+new_flops = [held_register, enable_register, mag_register, phase_register]
+flop_gates = [clock_gate(flop) for flop in new_flops]
+reach = {}
+for flop, gate in zip(new_flops, flop_gates):
+    for chain in chains:
+        index = nearest(flop, chain, gate)
+        if index is not None:
+            reach[flop.getName(), chain] = (index, distance(flop, chains[chain][index][0]))
+counts = {chain: flop_count(chain) for chain in chains}
+present = {chain: {gate_of(name) for name, _ in chains[chain]} - {None} for chain in chains}
+movable = {chain: {gate_of(name) for (name, _), (after, _) in zip(chains[chain], chains[chain][1:])
+                   if gate_of(name) is not None and gate_of(name) == gate_of(after)} for chain in chains}
+best = None
+for choice in itertools.product(sorted(chains), repeat=len(new_flops)):
+    if any((flop.getName(), chain) not in reach for flop, chain in zip(new_flops, choice)):
+        continue
+    lengths = {chain: counts[chain] + choice.count(chain) for chain in chains}
+    spread = max(lengths.values()) - min(lengths.values())
+    if spread > 2:
+        continue
+    if spread == 2:
+        longest = [chain for chain in chains if lengths[chain] == max(lengths.values())]
+        shortest = [chain for chain in chains if lengths[chain] == min(lengths.values())]
+        if len(longest) > 1 or not any(movable[longest[0]] & present[chain] for chain in shortest):
+            continue
+    cost = (spread > 1, sum(reach[flop.getName(), chain][1] for flop, chain in zip(new_flops, choice)))
+    if best is None or cost < best[0]:
+        best = (cost, choice)
+if best is None:
+    fail("no choice of chains for the new flops keeps the chains within two flops of each other")
+
+
+def insert(flop, chain, index):
     successor = block.findInst(chains[chain][index][0])
     scan_in = successor.findITerm("SCD")
     source = scan_in.getNet()
@@ -543,10 +645,53 @@ for flop, chain in pairs:
     scan_in.disconnect()
     scan_in.connect(scan_link(flop.findITerm("Q").getNet(), flop, successor))
     chains[chain].insert(index, [flop.getName(), "clk"])
-    print(f"eco1: {flop.getName()} on chain {chain} ahead of {successor.getName()}, chain length"
-          f" {len(chains[chain])}")
+    print(f"eco1: {flop.getName()} behind {gates[flop.getName()]} on chain {chain} ahead of {successor.getName()},"
+          f" chain length {flop_count(chain)}")
+
+
+for flop, gate, chain in zip(new_flops, flop_gates, best[1]):
+    gates[flop.getName()] = gate
+    insert(flop, chain, nearest(flop, chain, gate))
+
+moved_flops = []
+while True:
+    longest = max(chains, key=flop_count)
+    least = min(flop_count(chain) for chain in chains)
+    if flop_count(longest) - least <= 1:
+        break
+    moves = []
+    for index, (name, _) in enumerate(chains[longest][:-1]):
+        gate = gate_of(name)
+        if gate is None or name.startswith(PREFIX) or gate_of(chains[longest][index + 1][0]) != gate:
+            continue
+        flop = block.findInst(name)
+        driver = flop.findITerm("SCD").getNet().getFirstOutput()
+        if index == 0 or driver is None or driver.getInst().getName() != chains[longest][index - 1][0]:
+            continue
+        bridge = distance(driver.getInst(), chains[longest][index + 1][0])
+        for shortest in chains:
+            target = nearest(flop, shortest, gate) if flop_count(shortest) == least else None
+            if target is not None:
+                moves.append((distance(flop, chains[shortest][target][0]) + bridge, index, shortest, target))
+    if not moves:
+        fail(f"no flop of chain {longest} can move to a chain of {least} flops with its clocks kept")
+    _, index, shortest, target = min(moves)
+    name, domain = chains[longest].pop(index)
+    flop = block.findInst(name)
+    successor = block.findInst(chains[longest][index][0])
+    source = flop.findITerm("SCD").getNet()
+    driver = source.getFirstOutput().getInst() if source.getFirstOutput() is not None else None
+    successor.findITerm("SCD").disconnect()
+    successor.findITerm("SCD").connect(scan_link(source, driver, successor))
+    flop.findITerm("SCD").disconnect()
+    flop.findITerm("SCE").disconnect()
+    insert(flop, shortest, target)
+    chains[shortest][target][1] = domain
+    moved_flops.append(name)
+    print(f"eco1: {name} moved from chain {longest} to chain {shortest}")
+
 new_names = {inst.getName() for inst in new_cells}
-lengths = [len(members) for members in chains.values()]
+lengths = [flop_count(chain) for chain in chains]
 if max(lengths) - min(lengths) > 1:
     fail(f"chain lengths {min(lengths)} to {max(lengths)} differ by more than one flop")
 chain_file = setting("CHAINS")

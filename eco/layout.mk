@@ -27,10 +27,12 @@ $(ECO1_FLOW)/1_synth.hash: FORCE eco1_sources $(CELLS)/approved.txt $(SRAM_LIB) 
 	@$(STAMP) $@ $(ECO1_FLOW)/rtl.f $(ECO1_RTL) eco/rename_registers.py flow/synth.tcl flow/synth.abc flow/synth_abc.constr \
 	  $(CELLS)/approved_ss_100C_1v60.lib $(SRAM_LIB) -- ABC_DELAY=$(ABC_DELAY) SYNTH_DONT_USE="$(SYNTH_DONT_USE)"
 
-# The two new registers take the names that the ECO gives its flops, so
-# that equivalence pairs them by name. Without that the proof left the HELD
-# flag unmatched, and with it every register whose next state reads it.
-ECO1_REGISTERS := u_regs.flags[5]_reg:eco1_flags_held_reg u_regs.irq_enable[5]_reg:eco1_irq_enable_held_reg
+# The new registers take the names that the ECO gives its flops, so that
+# equivalence pairs them by name. Without that the proof left the HELD flag
+# unmatched, and with it every register whose next state reads it.
+ECO1_REGISTERS := u_regs.flags[5]_reg:eco1_flags_held_reg u_regs.irq_enable[5]_reg:eco1_irq_enable_held_reg \
+                  u_binner.mag_pending_reg:eco1_binner_mag_pending_reg \
+                  u_binner.phase_pending_reg:eco1_binner_phase_pending_reg
 
 $(ECO1_FLOW)/1_synth.v: $(ECO1_FLOW)/1_synth.hash
 	mkdir -p $(ECO1_FLOW)/logs
@@ -74,7 +76,7 @@ eco1_layout: $(ECO1_FLOW)/6_final.gds $(ECO1_FLOW)/1_synth.v
 # ----------------------------------------------------------------------------
 
 ECO1_OWN_CHECKS := audit scan_shift eco1_fourstate views_timing sram_capture_hold sram_read_report sram_read_nets \
-                   clock_report eco1_views_compare
+                   clock_report slew_pins power_sources_check eco1_views_compare
 
 .PHONY: eco1_layout signoff_eco1 own_checks_eco1 eco1_views_compare
 

@@ -1,19 +1,19 @@
 name,figure,value
 bmx,bench_sample_cycles,76
 bmx,bench_solve_sample_cycles,101.33
-bmx,cell_area_um2,852287
+bmx,cell_area_um2,848909
 bmx,core_area_um2,5.63212e+06
 bmx,die_area_um2,5.7343e+06
 bmx,excepted_endpoints,622
 bmx,exceptions,9
-bmx,hold_slack_ns,0.015363
+bmx,hold_slack_ns,0.040225
 bmx,max_delays_ns,32.5
 bmx,period_ns,12.5
-bmx,power_mw,132.728
-bmx,setup_slack_ns,0.01522
+bmx,power_mw,131.989
+bmx,setup_slack_ns,0.258257
 bmx,synth_cells,67455
 bmx,timed_endpoints,43104
-bmx,wire_length_um,3.40543e+06
+bmx,wire_length_um,3.42717e+06
 bmx_eco1,bench_sample_cycles,76
 bmx_eco1,bench_solve_sample_cycles,101.33
 bmx_eco1,cell_area_um2,849244

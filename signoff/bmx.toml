@@ -2,7 +2,7 @@
 # bmx.toml : sign-off configuration of the bmx block
 # ============================================================================
 
-include = "signoff/bmx.limits.toml"
+include = ["signoff/bmx.limits.toml", "signoff/bmx_power_sources.toml"]
 design  = "design.json"
 patience = 4
 
@@ -39,6 +39,8 @@ sdc  = ["constraints/bmx_shift.sdc"]
 
 # ---------------------------------------------------------------- power
 
+# The supplies are fed at the two ends of each met5 strap alone, where the
+# top's grid can join them (signoff/bmx_power_sources.toml)
 [power]
 mode     = "func"
 workload = "test=workload"

@@ -2,7 +2,7 @@
 # bmx_eco1.toml : sign-off configuration of bmx with ECO 1
 # ============================================================================
 
-include = "signoff/bmx_eco1.limits.toml"
+include = ["signoff/bmx_eco1.limits.toml", "signoff/bmx_power_sources.toml"]
 design  = "design_eco1.json"
 patience = 4
 
@@ -25,7 +25,7 @@ gds   = "$flow/6_final.gds"
 start  = "$base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["eco1_*"]
-reason = "the ECO's new cells, and the flip-flops among them as new sinks of the register unit's leaf clock buffer"
+reason = "the ECO's new cells, and the flip-flops among them as new sinks of the leaf clock buffers of the register unit and the binner"
 
 # ECO 1's own targets: no base cell moved or removed, and 29 new cells (25
 # gates and two scan flip-flops of the change, and two scan link buffers).
@@ -65,6 +65,8 @@ sdc  = ["constraints/bmx_shift.sdc"]
 
 # ---------------------------------------------------------------- power
 
+# The supplies are fed at the two ends of each met5 strap alone, where the
+# top's grid can join them (signoff/bmx_power_sources.toml)
 [power]
 mode     = "func"
 workload = "test=workload"
