@@ -27,13 +27,14 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["eco1_*"]
 reason = "the ECO's new cells, and the flip-flops among them as new sinks of the leaf clock buffers of the register unit and the binner"
 
-# ECO 1's own targets: no base cell moved or removed, and 29 new cells (25
-# gates and two scan flip-flops of the change, and two scan link buffers).
-# The command does not count antenna diodes as cells.
+# ECO 1's own targets: no base cell moved or removed, and 46 new cells (25
+# gates and two scan flip-flops of the HELD flag, 15 gates and two scan
+# flip-flops of the binner mend, and two scan link buffers). The command
+# does not count antenna diodes as cells.
 [[goal]]
 figure = "cells_added"
-min    = 29
-max    = 29
+min    = 46
+max    = 46
 
 [[goal]]
 figure = "cells_moved"
