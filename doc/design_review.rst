@@ -16,15 +16,15 @@ the core clock (plan, section 11.2) added R16 to R20, and the decks that
 build the macro's timing views added R21. A review of release 2.0 added
 R22 to R27, and a review of the macro clock lead and the touch stage of
 release 2.2 added R28 to R30. A review of ECO 1, which makes release
-2.3, added R31 to R34. Each finding that held is listed below with its
+2.3, added R31 to R34, and a review of release 2.3 added R35 to R38. Each finding that held is listed below with its
 fix and the test or run that covers it. Severity is serious where a
 record's results or the stream would be wrong or stop. The bench runs
 and cases named in R1 to R30 pass. The layout rows (R4 to R6, R13, R15
 to R20 and R28 to R30) were read from run r17, as section 2 gives. Rows
-R31 to R34 name the checks that will cover them in the ``make signoff``
+R31 to R38 name the checks that will cover them in the ``make signoff``
 run of release 2.3 (the release run), which has not been made yet. Run
-e01 made the same checks on run r17's database, with the base bench in
-CI at the same commit, and each passed (runs/e01_eco1_trial.rst).
+e02 made the same checks on a rebuilt release 2.2 and its ECO, as its
+record gives (runs/e02_eco1_trial.rst).
 
 =====  ==========================================  ========  ==============================================  ==========================================
 Row    Failing case                                Severity  Fix                                             Covered by
@@ -153,6 +153,20 @@ R33    Filler replaced by new cells and named in   minor     The exception names
 R34    Scan shift against release 2.2's chain      minor     The ECO writes its own chain file.              scan shift simulation of the ECO netlist
        file fails on the two chains that the                                                                 in the release run
        ECO lengthens.
+R35    A binner read that takes a slot between a   serious   Two pending bits hide a first sample's          bench run ``first_update`` (fails on
+       first sample's count update and its                   magnitude and phase words of the entering       release 2.2's binner), equivalence of the
+       magnitude or phase update returns the word            bin until their own update entries.             ECO netlist, in the release run
+       from before the clear, since every word's
+       visibility came from the bin's valid bit.
+R36    The slew rows of the read data nets waive   serious   Own check ``slew_pins`` fails any pin over      ``make slew_pins`` on both configurations
+       every pin of their mode and corner, clock             the SDC's limit, at any corner and mode, that   and ``make slew_pins_bad``, in the
+       pins among them (r14 had 21 such pins).               is not a ``dout1`` pin or the D pin it drives.  release run
+R37    The IR analysis fed every met5 strap along  minor     Sources at both ends of each strap alone        IR check of both sign-off runs and
+       its length, while the top reaches the                 (``signoff/bmx_power_sources.toml``, written    ``make power_sources_check``, in the
+       straps only at their ends.                            from the routed database).                      release run
+R38    The sign-off record held run r11's setup    minor     The release 2.2 figures of a rebuilt base and   record check of both sign-off runs, in
+       and hold, within 2% of the period of                  of the ECO's trial are recorded, and the        the release run
+       a run that lost all of r17's margin.                  release run is compared with them.
 =====  ==========================================  ========  ==============================================  ==========================================
 
 2. Layout results

@@ -204,21 +204,23 @@ straps at the same y coordinates up to these ends, or reach each end with
 a met5 stub from its ring.
 
 The static IR drop limit is 3% of 1.8 V per rail, divided between the
-block and the top, since their drops add. Run r17's sign-off gave the
-figures below for the block alone, with the workload's power of 132.0 mW
-(68.3 mW of it in the macros, an estimate).
+block and the top, since their drops add. The sign-off analysis feeds
+each net at the two ends of every met5 strap alone, the points where the
+top's grid joins it (``signoff/bmx_power_sources.toml``, written from the
+routed database by ``make power_sources``). Run e02's sign-off of release
+2.2's rebuilt database gave the figures below for the block alone, with
+the workload's power of 132.0 mW (68.3 mW of it in the macros, an
+estimate).
 
 =====  ==================  ==========  =====================
 Net    Worst drop (mV)     Share       Left to the top
 =====  ==================  ==========  =====================
-VPWR   0.881               0.05%       2.95%
-VGND   0.902               0.05%       2.95%
+VPWR   7.25                0.40%       2.60%
+VGND   6.77                0.38%       2.62%
 =====  ==================  ==========  =====================
 
-Note that the sign-off analysis fed every strap along its whole length,
-as if the top's grid met each strap everywhere. Fed only at the strap
-ends, as described above, the block's drop is larger. That case has not
-been analysed yet (section 12).
+The top's own drop up to the strap ends must stay within the share left
+to it.
 
 6. Layers over the block
 ========================
@@ -516,13 +518,11 @@ macros' high pulse by 0.246 ns at ss_100C_1v60. The clock pin slew is
 0.423 ns against 0.5 ns in func at ss_100C_1v60, and 0.470 ns against
 1.5 ns in shift.
 
-The views add three items of their own, listed below.
+The views add two items of their own, listed below.
 
 =================  =====================================================
 Item               State in run r17
 =================  =====================================================
-IR drop, end feed  not analysed with the straps fed only at their ends
-                   (section 5)
 timing models      optimistic by up to 0.35 ns on inputs and 1.15 ns on
                    output hold at ss_100C_1v60, since they hold no
                    derate and one clock-to-output table (section 10)
@@ -533,10 +533,12 @@ antenna values     none in the abstract (section 4)
 =======================
 
 ECO 1 adds the HELD flag, which sets when a record set goes from FULL to
-HELD. It is made on release 2.2's routed database, where every placed
+HELD, and mends the binner, whose reads during a bin's first update after
+a clear returned the word from before the clear. It is made on release
+2.2's routed database, where every placed
 cell, the outline and the pins stay as they are. The new cells of the
-register unit go into filler sites, and its new flip-flops take their
-clock from the unit's existing leaf clock buffer. The ECO's own sign-off
+register unit and the binner go into filler sites, and their new
+flip-flops take their clock from each unit's existing leaf clock buffer. The ECO's own sign-off
 configuration holds the ports, pin order, outline, placement and clock
 tree to release 2.2's database, with only the new cells excepted.
 
@@ -564,13 +566,22 @@ IRQ_ENABLE bit 5 at 0 sees ``irq`` as on release 2.2. ID reads
 software tell the two apart. The interface specification, sections 4.3,
 5.1 and 5.3, gives the flag and the interrupt.
 
-The new flip-flops are scan flops on the register unit's clock and
-lengthen two of the eight chains, to 1,259 and 1,260 flops. The ECO
-writes its own chain file, and test patterns for release 2.3 must follow
-that file rather than the chains of section 11.
+A binner word read during the first update of its bin after a clear or
+a core reset reads zero until that word's own update has been issued,
+and the sample's value after, as the interface specification, section
+5.6, gives. Release 2.2 could return the word from before the clear.
 
-ECO 1 was judged on run r17's database in run e01, where its abstract
-and pin order equalled release 2.2's and its timing, slew and layout
-figures matched r17's. Every figure in sections 5, 7 and 9 to 12 is
-release 2.2's, from run r17. Release 2.3's figures will come from its
-release run, which has not been made.
+The new flip-flops are scan flops on the clocks of the register unit and
+the binner. Every binner flop lies on one chain, so the ECO moves one
+base flop of that chain to a shorter chain, and the eight chains hold
+1,259 or 1,260 flops. The ECO writes its own chain file, and test
+patterns for release 2.3 must follow that file rather than the chains of
+section 11.
+
+The HELD flag was judged on run r17's database in run e01, where its
+abstract and pin order equalled release 2.2's, and the binner mend was
+added in run e02 on a rebuilt release 2.2, where the ECO stage was
+tried but its sign-off was not completed. Every figure in sections 7 and
+9 to 12 is release 2.2's, from run r17, and section 5's from run e02.
+Release 2.3's figures will come from its release run, which has not been
+made.

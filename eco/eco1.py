@@ -292,10 +292,11 @@ register_unit_cells = len(new_cells)
 # Binner: a first sample's magnitude and phase words stay hidden until the
 # next update entry and the one after it, which are that sample's own
 # updates of them. The pending bits load on every update entry. Inputs
-# that the base's nets already drive far are taken on cells of drive 1,
-# and the update flag through a buffer beside its register: in the first
-# trial the two select pins took the flag's net to 0.66 ns at ss, and
-# xnor2_2 inputs the address and bin nets to 0.54 ns.
+# that the base's nets already drive far are taken on XNORs of drive 1,
+# and the update flag through a buffer beside its register: in a trial the
+# two select pins took the flag's net to 0.66 ns at ss, and xnor2_2 inputs
+# the address and bin nets to 0.54 ns. The first-count gate stays of
+# drive 2, since a nor3b_1 drove its two loads at 0.52 ns.
 mag_pending   = new_net("binner_mag_pending")
 phase_pending = new_net("binner_phase_pending")
 first_count   = new_net("binner_first_count")
@@ -304,7 +305,7 @@ mag_next      = new_net("binner_mag_pending_next")
 phase_set     = new_net("binner_phase_set")
 phase_next    = new_net("binner_phase_pending_next")
 cell("buf_2",   "binner_update",             {"A": in_update, "X": update_copy})
-cell("nor3b_1", "binner_first_count",        {"A": in_kind[0], "B": in_kind[1], "C_N": first_next, "Y": first_count})
+cell("nor3b_2", "binner_first_count",        {"A": in_kind[0], "B": in_kind[1], "C_N": first_next, "Y": first_count})
 cell("mux2_2",  "binner_mag_pending_next",   {"A0": mag_pending, "A1": first_count, "S": update_copy, "X": mag_next})
 cell("or2_2",   "binner_phase_set",          {"A": first_count, "B": mag_pending, "X": phase_set})
 cell("mux2_2",  "binner_phase_pending_next", {"A0": phase_pending, "A1": phase_set, "S": update_copy, "X": phase_next})
@@ -417,7 +418,9 @@ def place(inst, target):
 
 # Inputs from the base are taken from the nearest net of the signal's
 # buffer tree: the first trial loaded the APB bridge's req_wdata[5], 200 um
-# away, and its weak flip-flop output reached 0.93 ns of slew at ss
+# away, and its weak flip-flop output reached 0.93 ns of slew at ss. The
+# ECO's own buffers are no part of a tree, since a buffer's input taken
+# from its own output is a loop.
 trees = {}
 
 
@@ -427,7 +430,8 @@ def buffer_tree(start):
         for net in nets:
             for pin in net.getITerms():
                 master = pin.getInst().getMaster().getName()
-                if pin.isInputSignal() and re.fullmatch(r"sky130_fd_sc_hd__buf_\d+", master):
+                if (pin.isInputSignal() and re.fullmatch(r"sky130_fd_sc_hd__buf_\d+", master)
+                        and not pin.getInst().getName().startswith(PREFIX)):
                     output_net = pin.getInst().findITerm("X").getNet()
                     if output_net is not None:
                         nets.append(output_net)

@@ -70,6 +70,10 @@ r17    clean clone of 32933a8,    GDS and      +0.258    0          +0.040      
 e01    ECO 1 of 452727a on        ECO and      +0.258    0          +0.047      0         0        29 cells added, none
        r17's database, stage and  sign-off                                                         moved or removed,
        sign-off by hand                                                                            53.14% with taps
+e02    clone of 727c18e,          GDS and      +0.258    0          +0.040      0         0        67,455 synthesized
+       ``make gds``; sign-off     sign-off                                                         cells, 53.14% of
+       and ECO trials of          (OPEN); ECO  +0.256    \-         +0.046      \-        \-       the L with taps; ECO
+       e299a25 by hand            stage                                                            46 cells added
 =====  =========================  ===========  ========  =========  ==========  ========  =======  ===================
 
 Run r07 tried the fixes of each failing sign-off class on the r06 databases and on a
@@ -115,12 +119,14 @@ one ``make signoff`` from a clean checkout with the macro clock pins one
 tree stage earlier and a touch stage that routes without restarts, and
 release 2.2 is declared on it (r17_signoff.rst). Run e01 judged ECO 1,
 which makes release 2.3, on r17's routed database, in trials of the ECO
-stage and its own sign-off run (e01_eco1_trial.rst).
+stage and its own sign-off run (e01_eco1_trial.rst). Run e02 rebuilt
+release 2.2 on a new machine with r17's figures, signed it off with the
+IR analysis fed at the strap ends and the new slew check, and tried ECO 1
+with the binner mend up to its stage's own extraction
+(e02_eco1_trial.rst).
 
-The file signoff.csv is written by ``signoff run signoff/bmx.toml --record
---only timing,layout`` and holds the main figures that the sign-off
-command's record check compares later runs with. It was recorded again on
-the layout of run r11 (``--only timing,layout,bench,size,design``), and
-run r12 gives every figure in it to the last digit. The rows of
-bmx_eco1 were recorded by ``signoff run signoff/bmx_eco1.toml --record``
-on run e01's database.
+The file signoff.csv holds the main figures that the sign-off command's
+record check compares later runs with, written by ``signoff run
+--record``. The rows of bmx were recorded on run e02's rebuilt release
+2.2 (``signoff run signoff/bmx.toml --record``), and those of bmx_eco1 on
+run e01's database.

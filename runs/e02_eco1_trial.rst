@@ -1,0 +1,204 @@
+==============================================================
+e02: release 2.2 rebuilt, ECO 1 with the binner mend, judged
+==============================================================
+
+.. ---------------------------------------------------------------------------
+.. e02_eco1_trial.rst : rebuilt release 2.2 and ECO 1 with the binner mend
+.. ---------------------------------------------------------------------------
+
+1. Run
+======
+
+The machine came with no build folder, so ``make gds`` rebuilt release
+2.2 in a fresh clone of commit 727c18e (``/work/b14``) with an empty build
+folder, at six threads a stage and twelve for routing. It started at 17:41
+and wrote the GDS at 20:47 (3 h 06 min). The flow of release 2.2 is
+unchanged since r17, and every sign-off figure of the rebuilt database
+below equals r17's. The stage times are listed below against r17.
+
+=========================  ==========  ==========
+Stage                      r17 (s)     e02 (s)
+=========================  ==========  ==========
+cells, views, synthesis    179         about 240
+floorplan to scan          35          23
+global placement           1,664       1,404
+stitch, repair, detail     153         118
+clock tree                 666         593
+clock tree repair          98          97
+global routing             833         858
+detailed routing           2,955       3,040
+ECO                        4,177       3,663
+touch                      1,102       1,007
+final and stream           72          86
+=========================  ==========  ==========
+
+The checkout of commit 415cb15 then used that build folder for the rest,
+by hand: ``make power_sources``, the sign-off run of release 2.2 with
+``--record`` (section 2), its own checks (section 3) and the trials of
+the ECO stage with the binner mend (section 4) and their sign-off
+(section 5). The release run of release 2.3, one ``make signoff`` from a
+clean checkout, was not made.
+
+2. Release 2.2 signed off again
+===============================
+
+``signoff run signoff/bmx.toml -j 9 --record --out build/signoff/full``
+gave SIGNOFF OPEN with 28 checks passed and electrical open on the 416
+read data pins of every corner, as in r17. The figures that r17 also
+gives are equal: setup +0.258 ns, hold +0.040 ns at ff, 131.99 mW, 43,104
+timed endpoints. The record check wrote 15 figures to runs/signoff.csv in
+place of r11's, so that the release run is compared with release 2.2's
+own figures. The mutant check noted two survivors, the clock-gate test
+pin and an equivalent inversion in ``u_regs.set_moving``.
+
+The IR analysis now feeds each supply at the two ends of every met5 strap
+alone (146 points on VPWR, 148 on VGND), where the top's grid joins the
+straps. The points are written from the routed database by ``make
+power_sources`` into ``signoff/bmx_power_sources.toml``, which both
+sign-off configurations include, and ``make power_sources_check`` fails
+when the committed points differ from those of the database signed off.
+
+=====  ==========================  ==========================
+Net    r17, whole strap (mV)       e02, strap ends (mV)
+=====  ==========================  ==========================
+VPWR   0.881 (0.05%)               7.25 (0.40%)
+VGND   0.902 (0.05%)               6.77 (0.38%)
+=====  ==========================  ==========================
+
+Of the 3% per rail, 2.60% is left to the top. The macros' power is the
+kit's typical view and ``power.macro_mw``, so both figures are estimates.
+
+3. Own slew check
+=================
+
+The slew rows of signoff/pending waive the whole slew item of a mode and
+corner, so ``make slew_pins`` now stands beside them. For each corner and
+mode it reads the sign-off run's parasitics, lists every pin whose slew
+exceeds the SDC's limit of 0.5 ns (``report_check_types``, each slew read
+again in full), and fails on any pin that is not a ``dout1`` pin of a
+macro or the D pin of the register such a pin drives. On the rebuilt
+release 2.2 at ss in ``func`` it passed with 416 pins, all on the read
+data nets. ``make slew_pins_bad`` adds a 1 pF load on ``apb_pready`` and
+0.5 pF on a binner clock net (``tests/cases/slew_bad/loads.sdc``), and the
+check failed with 24 more pins, the worst the ``apb_pready`` output
+buffer at 4.23 ns and the binner leaf buffer at 0.82 ns.
+
+``make own_checks`` on the rebuilt release 2.2 passed every check, from
+21:40 to 22:20: the audit (404,798 instances, none off the list, 280 hold
+buffers, 53.14% with taps), the scan shift of the eight chains (seven of
+1,259 flops and one of 1,258), four-state, the views, the SRAM capture
+hold (worst 0.358 / 0.545 / 0.604 ns at ss / tt / ff), the read report
+and read data nets, the clock report (register skew 0.864 ns at ss),
+``slew_pins`` at every corner and mode (416 pins, all on the read data
+nets), ``slew_pins_bad`` and ``power_sources_check``. These are r17's
+figures.
+
+4. ECO stage
+============
+
+ECO 1 now carries the binner mend as well as the HELD flag. The mend
+adds 17 cells: two pending flops on the binner's leaf clock, which a first
+count update sets and the next two update entries clear, their
+next-state logic, a compare of the access's bin with the entering bin,
+and a gate spliced into the D input of ``u_binner.visible_q[1]``. The
+trials are listed below.
+
+=====  ===============================================  ==============================================
+Trial  Seen                                             Change that followed
+=====  ===============================================  ==============================================
+1      stopped at the scan step: taken one at a time,   chains chosen for all new flops together
+       the register unit's flops left no chain of the
+       shortest length with a binner flop
+2      stopped on the lockup latch of chain 0, which    the latch is passed over
+       has no CLK pin
+3      no choice kept the chains within one flop:       a base flop of the longest chain moves to a
+       every binner flop lies on chain 5, so its two    shortest chain, ahead of a flop of its own
+       new flops leave it two longer than the shortest  gate, from a place whose next flop has that
+                                                        gate too
+4      no flop of chain 5 shares a gate with chain 0    any chain of the shortest length may take it
+5      ran in 2,170 s: setup +0.252 ns, hold +0.047     update flag through a buffer beside its
+       ns, 465 data pins over the slew limit at ss      register, XNORs and the first-count gate of
+       against 416. The moved cordic flop took its      drive 1, ``nand2_1`` on ECO 1's write data
+       scan input through the base's buffers of a long  tap; a moved flop must take its scan input
+       link, and the link across its gap ran 0.97 ns    from the flop ahead of it, and the move's cost
+       from a new buffer there, through six diodes.     counts the link that closes behind it
+       The binner's update flag read 0.66 ns with two
+       select pins added, the address and bin nets
+       0.51 to 0.54 ns with ``xnor2_2`` inputs, and
+       ECO 1's write data tap 0.51 ns
+6      stopped after its placement, since it moved the  the scan input rule above
+       same cordic flop
+7      see below                                        the ECO's own buffers kept out of the buffer
+                                                        trees that inputs are taken from, and the
+                                                        first-count gate of drive 2 again
+8      running at the end of the session (section 6)
+=====  ===============================================  ==============================================
+
+Trial 7 ran the script of commit e299a25 in 2,365 s at six threads, with
+the base's own checks running beside it. Its lines from
+``build/eco1/flow/logs/6_final.log``:
+
+::
+
+  eco1: 44 cells added, 17 of them in the binner at 34 s
+  eco1: eco1_binner_mag_pending_reg behind u_binner_gate.u_gate on chain 5 ahead of u_binner.in_addr\[6\]_reg, chain length 1260
+  eco1: eco1_binner_phase_pending_reg behind u_binner_gate.u_gate on chain 5 ahead of u_binner.in_upd_reg, chain length 1261
+  eco1: u_cordic.stage_y\[3\]\[8\]_reg moved from chain 5 to chain 4
+  eco1: 112 new and edited nets, 3891 nets over the new cells and 427 pins reached on met1 alone, 4003 nets routed again
+  eco1: detailed route at 1328 s
+  eco1: antenna pass 1, 1 nets, 14 filler cells taken out beside their gates
+  eco1: setup 0.256 ns, hold 0.046 ns, 419 data pins over the slew limit at ss
+
+It routed clean with no DRT-1231 and no restart and added 46 cells, two
+of them scan link buffers, and one antenna diode. The flops of the HELD
+flag went to chains 7 and 6 and the binner's two to chain 5, and one
+cordic flop moved from chain 5 to chain 4, so that the chains hold 1,259
+or 1,260 flops. Of the 419 pins over the slew limit at ss, 416 are the
+read data pins and three lie on the net of ``eco1_binner_first_count``,
+whose ``nor3b_1`` drives two loads at 0.52 ns.
+
+
+5. Sign-off of ECO 1
+====================
+
+The sign-off run of trial 7 (``signoff run signoff/bmx_eco1.toml -j 10
+--record``) was stopped after its structure check failed:
+
+::
+
+  FAIL  structure    6 of 7 items passed, 96 s
+          fail loop: 1 combinational loops not listed under [[allow]] what = "loop": (eco1_binner_update)
+
+The new buffer of the update flag is a ``buf_2`` on the flag's net, so
+the step that takes each input from the nearest buffer of its signal
+found the buffer's own output nearest to it and connected its input
+there. The fix keeps the ECO's own cells out of those buffer trees, and
+a query of trial 8's placed database shows the buffer's input on
+``u_binner.in_upd`` again. The run wrote no record, since it was stopped.
+
+A run of the frozen and goal checks alone on trial 7's database
+(``--only frozen,goals``) passed frozen (7 of 7): 46 cells added, none
+removed, resized or moved, 2,704 nets rerouted, and four clock tree
+changes within the exception (the new flops as sinks). The goal check
+failed there only on the figures that a partial run does not measure.
+
+6. What was not done
+====================
+
+The session ended with trial 8 of the ECO stage running, so the
+following were not done for release 2.3:
+
+* the sign-off run of ECO 1 with the binner mend, so equivalence of the
+  ECO netlist with the mended RTL, DRC, LVS, timing and electrical on it
+  are unproven, and the rows of bmx_eco1 in runs/signoff.csv are still
+  e01's;
+* its own checks, among them the scan shift through the chains with the
+  moved cordic flop, and ``slew_pins`` on the ECO's database;
+* the release run, one ``make signoff`` from a clean checkout with an
+  empty build folder, and ``signoff run --release``.
+
+Trial 7's stage extraction left three pins of the first-count net at
+0.52 ns, which ``slew_pins`` would fail on the ECO's database, while the
+pending rows of bmx_eco1 waive the whole slew item. Trial 8 puts the
+gate back to drive 2, as in trial 5, where that net was not over the
+limit.

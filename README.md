@@ -14,39 +14,36 @@ for 3.7 ns of its 12.5 ns period (integration datasheet, section 7).
 
 ## Status
 
-Release 2.3 is release 2.2 with ECO 1, which adds the HELD flag and its
-interrupt (interface specification, section 4.3) as 29 new cells on
-release 2.2's routed database. It is built and judged on r17's database
-in run e01 (runs/e01_eco1_trial.rst) at commit 452727a. Its own sign-off
-passed 28 checks, equivalence and the frozen table among them, with slew
-open on r17's 416 read data pins, and failed a cell-count goal since
-corrected. It is **not declared**, since its release run, one `make
-signoff` that builds and signs off both releases from a clean checkout,
-has not been made.
+Release 2.3 is release 2.2 with ECO 1, made on release 2.2's routed
+database. It adds the HELD flag and its interrupt (interface
+specification, section 4.3) and mends the binner, whose reads during a
+bin's first update after a clear returned the word from before the clear
+(section 5.6). In run e02 (runs/e02_eco1_trial.rst) at commit e299a25
+its stage routed clean with no restart and passed the frozen check (46
+cells added, none moved), but its sign-off stopped on a loop through a
+new buffer, since fixed and not yet laid out again. It is **not declared**,
+since its release run, one `make signoff` that builds and signs off both
+releases from a clean checkout, has not been made.
 
 Release 2.2 is declared on run r17 (runs/r17_signoff.rst) at commit
 32933a8, and is **not signed off**. One `make signoff` from a clean
-checkout with an empty build folder gave **SIGNOFF OPEN**, with 29 checks
-passed and electrical open on the slew of the SRAM read data nets (416
-pins at every corner, the macro's own edge), and the SRAM reads at ss stay
-open, since the macro reads wrong values in its circuit simulation.
-`signoff run --release` on the same database gave SIGNOFF FAIL, since the
-release bars take no open item. Release 2.2 changes only the flow: the
-SRAM clock pins take their clock one tree stage earlier, which moves the
-worst read setup at ss from +0.060 to +0.305 ns, and the touch stage
-routes clean with no restart.
+checkout gave **SIGNOFF OPEN**, with electrical open on the slew of the
+SRAM read data nets (416 pins at every corner, the macro's own edge), and
+the SRAM reads at ss stay open, since the macro reads wrong values in its
+circuit simulation. Run e02 rebuilt it with the same figures, and its
+sign-off there now feeds the IR analysis only at the strap ends, where
+the top joins the grid, and checks that no slew miss lies off the read
+data nets (`make slew_pins`). runs/signoff.csv holds e02's figures.
 
-Releases 2.1 (r16, aef53b5) and 2.0 (r14, 83daf56) were declared with
-SIGNOFF OPEN, and release 1.1 was signed off with SIGNOFF PASS on r12 at
-3a8358a, with a 50% clock. Each stays buildable from its commit. Open
-items, with their best figures and causes, are listed in signoff/pending,
-and each run's detail is in its record under runs/.
+Releases 2.1 (r16) and 2.0 (r14) were declared with SIGNOFF OPEN, and
+release 1.1 was signed off with SIGNOFF PASS on r12, with a 50% clock.
+Open items are listed in signoff/pending, and each run in runs/.
 
 ## Targets
 
-The table gives each target against run r17. Figures through a macro
-rest on the project's own read simulation and the kit's typical views,
-so they are estimates.
+The table gives each target against run r17, whose figures e02 repeats,
+and the IR drop from e02. Figures through a macro rest on the project's
+own read simulation and the kit's typical views, so they are estimates.
 
 | Target | Specification | r17 |
 |---|---|---|
@@ -57,7 +54,7 @@ so they are estimates.
 | Hold, both modes, every corner | slack >= 0 | +0.040 ns at ff (`apb_pwdata[24]`) |
 | SRAM read capture hold, own check | at least 0.15 ns (0.30 ns aimed) | 0.358 / 0.545 / 0.604 ns at ss / tt / ff |
 | Macro input hold at ff | no worse than +0.077 ns | +0.199 ns |
-| Slew, capacitance, fanout | 0.5 ns and Liberty | slew open on 416 read data pins at every corner (worst 1.412 ns at ss), no other miss |
+| Slew, capacitance, fanout | 0.5 ns and Liberty | slew open on 416 read data pins at every corner (worst 1.412 ns at ss), none elsewhere (`make slew_pins`) |
 | Clock tree pins | 0.5 ns at every corner | worst 0.348 / 0.226 / 0.164 ns at ss / tt / ff |
 | Clock-pin slew at tt | 150 ps | 135.2 ps |
 | Port register skew | 0.5 ns in `func` | 0.423 ns at ss (0.470 ns in `shift` against 1.5) |
@@ -65,7 +62,7 @@ so they are estimates.
 | Die area | at most 5.80 mm2 | 5.734 mm2 |
 | Cell count | about 35,000 (estimate) | 67,455 after synthesis at two lanes (plan, section 11.3) |
 | Utilization over the L | 46% at the floorplan | 53.14% routed with taps |
-| Static IR drop | 3% per rail | 0.05% (0.90 mV) |
+| Static IR drop, fed at the strap ends | 3% per rail, shared with the top | 0.40% (7.25 mV, e02), 2.60% left to the top |
 | Hold buffers | under 8% of cell area | 280, 0.165% |
 | Approved cells, scan | every instance, eight chains within one | 404,798 instances, none off the list; chains of 1,258 and 1,259 |
 | DRC, LVS, antenna, routing | clean | clean |
@@ -85,11 +82,10 @@ command, which is the project's sign-off.
 | Command | What it does |
 |---|---|
 | `make gds` | synthesis to the routed, filled GDS, one database per stage |
-| `make signoff` | `make gds`, the sign-off run and own checks (layout audit, scan shift, four-state, views, SRAM capture hold, read report and read data nets, clock report) of release 2.2, then of ECO 1 |
+| `make signoff` | `make gds`, the sign-off run and own checks of release 2.2, then ECO 1's layout, sign-off run and own checks |
 | `make eco1_layout` | ECO 1 on release 2.2's routed database, and the synthesis of the patched RTL |
+| `make own_checks` | layout audit, scan shift, four-state, views, SRAM capture hold, read report and read data nets, clock report, slew off the read data nets, IR feed points |
 | `make eco1_function` | `make function` on the patched copy (`eco/`, cases in `tests/cases/eco1`) |
-| `make sram_read_report` | SRAM read setup, hold and high pulse per macro, with the falling edge at each end of its window |
-| `make clock_report` | insertion and skew per clock and per group, with each macro clock pin's lead |
 | `make views` | hand-off views: GDS, LEF, netlists, SPEF and Liberty per corner, SDC per mode |
 | `make function` | sign-off checks of lock, design, bench, coverage and mutants |
 | `tb/run.sh` | the testbench without the sign-off command |
@@ -100,7 +96,7 @@ The test command, which CI runs, is:
 make ci
 ```
 
-It runs the model's self-tests, the four-state check, `make function`,
-the lock, design, bench and mutant checks of ECO 1, and the flow through
-scan stitching with its checks and `signoff run --early`. It took 703 s
-in a clean clone with an empty HOME on this machine at commit 2774a1c.
+It runs the model's self-tests, four-state, `make function`, ECO 1's
+lock, design, bench and mutants, and the flow through scan stitching with
+`signoff run --early`. It took CI_SECONDS s in a clean clone with an empty
+HOME on this machine at commit e299a25.
