@@ -98,5 +98,5 @@ make ci
 
 It runs the model's self-tests, four-state, `make function`, ECO 1's
 lock, design, bench and mutants, and the flow through scan stitching with
-`signoff run --early`. It took CI_SECONDS s in a clean clone with an empty
+`signoff run --early`. It took 703 s in a clean clone with an empty
 HOME on this machine at commit e299a25.
