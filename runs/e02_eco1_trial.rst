@@ -131,7 +131,10 @@ Trial  Seen                                             Change that followed
 7      see below                                        the ECO's own buffers kept out of the buffer
                                                         trees that inputs are taken from, and the
                                                         first-count gate of drive 2 again
-8      running at the end of the session (section 6)
+8      ran in 2,468 s: setup +0.255 ns, hold +0.047     not yet made (section 6)
+       ns, 422 data pins over the limit at ss, the 416
+       read data pins and six on the net of address
+       bit 0 (0.52 ns), which gained an XNOR input
 =====  ===============================================  ==============================================
 
 Trial 7 ran the script of commit e299a25 in 2,365 s at six threads, with
@@ -185,8 +188,8 @@ failed there only on the figures that a partial run does not measure.
 6. What was not done
 ====================
 
-The session ended with trial 8 of the ECO stage running, so the
-following were not done for release 2.3:
+Trial 8 ended as the session closed, with the address bit 0 net at
+0.52 ns, so the following were not done for release 2.3:
 
 * the sign-off run of ECO 1 with the binner mend, so equivalence of the
   ECO netlist with the mended RTL, DRC, LVS, timing and electrical on it
@@ -197,8 +200,8 @@ following were not done for release 2.3:
 * the release run, one ``make signoff`` from a clean checkout with an
   empty build folder, and ``signoff run --release``.
 
-Trial 7's stage extraction left three pins of the first-count net at
-0.52 ns, which ``slew_pins`` would fail on the ECO's database, while the
-pending rows of bmx_eco1 waive the whole slew item. Trial 8 puts the
-gate back to drive 2, as in trial 5, where that net was not over the
-limit.
+Trial 7 left three pins of the first-count net at 0.52 ns and trial 8
+six pins of ``u_binner.in_addr[0]``'s net, each of which ``slew_pins``
+would fail on the ECO's database, while the pending rows of bmx_eco1
+waive the whole slew item. The address bit needs its XNOR input from a
+buffer of its own or a nearer tap, which is not yet made.
