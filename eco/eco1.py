@@ -166,6 +166,9 @@ visible_old  = pin_net(visible_register, "D")
 
 tcl("global_route -start_incremental")
 new_cells = []
+# Input pins (cell, pin) that take their signal from a buffer of its tree
+# where there is one, never from the register that drives the tree
+buffered_only = set()
 
 
 # Nets take the prefix and a net_ part, since a net and a cell of the same
@@ -318,6 +321,7 @@ phase_register = cell("sdfrtp_2", "binner_phase_pending_reg", {"CLK": binner_clo
 same_bit = [new_net(f"binner_same_bin_{bit}") for bit in range(6)]
 for bit in range(6):
     cell("xnor2_1", f"binner_same_bin_{bit}", {"A": in_addr[bit], "B": in_bin[bit], "Y": same_bit[bit]})
+    buffered_only.add((PREFIX + f"binner_same_bin_{bit}", "A"))
 same_low     = new_net("binner_same_bin_low")
 pending_word = new_net("binner_pending_word")
 hidden       = new_net("binner_word_hidden")
@@ -443,8 +447,18 @@ def driver_point(net):
     return centre(net.getFirstOutput().getInst())
 
 
-def nearest_copy(net, point):
-    return min(buffer_tree(net), key=lambda copy: abs(driver_point(copy)[0] - point[0])
+# The bin compare's address inputs take a buffer of the signal wherever its
+# tree has one (the set is filled with the netlist above): trial 8 of run
+# e02 took address bit 0 from its register (sdfxtp_2), 37 um away, the
+# incremental route lengthened the net from 151 to 252 um, and its six pins
+# reached 0.52 ns at ss.
+
+
+def nearest_copy(net, point, pin=None):
+    copies = buffer_tree(net)
+    if pin is not None and (pin.getInst().getName(), pin.getMTerm().getName()) in buffered_only and len(copies) > 1:
+        copies = copies[1:]
+    return min(copies, key=lambda copy: abs(driver_point(copy)[0] - point[0])
                + abs(driver_point(copy)[1] - point[1]))
 
 
@@ -486,7 +500,7 @@ def connected_points(inst):
             if driver.getInst().getName() in new_names:
                 points.append(targets[driver.getInst().getName()])
             else:
-                points.append(driver_point(nearest_copy(net, targets[inst.getName()])))
+                points.append(driver_point(nearest_copy(net, targets[inst.getName()], pin)))
         else:
             points += [position(load.getInst()) for load in net.getITerms()
                        if load.isInputSignal() and load.getInst() != inst]
@@ -508,7 +522,7 @@ for inst in new_cells:
         if (not pin.isInputSignal() or pin.getMTerm().getName() in SCAN_PINS or net is None
                 or net.getName().startswith(PREFIX) or net.getFirstOutput() is None):
             continue
-        copy = nearest_copy(net, centre(inst))
+        copy = nearest_copy(net, centre(inst), pin)
         if copy != net:
             pin.disconnect()
             pin.connect(copy)
