@@ -317,7 +317,13 @@ mag_register = cell("sdfrtp_2", "binner_mag_pending_reg", {"CLK": binner_clock, 
 phase_register = cell("sdfrtp_2", "binner_phase_pending_reg", {"CLK": binner_clock, "D": phase_next,
                                                               "RESET_B": binner_reset, "Q": phase_pending})
 
-# An access to the pending word of the entering bin sees it as not valid
+# An access to the pending word of the entering bin sees it as not valid.
+# The XNORs' outputs of drive 1 stay short: each XNOR lies nearer its load
+# than its drivers, and the two AND gates of the compare lie among their
+# inputs, with the hidden flag on drive 4 for the long wire to the gate
+# at visible_q[1]. In trial 9 of run e02 the hidden flag's gate lay
+# towards that register, and bit 5's XNOR drove 127 um of route to it
+# at 1.15 ns at ss.
 same_bit = [new_net(f"binner_same_bin_{bit}") for bit in range(6)]
 for bit in range(6):
     cell("xnor2_1", f"binner_same_bin_{bit}", {"A": in_addr[bit], "B": in_bin[bit], "Y": same_bit[bit]})
@@ -330,12 +336,14 @@ cell("and4_2", "binner_same_bin_low", {"A": same_bit[0], "B": same_bit[1], "C": 
                                        "X": same_low})
 cell("a22o_2", "binner_pending_word", {"A1": in_addr[6], "A2": mag_pending, "B1": in_addr[7], "B2": phase_pending,
                                        "X": pending_word})
-cell("and4_2", "binner_word_hidden",  {"A": same_low, "B": same_bit[4], "C": same_bit[5], "D": pending_word,
+cell("and4_4", "binner_word_hidden",  {"A": same_low, "B": same_bit[4], "C": same_bit[5], "D": pending_word,
                                        "X": hidden})
 pin = visible_register.findITerm("D")
 pin.disconnect()
 pin.connect(visible_next)
 cell("and2b_2", "binner_visible_next", {"A_N": hidden, "B": visible_old, "X": visible_next})
+near_load = {PREFIX + f"binner_same_bin_{bit}" for bit in range(6)}
+among_inputs = {PREFIX + "binner_same_bin_low", PREFIX + "binner_word_hidden"}
 mark(f"{len(new_cells)} cells added, {len(new_cells) - register_unit_cells} of them in the binner")
 
 # ----------------------------------------------------------------------------
@@ -501,9 +509,10 @@ def connected_points(inst):
                 points.append(targets[driver.getInst().getName()])
             else:
                 points.append(driver_point(nearest_copy(net, targets[inst.getName()], pin)))
-        else:
-            points += [position(load.getInst()) for load in net.getITerms()
-                       if load.isInputSignal() and load.getInst() != inst]
+        elif inst.getName() not in among_inputs:
+            weight = 3 if inst.getName() in near_load else 1
+            points += weight * [position(load.getInst()) for load in net.getITerms()
+                                if load.isInputSignal() and load.getInst() != inst]
     return points
 
 
