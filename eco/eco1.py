@@ -796,6 +796,99 @@ if markers:
     fail(f"the route ends with {markers} routing violations")
 
 
+# Slew on the routes. The incremental route can detour a net that the ECO
+# touched: in trials 5 to 10 of run e02 one to three such nets per trial
+# went over the limit at ss, each time another (address bit 0's register
+# net from 151 to 252 um, bit 5's XNOR output over 127 um, a buf_2 of bin
+# bit 3 from its tree over 280 um). So the routes are extracted, and each
+# net over the limit off the SRAM read data nets is mended: a new cell
+# that drives it takes the next drive, and a base net takes its new loads
+# off onto a buf_4 beside its driver, which leaves it as the base drove it
+# but for one pin. The nets are routed again, and the round repeats.
+NEXT_DRIVE = {"xnor2_1": "xnor2_2", "xnor2_2": "xnor2_4", "and4_2": "and4_4", "nor3b_2": "nor3b_4",
+              "mux2_2": "mux2_4", "or2_2": "or2_4", "a22o_2": "a22o_4", "and2b_2": "and2b_4", "buf_2": "buf_4",
+              "buf_4": "buf_8", "and3b_2": "and3b_4", "and4bb_2": "and4bb_4", "or4_2": "or4_4", "and3_2": "and3_4",
+              "nor3_2": "nor3_4", "and2_2": "and2_4", "a21o_2": "a21o_4", "nand2_1": "nand2_2"}
+slew_buffers = 0
+
+
+def nets_over_slew():
+    text = tcl("""
+        sta::redirect_string_begin
+        report_check_types -max_slew -violators -scenes ss_100C_1v60 -max_count 1000000 -no_line_splits
+        set text [sta::redirect_string_end]
+        set names {}
+        foreach line [split $text "\\n"] {
+          if {![regexp {^(\\S+)\\s+\\S+\\s+\\S+\\s+\\S+\\s+\\(VIOLATED\\)} $line -> name]} continue
+          set pin [sta::find_pin $name]
+          if {$pin eq "NULL" || [sta::is_clock $pin] || [$pin net] eq "NULL"} continue
+          set net [sta::sta_to_db_net [$pin net]]
+          if {[$net isDoNotTouch]} continue
+          lappend names [$net getName]
+        }
+        join [lsort -unique $names] \\n
+    """)
+    return [block.findNet(name) for name in text.splitlines() if name]
+
+
+for slew_round in range(1, 3):
+    tcl(f"write_db {stem}_slew_{slew_round}.odb")
+    tcl(f"extract_corners {stem}_slew_{slew_round}.odb")
+    over_nets = nets_over_slew()
+    print(f"eco1: slew round {slew_round}, {len(over_nets)} nets over the limit at ss off the read data nets:"
+          f" {' '.join(net.getName() for net in over_nets)}")
+    mended = []
+    for net in over_nets:
+        driver = net.getFirstOutput()
+        if driver is None:
+            fail(f"net {net.getName()} is over the slew limit and has no driver")
+        inst = driver.getInst()
+        kind = inst.getMaster().getName().replace("sky130_fd_sc_hd__", "")
+        if inst.getName().startswith(PREFIX):
+            if kind not in NEXT_DRIVE:
+                print(f"eco1: {net.getName()} is left over the limit, its driver {inst.getName()} ({kind}) has no"
+                      f" larger drive here")
+                continue
+            inst.setPlacementStatus("NONE")
+            inst.swapMaster(database.findMaster("sky130_fd_sc_hd__" + NEXT_DRIVE[kind]))
+            place(inst, centre(inst))
+            mended.append(inst)
+            print(f"eco1: {net.getName()}: {inst.getName()} from {kind} to {NEXT_DRIVE[kind]}")
+            continue
+        loads = [pin for pin in net.getITerms() if pin.isInputSignal() and pin.getInst().getName().startswith(PREFIX)]
+        if not loads:
+            print(f"eco1: {net.getName()} is left over the limit, it has no new load")
+            continue
+        isolated = new_net(f"slew_buffer_{slew_buffers}")
+        buffer = cell("buf_4", f"slew_buffer_{slew_buffers}", {"A": net, "X": isolated})
+        slew_buffers += 1
+        for pin in loads:
+            pin.disconnect()
+            pin.connect(isolated)
+        new_names.add(buffer.getName())
+        place(buffer, centre(inst))
+        mended.append(buffer)
+        print(f"eco1: {net.getName()}: {len(loads)} new loads moved onto {buffer.getName()} beside {inst.getName()}")
+    if not mended:
+        break
+    tcl("global_connect")
+    boxes = [[inst.getBBox().xMin(), inst.getBBox().yMin(), inst.getBBox().xMax(), inst.getBBox().yMax()]
+             for inst in mended]
+    names = {net.getName() for net in over_nets}
+    for inst in mended:
+        names |= {pin.getNet().getName() for pin in inst.getITerms()
+                  if pin.getNet() is not None and not pin.getNet().isSpecial()
+                  and pin.getMTerm().getName() not in SCAN_PINS}
+    names |= set(tcl(f"join [nets_over {{{box_list(boxes)}}} {setting('ECO_CELL_CLEARANCE')}] \\n").splitlines())
+    names.discard("")
+    tcl("reroute_nets {" + " ".join("{" + name + "}" for name in sorted(names)) + "}")
+    tcl(f"route_clean {{eco1 slew round {slew_round}}}")
+    mark(f"slew round {slew_round}, {len(mended)} cells mended, {len(names)} nets routed again")
+    markers = int(tcl(f"marker_count {reports}/5_3_eco_drc.rpt"))
+    if markers:
+        fail(f"slew round {slew_round} ends with {markers} routing violations")
+
+
 # Antennas: every base cell fixed for each repair and after it, and as
 # before at the end
 def fix_base_cells():
