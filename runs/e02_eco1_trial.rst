@@ -131,11 +131,61 @@ Trial  Seen                                             Change that followed
 7      see below                                        the ECO's own buffers kept out of the buffer
                                                         trees that inputs are taken from, and the
                                                         first-count gate of drive 2 again
-8      ran in 2,468 s: setup +0.255 ns, hold +0.047     not yet made (section 6)
-       ns, 422 data pins over the limit at ss, the 416
-       read data pins and six on the net of address
-       bit 0 (0.52 ns), which gained an XNOR input
+8      ran in 2,468 s: setup +0.255 ns, hold +0.047     the compare's address inputs take a buffer of
+       ns, 422 data pins over the limit at ss, the 416  their signal where its tree has one, never the
+       read data pins and six on the net of address     address register
+       bit 0 (0.52 ns), which gained an XNOR input: its
+       route grew from 151 to 252 um
+9      ran in 2,211 s: setup +0.258 ns, hold +0.049     the XNORs lie nearer their loads than their
+       ns, 418 data pins over the limit at ss, the      drivers, the compare's two AND gates among
+       other two on bit 5's XNOR output (1.15 ns),      their inputs, the hidden flag's gate of drive 4
+       whose load lay towards ``visible_q[1]`` and
+       whose route ran 127 um
+10     ran in 3,246 s with two antenna passes: setup    slew rounds on the routes (see below)
+       +0.242 ns, hold +0.049 ns, 421 data pins over
+       the limit at ss, the other five on ``net38210``
+       (0.59 ns), a ``buf_2`` of bin bit 3 whose route
+       grew from 25 um in the base to 280 um once it
+       fed a new XNOR
+11     see below                                        not yet made (section 6)
 =====  ===============================================  ==============================================
+
+Trial 11 (commit 685b1b1) adds slew rounds after the first detailed
+route: the routes are extracted, and each net over the limit at ss off
+the SRAM read data nets is mended, a new cell that drives it by the next
+drive, and a base net by moving its new loads onto a ``buf_4`` beside its
+driver; the nets are routed again, at most twice. Its lines from
+``build/eco1/flow/logs/6_final.log``:
+
+::
+
+  eco1: detailed route at 903 s
+  eco1: slew round 1, 1 nets over the limit at ss off the read data nets: net38210
+  eco1: net38210: 1 new loads moved onto eco1_slew_buffer_0 beside place38210
+  eco1: slew round 1, 1 cells mended, 17 nets routed again at 1638 s
+  eco1: slew round 2, 1 nets over the limit at ss off the read data nets: net38210
+  eco1: net38210: 1 new loads moved onto eco1_slew_buffer_1 beside place38210
+  eco1: slew round 2, 1 cells mended, 14 nets routed again at 2334 s
+  eco1: antenna pass 1, 2 nets, 20 filler cells taken out beside their gates
+  eco1: antenna pass 2, 2 nets, 23 filler cells taken out beside their gates
+  eco1: setup 0.242 ns, hold 0.049 ns, 421 data pins over the slew limit at ss
+  eco1: done at 3857 s
+
+The rounds did not mend ``net38210``. With its XNOR input moved onto a
+buffer 2 um from its driver, the net's pins are the base's but for that
+one, and it still ran over the limit: the routed database shows it
+leaving its pins' box at y = 437 um, running down met4 to y = 363 um,
+across met3 and back up, where the base routed it in 25 um. The tracks
+that it used in the base are taken by the nets that the ECO routes
+again, 4,004 in this trial, 3,891 of them only because their wires cross
+a new cell's site. The second round's buffer, placed after the first on
+the same net, does nothing for it and is a defect of the round's rule,
+which should leave a base net whose new loads are only its own buffers.
+The five pins over the limit at ss are all on ``net38210``, at 0.52 ns:
+its driver's output, its three base loads and the second round's buffer
+input (a probe with ``report_check_types -max_slew`` on the stage's
+extraction).
+
 
 Trial 7 ran the script of commit e299a25 in 2,365 s at six threads, with
 the base's own checks running beside it. Its lines from
