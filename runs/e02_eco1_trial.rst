@@ -134,12 +134,12 @@ Trial  Seen                                             Change that followed
 8      ran in 2,468 s: setup +0.255 ns, hold +0.047     the compare's address inputs take a buffer of
        ns, 422 data pins over the limit at ss, the 416  their signal where its tree has one, never the
        read data pins and six on the net of address     address register
-       bit 0 (0.52 ns), which gained an XNOR input: its
-       route grew from 151 to 252 um
+       bit 0 (0.52 ns), which gained an XNOR input;
+       its route grew from 151 to 252 um
 9      ran in 2,211 s: setup +0.258 ns, hold +0.049     the XNORs lie nearer their loads than their
        ns, 418 data pins over the limit at ss, the      drivers, the compare's two AND gates among
-       other two on bit 5's XNOR output (1.15 ns),      their inputs, the hidden flag's gate of drive 4
-       whose load lay towards ``visible_q[1]`` and
+       other two on bit 5's XNOR output (1.15 ns),      their inputs, the hidden flag's gate of
+       whose load lay towards ``visible_q[1]`` and      drive 4
        whose route ran 127 um
 10     ran in 3,246 s with two antenna passes: setup    slew rounds on the routes (see below)
        +0.242 ns, hold +0.049 ns, 421 data pins over
@@ -147,7 +147,7 @@ Trial  Seen                                             Change that followed
        (0.59 ns), a ``buf_2`` of bin bit 3 whose route
        grew from 25 um in the base to 280 um once it
        fed a new XNOR
-11     see below                                        not yet made (section 6)
+11     see below                                        none yet (section 6)
 =====  ===============================================  ==============================================
 
 Trial 11 (commit 685b1b1) adds slew rounds after the first detailed
@@ -235,23 +235,79 @@ removed, resized or moved, 2,704 nets rerouted, and four clock tree
 changes within the exception (the new flops as sinks). The goal check
 failed there only on the figures that a partial run does not measure.
 
+On trial 11's database (commit 685b1b1, with the goal of 48 cells added
+of commit 11dc10d) the whole run ``signoff run
+signoff/bmx_eco1.toml -j 9 --record --out build/signoff/eco1_full`` ran
+from 03:19 to 04:04 and gave SIGNOFF OPEN, with 29 checks passed and
+electrical open:
+
+::
+
+  PASS  structure    7 of 7 items passed, 101 s
+  PASS  bench        16 of 16 items passed, 236 s
+  PASS  equiv        6 of 6 items passed, 308 s
+  OPEN  electrical   13 of 19 items passed, 497 s
+          fail slew/func/ss_100C_1v60: 421 pins over; worst ... dout1[14] 1.412 ns (at most 0.5) ...
+  PASS  frozen       7 of 7 items passed, 509 s
+  PASS  lvs          10 of 10 items passed, 1523 s
+  PASS  drc          3 of 3 items passed, 2691 s
+  PASS  goals        7 of 7 items passed, 0 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN bmx_eco1 (not signed off): 29 passed; open: electrical; not applicable: rebuilt, levels, faults, record
+
+Equivalence of the ECO netlist with the mended RTL, the bench with test
+``first_update``, DRC, LVS and the frozen check (48 cells added, none
+removed, resized or moved, 2,724 nets rerouted) pass. Its figures against
+release 2.2 rebuilt (section 2):
+
+================================  ==============  ==============
+Figure                            release 2.2     ECO, trial 11
+================================  ==============  ==============
+setup slack, ss                   +0.258 ns       +0.258 ns
+hold slack, ff                    +0.040 ns       +0.043 ns
+power at tt on the workload       131.99 mW       131.89 mW
+IR drop, strap ends               0.40 %          0.40 % (7.25 mV)
+register skew, ss                 0.864 ns        0.868 ns
+port register skew, ss            0.423 ns        0.474 ns
+clock-pin slew, tt                135.2 ps        137.9 ps
+synthesized cells                 67,455          67,328
+coverage, lines and branches      98.3 %, 97.5 %  98.3 %, 97.6 %
+mutants                           96.7 %, 95 %    96.7 %, 100 %
+================================  ==============  ==============
+
+The electrical item is open at ss in both modes on 421 pins: the 416
+pins of the read data nets, which the pending rows give, and the five
+pins of ``net38210`` at 0.52 ns (section 4), which the rows' reasons name
+as a miss of the ECO. At tt and ff it is the 416 pins alone. The record
+check wrote these figures to runs/signoff.csv in place of e01's. Power
+and IR rest on the macros' typical view, so they are estimates. The port
+register skew rose by 0.051 ns to 0.474 ns, 0.026 ns under the limit of
+0.5 ns; its cause was not traced.
+
+``make own_checks_eco1`` ran from 04:06 to 04:50. Every check passed but
+``slew_pins``: the audit (404,800 instances, none off the list, 280 hold
+buffers, 53.15% with taps), the scan shift of the eight chains (1,259 or
+1,260 flops each, the moved cordic flop among them), four-state with ID
+0x424D5802, the views and their timing, the SRAM capture hold (worst
+0.358 / 0.544 / 0.604 ns at ss / tt / ff), the read report and read data
+nets, the clock report (register skew 0.868 ns at ss),
+``power_sources_check`` and the comparison of the abstract and pin order
+with release 2.2's (equal). ``slew_pins`` failed at ss in both modes on
+the five pins of ``net38210``, worst ``_070588_/A1`` at 0.522 ns, and
+passed at tt and ff with the 416 read data pins alone.
+
 6. What was not done
 ====================
 
-Trial 8 ended as the session closed, with the address bit 0 net at
-0.52 ns, so the following were not done for release 2.3:
+* The release run, one ``make signoff`` from a clean checkout with an
+  empty build folder, and ``signoff run --release``. A release run of
+  commit 3782b1b was started at 00:15 in a fresh clone and stopped at
+  02:01 during the base's detailed routing, once trial 9 had shown that
+  its ECO stage would leave a net over the slew limit.
+* An ECO without a pin over the slew limit off the read data nets. The
+  slew rounds of trial 11 did not mend ``net38210``, whose base tracks
+  the ECO's reroute of about 4,000 nets takes; the rounds' rule also adds
+  a second buffer on a net whose only new load is the first. The next
+  step is to keep those tracks: fewer nets routed again around each new
+  cell, or new cells in filler sites that fewer wires cross.
 
-* the sign-off run of ECO 1 with the binner mend, so equivalence of the
-  ECO netlist with the mended RTL, DRC, LVS, timing and electrical on it
-  are unproven, and the rows of bmx_eco1 in runs/signoff.csv are still
-  e01's;
-* its own checks, among them the scan shift through the chains with the
-  moved cordic flop, and ``slew_pins`` on the ECO's database;
-* the release run, one ``make signoff`` from a clean checkout with an
-  empty build folder, and ``signoff run --release``.
-
-Trial 7 left three pins of the first-count net at 0.52 ns and trial 8
-six pins of ``u_binner.in_addr[0]``'s net, each of which ``slew_pins``
-would fail on the ECO's database, while the pending rows of bmx_eco1
-waive the whole slew item. The address bit needs its XNOR input from a
-buffer of its own or a nearer tap, which is not yet made.
