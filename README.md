@@ -18,12 +18,14 @@ Release 2.3 is release 2.2 with ECO 1, made on release 2.2's routed
 database. It adds the HELD flag and its interrupt (interface
 specification, section 4.3) and mends the binner, whose reads during a
 bin's first update after a clear returned the word from before the clear
-(section 5.6). In run e02 (runs/e02_eco1_trial.rst) at commit e299a25
-its stage routed clean with no restart and passed the frozen check (46
-cells added, none moved), but its sign-off stopped on a loop through a
-new buffer, since fixed and not yet laid out again. It is **not declared**,
-since its release run, one `make signoff` that builds and signs off both
-releases from a clean checkout, has not been made.
+(section 5.6). In run e02 (runs/e02_eco1_trial.rst), trial 11 of its
+stage at commit 685b1b1 gave SIGNOFF OPEN with equivalence, bench, DRC,
+LVS and the frozen check passing (48 cells added, none moved), setup
++0.258 ns and hold +0.043 ns, but five pins of one base net that the
+ECO's route detoured read 0.52 ns at ss, so `make slew_pins` fails on it.
+It is **not declared**: that miss is open, and its release run, one
+`make signoff` that builds and signs off both releases from a clean
+checkout, has not been made.
 
 Release 2.2 is declared on run r17 (runs/r17_signoff.rst) at commit
 32933a8, and is **not signed off**. One `make signoff` from a clean
@@ -98,5 +100,5 @@ make ci
 
 It runs the model's self-tests, four-state, `make function`, ECO 1's
 lock, design, bench and mutants, and the flow through scan stitching with
-`signoff run --early`. It took 703 s in a clean clone with an empty
-HOME on this machine at commit e299a25.
+`signoff run --early`. It took 582 s in a clean clone with an empty
+HOME on this machine at commit 6984060.
