@@ -660,7 +660,9 @@ ci_parts: model_test eco1_model_test fourstate scan_shift_bad function eco1_ci f
 # The whole sign-off of release 2.2 and of ECO 1, each with the project's
 # own checks: the base's sign-off run beside the ECO stage, then the base's
 # own checks beside the ECO's sign-off run, then the ECO's own checks. Every
-# part runs, and the target fails if any of them fails.
+# part runs, and the target fails if any of them fails. Both sign-off runs
+# write their figures to runs/signoff.csv (--record), so that the record
+# holds the release run's figures, against which a later run is judged.
 SIGNOFF_JOBS      := 12
 SIGNOFF_SIDE_JOBS := 9
 OWN_CHECKS        := audit scan_shift fourstate views_timing sram_capture_hold sram_read_report sram_read_nets clock_report \
@@ -675,7 +677,7 @@ signoff: $(FLOW)/6_final.gds $(CELLS)/approved.txt
 	exit $$status
 
 signoff_base:
-	signoff run signoff/bmx.toml -j $(SIGNOFF_SIDE_JOBS) --out build/signoff/full
+	signoff run signoff/bmx.toml -j $(SIGNOFF_SIDE_JOBS) --record --out build/signoff/full
 
 own_checks:
 	@status=0; \

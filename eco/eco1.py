@@ -805,6 +805,13 @@ if markers:
 # that drives it takes the next drive, and a base net takes its new loads
 # off onto a buf_4 beside its driver, which leaves it as the base drove it
 # but for one pin. The nets are routed again, and the round repeats.
+# The global router records only the edits that follow its incremental
+# start, and it routes only nets whose pins changed: trial 11 of run e02
+# made the round's edits first, so net38210 kept the guides of the first
+# route, down to y = 359 um, and ran 250 um of route to pins within 25 um
+# of each other. A round's edits therefore follow the start, and a base
+# net whose only new loads are this stage's slew buffers is left as it is
+# (trial 11 chained a second buffer behind the first).
 NEXT_DRIVE = {"xnor2_1": "xnor2_2", "xnor2_2": "xnor2_4", "and4_2": "and4_4", "nor3b_2": "nor3b_4",
               "mux2_2": "mux2_4", "or2_2": "or2_4", "a22o_2": "a22o_4", "and2b_2": "and2b_4", "buf_2": "buf_4",
               "buf_4": "buf_8", "and3b_2": "and3b_4", "and4bb_2": "and4bb_4", "or4_2": "or4_4", "and3_2": "and3_4",
@@ -837,6 +844,9 @@ for slew_round in range(1, 3):
     over_nets = nets_over_slew()
     print(f"eco1: slew round {slew_round}, {len(over_nets)} nets over the limit at ss off the read data nets:"
           f" {' '.join(net.getName() for net in over_nets)}")
+    if not over_nets:
+        break
+    tcl("global_route -start_incremental")
     mended = []
     for net in over_nets:
         driver = net.getFirstOutput()
@@ -855,9 +865,10 @@ for slew_round in range(1, 3):
             mended.append(inst)
             print(f"eco1: {net.getName()}: {inst.getName()} from {kind} to {NEXT_DRIVE[kind]}")
             continue
-        loads = [pin for pin in net.getITerms() if pin.isInputSignal() and pin.getInst().getName().startswith(PREFIX)]
+        loads = [pin for pin in net.getITerms() if pin.isInputSignal() and pin.getInst().getName().startswith(PREFIX)
+                 and not pin.getInst().getName().startswith(PREFIX + "slew_buffer_")]
         if not loads:
-            print(f"eco1: {net.getName()} is left over the limit, it has no new load")
+            print(f"eco1: {net.getName()} is left over the limit, it has no new load but this stage's slew buffers")
             continue
         isolated = new_net(f"slew_buffer_{slew_buffers}")
         buffer = cell("buf_4", f"slew_buffer_{slew_buffers}", {"A": net, "X": isolated})
@@ -870,6 +881,7 @@ for slew_round in range(1, 3):
         mended.append(buffer)
         print(f"eco1: {net.getName()}: {len(loads)} new loads moved onto {buffer.getName()} beside {inst.getName()}")
     if not mended:
+        tcl(f"global_route -end_incremental -congestion_report_file {reports}/eco1_congestion.rpt")
         break
     tcl("global_connect")
     boxes = [[inst.getBBox().xMin(), inst.getBBox().yMin(), inst.getBBox().xMax(), inst.getBBox().yMax()]
@@ -881,7 +893,11 @@ for slew_round in range(1, 3):
                   and pin.getMTerm().getName() not in SCAN_PINS}
     names |= set(tcl(f"join [nets_over {{{box_list(boxes)}}} {setting('ECO_CELL_CLEARANCE')}] \\n").splitlines())
     names.discard("")
-    tcl("reroute_nets {" + " ".join("{" + name + "}" for name in sorted(names)) + "}")
+    for name in sorted(names):
+        net = block.findNet(name)
+        if net is not None and net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+    tcl(f"global_route -end_incremental -congestion_report_file {reports}/eco1_congestion.rpt")
     tcl(f"route_clean {{eco1 slew round {slew_round}}}")
     mark(f"slew round {slew_round}, {len(mended)} cells mended, {len(names)} nets routed again")
     markers = int(tcl(f"marker_count {reports}/5_3_eco_drc.rpt"))

@@ -83,7 +83,7 @@ ECO1_OWN_CHECKS := audit scan_shift eco1_fourstate views_timing sram_capture_hol
 # No prerequisite, so that a failed ECO stage is not run again here: the
 # sign-off run fails on the missing database
 signoff_eco1:
-	signoff run signoff/bmx_eco1.toml -j $(SIGNOFF_JOBS) --out build/signoff/eco1_full
+	signoff run signoff/bmx_eco1.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/eco1_full
 
 own_checks_eco1:
 	$(MAKE) --no-print-directory own_checks OWN_CHECKS="$(ECO1_OWN_CHECKS)" FINAL=$(ECO1_FLOW)/6_final \

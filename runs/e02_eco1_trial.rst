@@ -268,7 +268,8 @@ hold slack, ff                    +0.040 ns       +0.043 ns
 power at tt on the workload       131.99 mW       131.89 mW
 IR drop, strap ends               0.40 %          0.40 % (7.25 mV)
 register skew, ss                 0.864 ns        0.868 ns
-port register skew, ss            0.423 ns        0.474 ns
+port register skew, ss, func      0.423 ns        0.421 ns
+port register skew, ss, shift     0.470 ns        0.474 ns
 clock-pin slew, tt                135.2 ps        137.9 ps
 synthesized cells                 67,455          67,328
 coverage, lines and branches      98.3 %, 97.5 %  98.3 %, 97.6 %
@@ -281,8 +282,9 @@ pins of ``net38210`` at 0.52 ns (section 4), which the rows' reasons name
 as a miss of the ECO. At tt and ff it is the 416 pins alone. The record
 check wrote these figures to runs/signoff.csv in place of e01's. Power
 and IR rest on the macros' typical view, so they are estimates. The port
-register skew rose by 0.051 ns to 0.474 ns, 0.026 ns under the limit of
-0.5 ns; its cause was not traced.
+register skew is 0.421 ns in ``func`` against 0.5 ns and 0.474 ns in
+``shift`` against 1.5 ns; the sign-off figure ``port_skew_ns`` is the
+worse of the two modes, 0.470 ns in release 2.2 and 0.474 ns here.
 
 ``make own_checks_eco1`` ran from 04:06 to 04:50. Every check passed but
 ``slew_pins``: the audit (404,800 instances, none off the list, 280 hold
