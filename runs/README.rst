@@ -72,8 +72,8 @@ e01    ECO 1 of 452727a on        ECO and      +0.258    0          +0.047      
        sign-off by hand                                                                            53.14% with taps
 e02    clone of 727c18e,          GDS and      +0.258    0          +0.040      0         0        67,455 synthesized
        ``make gds``; sign-off     sign-off                                                         cells, 53.14% of
-       and ECO trials of          (OPEN); ECO  +0.258    0          +0.043      0         0        the L with taps; ECO
-       685b1b1 by hand            stage                                                            48 cells added
+       and ECO trials to          (OPEN); ECO  +0.258    0          +0.043      0         0        the L with taps; ECO
+       348b3a6 by hand            stage                                                            47 cells added
 =====  =========================  ===========  ========  =========  ==========  ========  =======  ===================
 
 Run r07 tried the fixes of each failing sign-off class on the r06 databases and on a
@@ -122,8 +122,9 @@ which makes release 2.3, on r17's routed database, in trials of the ECO
 stage and its own sign-off run (e01_eco1_trial.rst). Run e02 rebuilt
 release 2.2 on a new machine with r17's figures, signed it off with the
 IR analysis fed at the strap ends and the new slew check, and tried ECO 1
-with the binner mend in eleven trials of its stage, the last signed off
-with SIGNOFF OPEN and its own checks (e02_eco1_trial.rst).
+with the binner mend in twelve trials of its stage, the last two signed
+off with SIGNOFF OPEN and their own checks, where trial 12 left no pin
+over the slew limit off the read data nets (e02_eco1_trial.rst).
 
 The file signoff.csv holds the main figures that the sign-off command's
 record check compares later runs with, written by ``signoff run

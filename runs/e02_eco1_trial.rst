@@ -147,7 +147,9 @@ Trial  Seen                                             Change that followed
        (0.59 ns), a ``buf_2`` of bin bit 3 whose route
        grew from 25 um in the base to 280 um once it
        fed a new XNOR
-11     see below                                        none yet (section 6)
+11     see below                                        each round's edits after the global router's
+                                                        incremental start (see below)
+12     see below                                        none
 =====  ===============================================  ==============================================
 
 Trial 11 (commit 685b1b1) adds slew rounds after the first detailed
@@ -175,16 +177,44 @@ The rounds did not mend ``net38210``. With its XNOR input moved onto a
 buffer 2 um from its driver, the net's pins are the base's but for that
 one, and it still ran over the limit: the routed database shows it
 leaving its pins' box at y = 437 um, running down met4 to y = 363 um,
-across met3 and back up, where the base routed it in 25 um. The tracks
-that it used in the base are taken by the nets that the ECO routes
-again, 4,004 in this trial, 3,891 of them only because their wires cross
-a new cell's site. The second round's buffer, placed after the first on
-the same net, does nothing for it and is a defect of the round's rule,
-which should leave a base net whose new loads are only its own buffers.
-The five pins over the limit at ss are all on ``net38210``, at 0.52 ns:
-its driver's output, its three base loads and the second round's buffer
+across met3 and back up, where the base routed it in 25 um. The five
+pins over the limit at ss are all on ``net38210``, at 0.52 ns: its
+driver's output, its three base loads and the second round's buffer
 input (a probe with ``report_check_types -max_slew`` on the stage's
 extraction).
+
+The cause is the order of the round's steps. A round made its edits and
+then started the global router's incremental mode, which records only
+the edits that follow its start, and routes only the nets whose pins
+changed; taking a net's wire off and connecting a pin again does not
+count as a change. So ``net38210`` kept the guides of the first route,
+which had run it to the XNOR 50 um away by way of y = 359 um, and the
+detailed router followed them. The guides in the databases before the
+first round, after it and at the end are the same (36 guides within
+952 to 1,014 um by 359 to 462 um). A probe on the database before the
+first round, with the round's edits made after the start, gave the net
+14 guides within 959 to 987 um by 435 to 449 um. The second round's
+buffer, placed after the first on the same net, was a defect of the
+round's rule, which now leaves a base net whose only new loads are the
+stage's slew buffers.
+
+Trial 12 (commit 348b3a6) makes each round's edits after the start.
+Beside a release run that shared the machine, it ran in 4,447 s at six
+threads:
+
+::
+
+  eco1: detailed route at 1731 s
+  eco1: slew round 1, 1 nets over the limit at ss off the read data nets: net38210
+  eco1: net38210: 1 new loads moved onto eco1_slew_buffer_0 beside place38210
+  eco1: slew round 1, 1 cells mended, 17 nets routed again at 2897 s
+  eco1: slew round 2, 0 nets over the limit at ss off the read data nets:
+  eco1: antenna pass 1, 2 nets, 20 filler cells taken out beside their gates
+  eco1: setup 0.242 ns, hold 0.049 ns, 416 data pins over the slew limit at ss
+  eco1: done at 4447 s
+
+The 416 pins are the read data pins alone. The stage added 47 cells and
+two antenna diodes; the sign-off goal is now 47 cells added.
 
 
 Trial 7 ran the script of commit e299a25 in 2,365 s at six threads, with
@@ -298,18 +328,52 @@ with release 2.2's (equal). ``slew_pins`` failed at ss in both modes on
 the five pins of ``net38210``, worst ``_070588_/A1`` at 0.522 ns, and
 passed at tt and ff with the 416 read data pins alone.
 
+On trial 12's database (commit 348b3a6, goal of 47 cells added) the
+whole run ``signoff run signoff/bmx_eco1.toml -D
+flow=build/eco1_t12/flow -j 4 --out build/signoff/eco1_t12``, without
+``--record``, ran from 16:03 to 17:22 beside the release run r19 and gave
+SIGNOFF OPEN, with 30 checks passed and electrical open on the read data
+pins alone:
+
+::
+
+  PASS  frozen       7 of 7 items passed, 874 s
+  PASS  bench        16 of 16 items passed, 1246 s
+  PASS  equiv        6 of 6 items passed, 1294 s
+  OPEN  electrical   13 of 19 items passed, 1449 s
+  PASS  slack        48 of 48 items passed, 1458 s
+  PASS  lvs          10 of 10 items passed, 2568 s
+  PASS  ir           2 of 2 items passed, 3102 s
+  PASS  drc          3 of 3 items passed, 4515 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF OPEN bmx_eco1 (not signed off): 30 passed; open: electrical; not applicable: rebuilt, levels, faults
+
+The electrical item's six slew rows give 416 pins at every corner, worst
+1.412 / 0.961 / 0.764 ns at ss / tt / ff on a ``dout1`` pin. Setup is
++0.258 ns and hold +0.043 ns, power 131.89 mW, IR 0.40% (7.25 mV) at the
+strap ends, register skew 0.868 ns at ss, port register skew 0.420 ns in
+``func`` and 0.474 ns in ``shift``, and the goal check counts 47 cells
+added and none moved or removed. Its figures equal those recorded from
+trial 11 within the record check's bounds (17 of 17).
+
+``make own_checks_eco1`` on trial 12 (its folders moved to
+``build/eco1`` and ``build/signoff/eco1_full``, where the target reads
+them) ran from 17:25 to 18:07, and every check passed: the audit
+(404,799 instances), the scan shift of the eight chains (1,259 or 1,260
+flops each), four-state with ID 0x424D5802, the views and their timing,
+the SRAM capture hold (worst 0.358 / 0.544 / 0.604 ns at ss / tt / ff),
+the read report and read data nets, the clock report (register skew
+0.868 ns at ss), ``slew_pins`` (416 pins over at every corner and mode,
+all on the read data nets, none elsewhere), ``power_sources_check`` and
+the comparison of the abstract and pin order with release 2.2's (equal).
+
 6. What was not done
 ====================
 
-* The release run, one ``make signoff`` from a clean checkout with an
-  empty build folder, and ``signoff run --release``. A release run of
-  commit 3782b1b was started at 00:15 in a fresh clone and stopped at
-  02:01 during the base's detailed routing, once trial 9 had shown that
-  its ECO stage would leave a net over the slew limit.
-* An ECO without a pin over the slew limit off the read data nets. The
-  slew rounds of trial 11 did not mend ``net38210``, whose base tracks
-  the ECO's reroute of about 4,000 nets takes; the rounds' rule also adds
-  a second buffer on a net whose only new load is the first. The next
-  step is to keep those tracks: fewer nets routed again around each new
-  cell, or new cells in filler sites that fewer wires cross.
-
+* The release run within this run. A release run of commit 3782b1b was
+  started at 00:15 in a fresh clone and stopped at 02:01 during the
+  base's detailed routing, once trial 9 had shown that its ECO stage
+  would leave a net over the slew limit. The release run is r19.
+* A sign-off run of trial 12 with ``--record``: the record is written by
+  the release run's sign-off runs.
