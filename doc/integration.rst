@@ -580,8 +580,9 @@ section 11.
 
 The HELD flag was judged on run r17's database in run e01, where its
 abstract and pin order equalled release 2.2's, and the binner mend was
-added in run e02 on a rebuilt release 2.2, where the ECO stage was
-tried but its sign-off was not completed. Every figure in sections 7 and
-9 to 12 is release 2.2's, from run r17, and section 5's from run e02.
-Release 2.3's figures will come from its release run, which has not been
-made.
+added in run e02 on a rebuilt release 2.2, where trial 12 of the ECO
+stage gave SIGNOFF OPEN with the slew of the read data pins alone open,
+as on release 2.2, and passed every own check. Every figure in sections
+7 and 9 to 12 is release 2.2's, from run r17, and section 5's from run
+e02. Release 2.3's figures will come from its release run; run r19 was
+stopped before ECO 1's sign-off run had ended.

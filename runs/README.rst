@@ -74,6 +74,11 @@ e02    clone of 727c18e,          GDS and      +0.258    0          +0.040      
        ``make gds``; sign-off     sign-off                                                         cells, 53.14% of
        and ECO trials to          (OPEN); ECO  +0.258    0          +0.043      0         0        the L with taps; ECO
        348b3a6 by hand            stage                                                            47 cells added
+r19    clean clone of fb2acac,    GDS and      +0.258    0          +0.040      0         0        67,455 synthesized
+       moved to 348b3a6 and       sign-off                                                         cells, 53.14% of
+       22ded75 in the base's      (OPEN); ECO  +0.242    \-         +0.049      0         0        the L with taps; ECO
+       stages, ``make signoff``,  stage (its                                                       equal to e02's trial
+       stopped                    extraction)                                                      12
 =====  =========================  ===========  ========  =========  ==========  ========  =======  ===================
 
 Run r07 tried the fixes of each failing sign-off class on the r06 databases and on a
@@ -124,10 +129,15 @@ release 2.2 on a new machine with r17's figures, signed it off with the
 IR analysis fed at the strap ends and the new slew check, and tried ECO 1
 with the binner mend in twelve trials of its stage, the last two signed
 off with SIGNOFF OPEN and their own checks, where trial 12 left no pin
-over the slew limit off the read data nets (e02_eco1_trial.rst).
+over the slew limit off the read data nets (e02_eco1_trial.rst). Run
+r19, the release run of release 2.3, rebuilt release 2.2 equal to e02's,
+signed it off again and laid ECO 1 out equal to trial 12, and was
+stopped before ECO 1's sign-off run ended (r19_signoff.rst).
 
 The file signoff.csv holds the main figures that the sign-off command's
 record check compares later runs with, written by ``signoff run
 --record``. The rows of bmx were recorded on run e02's rebuilt release
-2.2 (``signoff run signoff/bmx.toml --record``), and those of bmx_eco1 on
-the database of run e02's trial 11 of the ECO stage.
+2.2 (``signoff run signoff/bmx.toml --record``) and written again,
+unchanged, by run r19's sign-off run, and those of bmx_eco1 on the
+database of run e02's trial 11 of the ECO stage, whose figures trial 12's
+sign-off run met within the record check's bounds.

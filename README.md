@@ -18,14 +18,17 @@ Release 2.3 is release 2.2 with ECO 1, made on release 2.2's routed
 database. It adds the HELD flag and its interrupt (interface
 specification, section 4.3) and mends the binner, whose reads during a
 bin's first update after a clear returned the word from before the clear
-(section 5.6). In run e02 (runs/e02_eco1_trial.rst), trial 11 of its
-stage at commit 685b1b1 gave SIGNOFF OPEN with equivalence, bench, DRC,
-LVS and the frozen check passing (48 cells added, none moved), setup
-+0.258 ns and hold +0.043 ns, but five pins of one base net that the
-ECO's route detoured read 0.52 ns at ss, so `make slew_pins` fails on it.
-It is **not declared**: that miss is open, and its release run, one
-`make signoff` that builds and signs off both releases from a clean
-checkout, has not been made.
+(section 5.6). Trial 12 of its stage in run e02 (runs/e02_eco1_trial.rst)
+at commit 348b3a6 gave SIGNOFF OPEN with 30 checks passing (equivalence,
+bench, DRC, LVS, frozen and goals: 47 cells added, none moved), setup
++0.258 ns, hold +0.043 ns, slew open on the read data pins alone, and
+every own check passed, `make slew_pins` among them. It is **not
+declared**. Its release run r19 (runs/r19_signoff.rst), one `make
+signoff` from a clean clone moved forward twice during the base's stages,
+rebuilt release 2.2 equal to e02's, ran its sign-off (SIGNOFF OPEN, as
+before) and laid ECO 1 out byte for byte as trial 12. It was stopped
+before ECO 1's sign-off run and the own checks had ended, and `signoff
+run --release` was not reached.
 
 Release 2.2 is declared on run r17 (runs/r17_signoff.rst) at commit
 32933a8, and is **not signed off**. One `make signoff` from a clean
@@ -35,7 +38,8 @@ the SRAM reads at ss stay open, since the macro reads wrong values in its
 circuit simulation. Run e02 rebuilt it with the same figures, and its
 sign-off there now feeds the IR analysis only at the strap ends, where
 the top joins the grid, and checks that no slew miss lies off the read
-data nets (`make slew_pins`). runs/signoff.csv holds e02's figures.
+data nets (`make slew_pins`). runs/signoff.csv holds the figures that
+e02 recorded and r19's sign-off run wrote again unchanged.
 
 Releases 2.1 (r16) and 2.0 (r14) were declared with SIGNOFF OPEN, and
 release 1.1 was signed off with SIGNOFF PASS on r12, with a 50% clock.
