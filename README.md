@@ -104,5 +104,5 @@ make ci
 
 It runs the model's self-tests, four-state, `make function`, ECO 1's
 lock, design, bench and mutants, and the flow through scan stitching with
-`signoff run --early`. It took 582 s in a clean clone with an empty
-HOME on this machine at commit 6984060.
+`signoff run --early`. It took 699 s in a clean clone with an empty
+HOME on this machine at commit f529ae2.
