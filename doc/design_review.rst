@@ -21,10 +21,10 @@ fix and the test or run that covers it. Severity is serious where a
 record's results or the stream would be wrong or stop. The bench runs
 and cases named in R1 to R30 pass. The layout rows (R4 to R6, R13, R15
 to R20 and R28 to R30) were read from run r17, as section 2 gives. Rows
-R31 to R38 name the checks that will cover them in the ``make signoff``
-run of release 2.3 (the release run), which has not been made yet. Run
-e02 made the same checks on a rebuilt release 2.2 and its ECO, as its
-record gives (runs/e02_eco1_trial.rst).
+R31 to R38 name the checks of release 2.3's release run r20, one ``make
+signoff`` from a clean checkout, that cover them; each named check
+passed there (runs/r20_signoff.rst), and run e02 had made the same checks
+on a rebuilt release 2.2 and a trial of its ECO (runs/e02_eco1_trial.rst).
 
 =====  ==========================================  ========  ==============================================  ==========================================
 Row    Failing case                                Severity  Fix                                             Covered by
@@ -164,8 +164,8 @@ R36    The slew rows of the read data nets waive   serious   Own check ``slew_pi
 R37    The IR analysis fed every met5 strap along  minor     Sources at both ends of each strap alone        IR check of both sign-off runs and
        its length, while the top reaches the                 (``signoff/bmx_power_sources.toml``, written    ``make power_sources_check``, in the
        straps only at their ends.                            from the routed database).                      release run
-R38    The sign-off record held run r11's setup    minor     The release 2.2 figures of a rebuilt base and   record check of both sign-off runs, in
-       and hold, within 2% of the period of                  of the ECO's trial are recorded, and the        the release run
+R38    The sign-off record held run r11's setup    minor     The release 2.2 figures of a rebuilt base and   record check of the release bars of both
+       and hold, within 2% of the period of                  of the ECO's trial are recorded, and the        configurations, in the release run
        a run that lost all of r17's margin.                  release run is compared with them.
 =====  ==========================================  ========  ==============================================  ==========================================
 

@@ -44,7 +44,10 @@ simulation and whose other figures are the kit's typical ones, and are
 estimates.
 
 Release 2.3 is release 2.2 with ECO 1, which adds an interrupt source to
-the register unit. Section 13 gives what it changes for integration.
+the register unit and mends a binner read. It is declared on run r20, one
+``make signoff`` from a clean checkout of commit 9dccd16, and is not
+signed off. Section 13 gives what it changes for integration and its
+figures.
 
 2. Views
 ========
@@ -207,10 +210,11 @@ The static IR drop limit is 3% of 1.8 V per rail, divided between the
 block and the top, since their drops add. The sign-off analysis feeds
 each net at the two ends of every met5 strap alone, the points where the
 top's grid joins it (``signoff/bmx_power_sources.toml``, written from the
-routed database by ``make power_sources``). Run e02's sign-off of release
-2.2's rebuilt database gave the figures below for the block alone, with
-the workload's power of 132.0 mW (68.3 mW of it in the macros, an
-estimate).
+routed database by ``make power_sources``). The sign-off of release
+2.2's rebuilt database in runs e02 and r20 gave the figures below for the
+block alone, with the workload's power of 132.0 mW (68.3 mW of it in the
+macros, an estimate). ECO 1's sign-off in run r20 gave the same worst
+drop on VPWR, 7.25 mV (0.40%), at 131.9 mW.
 
 =====  ==================  ==========  =====================
 Net    Worst drop (mV)     Share       Left to the top
@@ -578,11 +582,27 @@ base flop of that chain to a shorter chain, and the eight chains hold
 patterns for release 2.3 must follow that file rather than the chains of
 section 11.
 
-The HELD flag was judged on run r17's database in run e01, where its
-abstract and pin order equalled release 2.2's, and the binner mend was
-added in run e02 on a rebuilt release 2.2, where trial 12 of the ECO
-stage gave SIGNOFF OPEN with the slew of the read data pins alone open,
-as on release 2.2, and passed every own check. Every figure in sections
-7 and 9 to 12 is release 2.2's, from run r17, and section 5's from run
-e02. Release 2.3's figures will come from its release run; run r19 was
-stopped before ECO 1's sign-off run had ended.
+The HELD flag was judged on run r17's database in run e01, and the
+binner mend in run e02 on a rebuilt release 2.2. Release 2.3 is declared
+on run r20, one ``make signoff`` from a clean checkout, whose sign-off of
+ECO 1 gave SIGNOFF OPEN with the slew of the 416 read data pins alone
+open, as on release 2.2, and whose own checks of ECO 1 all passed. Its
+figures against release 2.2's, from the same run:
+
+================================  ==============  ==============
+Figure                            Release 2.2     Release 2.3
+================================  ==============  ==============
+setup slack, ss                   +0.258 ns       +0.258 ns
+hold slack, ff                    +0.040 ns       +0.043 ns
+SRAM read setup, ss, latest edge  +0.305 ns       +0.307 ns
+macros' high pulse slack, ss      +0.219 ns       +0.217 ns
+SRAM capture hold, ss / tt / ff   0.358 / 0.545   0.358 / 0.544
+                                  / 0.604 ns      / 0.604 ns
+register skew, ss                 0.864 ns        0.868 ns
+port register skew, ss, func      0.423 ns        0.420 ns
+power at tt on the workload       132.0 mW        131.9 mW
+================================  ==============  ==============
+
+Every other figure in sections 7 and 9 to 12 is release 2.2's, from run
+r17, and section 5's from runs e02 and r20. Power and every figure
+through a macro are estimates.

@@ -79,6 +79,11 @@ r19    clean clone of fb2acac,    GDS and      +0.258    0          +0.040      
        22ded75 in the base's      (OPEN); ECO  +0.242    \-         +0.049      0         0        the L with taps; ECO
        stages, ``make signoff``,  stage (its                                                       equal to e02's trial
        stopped                    extraction)                                                      12
+r20    clean clone of 9dccd16,    GDS and      +0.258    0          +0.040      0         0        67,455 synthesized
+       one ``make signoff`` with  sign-off                                                         cells, 53.14% of
+       the release bars beside    (OPEN); ECO  +0.258    0          +0.043      0         0        the L with taps; ECO
+       it                         sign-off                                                         47 cells added
+                                  (OPEN)
 =====  =========================  ===========  ========  =========  ==========  ========  =======  ===================
 
 Run r07 tried the fixes of each failing sign-off class on the r06 databases and on a
@@ -132,12 +137,13 @@ off with SIGNOFF OPEN and their own checks, where trial 12 left no pin
 over the slew limit off the read data nets (e02_eco1_trial.rst). Run
 r19, the release run of release 2.3, rebuilt release 2.2 equal to e02's,
 signed it off again and laid ECO 1 out equal to trial 12, and was
-stopped before ECO 1's sign-off run ended (r19_signoff.rst).
+stopped before ECO 1's sign-off run ended (r19_signoff.rst). Run r20 is
+one ``make signoff`` from a clean checkout, without a stop, that rebuilt
+release 2.2 equal to e02's, laid ECO 1 out as trial 12 and signed off
+and checked both, with the release bars of both beside it; release 2.3
+is declared on it (r20_signoff.rst).
 
 The file signoff.csv holds the main figures that the sign-off command's
 record check compares later runs with, written by ``signoff run
---record``. The rows of bmx were recorded on run e02's rebuilt release
-2.2 (``signoff run signoff/bmx.toml --record``) and written again,
-unchanged, by run r19's sign-off run, and those of bmx_eco1 on the
-database of run e02's trial 11 of the ECO stage, whose figures trial 12's
-sign-off run met within the record check's bounds.
+--record``. Its rows of bmx and bmx_eco1 were written by the two sign-off
+runs of the release run r20, those of bmx unchanged from run e02's.

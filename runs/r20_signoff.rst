@@ -22,11 +22,13 @@ started 15 minutes after that configuration's sign-off run had started
   signoff run signoff/bmx.toml --release -j 3 --out build/signoff/base_release
   signoff run signoff/bmx_eco1.toml --release -j 3 --out build/signoff/eco1_release
 
-The run's first two steps have ended: release 2.2 built and signed off
-(section 2), ECO 1 laid out and signed off (section 3), release 2.2's
-own checks (section 4) and its release bars (section 5). ECO 1's own
-checks and release bars were still running at this revision of the
-record.
+The run ended at 03:37:56, 5 h 58 min after its start, with ``signoff:
+sign-off runs and own checks of release 2.2 and ECO 1, status 0``: both
+sign-off runs gave SIGNOFF OPEN, with electrical open on the slew of the
+416 SRAM read data pins alone (sections 2 and 3), and every own check of
+both configurations passed (section 4). The release bars of both failed
+on that item alone, since they take no open item (section 5). Release
+2.3 is declared on this run, and is not signed off.
 
 =========================  ==========  ======================================
 Stage                      r20 (s)     Note
@@ -192,8 +194,29 @@ beside ECO 1's sign-off run, and every one passed:
 * ``power_sources_check``: the committed feed points are the strap ends
   of the database signed off.
 
-ECO 1's own checks (``make own_checks_eco1``) started at 03:14 and had
-not ended at this revision of the record.
+ECO 1's own checks (``make own_checks_eco1``) ran from 03:14 to 03:37,
+and every one passed:
+
+* audit: 404,799 instances, none off the approved list, 280 hold buffers
+  (0.165%), 53.15% of the L with taps;
+* scan shift of the eight chains of the ECO's chain file (1,259 or 1,260
+  flops each, 10,075 in all, the moved cordic flop on chain 4);
+* four-state of the patched RTL with ID 0x424D5802: 2,144 output samples
+  known after reset;
+* views and their timing read-back against ECO 1's sign-off run, with no
+  failure at any corner;
+* SRAM capture hold, worst 0.358 / 0.544 / 0.604 ns at ss / tt / ff;
+* SRAM read report (setup +0.307 ns at ss from the latest falling edge,
+  high pulse slack +0.217 ns from the earliest, macro input hold +0.199 ns
+  at ff on ``csb0``), read data nets (pin slew 1.085 to 1.412 ns at ss)
+  and clock report (register skew 0.868 ns at ss, port register skew
+  0.420 ns in ``func``);
+* ``slew_pins``: 416 pins over 0.5 ns at every corner and mode, all on
+  the read data nets, none elsewhere;
+* ``power_sources_check``: the committed feed points are the strap ends
+  of ECO 1's database;
+* ``eco1_views_compare``: the abstract ``bmx.lef`` and the pin order
+  ``bmx.pins`` equal release 2.2's.
 
 5. Release bars
 ===============
@@ -215,5 +238,19 @@ sign-off run gives as open fail here; every other check passes, and the
 record check compares the run with the figures recorded for bmx and
 passes (17 of 17).
 
-ECO 1's release bars, started at 02:24, had not ended at this revision
-of the record.
+ECO 1's release bars, ``signoff run signoff/bmx_eco1.toml --release -j 3
+--out build/signoff/eco1_release``, ran from 02:24 to 03:36 and gave
+SIGNOFF FAIL with 30 checks passed and the electrical item failed, on the
+same six slew items and 416 read data pins:
+
+::
+
+  PASS  equiv        6 of 6 items passed, 573 s
+  PASS  frozen       7 of 7 items passed, 588 s
+  FAIL  electrical   13 of 19 items passed, 1386 s
+  PASS  drc          3 of 3 items passed, 4363 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF FAIL bmx_eco1 (not signed off): 30 passed; failed: electrical; not applicable: rebuilt, levels, faults
+
+Every other check passes, the record check among them (17 of 17).
