@@ -209,10 +209,10 @@ export KEEPOUT_SHARE
 # ----------------------------------------------------------------------------
 
 .PHONY: all cells macro_views views views_timing synth floorplan grid taps scan global stitch repair place cts cts_repair \
-        route_global route_detail eco final gds picture ci \
+        route_global route_detail eco antenna final gds picture ci \
         check_floorplan cells_bad clean_flow flow_checks model_test fourstate function early \
         audit audit_bad scan_shift scan_shift_bad signoff signoff_base own_checks review_figures ci_parts sram_capture_hold sram_capture_hold_bad sram_read_report sram_read_nets sram_ports clock_report \
-        slew_pins slew_pins_bad power_sources power_sources_check \
+        slew_pins slew_pins_bad power_sources power_sources_check antenna_layers antenna_layers_bad \
         cell_count FORCE
 FORCE:
 
@@ -234,6 +234,7 @@ cts_repair: $(FLOW)/4_2_cts_repair.odb
 route_global: $(FLOW)/5_1_route_global.odb
 route_detail: $(FLOW)/5_2_route_detail.odb
 eco: $(FLOW)/5_3_eco.odb
+antenna: $(FLOW)/5_5_antenna.odb
 final: $(FLOW)/6_final.odb
 gds: $(FLOW)/6_final.gds
 
@@ -366,7 +367,30 @@ $(eval $(call late_stage,5_2_route_detail,5_1_route_global,flow/route_detail.tcl
 ECO_SETTINGS := ECO_ROUNDS=$(ECO_ROUNDS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_PIN_BUFFER=$(ECO_PIN_BUFFER) ECO_PIN_BUFFER_GAP=$(ECO_PIN_BUFFER_GAP) ECO_CLEANUP_PASSES=$(ECO_CLEANUP_PASSES) ECO_ACCESS_CLEARANCE=$(ECO_ACCESS_CLEARANCE) ECO_CELL_CLEARANCE=$(ECO_CELL_CLEARANCE) ECO_MARKER_CLEARANCE=$(ECO_MARKER_CLEARANCE) ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) ECO_ROUTE_SLEW_MARGIN=$(ECO_ROUTE_SLEW_MARGIN) ECO_ROUTE_WIRE_LENGTH=$(ECO_ROUTE_WIRE_LENGTH) ECO_ROUTE_SLACK=$(ECO_ROUTE_SLACK) ECO_DETOUR_REACH=$(ECO_DETOUR_REACH) ECO_DETOUR_BUFFER=$(ECO_DETOUR_BUFFER) RCX_RULES=$(RCX_RULES) REPAIR_PASSES=$(REPAIR_PASSES) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) $(HOLD_SETTINGS)
 $(eval $(call late_stage,5_3_eco,5_2_route_detail,flow/eco.tcl,$(ECO_SETTINGS),1,$(ROUTE_THREADS)))
 $(eval $(call late_stage,5_4_touch,5_3_eco,flow/eco_touch.tcl,$(ECO_SETTINGS) TOUCH_ROUTE_ITERATIONS=$(TOUCH_ROUTE_ITERATIONS) TOUCH_CLEANUP_PASSES=$(TOUCH_CLEANUP_PASSES) TOUCH_ACCESS_CELLS="$(TOUCH_ACCESS_CELLS)" ECO_SCRIPT_HASH=$(shell sha256sum flow/eco.tcl | cut -c1-16),1,$(ROUTE_THREADS)))
-$(eval $(call late_stage,6_final,5_4_touch,flow/final.tcl,FILL_CELLS="$(FILL_CELLS)",1,$(THREADS)))
+
+# Antennas by the layer order of manufacture (flow/antenna_mend.py): an
+# island of a net is judged only with the drivers and diodes that its own
+# metal joins. Each island over the limit less the margin takes the diodes
+# that raise its limit to its ratio plus the margin, and the stage fails if
+# any island is left over the limit.
+export ANTENNA_MEND_ROUNDS := 3
+export ANTENNA_MEND_MARGIN := 10
+export ANTENNA_DIODE       := sky130_fd_sc_hd__diode_2
+MEND_SETTINGS := ANTENNA_MEND_ROUNDS=$(ANTENNA_MEND_ROUNDS) ANTENNA_MEND_MARGIN=$(ANTENNA_MEND_MARGIN) \
+  ANTENNA_DIODE=$(ANTENNA_DIODE) GRT_ADJUST_MET1=$(GRT_ADJUST_MET1) GRT_ADJUST_MET2=$(GRT_ADJUST_MET2) \
+  GRT_ADJUST_MET3=$(GRT_ADJUST_MET3) GRT_ADJUST_MET4=$(GRT_ADJUST_MET4) ECO_CLEANUP_PASSES=$(ECO_CLEANUP_PASSES) \
+  ECO_MARKER_CLEARANCE=$(ECO_MARKER_CLEARANCE) ECO_ACCESS_CLEARANCE=$(ECO_ACCESS_CLEARANCE)
+MEND_SCRIPTS  := flow/antenna_mend.py scripts/antenna_layers.py flow/eco.tcl
+
+$(FLOW)/5_5_antenna.hash: FORCE $(FLOW)/5_4_touch.odb $(SRAM_LEF) $(LATE_INPUTS) | $(FLOW)
+	@$(STAMP) $@ $(MEND_SCRIPTS) $(FLOW)/5_4_touch.odb $(SRAM_LEF) $(LATE_INPUTS) -- $(MEND_SETTINGS) $(COMMON_SETTINGS)
+
+$(FLOW)/5_5_antenna.odb: $(FLOW)/5_5_antenna.hash | $(LOGS) $(REPORTS)
+	INPUT=$(FLOW)/5_4_touch.odb OUTPUT=$@ SDC=$(FLOW_SDC) CLOCK_TREE_BUILT=1 THREADS=$(ROUTE_THREADS) \
+	  openroad -python -exit -no_splash -threads $(ROUTE_THREADS) flow/antenna_mend.py 2>&1 | tee $(LOGS)/5_5_antenna.log
+	@test -f $@
+
+$(eval $(call late_stage,6_final,5_5_antenna,flow/final.tcl,FILL_CELLS="$(FILL_CELLS)",1,$(THREADS)))
 
 # ----------------------------------------------------------------------------
 # GDS: the routed DEF with the kit's cell and macro layouts
@@ -592,6 +616,29 @@ slew_pins_bad: $(HOLD_ODB) $(SRAM_VIEW_FILES) | $(LOGS) $(REPORTS)
 	  cat $(LOGS)/slew_pins_bad.log; echo "slew_pins_bad: FAIL, the check did not run to a verdict"; exit 1; \
 	fi
 
+# Antenna ratios of the routed database by the layer order of manufacture
+# (scripts/antenna_layers.py), which take a driver or diode into an island
+# only from the metal that joins it
+antenna_layers: $(FINAL).odb $(SRAM_LEF) | $(LOGS) $(REPORTS)
+	INPUT=$(FINAL).odb REPORT=$(REPORTS)/antenna_layers.rpt $(PYROAD) scripts/antenna_layers.py 2>&1 \
+	  | grep -v "^\[WARNING ORD-0039\]" | tee $(LOGS)/antenna_layers.log
+
+# The gate of net bad of tests/cases/antenna_bad hangs on 300 um of met3
+# that its driver joins only through met4: the check must fail that island
+# alone, and pass net ok, whose driver joins its met3 first
+antenna_layers_bad:
+	@mkdir -p build/antenna_bad
+	@if INPUT=tests/cases/antenna_bad/antenna_bad.def LEF_FILES="$(TECH_LEF) $(CELL_LEF)" \
+	    REPORT=build/antenna_bad/antenna_layers.rpt $(PYROAD) scripts/antenna_layers.py > build/antenna_bad/check.log 2>&1; then \
+	  echo "antenna_layers_bad: FAIL, the check passed net bad"; exit 1; \
+	elif [[ $$(grep -c "^VIOLATION" build/antenna_bad/antenna_layers.rpt) == 1 ]] \
+	    && grep -q "^VIOLATION bad met3: ratio 2450.7 against 400.0 " build/antenna_bad/antenna_layers.rpt; then \
+	  grep "^VIOLATION" build/antenna_bad/antenna_layers.rpt; \
+	  echo "antenna_layers_bad: PASS, the check fails net bad on met3 alone"; \
+	else \
+	  cat build/antenna_bad/check.log; echo "antenna_layers_bad: FAIL, the check did not fail net bad on met3 alone"; exit 1; \
+	fi
+
 # IR drop feed points of the sign-off configurations, at the ends of the
 # met5 straps, written from the routed database and committed
 power_sources: $(FINAL).odb
@@ -655,7 +702,7 @@ early: $(FLOW)/3_2_stitch.odb
 ci:
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci_parts PLACE_TIMING_DRIVEN=0
 
-ci_parts: model_test eco1_model_test fourstate scan_shift_bad function eco1_ci flow_checks early
+ci_parts: model_test eco1_model_test fourstate scan_shift_bad antenna_layers_bad function eco1_ci flow_checks early
 
 # The whole sign-off of release 2.2 and of ECO 1, each with the project's
 # own checks: the base's sign-off run beside the ECO stage, then the base's
@@ -666,7 +713,7 @@ ci_parts: model_test eco1_model_test fourstate scan_shift_bad function eco1_ci f
 SIGNOFF_JOBS      := 12
 SIGNOFF_SIDE_JOBS := 9
 OWN_CHECKS        := audit scan_shift fourstate views_timing sram_capture_hold sram_read_report sram_read_nets clock_report \
-                     slew_pins slew_pins_bad power_sources_check
+                     slew_pins slew_pins_bad power_sources_check antenna_layers antenna_layers_bad
 
 signoff: $(FLOW)/6_final.gds $(CELLS)/approved.txt
 	@status=0; \

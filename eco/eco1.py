@@ -960,6 +960,26 @@ for repair in range(1, int(setting("ANTENNA_ROUNDS")) + 1):
     tcl("global_connect")
     tcl(f"route_clean {{eco1 antenna pass {repair}}}")
     mark(f"antenna pass {repair}")
+
+# Antennas by the layer order of manufacture (flow/antenna_mend.py), which
+# check_antennas does not judge so: diodes in filler sites beside the gates
+# of each island over the limit less the margin
+sys.path.insert(0, "flow")
+import antenna_mend  # noqa: E402
+
+fix_base_cells()
+try:
+    mended, left = antenna_mend.mend(
+        block, tcl, antenna_mend.antenna_layers.Rules(setting("LEF_FILES").split()), place, None, "eco1",
+        int(setting("ANTENNA_MEND_ROUNDS")), float(setting("ANTENNA_MEND_MARGIN")), setting("ANTENNA_DIODE"),
+        reports)
+except RuntimeError as error:
+    fail(str(error))
+fix_base_cells()
+mark(f"antenna mend, {len(mended)} diodes")
+if left:
+    fail(f"{len(left)} islands stay over the antenna limit: "
+         + "; ".join(antenna_mend.antenna_layers.describe(record) for record in left))
 diodes = [inst for inst in block.getInsts() if inst.getName() not in base_cells and inst.getName() not in new_names]
 for number, inst in enumerate(diodes):
     inst.rename(f"{PREFIX}antenna_{number}")

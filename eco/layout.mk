@@ -54,7 +54,7 @@ ECO1_SETTINGS := GRT_ADJUST_MET1=$(GRT_ADJUST_MET1) GRT_ADJUST_MET2=$(GRT_ADJUST
 BASE_CHAINS := $(FLOW)/reports/scan_chains.txt
 
 $(ECO1_FLOW)/6_final.hash: FORCE $(FLOW)/6_final.odb $(LATE_INPUTS) | $(ECO1_FLOW)
-	@$(STAMP) $@ eco/eco1.py flow/eco.tcl $(FLOW)/6_final.odb $(BASE_CHAINS) $(LATE_INPUTS) -- $(ECO1_SETTINGS) $(COMMON_SETTINGS)
+	@$(STAMP) $@ eco/eco1.py $(MEND_SCRIPTS) $(FLOW)/6_final.odb $(BASE_CHAINS) $(SRAM_LEF) $(LATE_INPUTS) -- $(ECO1_SETTINGS) $(MEND_SETTINGS) $(COMMON_SETTINGS)
 
 $(ECO1_FLOW)/6_final.odb: $(ECO1_FLOW)/6_final.hash
 	mkdir -p $(ECO1_FLOW)/logs $(ECO1_FLOW)/reports
@@ -76,7 +76,7 @@ eco1_layout: $(ECO1_FLOW)/6_final.gds $(ECO1_FLOW)/1_synth.v
 # ----------------------------------------------------------------------------
 
 ECO1_OWN_CHECKS := audit scan_shift eco1_fourstate views_timing sram_capture_hold sram_read_report sram_read_nets \
-                   clock_report slew_pins power_sources_check eco1_views_compare
+                   clock_report slew_pins power_sources_check antenna_layers eco1_views_compare
 
 .PHONY: eco1_layout signoff_eco1 own_checks_eco1 eco1_views_compare
 
