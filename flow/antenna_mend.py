@@ -97,7 +97,8 @@ def mend(block, tcl, rules, place, legalize, label, rounds, margin, diode, repor
                 pin = gate_inst.findITerm(pin_name) if gate_inst is not None else None
                 if pin is None:
                     raise RuntimeError(f"gate pin {gate} is not in the database")
-                box = pin.getInst().getBBox()
+                # The pin's own place: a macro's centre is far from its pins
+                box = pin.getBBox()
                 point = ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
                 for _ in range(count):
                     inst_name = f"antenna_mend_{len(added)}"
