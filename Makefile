@@ -376,7 +376,13 @@ $(eval $(call late_stage,5_4_touch,5_3_eco,flow/eco_touch.tcl,$(ECO_SETTINGS) TO
 export ANTENNA_MEND_ROUNDS := 3
 export ANTENNA_MEND_MARGIN := 10
 export ANTENNA_DIODE       := sky130_fd_sc_hd__diode_2
+# A gate whose island needs more diodes than this takes a buffer beside it
+# instead: in r21 the 33 diodes of an SRAM data pin put it at 0.532 ns at
+# ss, while the 9 of a clock gate's SCE left its net under the limit
+export ANTENNA_MEND_DIODE_LIMIT := 12
+export ANTENNA_MEND_BUFFER      := sky130_fd_sc_hd__buf_4
 MEND_SETTINGS := ANTENNA_MEND_ROUNDS=$(ANTENNA_MEND_ROUNDS) ANTENNA_MEND_MARGIN=$(ANTENNA_MEND_MARGIN) \
+  ANTENNA_MEND_DIODE_LIMIT=$(ANTENNA_MEND_DIODE_LIMIT) ANTENNA_MEND_BUFFER=$(ANTENNA_MEND_BUFFER) \
   ANTENNA_DIODE=$(ANTENNA_DIODE) GRT_ADJUST_MET1=$(GRT_ADJUST_MET1) GRT_ADJUST_MET2=$(GRT_ADJUST_MET2) \
   GRT_ADJUST_MET3=$(GRT_ADJUST_MET3) GRT_ADJUST_MET4=$(GRT_ADJUST_MET4) ECO_CLEANUP_PASSES=$(ECO_CLEANUP_PASSES) \
   ECO_MARKER_CLEARANCE=$(ECO_MARKER_CLEARANCE) ECO_ACCESS_CLEARANCE=$(ECO_ACCESS_CLEARANCE)

@@ -16,7 +16,8 @@ the core clock (plan, section 11.2) added R16 to R20, and the decks that
 build the macro's timing views added R21. A review of release 2.0 added
 R22 to R27, and a review of the macro clock lead and the touch stage of
 release 2.2 added R28 to R30. A review of ECO 1, which makes release
-2.3, added R31 to R34, and a review of release 2.3 added R35 to R38. Each finding that held is listed below with its
+2.3, added R31 to R34, and a review of release 2.3 added R35 to R38. An
+antenna measurement of release 2.3's GDS added R39. Each finding that held is listed below with its
 fix and the test or run that covers it. Severity is serious where a
 record's results or the stream would be wrong or stop. The bench runs
 and cases named in R1 to R30 pass. The layout rows (R4 to R6, R13, R15
@@ -167,6 +168,12 @@ R37    The IR analysis fed every met5 strap along  minor     Sources at both end
 R38    The sign-off record held run r11's setup    minor     The release 2.2 figures of a rebuilt base and   record check of the release bars of both
        and hold, within 2% of the period of                  of the ECO's trial are recorded, and the        configurations, in the release run
        a run that lost all of r17's margin.                  release run is compared with them.
+R39    Four nets of release 2.3's GDS broke the    serious   Own check ``antenna_layers`` judges each        ``make antenna_layers`` on both
+       kit's side-area antenna ratio on met3 or              island from the layer order of manufacture,     configurations and ``make
+       met4 while ``check_antennas`` passed: it              with no gate area for a diode cell; stage       antenna_layers_bad``, in run r21
+       takes the diode cell's ANTENNAGATEAREA as             ``5_5_antenna`` and ECO 1's stage add the
+       gate area, so each diode dilutes the                  diodes that raise each island's limit 10%
+       ratio, and the repair stops short.                    past its ratio.
 =====  ==========================================  ========  ==============================================  ==========================================
 
 2. Layout results

@@ -972,7 +972,7 @@ try:
     mended, left = antenna_mend.mend(
         block, tcl, antenna_mend.antenna_layers.Rules(setting("LEF_FILES").split()), place, None, "eco1",
         int(setting("ANTENNA_MEND_ROUNDS")), float(setting("ANTENNA_MEND_MARGIN")), setting("ANTENNA_DIODE"),
-        reports)
+        reports, diode_limit=int(setting("ANTENNA_MEND_DIODE_LIMIT")), buffer=setting("ANTENNA_MEND_BUFFER"))
 except RuntimeError as error:
     fail(str(error))
 fix_base_cells()

@@ -8,7 +8,11 @@
 # diodes as raise its limit, by the layer's PWL, to its ratio plus that
 # margin, all beside the island's first gate, where the router joins them
 # on the lowest metal. The touched nets are routed again from new guides,
-# and the check runs again, ANTENNA_MEND_ROUNDS times at most.
+# and the check runs again, ANTENNA_MEND_ROUNDS times at most. An island
+# that needs more than ANTENNA_MEND_DIODE_LIMIT diodes at a gate takes a
+# buffer (ANTENNA_MEND_BUFFER) beside that gate instead, which drives it
+# alone: in run r21 the 33 diodes of one SRAM data pin took its slew to
+# 0.532 ns at ss, over the 0.5 ns limit.
 #
 # As a stage (`openroad -python flow/antenna_mend.py`) it reads INPUT and
 # writes OUTPUT, and fails if an island is still over the limit itself.
@@ -60,7 +64,8 @@ def plan(rules, records, margin, diode_area):
     return merged
 
 
-def mend(block, tcl, rules, place, legalize, label, rounds, margin, diode, reports, log=print):
+def mend(block, tcl, rules, place, legalize, label, rounds, margin, diode, reports, log=print,
+         diode_limit=None, buffer=None):
     """Runs the rounds. place(inst, (x, y)) puts a new diode near the point,
     and legalize(), where given, makes a round's diodes legal. Returns the
     new diodes' names and the islands still over the limit itself."""
@@ -76,6 +81,15 @@ def mend(block, tcl, rules, place, legalize, label, rounds, margin, diode, repor
     if diode_area <= 0:
         raise RuntimeError(f"{diode}/{diode_pin} has no diffusion area in the LEF files")
     added = []
+    buffer_master = None
+    if buffer is not None:
+        buffer_master = database.findMaster(buffer)
+        if buffer_master is None:
+            raise RuntimeError(f"no master {buffer}")
+        buffer_in = [m.getName() for m in buffer_master.getMTerms() if m.getSigType() == "SIGNAL" and m.getIoType() == "INPUT"]
+        buffer_out = [m.getName() for m in buffer_master.getMTerms() if m.getSigType() == "SIGNAL" and m.getIoType() == "OUTPUT"]
+        if len(buffer_in) != 1 or len(buffer_out) != 1:
+            raise RuntimeError(f"{buffer} is not a buffer with one input and one output")
     for number in range(1, rounds + 1):
         records, _, checked = antenna_layers.judge(rules, block, margin)
         log(f"{TOOL}: {label} round {number}: {len(records)} islands over the limit less {margin:g}%"
@@ -100,6 +114,27 @@ def mend(block, tcl, rules, place, legalize, label, rounds, margin, diode, repor
                 # The pin's own place: a macro's centre is far from its pins
                 box = pin.getBBox()
                 point = ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+                if buffer_master is not None and diode_limit is not None and count > diode_limit:
+                    # A buffer beside the gate drives it alone, and its own
+                    # larger gate takes the island's metal
+                    index = len(added)
+                    inst_name = f"antenna_buffer_{index}"
+                    net_name = f"antenna_net_{index}"
+                    while block.findInst(inst_name) is not None or block.findNet(net_name) is not None:
+                        inst_name += "_"
+                        net_name += "_"
+                    inst = odb_create(block, buffer_master, inst_name)
+                    new_net = odb_net(block, net_name)
+                    pin.disconnect()
+                    pin.connect(new_net)
+                    inst.findITerm(buffer_in[0]).connect(net)
+                    inst.findITerm(buffer_out[0]).connect(new_net)
+                    place(inst, point)
+                    added.append(inst_name)
+                    touched.append(new_net)
+                    log(f"{TOOL}:   {name}: {buffer} {inst_name} beside {gate} for {record['layer']}"
+                        f" (ratio {record['ratio']}, limit {record['limit']}, {count} diodes needed)")
+                    continue
                 for _ in range(count):
                     inst_name = f"antenna_mend_{len(added)}"
                     while block.findInst(inst_name) is not None:
@@ -136,6 +171,14 @@ def odb_create(block, master, name):
     if inst is None:
         raise RuntimeError(f"cannot create {name}")
     return inst
+
+
+def odb_net(block, name):
+    import odb
+    net = odb.dbNet_create(block, name)
+    if net is None:
+        raise RuntimeError(f"cannot create net {name}")
+    return net
 
 
 def odb_destroy_wire(wire):
@@ -221,7 +264,8 @@ def main():
 
     added, left = mend(block, tcl, rules, place, legalize, "stage",
                        int(setting("ANTENNA_MEND_ROUNDS")), float(setting("ANTENNA_MEND_MARGIN")),
-                       setting("ANTENNA_DIODE"), reports)
+                       setting("ANTENNA_DIODE"), reports,
+                       diode_limit=int(setting("ANTENNA_MEND_DIODE_LIMIT")), buffer=setting("ANTENNA_MEND_BUFFER"))
     antennas = int(tcl(f"check_antennas -report_file {reports}/check_antennas.rpt"))
     print(f"{TOOL}: {len(added)} diodes added in {time.time() - started:.0f} s; check_antennas {antennas} violations")
     if left or antennas:
