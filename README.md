@@ -14,6 +14,28 @@ for 3.7 ns of its 12.5 ns period (integration datasheet, section 7).
 
 ## Status
 
+**Antennas.** The GDS of releases 2.2 and 2.3 as r17 to r20 built them
+breaks the kit's side-area antenna ratio on four nets (up to 4,668
+against 3,661 on met3), which the sign-off's antenna check passes: it
+takes the diode cell's ANTENNAGATEAREA as gate area, so a diode divides
+an island's ratio instead of only raising its limit. The own check
+`make antenna_layers` judges each island by the layer order of
+manufacture, with no gate area for a diode, and stage `5_5_antenna` of
+the base flow and ECO 1's stage add the diodes (or, past 12 at one
+gate, a buffer) that bring every island 10% under its limit. Run r21
+(runs/r21_antenna.rst) rebuilt release 2.2 with the stage at commit
+c914a38: 47 diodes and 2 buffers, and `make antenna_layers` passes on
+its final database, the four nets at 80% of their limits or less.
+Its sign-off run (`signoff run signoff/bmx.toml -j 9 --record`) gave
+**SIGNOFF OPEN**, 28 passed, electrical open on the 416 read data pins
+alone, with setup +0.258 ns, hold +0.040 ns, 131.99 mW and IR 0.403%,
+release 2.2's figures. **Open:** ECO 1's stage on the mended base
+stopped in r21 on `check_placement` (DPL-0033, one overlap after fill),
+after its own mend had added one diode, so release 2.3 has no mended
+layout, sign-off run or own checks yet; the base's own checks were not
+reached either. The r20 figures below are of the layouts before the
+antenna stage.
+
 Release 2.3 is release 2.2 with ECO 1, made on release 2.2's routed
 database. It adds the HELD flag and its interrupt (interface
 specification, section 4.3) and mends the binner, whose reads during a
@@ -103,4 +125,4 @@ make ci
 It runs the model's self-tests, four-state, `make function`, ECO 1's
 lock, design, bench and mutants, and the flow through scan stitching with
 `signoff run --early`. It took 699 s in a clean clone with an empty
-HOME on this machine at commit f529ae2.
+HOME on this machine at commit f529ae2, and 887 s at commit c914a38.
