@@ -996,9 +996,14 @@ if markers or antennas:
 # Fill, database, netlist and timing as extracted
 # ----------------------------------------------------------------------------
 
+# The detailed placer keeps the site map it built for the antenna repair,
+# which lacks every cell made after it, such as the mend's diodes: filled
+# straight away, a filler went over such a diode. check_placement builds
+# the map again from the database, and checks the new cells before fill.
+tcl(f"check_placement -verbose -report_file {reports}/eco1_placement_before_fill.rpt")
 tcl(f"filler_placement {{{setting('FILL_CELLS')}}}")
 tcl("global_connect")
-tcl("check_placement")
+tcl(f"check_placement -verbose -report_file {reports}/eco1_placement.rpt")
 for name in base_cells:
     inst = block.findInst(name)
     if inst is None and name not in removed_fillers:
