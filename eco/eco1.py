@@ -536,6 +536,44 @@ for inst in new_cells:
             pin.disconnect()
             pin.connect(copy)
             retapped += 1
+
+
+# Each new flop joins the leaf of its clock, among the leaves that the
+# same clock tree buffer drives, whose driver lies nearest the flop. On
+# the leaf of their register, the binner's two pending flops, placed 24
+# and 28 um from their targets outside that leaf's span, took its route
+# from 279 to 442 um, and its 23 clock pins read 153 ps at tt against the
+# 150 ps limit; the leaf beside them spans their row.
+def clock_leaf(flop):
+    leaf = flop.findITerm("CLK").getNet()
+    buffer = leaf.getFirstOutput().getInst()
+    inputs = [pin for pin in buffer.getITerms() if pin.isInputSignal() and pin.getNet() is not None]
+    if len(inputs) != 1:
+        fail(f"the leaf clock of {flop.getName()} comes from {buffer.getName()}, which is not a buffer")
+    best = None
+    for load in inputs[0].getNet().getITerms():
+        sibling = load.getInst()
+        if not load.isInputSignal() or not sibling.getMaster().getName().startswith("sky130_fd_sc_hd__clkbuf"):
+            continue
+        outputs = [pin.getNet() for pin in sibling.getITerms() if pin.isOutputSignal() and pin.getNet() is not None]
+        if len(outputs) != 1 or not any(pin.getMTerm().getName() == "CLK" for pin in outputs[0].getITerms()):
+            continue
+        (x0, y0), (x1, y1) = centre(sibling), centre(flop)
+        cost = abs(x0 - x1) + abs(y0 - y1)
+        if best is None or cost < best[0]:
+            best = (cost, outputs[0])
+    return leaf, best[1]
+
+
+for inst in new_cells:
+    if inst.findITerm("CLK") is None:
+        continue
+    leaf, nearest_leaf = clock_leaf(inst)
+    if nearest_leaf != leaf:
+        inst.findITerm("CLK").disconnect()
+        inst.findITerm("CLK").connect(nearest_leaf)
+        print(f"eco1: {inst.getName()} clock from {leaf.getName()} to {nearest_leaf.getName()}")
+
 tcl("global_connect")
 mark(f"{len(new_cells)} cells placed in the sites of {len(removed_fillers)} filler cells,"
      f" {retapped} inputs taken from a nearer buffer of their signal")
