@@ -168,10 +168,10 @@ R37    The IR analysis fed every met5 strap along  minor     Sources at both end
 R38    The sign-off record held run r11's setup    minor     The release 2.2 figures of a rebuilt base and   record check of the release bars of both
        and hold, within 2% of the period of                  of the ECO's trial are recorded, and the        configurations, in the release run
        a run that lost all of r17's margin.                  release run is compared with them.
-R39    Four nets of release 2.3's GDS broke the    serious   Own check ``antenna_layers`` judges each        ``make antenna_layers`` on both
-       kit's side-area antenna ratio on met3 or              island from the layer order of manufacture,     configurations and ``make
-       met4 while ``check_antennas`` passed: it              with no gate area for a diode cell; stage       antenna_layers_bad``, in run r21
-       takes the diode cell's ANTENNAGATEAREA as             ``5_5_antenna`` and ECO 1's stage add the
+R39    Four nets of release 2.3's GDS broke the    serious   Own check ``antenna_layers`` judges each        ``make antenna_layers`` on release 2.2's
+       kit's side-area antenna ratio on met3 or              island from the layer order of manufacture,     mended database (runs r21 and r22) and on
+       met4 while ``check_antennas`` passed: it              with no gate area for a diode cell; stage       ECO 1's (run r22), and ``make
+       takes the diode cell's ANTENNAGATEAREA as             ``5_5_antenna`` and ECO 1's stage add the       antenna_layers_bad``; each passed
        gate area, so each diode dilutes the                  diodes that raise each island's limit 10%
        ratio, and the repair stops short.                    past its ratio.
 =====  ==========================================  ========  ==============================================  ==========================================

@@ -84,6 +84,18 @@ r20    clean clone of 9dccd16,    GDS and      +0.258    0          +0.040      
        the release bars beside    (OPEN); ECO  +0.258    0          +0.043      0         0        the L with taps; ECO
        it                         sign-off                                                         47 cells added
                                   (OPEN)
+r21    checkout at e0de6c6,       GDS and      +0.258    0          +0.040      0         0        67,455 synthesized
+       scripts to c914a38,        sign-off                                                         cells, 47 antenna
+       ``make gds`` and ``make    (OPEN); ECO                                                      diodes and 2
+       signoff``, stopped         stage                                                            buffers, 53.14% of
+                                  failed                                                           the L with taps
+r22    main at 7852ba5 and        own checks   +0.258    0          +0.040      0         0        r21's base; ECO 46
+       3fd3727 on r21's base,     and                                                              cells and 1 diode
+       make targets one by one    sign-off                                                         added
+                                  (OPEN); ECO  +0.258    0          +0.042      0         0
+                                  stage and
+                                  sign-off
+                                  (OPEN)
 =====  =========================  ===========  ========  =========  ==========  ========  =======  ===================
 
 Run r07 tried the fixes of each failing sign-off class on the r06 databases and on a
@@ -141,9 +153,13 @@ stopped before ECO 1's sign-off run ended (r19_signoff.rst). Run r20 is
 one ``make signoff`` from a clean checkout, without a stop, that rebuilt
 release 2.2 equal to e02's, laid ECO 1 out as trial 12 and signed off
 and checked both, with the release bars of both beside it; release 2.3
-is declared on it (r20_signoff.rst).
+is declared on it (r20_signoff.rst). Run r21 rebuilt release 2.2 with
+the antenna stage and signed it off; ECO 1's stage failed on it
+(r21_antenna.rst). Run r22 laid ECO 1 out on r21's base after mending
+that failure and a clock-pin slew miss of the ECO, and signed off and
+checked both mended layouts (r22_antenna_eco1.rst).
 
 The file signoff.csv holds the main figures that the sign-off command's
 record check compares later runs with, written by ``signoff run
 --record``. Its rows of bmx and bmx_eco1 were written by the two sign-off
-runs of the release run r20, those of bmx unchanged from run e02's.
+runs of run r22, on the mended layouts.

@@ -169,12 +169,16 @@ in round 2 (``antenna_mend: eco1 round 2: 0 islands``). Fill then placed
 overlap), so the stage wrote no database. ECO 1's sign-off run therefore
 failed on its missing files (SIGNOFF FAIL, 6 passed), and ``make
 own_checks_eco1`` started the stage again; the run was stopped at 19:21.
-The overlap was not traced: the mend places its diodes through the
-stage's own filler-site placement, and which cell overlaps was not read.
-The base's own checks were not reached.
+Which cell overlapped was not read in this run; run r22 found it
+(r22_antenna_eco1.rst, section 2). The base's own checks were not
+reached.
 
-7. Open
-=======
+7. Open at the end of the run
+=============================
+
+Run r22 (r22_antenna_eco1.rst) traced the overlap, laid ECO 1 out on
+this run's base, and made the sign-off runs and own checks of both
+layouts. At the end of r21 these were open:
 
 - ECO 1's stage on the mended base: the overlap after fill.
 - ECO 1's sign-off run and own checks, and the base's own checks, on

@@ -27,15 +27,15 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["eco1_*"]
 reason = "the ECO's new cells, and the flip-flops among them as new sinks of the leaf clock buffers of the register unit and the binner"
 
-# ECO 1's own targets: no base cell moved or removed, and 47 new cells (25
+# ECO 1's own targets: no base cell moved or removed, and 46 new cells (25
 # gates and two scan flip-flops of the HELD flag, 15 gates and two scan
-# flip-flops of the binner mend, two scan link buffers, and the buffer of
-# the stage's first slew round). The command does not count antenna
-# diodes as cells.
+# flip-flops of the binner mend, and two scan link buffers); on the
+# mended base the stage's slew round finds no net to mend. The command
+# does not count antenna diodes as cells.
 [[goal]]
 figure = "cells_added"
-min    = 47
-max    = 47
+min    = 46
+max    = 46
 
 [[goal]]
 figure = "cells_moved"
