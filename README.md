@@ -30,7 +30,8 @@ cells and 1 diode) and signed off and checked both. Both sign-off runs
 gave **SIGNOFF OPEN**, electrical open on the 416 read data pins alone,
 and every own check of both passed, `make antenna_layers` among them:
 no island over its limit, the worst at 4,695.6 against 5,225.5 on met4
-(89.9%), and the four nets at 80% of their limits or less. ECO 1 on the
+(89.9%), and the four reported nets at 83% of their limits or less in
+r21's layout. ECO 1 on the
 mended base gives setup +0.258 ns, hold +0.042 ns, clock-pin slew
 137.5 ps at tt, 46 cells added and none moved or removed, and keeps
 release 2.2's abstract and pin order.
